@@ -1,5 +1,8 @@
 package kb_pkg;
 
+  // not every unit uses every parameter
+  /* verilator lint_off UNUSEDPARAM */
+
   // radix
   parameter int RADIX_BITS = 5;
   parameter int BINS = 1 << RADIX_BITS;
@@ -26,5 +29,7 @@ package kb_pkg;
   // tree
   parameter int TREE_LEVELS = 16;
   parameter int TREE_FANOUT = 8;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
