@@ -141,7 +141,10 @@ def case_workload():
     rng = random.Random(0x5EED0001)
     writer = CaseWriter()
     minimum = (f32(-10.0),) * 3
-    for s in (512, 2048):
+
+    # Both blocks are large enough that every drain visits the same words, so the drain is
+    # fixed overhead and the difference between the builds is the keys' own cost.
+    for s in (2048, 4096):
         desc = descriptor(n=8 * s, s=s, p=3, partitions=8, minimum=minimum, scale=(5, 5, 5))
         full_build(writer, rng, desc, uniform_scene(rng, desc.n, -10.0, 10.0))
     return writer
