@@ -569,22 +569,26 @@ class Tree:
         self.nodes.append(Node(level, address, origin, exponents, list(children), quantized, image))
         return Record(bounds, address, children[0].code)
 
-    def append(self, level, record):
-        if level == TREE_LEVELS:
+    def close_up(self, level):
+        # the top level's node is not written when its parent would be level 16
+        if level + 1 == TREE_LEVELS:
             raise TreeTooDeep()
+        self.append(level + 1, self.close(level))
+
+    def append(self, level, record):
         if not self.levels[level]:
             self.prefixes[level] = record.code >> (3 * (level + 1))
         self.levels[level].append(record)
         self.opened.add(level)
         if len(self.levels[level]) == TREE_FANOUT:
-            self.append(level + 1, self.close(level))
+            self.close_up(level)
 
     def add_primitive(self, box, key):
         code = key_code(key)
         # empty levels are passed over, so a level under a full close that emptied it cannot hide a prefix change above
         for level in range(TREE_LEVELS):
             if self.levels[level] and self.prefixes[level] != code >> (3 * (level + 1)):
-                self.append(level + 1, self.close(level))
+                self.close_up(level)
         self.append(0, Record(tuple(box), LEAF_FLAG | (key & 0xFFFFFFFF), code))
 
     def finish(self):
@@ -594,7 +598,7 @@ class Tree:
             if not any(self.levels[level + 1:]):
                 self.root = self.close(level)
                 return self.root
-            self.append(level + 1, self.close(level))
+            self.close_up(level)
         return None
 
 
