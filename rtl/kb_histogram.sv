@@ -19,6 +19,7 @@ module kb_histogram
   output logic                        hist_stall,
   output logic                        hist_busy,
   output logic                        hist_clear_done,
+  output logic                        hist_zeroing,
   output logic                        unit_active
 );
 
@@ -395,6 +396,17 @@ module kb_histogram
   );
 
   // table zeroing, one sector at a time
+  // Encode keys own lanes 0 and 1, so zero stores take only lanes 2 and 3 there; in a sort pass
+  // the ingress holds the keys back until zeroing is over. The intake's free-entry rule then
+  // never meets a histogram write during the key phase.
+  logic [SLOTS-1:0] zero_lane;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      zero_lane[j] = (pass_kind != KIND_ENCODE) || (j >= 2);
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
       slot_free[j] = !hist_req_valid[j] || hist_req_ready[j];
@@ -406,7 +418,7 @@ module kb_histogram
     for (int j = 0; j < SLOTS; j++) begin
       zero_load[j] = 1'b0;
       zero_store[j] = '0;
-      if (slot_free[j] && (zero_left != 4'b0000)) begin
+      if (slot_free[j] && (zero_left != 4'b0000) && zero_lane[j]) begin
         zero_load[j] = 1'b1;
         for (int m = 3; m >= 0; m--) begin
           if (zero_left[m]) begin
@@ -503,6 +515,8 @@ module kb_histogram
   end
 
   // status
+  assign hist_zeroing = zeroing || (hist_req_valid != '0);
+
   assign hist_busy = pass_start || zeroing || pass_clearing || need_drain || flush_read || flush_write || drain_valid || sum_valid || (hist_req_valid != '0);
   assign unit_active = hist_busy || reset_clearing || hist_stall || (ev_valid != '0) || (event_valid != '0);
 

@@ -49,6 +49,7 @@ module kb_ingress
   // back-pressure and completion
   input  logic [3:0][3:0]       lane_free,
   input  logic                  hist_stall,
+  input  logic                  hist_zeroing,
   input  logic                  hist_busy,
   input  logic                  tree_busy,
   input  logic                  lanes_empty
@@ -93,6 +94,7 @@ module kb_ingress
 
   logic take;
   logic tree_kind;
+  logic sort_kind;
   logic in_table;
   logic last_sector;
   logic pop;
@@ -100,6 +102,7 @@ module kb_ingress
 
   assign take = rr_valid && rr_ready && !rr_atomic;
   assign tree_kind = pass_kind == KIND_TREE;
+  assign sort_kind = pass_kind == KIND_SORT;
   assign in_table = table_count != TABLE_SECTORS;
   assign last_sector = sectors_left == 32'd1;
   assign pop = head_valid && prim_ready;
@@ -272,7 +275,7 @@ module kb_ingress
       if (tree_kind) begin
         ready_next = !skid_full_after;
       end else begin
-        ready_next = !hist_stall && (table_after || lanes_ok);
+        ready_next = !hist_stall && (table_after || (lanes_ok && !(sort_kind && hist_zeroing)));
       end
     end
   end

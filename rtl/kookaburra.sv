@@ -130,6 +130,7 @@ module kookaburra
   logic         hist_stall;
   logic         hist_busy;
   logic         hist_clear_done;
+  logic         hist_zeroing;
   logic         histogram_active;
 
   logic [LANES-1:0] tree_req_valid;
@@ -231,6 +232,7 @@ module kookaburra
     .stray_count      (stray_count),
     .lane_free        (lane_free),
     .hist_stall       (hist_stall),
+    .hist_zeroing     (hist_zeroing),
     .hist_busy        (hist_busy),
     .tree_busy        (tree_busy),
     .lanes_empty      (lanes_empty)
@@ -370,6 +372,7 @@ module kookaburra
     .hist_stall      (hist_stall),
     .hist_busy       (hist_busy),
     .hist_clear_done (hist_clear_done),
+    .hist_zeroing    (hist_zeroing),
     .unit_active     (histogram_active)
   );
 
