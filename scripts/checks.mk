@@ -1,0 +1,187 @@
+# the project's own checks, beside sign-off
+
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+CHECKS := build/checks
+CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# designs under check
+# The latest stage that exists is taken, so the checks follow the flow as it advances.
+CHECK_NETLIST ?= $(firstword $(wildcard build/final/kookaburra.v) build/synth/kookaburra.v)
+CHECK_LAYOUT ?= $(firstword $(wildcard build/final/kookaburra.def build/place/kookaburra.def) $(CHECK_NETLIST))
+SCAN_DEF ?= $(firstword $(wildcard build/final/kookaburra.def) build/place/kookaburra.def)
+SCAN_REPORT ?= build/place/stitch.txt
+POWER_NETLIST ?= $(CHECK_NETLIST)
+POWER_SPEF ?= $(wildcard build/final/kookaburra.spef)
+TIMING_DESIGN ?= $(firstword $(wildcard build/final/kookaburra.def build/route/kookaburra.def build/cts/kookaburra.def) build/place/kookaburra.def)
+TIMING_SPEF ?= $(POWER_SPEF)
+
+.PHONY: checks checks-faults check-clock-gates check-vt check-reset-x check-scan check-power check-clock-tree \
+  check-latency check-clock-gates-fault check-vt-fault check-reset-x-fault check-scan-fault check-power-fault \
+  check-clock-tree-fault check-latency-fault
+
+checks: check-clock-gates check-vt check-reset-x check-scan check-power check-clock-tree check-latency
+
+checks-faults: check-clock-gates-fault check-vt-fault check-reset-x-fault check-scan-fault check-power-fault \
+  check-clock-tree-fault check-latency-fault
+
+# cell models
+# The kit gives Verilog models for RVT alone. The LVT and SLVT twins behave the same, so renamed copies serve.
+CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
+KIT_CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v))
+FLAVOUR_CELL_MODELS := $(foreach flavour,L SL,$(patsubst $(CELL_MODEL_DIR)/%,$(CHECKS)/cells/$(flavour)/%,$(KIT_CELL_MODELS)))
+
+$(CHECKS)/cells/L/%.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS)/cells/SL/%.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# simulation_files LIST,NETLIST,BENCH: netlist, SRAM models, cell models as libraries, then the bench
+define simulation_files
+	@mkdir -p $(dir $(1))
+	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	printf '%s\n' $(2) $(sort $(wildcard rtl/models/*.sv)) > $(1)
+	printf -- '-v %s\n' $(KIT_CELL_MODELS) $(FLAVOUR_CELL_MODELS) >> $(1)
+	printf '%s\n' $(3) >> $(1)
+endef
+
+# clock gating and threshold voltage
+check-clock-gates: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS)
+	python3 scripts/clock_gate_share.py $< > $(CHECKS)/clock_gates.txt; code=$$?; cat $(CHECKS)/clock_gates.txt; exit $$code
+
+check-vt: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS)
+	python3 scripts/vt_share.py $< > $(CHECKS)/vt.txt; code=$$?; cat $(CHECKS)/vt.txt; exit $$code
+
+check-clock-gates-fault:
+	! python3 scripts/clock_gate_share.py tests/cases/netlist_few_gates.v
+
+check-vt-fault:
+	! python3 scripts/vt_share.py tests/cases/netlist_few_gates.v
+
+# four-state reset
+check-reset-x: $(CHECK_NETLIST) tests/reset_xcheck_tb.sv $(FLAVOUR_CELL_MODELS)
+	$(call simulation_files,$(CHECKS)/reset_x/files.f,$(CHECK_NETLIST),tests/reset_xcheck_tb.sv)
+	$(call check_simulate,$(CHECKS)/reset_x/files.f,reset_xcheck_tb) > $(CHECKS)/reset_x/run.log 2>&1; \
+	  code=$$?; \
+	  grep -E '^(UNKNOWN|FIGURE|RESET XCHECK)' $(CHECKS)/reset_x/run.log; \
+	  [ $$code -eq 0 ] && grep -q '^RESET XCHECK PASS' $(CHECKS)/reset_x/run.log
+
+# The IRQ_ENABLE and IRQ_STATUS registers of a copy of the RTL keep their value through reset, so irq stays
+# unknown after it. The check must find that in the synthesized copy.
+RESET_FAULT := $(CHECKS)/reset_x_fault
+check-reset-x-fault: tests/reset_xcheck_tb.sv $(FLAVOUR_CELL_MODELS)
+	@mkdir -p $(RESET_FAULT)
+	sed -e 's/irq_enable <= 3.b0;/irq_enable <= irq_enable;/' -e 's/irq_status <= 3.b0;/irq_status <= irq_status;/' \
+	  rtl/kb_apb_registers.sv > $(RESET_FAULT)/kb_apb_registers.sv
+	test $$(diff rtl/kb_apb_registers.sv $(RESET_FAULT)/kb_apb_registers.sv | grep -c '^>') -eq 2
+	$(call check_synthesize,$(RESET_FAULT)/kookaburra.v,$(filter-out rtl/kb_apb_registers.sv,$(CHECK_RTL_FILES)) \
+	  $(RESET_FAULT)/kb_apb_registers.sv) > $(RESET_FAULT)/synth.log 2>&1 || { tail -5 $(RESET_FAULT)/synth.log; exit 1; }
+	$(call simulation_files,$(RESET_FAULT)/files.f,$(RESET_FAULT)/kookaburra.v,tests/reset_xcheck_tb.sv)
+	if $(call check_simulate,$(RESET_FAULT)/files.f,reset_xcheck_tb) > $(RESET_FAULT)/run.log 2>&1; then \
+	  echo "the reset check passed a netlist whose irq registers have no reset"; exit 1; fi
+	grep -E '^(UNKNOWN|RESET XCHECK)' $(RESET_FAULT)/run.log
+	grep -q '^UNKNOWN irq' $(RESET_FAULT)/run.log
+
+# scan shift through every chain
+# The chains' lengths come from the stitching report, and the netlist is written from the stitched layout.
+scan_lengths = $$(awk '$$1 == "chain" { printf "+chain%s_length=%s ", $$2, $$4 }' $(SCAN_REPORT))
+
+$(CHECKS)/scan/kookaburra.v: $(SCAN_DEF) scripts/def_netlist.tcl
+	@mkdir -p $(dir $@)
+	CHECK_DEF=$(SCAN_DEF) CHECK_NETLIST=$@ timeout 900 $(LAYOUT) scripts/def_netlist.tcl > $(CHECKS)/scan/netlist.log 2>&1 \
+	  || { tail -5 $(CHECKS)/scan/netlist.log; exit 1; }
+
+check-scan: $(CHECKS)/scan/kookaburra.v $(SCAN_REPORT) tests/scan_shift_tb.sv $(FLAVOUR_CELL_MODELS)
+	$(call simulation_files,$(CHECKS)/scan/files.f,$(CHECKS)/scan/kookaburra.v,tests/scan_shift_tb.sv)
+	$(call check_simulate,$(CHECKS)/scan/files.f,scan_shift_tb) $(scan_lengths) > $(CHECKS)/scan/run.log 2>&1; \
+	  code=$$?; \
+	  grep -E '^(chain|FIGURE|SCAN SHIFT)' $(CHECKS)/scan/run.log; \
+	  [ $$code -eq 0 ] && grep -q '^SCAN SHIFT PASS' $(CHECKS)/scan/run.log
+
+# Chain 3 of a copy of the stitched netlist starts from scan_in[4], as a crossed stitch would.
+SCAN_FAULT := $(CHECKS)/scan_fault
+check-scan-fault: $(CHECKS)/scan/kookaburra.v $(SCAN_REPORT) tests/scan_shift_tb.sv $(FLAVOUR_CELL_MODELS)
+	@mkdir -p $(SCAN_FAULT)
+	sed 's/\.SI(scan_in\[3\])/.SI(scan_in[4])/' $(CHECKS)/scan/kookaburra.v > $(SCAN_FAULT)/kookaburra.v
+	test $$(grep -c '\.SI(scan_in\[4\])' $(SCAN_FAULT)/kookaburra.v) -eq 1
+	$(call simulation_files,$(SCAN_FAULT)/files.f,$(SCAN_FAULT)/kookaburra.v,tests/scan_shift_tb.sv)
+	if $(call check_simulate,$(SCAN_FAULT)/files.f,scan_shift_tb) $(scan_lengths) > $(SCAN_FAULT)/run.log 2>&1; then \
+	  echo "the scan check passed a netlist with a crossed chain"; exit 1; fi
+	grep -E '^(chain|SCAN SHIFT)' $(SCAN_FAULT)/run.log
+	grep -q '^chain 3 .* mismatches [1-9]' $(SCAN_FAULT)/run.log
+
+# power at the typical corner
+# Each run goes twice: in full, where the bench must pass and gives its window, then again up to the window's end
+# with the activity of the window written out.
+POWER := $(CHECKS)/power
+POWER_BENCH := tb/kookaburra_tb.sv tests/power_window.sv
+power_window_prefix_workload := power
+power_window_prefix_idle := idle
+power_window_prefix_quarter := quarter
+.SECONDARY: $(foreach run,workload idle quarter,$(POWER)/$(run).run.log $(POWER)/$(run).vcd)
+
+$(POWER)/files.f: $(POWER_NETLIST) $(POWER_BENCH) $(FLAVOUR_CELL_MODELS)
+	$(call simulation_files,$@,$(POWER_NETLIST),$(POWER_BENCH))
+
+$(POWER)/%.run.log: $(POWER)/files.f $(wildcard tests/cases/*.txt)
+	$(call check_simulate,$<,kookaburra_tb power_window) +test=$* > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	mv $@.new $@
+
+$(POWER)/%.vcd: $(POWER)/%.run.log
+	window=$$(python3 scripts/power_ratio.py window $< $(power_window_prefix_$*)) || exit 1; \
+	$(call check_simulate,$(POWER)/files.f,kookaburra_tb power_window) +test=$* $$window +activity_file=$@.new \
+	  > $(POWER)/$*.window.log 2>&1 || { tail -5 $(POWER)/$*.window.log; exit 1; }
+	grep -q '^activity from' $(POWER)/$*.window.log
+	mv $@.new $@
+
+$(POWER)/%.json: $(POWER)/%.vcd scripts/power_activity.tcl
+	POWER_NETLIST=$(POWER_NETLIST) POWER_ACTIVITY=$< POWER_SCOPE=kookaburra_tb/dut POWER_REPORT=$@.new \
+	  POWER_SPEF=$(POWER_SPEF) sta -no_init -exit -threads 2 scripts/power_activity.tcl > $(POWER)/$*.sta.log 2>&1 \
+	  || { tail -5 $(POWER)/$*.sta.log; exit 1; }
+	mv $@.new $@
+
+check-power: $(POWER)/workload.json $(POWER)/idle.json $(POWER)/quarter.json
+	@echo "netlist $(POWER_NETLIST), parasitics $(or $(POWER_SPEF),none)"
+	python3 scripts/power_ratio.py ratios $^ > $(POWER)/ratios.txt; code=$$?; cat $(POWER)/ratios.txt; exit $$code
+
+check-power-fault:
+	! python3 scripts/power_ratio.py ratios tests/cases/power_sort.json tests/cases/power_idle_high.json \
+	  tests/cases/power_sort.json
+
+# clock tree and timing of the placed or routed layout
+check-clock-tree: $(TIMING_DESIGN)
+	@mkdir -p $(CHECKS)/timing
+	failed=0; \
+	for corner in SS TT FF; do \
+	  CHECK_CORNER=$$corner CHECK_DEF=$< CHECK_SPEF=$(TIMING_SPEF) timeout 900 $(LAYOUT) scripts/clock_tree_report.tcl \
+	    > $(CHECKS)/timing/clock_tree_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(FIGURE|ERROR|note)' $(CHECKS)/timing/clock_tree_$$corner.log; \
+	done; \
+	[ $$failed -eq 0 ]
+
+check-latency: $(TIMING_DESIGN)
+	@mkdir -p $(CHECKS)/timing
+	CHECK_DEF=$< CHECK_SPEF=$(TIMING_SPEF) timeout 900 $(LAYOUT) scripts/latency_report.tcl > $(CHECKS)/timing/latency.log 2>&1; \
+	  code=$$?; grep -E '^(FIGURE|PASS|FAIL|ERROR|note)' $(CHECKS)/timing/latency.log; [ $$code -eq 0 ]
+
+# The placed layout before the clock tree has no tree to measure.
+CLOCK_TREE_FAULT_DEF ?= build/place/kookaburra.def
+check-clock-tree-fault: $(CLOCK_TREE_FAULT_DEF)
+	@mkdir -p $(CHECKS)/timing_fault
+	if CHECK_DEF=$< timeout 900 $(LAYOUT) scripts/clock_tree_report.tcl > $(CHECKS)/timing_fault/clock_tree.log 2>&1; then \
+	  echo "the clock tree report passed a layout without a tree"; exit 1; fi
+	grep '^ERROR no clock tree' $(CHECKS)/timing_fault/clock_tree.log
+
+# A copy of the constraints at half the core period leaves every stage short.
+check-latency-fault: $(TIMING_DESIGN)
+	@mkdir -p $(CHECKS)/timing_fault
+	sed 's/-name clk -period 909 /-name clk -period 455 /' constraints/kookaburra_func.sdc > $(CHECKS)/timing_fault/fast.sdc
+	test $$(grep -c -- '-period 455 ' $(CHECKS)/timing_fault/fast.sdc) -eq 1
+	if CHECK_DEF=$< CHECK_SPEF=$(TIMING_SPEF) CHECK_SDC=$(CHECKS)/timing_fault/fast.sdc timeout 900 $(LAYOUT) scripts/latency_report.tcl \
+	  > $(CHECKS)/timing_fault/latency.log 2>&1; then \
+	  echo "the latency report passed a clock of twice the frequency"; exit 1; fi
+	grep -E '^FAIL' $(CHECKS)/timing_fault/latency.log
