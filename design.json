@@ -8,7 +8,9 @@
     "rtl/kb_sram_256x32.sv",
     "rtl/kb_sram_128x256.sv",
     "rtl/kb_sram_64x256.sv",
+    "rtl/kb_fp32_sub_unpack.sv",
     "rtl/kb_fp32_sub_align.sv",
+    "rtl/kb_fp32_sub_add.sv",
     "rtl/kb_fp32_sub_round.sv",
     "rtl/kb_apb_registers.sv",
     "rtl/kb_core_control.sv",

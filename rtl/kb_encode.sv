@@ -31,6 +31,28 @@ module kb_encode
   logic [AXES-1:0][31:0]            minimum;
   logic [AXES-1:0][7:0]             scale;
 
+  // scene minimum, unpacked ahead of the sectors
+  logic [AXES-1:0]                   minimum_sign;
+  logic [AXES-1:0][7:0]              minimum_exponent;
+  logic [AXES-1:0][23:0]             minimum_significand;
+  logic [AXES-1:0][4:0]              minimum_trailing;
+  logic [AXES-1:0]                   minimum_nan;
+  logic [AXES-1:0]                   minimum_infinite;
+  logic [AXES-1:0]                   unpack_sign;
+  logic [AXES-1:0][7:0]              unpack_exponent;
+  logic [AXES-1:0][23:0]             unpack_significand;
+  logic [AXES-1:0][4:0]              unpack_trailing;
+  logic [AXES-1:0]                   unpack_nan;
+  logic [AXES-1:0]                   unpack_infinite;
+
+  // centroids unpacked
+  logic [SLOTS-1:0][AXES-1:0]        centroid_sign;
+  logic [SLOTS-1:0][AXES-1:0][7:0]   centroid_exponent;
+  logic [SLOTS-1:0][AXES-1:0][23:0]  centroid_significand;
+  logic [SLOTS-1:0][AXES-1:0][4:0]   centroid_trailing;
+  logic [SLOTS-1:0][AXES-1:0]        centroid_nan;
+  logic [SLOTS-1:0][AXES-1:0]        centroid_infinite;
+
   // align results, stage 1
   logic [SLOTS-1:0][AXES-1:0]        align_nan;
   logic [SLOTS-1:0][AXES-1:0]        align_infinite;
@@ -50,14 +72,27 @@ module kb_encode
   logic [SLOTS-1:0][AXES-1:0][23:0]  stage1_large;
   logic [SLOTS-1:0][AXES-1:0][26:0]  stage1_small;
 
-  // rounded differences, stage 2
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [SLOTS-1:0][AXES-1:0][31:0]  difference;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // sums and rounding decisions, stage 2
+  logic [SLOTS-1:0][AXES-1:0]        sum_zero;
+  logic [SLOTS-1:0][AXES-1:0]        sum_sign;
+  logic [SLOTS-1:0][AXES-1:0][9:0]   sum_exponent;
+  logic [SLOTS-1:0][AXES-1:0][9:0]   sum_mantissa;
+  logic [SLOTS-1:0][AXES-1:0]        sum_increment;
 
   logic [SLOTS-1:0]                  stage2_valid;
   logic [SLOTS-1:0][31:0]            stage2_index;
-  logic [SLOTS-1:0][AXES-1:0][17:0]  stage2_difference;
+  logic [SLOTS-1:0][AXES-1:0]        stage2_nan;
+  logic [SLOTS-1:0][AXES-1:0]        stage2_infinite;
+  logic [SLOTS-1:0][AXES-1:0]        stage2_zero;
+  logic [SLOTS-1:0][AXES-1:0]        stage2_sign;
+  logic [SLOTS-1:0][AXES-1:0][9:0]   stage2_exponent;
+  logic [SLOTS-1:0][AXES-1:0][9:0]   stage2_mantissa;
+  logic [SLOTS-1:0][AXES-1:0]        stage2_increment;
+
+  // rounded differences
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SLOTS-1:0][AXES-1:0][31:0]  difference;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // quantized coordinates and outputs, stage 3
   logic [SLOTS-1:0][AXES-1:0][9:0]   coordinate;
@@ -84,12 +119,64 @@ module kb_encode
   assign scale[1] = desc_scale_y;
   assign scale[2] = desc_scale_z;
 
-  // align
+  // the descriptor holds still through a pass, so the minimum is unpacked into registers
+  // whenever no sector is in the ingress register, which is always so at the pass start
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_minimum
+    kb_fp32_sub_unpack u_unpack (
+      .value       (minimum[axis]),
+      .sign        (unpack_sign[axis]),
+      .exponent    (unpack_exponent[axis]),
+      .significand (unpack_significand[axis]),
+      .trailing    (unpack_trailing[axis]),
+      .nan         (unpack_nan[axis]),
+      .infinite    (unpack_infinite[axis])
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        minimum_sign[axis] <= 1'b0;
+        minimum_exponent[axis] <= 8'd0;
+        minimum_significand[axis] <= 24'd0;
+        minimum_trailing[axis] <= 5'd0;
+        minimum_nan[axis] <= 1'b0;
+        minimum_infinite[axis] <= 1'b0;
+      end else if (!enc_valid) begin
+        minimum_sign[axis] <= unpack_sign[axis];
+        minimum_exponent[axis] <= unpack_exponent[axis];
+        minimum_significand[axis] <= unpack_significand[axis];
+        minimum_trailing[axis] <= unpack_trailing[axis];
+        minimum_nan[axis] <= unpack_nan[axis];
+        minimum_infinite[axis] <= unpack_infinite[axis];
+      end
+    end
+  end
+
+  // unpack and align
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_align_slot
     for (genvar axis = 0; axis < AXES; axis++) begin : g_align_axis
+      kb_fp32_sub_unpack u_unpack (
+        .value       (centroid[slot][axis]),
+        .sign        (centroid_sign[slot][axis]),
+        .exponent    (centroid_exponent[slot][axis]),
+        .significand (centroid_significand[slot][axis]),
+        .trailing    (centroid_trailing[slot][axis]),
+        .nan         (centroid_nan[slot][axis]),
+        .infinite    (centroid_infinite[slot][axis])
+      );
+
       kb_fp32_sub_align u_align (
-        .a              (centroid[slot][axis]),
-        .b              (minimum[axis]),
+        .a_sign         (centroid_sign[slot][axis]),
+        .a_exponent     (centroid_exponent[slot][axis]),
+        .a_significand  (centroid_significand[slot][axis]),
+        .a_trailing     (centroid_trailing[slot][axis]),
+        .a_nan          (centroid_nan[slot][axis]),
+        .a_infinite     (centroid_infinite[slot][axis]),
+        .b_sign         (minimum_sign[axis]),
+        .b_exponent     (minimum_exponent[axis]),
+        .b_significand  (minimum_significand[axis]),
+        .b_trailing     (minimum_trailing[axis]),
+        .b_nan          (minimum_nan[axis]),
+        .b_infinite     (minimum_infinite[axis]),
         .nan            (align_nan[slot][axis]),
         .infinite       (align_infinite[slot][axis]),
         .sign           (align_sign[slot][axis]),
@@ -139,19 +226,24 @@ module kb_encode
     end
   end
 
-  // add, normalize, round
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_round_slot
-    for (genvar axis = 0; axis < AXES; axis++) begin : g_round_axis
-      kb_fp32_sub_round u_round (
-        .mode           (2'd0),
-        .nan            (stage1_nan[slot][axis]),
-        .infinite       (stage1_infinite[slot][axis]),
-        .sign           (stage1_sign[slot][axis]),
-        .subtract       (stage1_subtract[slot][axis]),
-        .exponent       (stage1_exponent[slot][axis]),
-        .large_mantissa (stage1_large[slot][axis]),
-        .small_mantissa (stage1_small[slot][axis]),
-        .difference     (difference[slot][axis])
+  // add, normalize and decide the rounding
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_add_slot
+    for (genvar axis = 0; axis < AXES; axis++) begin : g_add_axis
+      kb_fp32_sub_add #(
+        .KEEP_BITS (10)
+      ) u_add (
+        .mode            (2'd0),
+        .infinite        (stage1_infinite[slot][axis]),
+        .sign            (stage1_sign[slot][axis]),
+        .subtract        (stage1_subtract[slot][axis]),
+        .exponent        (stage1_exponent[slot][axis]),
+        .large_mantissa  (stage1_large[slot][axis]),
+        .small_mantissa  (stage1_small[slot][axis]),
+        .zero            (sum_zero[slot][axis]),
+        .result_sign     (sum_sign[slot][axis]),
+        .result_exponent (sum_exponent[slot][axis]),
+        .result_mantissa (sum_mantissa[slot][axis]),
+        .increment       (sum_increment[slot][axis])
       );
     end
   end
@@ -173,15 +265,40 @@ module kb_encode
       end
     end
 
-    // the low fraction bits never reach a 10-bit coordinate
+    // a 10-bit coordinate needs only the top ten mantissa bits, with the rounding carry into them
     for (genvar axis = 0; axis < AXES; axis++) begin : g_axis
       always_ff @(posedge clk) begin
         if (rst) begin
-          stage2_difference[slot][axis] <= '0;
+          stage2_nan[slot][axis] <= 1'b0;
+          stage2_infinite[slot][axis] <= 1'b0;
+          stage2_zero[slot][axis] <= 1'b0;
+          stage2_sign[slot][axis] <= 1'b0;
+          stage2_exponent[slot][axis] <= 10'd0;
+          stage2_mantissa[slot][axis] <= 10'd0;
+          stage2_increment[slot][axis] <= 1'b0;
         end else if (stage1_valid[slot]) begin
-          stage2_difference[slot][axis] <= difference[slot][axis][31:14];
+          stage2_nan[slot][axis] <= stage1_nan[slot][axis];
+          stage2_infinite[slot][axis] <= stage1_infinite[slot][axis];
+          stage2_zero[slot][axis] <= sum_zero[slot][axis];
+          stage2_sign[slot][axis] <= sum_sign[slot][axis];
+          stage2_exponent[slot][axis] <= sum_exponent[slot][axis];
+          stage2_mantissa[slot][axis] <= sum_mantissa[slot][axis];
+          stage2_increment[slot][axis] <= sum_increment[slot][axis];
         end
       end
+
+      // ones below the kept bits pass the rounding carry up, and the low result bits are unused
+      kb_fp32_sub_round u_round (
+        .mode       (2'd0),
+        .nan        (stage2_nan[slot][axis]),
+        .infinite   (stage2_infinite[slot][axis]),
+        .zero       (stage2_zero[slot][axis]),
+        .sign       (stage2_sign[slot][axis]),
+        .exponent   (stage2_exponent[slot][axis]),
+        .mantissa   ({stage2_mantissa[slot][axis], 14'h3FFF}),
+        .increment  (stage2_increment[slot][axis]),
+        .difference (difference[slot][axis])
+      );
     end
   end
 
@@ -189,7 +306,7 @@ module kb_encode
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_quantize_slot
     for (genvar axis = 0; axis < AXES; axis++) begin : g_quantize_axis
       kb_encode_axis u_axis (
-        .difference (stage2_difference[slot][axis]),
+        .difference (difference[slot][axis][31:14]),
         .scale      (scale[axis]),
         .coordinate (coordinate[slot][axis])
       );

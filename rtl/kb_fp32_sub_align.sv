@@ -1,6 +1,16 @@
 module kb_fp32_sub_align (
-  input  logic [31:0] a,
-  input  logic [31:0] b,
+  input  logic        a_sign,
+  input  logic [7:0]  a_exponent,
+  input  logic [23:0] a_significand,
+  input  logic [4:0]  a_trailing,
+  input  logic        a_nan,
+  input  logic        a_infinite,
+  input  logic        b_sign,
+  input  logic [7:0]  b_exponent,
+  input  logic [23:0] b_significand,
+  input  logic [4:0]  b_trailing,
+  input  logic        b_nan,
+  input  logic        b_infinite,
   output logic        nan,
   output logic        infinite,
   output logic        sign,
@@ -10,71 +20,38 @@ module kb_fp32_sub_align (
   output logic [26:0] small_mantissa
 );
 
-  logic        a_sign;
-  logic [7:0]  a_exponent;
-  logic [22:0] a_fraction;
-  logic        b_sign;
-  logic [7:0]  b_exponent;
-  logic [22:0] b_fraction;
-  logic        a_nan;
-  logic        b_nan;
-  logic        a_infinite;
-  logic        b_infinite;
-  logic        a_normal;
-  logic        b_normal;
-  logic [23:0] a_significand;
-  logic [23:0] b_significand;
-  logic [4:0]  a_trailing;
-  logic [4:0]  b_trailing;
+  logic        b_negated;
   logic        swap;
   logic        b_later;
   logic        same_exponent;
-  logic [7:0]  distance_ab;
+  logic [8:0]  distance_ab;
   logic [7:0]  distance_ba;
-  logic [4:0]  shift_ab;
-  logic [4:0]  shift_ba;
-  logic [4:0]  shift;
-  logic [23:0] source;
-  logic [4:0]  source_trailing;
-  logic [25:0] shifted;
-  logic        sticky;
+  logic [4:0][25:0] steps_a;
+  logic [4:0][25:0] steps_b;
+  logic [25:0] shifted_a;
+  logic [25:0] shifted_b;
+  logic        sticky_a;
+  logic        sticky_b;
 
-  // unpack, b negated
-  assign a_sign = a[31];
-  assign a_exponent = a[30:23];
-  assign a_fraction = a[22:0];
-  assign b_sign = ~b[31];
-  assign b_exponent = b[30:23];
-  assign b_fraction = b[22:0];
-
-  // classes
-  assign a_nan = (a_exponent == 8'hFF) && (a_fraction != 23'd0);
-  assign b_nan = (b_exponent == 8'hFF) && (b_fraction != 23'd0);
-  assign a_infinite = (a_exponent == 8'hFF) && (a_fraction == 23'd0);
-  assign b_infinite = (b_exponent == 8'hFF) && (b_fraction == 23'd0);
-  assign a_normal = (a_exponent != 8'd0);
-  assign b_normal = (b_exponent != 8'd0);
-
-  // subnormal inputs are flushed to zero of their sign
-  assign a_significand = a_normal ? {1'b1, a_fraction} : 24'd0;
-  assign b_significand = b_normal ? {1'b1, b_fraction} : 24'd0;
+  // b enters negated
+  assign b_negated = ~b_sign;
 
   // nan and infinity
-  assign nan = a_nan || b_nan || (a_infinite && b_infinite && (a_sign != b_sign));
+  assign nan = a_nan || b_nan || (a_infinite && b_infinite && (a_sign != b_negated));
   assign infinite = a_infinite || b_infinite;
 
   // order by magnitude
   assign swap = {b_exponent, b_significand[22:0]} > {a_exponent, a_significand[22:0]};
-  assign subtract = a_sign != b_sign;
+  assign subtract = a_sign != b_negated;
 
   // an infinite result takes the sign of the infinite operand
   always_comb begin
     if (a_infinite) begin
       sign = a_sign;
     end else if (b_infinite) begin
-      sign = b_sign;
+      sign = b_negated;
     end else if (swap) begin
-      sign = b_sign;
+      sign = b_negated;
     end else begin
       sign = a_sign;
     end
@@ -83,46 +60,37 @@ module kb_fp32_sub_align (
   assign exponent = swap ? b_exponent : a_exponent;
   assign large_mantissa = swap ? b_significand : a_significand;
 
-  // the shifter follows the exponent order alone, so the full magnitude compare only
-  // enters at the last mux; with equal exponents nothing is shifted
-  assign b_later = b_exponent > a_exponent;
-  assign same_exponent = a_exponent == b_exponent;
-  assign distance_ab = a_exponent - b_exponent;
+  // both operands are shifted by their own distance, and the exponent order picks one
+  // at the end, so no compare sits in front of a shifter
+  assign distance_ab = {1'b0, a_exponent} - {1'b0, b_exponent};
   assign distance_ba = b_exponent - a_exponent;
-  assign shift_ab = (distance_ab > 8'd26) ? 5'd27 : distance_ab[4:0];
-  assign shift_ba = (distance_ba > 8'd26) ? 5'd27 : distance_ba[4:0];
-  assign shift = b_later ? shift_ba : shift_ab;
-  assign source = b_later ? a_significand : b_significand;
-  assign shifted = {source, 2'b00} >> shift;
+  assign b_later = distance_ab[8];
+  assign same_exponent = a_exponent == b_exponent;
 
-  // trailing zeros, for the sticky bit
-  always_comb begin
-    a_trailing = 5'd24;
-    for (int i = 23; i >= 0; i--) begin
-      if (a_significand[i]) begin
-        a_trailing = 5'(i);
-      end
-    end
+  // the shifters take the distance from its low bit up, in the order in which the
+  // subtraction delivers its bits
+  assign steps_a[0] = distance_ba[0] ? {1'b0, a_significand, 1'b0} : {a_significand, 2'b00};
+  assign steps_b[0] = distance_ab[0] ? {1'b0, b_significand, 1'b0} : {b_significand, 2'b00};
+
+  for (genvar level = 1; level < 5; level++) begin : g_shift
+    assign steps_a[level] = distance_ba[level] ? steps_a[level-1] >> (1 << level) : steps_a[level-1];
+    assign steps_b[level] = distance_ab[level] ? steps_b[level-1] >> (1 << level) : steps_b[level-1];
   end
 
-  always_comb begin
-    b_trailing = 5'd24;
-    for (int i = 23; i >= 0; i--) begin
-      if (b_significand[i]) begin
-        b_trailing = 5'(i);
-      end
-    end
-  end
+  assign shifted_a = (distance_ba[7:5] != 3'd0) ? 26'd0 : steps_a[4];
+  assign shifted_b = (distance_ab[7:5] != 3'd0) ? 26'd0 : steps_b[4];
 
   // sticky when the shift passes the lowest set bit
-  assign source_trailing = b_later ? a_trailing : b_trailing;
-  assign sticky = ({1'b0, shift} >= {1'b0, source_trailing} + 6'd3) && (source_trailing != 5'd24);
+  assign sticky_a = ({1'b0, distance_ba} >= {4'd0, a_trailing} + 9'd3) && a_significand[23];
+  assign sticky_b = ({1'b0, distance_ab[7:0]} >= {4'd0, b_trailing} + 9'd3) && b_significand[23];
 
   always_comb begin
     if (same_exponent) begin
       small_mantissa = swap ? {a_significand, 3'b000} : {b_significand, 3'b000};
+    end else if (b_later) begin
+      small_mantissa = {shifted_a, sticky_a};
     end else begin
-      small_mantissa = {shifted, sticky};
+      small_mantissa = {shifted_b, sticky_b};
     end
   end
 

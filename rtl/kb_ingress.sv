@@ -76,6 +76,7 @@ module kb_ingress
   logic [35:0] remain;
   logic [31:0] block_start;
   logic [31:0] block_len;
+  logic [32:0] sector_sum;
 
   // stream position
   logic [31:0] sectors_left;
@@ -109,7 +110,8 @@ module kb_ingress
   assign head_free = !head_valid || pop;
 
   // pass sequencing
-  // block_start = p*S by shifts and adds, and L = min(S, max(0, N - p*S)), over four cycles
+  // block_start = p*S by shifts and adds, and L = min(S, max(0, N - p*S)), over four cycles,
+  // then the sector count over one more
   logic [1:0] kind_decode;
 
   always_comb begin
@@ -134,6 +136,7 @@ module kb_ingress
       span <= '0;
       remain <= '0;
       block_len <= 32'b0;
+      sector_sum <= 33'b0;
     end else if (state == SETUP) begin
       pass_kind <= kind_decode;
       partial <= (desc_p[0] ? {2'b0, desc_s} : 34'b0) + (desc_p[1] ? {1'b0, desc_s, 1'b0} : 34'b0);
@@ -146,6 +149,12 @@ module kb_ingress
       end else begin
         block_len <= desc_s;
       end
+      // ceil(L/2) is (L + 1) >> 1, and ceil(L/4) plus the table sectors is (L + 3 + 4 BINS) >> 2
+      case (pass_kind)
+        KIND_ENCODE: sector_sum <= {1'b0, block_len} + 33'd1;
+        KIND_SORT:   sector_sum <= {1'b0, block_len} + 33'd3 + 33'(4 * BINS);
+        default:     sector_sum <= {1'b0, block_len};
+      endcase
     end
   end
 
@@ -171,7 +180,7 @@ module kb_ingress
         end
         SETUP: begin
           step <= step + 3'd1;
-          if (step == 3'd4) begin
+          if (step == 3'd5) begin
             state <= STREAM;
             pass_active <= 1'b1;
             pass_start <= 1'b1;
@@ -200,7 +209,7 @@ module kb_ingress
   // stream counters
   logic setup_last;
 
-  assign setup_last = state == SETUP && step == 3'd4;
+  assign setup_last = state == SETUP && step == 3'd5;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -209,9 +218,9 @@ module kb_ingress
       next_index <= 32'b0;
     end else if (setup_last) begin
       case (pass_kind)
-        KIND_ENCODE: sectors_left <= {1'b0, block_len[31:1]} + {31'b0, block_len[0]};
-        KIND_SORT:   sectors_left <= {2'b0, block_len[31:2]} + {31'b0, |block_len[1:0]} + 32'(BINS);
-        default:     sectors_left <= block_len;
+        KIND_ENCODE: sectors_left <= sector_sum[32:1];
+        KIND_SORT:   sectors_left <= {1'b0, sector_sum[32:2]};
+        default:     sectors_left <= sector_sum[31:0];
       endcase
       table_count <= pass_kind == KIND_SORT ? '0 : TABLE_SECTORS;
       next_index <= block_start;

@@ -38,6 +38,7 @@ module kb_tree
     S_TAKE,
     S_PROMOTE,
     S_ADDRESS,
+    S_EXTENT,
     S_SCALE,
     S_QUANT,
     S_EMIT,
@@ -68,6 +69,8 @@ module kb_tree
   logic [TREE_LEVELS-1:0][3:0]        count;
   logic [TREE_LEVELS-1:0]             opened;
   logic [191:0]                       level0_bounds;
+  logic                               target_fetch;
+  logic [191:0]                       fetched_bounds;
   logic [191:0]                       merge_bounds;
   logic [191:0]                       merge_box;
   logic [191:0]                       merged_bounds;
@@ -115,6 +118,9 @@ module kb_tree
   logic                               aligned_valid;
   logic                               aligned_half;
   logic [2:0]                         aligned_slot;
+  logic                               added_valid;
+  logic                               added_half;
+  logic [2:0]                         added_slot;
   logic                               rounded_valid;
   logic                               rounded_half;
   logic [2:0]                         rounded_slot;
@@ -320,8 +326,20 @@ module kb_tree
     end
   end
 
+  // the running bounds of the level above are read in the cycle before S_CARRY and registered
+  // there, so that no path runs from the memory's read data through the merger to its write data
+  assign target_fetch = !close_root && (target_count != 4'd0) && (((state == S_BOUNDS) && (close_count == 4'd1)) || ((state == S_EMIT) && emit_done));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetched_bounds <= 192'd0;
+    end else if (state == S_CARRY) begin
+      fetched_bounds <= bounds_read_data[191:0];
+    end
+  end
+
   // one merger serves level 0 appends and S_MERGE, which never share a cycle
-  assign merge_bounds = (state == S_MERGE) ? bounds_read_data[191:0] : level0_bounds;
+  assign merge_bounds = (state == S_MERGE) ? fetched_bounds : level0_bounds;
   assign merge_box = (state == S_MERGE) ? node_bounds : hold_box;
 
   kb_tree_merge u_merge (
@@ -406,6 +424,9 @@ module kb_tree
           state <= S_ADDRESS;
         end
         S_ADDRESS: begin
+          state <= S_EXTENT;
+        end
+        S_EXTENT: begin
           state <= S_SCALE;
         end
         S_SCALE: begin
@@ -533,8 +554,8 @@ module kb_tree
     end
   end
 
-  // the extents are aligned in S_TAKE and rounded in S_ADDRESS
-  assign plane_step = (state == S_TAKE) || (state == S_ADDRESS) || (state == S_QUANT);
+  // the extents are aligned in S_TAKE, added in S_ADDRESS and rounded in S_EXTENT
+  assign plane_step = (state == S_TAKE) || (state == S_ADDRESS) || (state == S_EXTENT) || (state == S_QUANT);
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_plane
     kb_tree_plane u_plane (
@@ -570,7 +591,7 @@ module kb_tree
   end
 
   // child reads every other cycle: the read data holds, so minima and maxima load in turn
-  assign issue = ((state == S_SCALE) || (state == S_QUANT)) && (issue_index < close_count) && !issue_wait && !((read_valid || ref_waiting) && !ref_load);
+  assign issue = ((state == S_EXTENT) || (state == S_SCALE) || (state == S_QUANT)) && (issue_index < close_count) && !issue_wait && !((read_valid || ref_waiting) && !ref_load);
   assign last_child = rounded_valid && rounded_half && ({1'b0, rounded_slot} == (close_count - 4'd1));
 
   always_ff @(posedge clk) begin
@@ -602,6 +623,9 @@ module kb_tree
       aligned_valid <= 1'b0;
       aligned_half <= 1'b0;
       aligned_slot <= 3'd0;
+      added_valid <= 1'b0;
+      added_half <= 1'b0;
+      added_slot <= 3'd0;
       rounded_valid <= 1'b0;
       rounded_half <= 1'b0;
       rounded_slot <= 3'd0;
@@ -615,9 +639,12 @@ module kb_tree
       aligned_valid <= load_valid;
       aligned_half <= load_half;
       aligned_slot <= load_slot;
-      rounded_valid <= aligned_valid;
-      rounded_half <= aligned_half;
-      rounded_slot <= aligned_slot;
+      added_valid <= aligned_valid;
+      added_half <= aligned_half;
+      added_slot <= aligned_slot;
+      rounded_valid <= added_valid;
+      rounded_half <= added_half;
+      rounded_slot <= added_slot;
     end
   end
 
@@ -785,9 +812,12 @@ module kb_tree
     sequencer_bounds = 1'b1;
     if ((state == S_OPEN) && (close_level != 4'd0)) begin
       bounds_enable = 1'b1;
-    end else if ((state == S_CARRY) && !close_root) begin
+    end else if (target_fetch) begin
       bounds_enable = 1'b1;
-      bounds_write = (target_count == 4'd0);
+      bounds_address = {2'd0, target_level};
+    end else if ((state == S_CARRY) && !close_root && (target_count == 4'd0)) begin
+      bounds_enable = 1'b1;
+      bounds_write = 1'b1;
       bounds_address = {2'd0, target_level};
     end else if (state == S_MERGE) begin
       bounds_enable = 1'b1;

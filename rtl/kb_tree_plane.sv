@@ -10,6 +10,24 @@ module kb_tree_plane (
   output logic [7:0]  quantized
 );
 
+  logic        origin_sign_in;
+  logic [7:0]  origin_exponent_in;
+  logic [23:0] origin_significand_in;
+  logic [4:0]  origin_trailing_in;
+  logic        origin_nan_in;
+  logic        origin_infinite_in;
+  logic        origin_sign;
+  logic [7:0]  origin_exponent;
+  logic [23:0] origin_significand;
+  logic [4:0]  origin_trailing;
+  logic        origin_nan;
+  logic        origin_infinite;
+  logic        value_sign;
+  logic [7:0]  value_exponent;
+  logic [23:0] value_significand;
+  logic [4:0]  value_trailing;
+  logic        value_nan;
+  logic        value_infinite;
   logic        align_nan;
   logic        align_infinite;
   logic        align_sign;
@@ -26,6 +44,19 @@ module kb_tree_plane (
   logic [7:0]  aligned_exponent;
   logic [23:0] aligned_large;
   logic [26:0] aligned_small;
+  logic        sum_zero;
+  logic        sum_sign;
+  logic [9:0]  sum_exponent;
+  logic [23:0] sum_mantissa;
+  logic        sum_increment;
+  logic        added_round_up;
+  logic        added_nan;
+  logic        added_infinite;
+  logic        added_zero;
+  logic        added_sign;
+  logic [9:0]  added_exponent;
+  logic [23:0] added_mantissa;
+  logic        added_increment;
   logic [31:0] rounded;
   logic        negative;
   logic [7:0]  exponent;
@@ -40,10 +71,60 @@ module kb_tree_plane (
   logic        inexact;
   logic [8:0]  ceiling;
 
+  // the origin holds still from before the first step of a node to its last, so it is
+  // unpacked into registers in the cycles without a step
+  kb_fp32_sub_unpack u_origin (
+    .value       (origin),
+    .sign        (origin_sign_in),
+    .exponent    (origin_exponent_in),
+    .significand (origin_significand_in),
+    .trailing    (origin_trailing_in),
+    .nan         (origin_nan_in),
+    .infinite    (origin_infinite_in)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      origin_sign <= 1'b0;
+      origin_exponent <= 8'd0;
+      origin_significand <= 24'd0;
+      origin_trailing <= 5'd0;
+      origin_nan <= 1'b0;
+      origin_infinite <= 1'b0;
+    end else if (!step) begin
+      origin_sign <= origin_sign_in;
+      origin_exponent <= origin_exponent_in;
+      origin_significand <= origin_significand_in;
+      origin_trailing <= origin_trailing_in;
+      origin_nan <= origin_nan_in;
+      origin_infinite <= origin_infinite_in;
+    end
+  end
+
   // stage 1: exponent compare and alignment
+  kb_fp32_sub_unpack u_value (
+    .value       (value),
+    .sign        (value_sign),
+    .exponent    (value_exponent),
+    .significand (value_significand),
+    .trailing    (value_trailing),
+    .nan         (value_nan),
+    .infinite    (value_infinite)
+  );
+
   kb_fp32_sub_align u_align (
-    .a              (value),
-    .b              (origin),
+    .a_sign         (value_sign),
+    .a_exponent     (value_exponent),
+    .a_significand  (value_significand),
+    .a_trailing     (value_trailing),
+    .a_nan          (value_nan),
+    .a_infinite     (value_infinite),
+    .b_sign         (origin_sign),
+    .b_exponent     (origin_exponent),
+    .b_significand  (origin_significand),
+    .b_trailing     (origin_trailing),
+    .b_nan          (origin_nan),
+    .b_infinite     (origin_infinite),
     .nan            (align_nan),
     .infinite       (align_infinite),
     .sign           (align_sign),
@@ -75,17 +156,55 @@ module kb_tree_plane (
     end
   end
 
-  // stage 2: add, normalize and round toward the outside of the box
+  // stage 2: add, and decide the rounding toward the outside of the box
+  kb_fp32_sub_add u_add (
+    .mode            (aligned_round_up ? 2'd2 : 2'd1),
+    .infinite        (aligned_infinite),
+    .sign            (aligned_sign),
+    .subtract        (aligned_subtract),
+    .exponent        (aligned_exponent),
+    .large_mantissa  (aligned_large),
+    .small_mantissa  (aligned_small),
+    .zero            (sum_zero),
+    .result_sign     (sum_sign),
+    .result_exponent (sum_exponent),
+    .result_mantissa (sum_mantissa),
+    .increment       (sum_increment)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      added_round_up <= 1'b0;
+      added_nan <= 1'b0;
+      added_infinite <= 1'b0;
+      added_zero <= 1'b0;
+      added_sign <= 1'b0;
+      added_exponent <= 10'd0;
+      added_mantissa <= 24'd0;
+      added_increment <= 1'b0;
+    end else if (step) begin
+      added_round_up <= aligned_round_up;
+      added_nan <= aligned_nan;
+      added_infinite <= aligned_infinite;
+      added_zero <= sum_zero;
+      added_sign <= sum_sign;
+      added_exponent <= sum_exponent;
+      added_mantissa <= sum_mantissa;
+      added_increment <= sum_increment;
+    end
+  end
+
+  // stage 3: round and pack
   kb_fp32_sub_round u_round (
-    .mode           (aligned_round_up ? 2'd2 : 2'd1),
-    .nan            (aligned_nan),
-    .infinite       (aligned_infinite),
-    .sign           (aligned_sign),
-    .subtract       (aligned_subtract),
-    .exponent       (aligned_exponent),
-    .large_mantissa (aligned_large),
-    .small_mantissa (aligned_small),
-    .difference     (rounded)
+    .mode       (added_round_up ? 2'd2 : 2'd1),
+    .nan        (added_nan),
+    .infinite   (added_infinite),
+    .zero       (added_zero),
+    .sign       (added_sign),
+    .exponent   (added_exponent),
+    .mantissa   (added_mantissa),
+    .increment  (added_increment),
+    .difference (rounded)
   );
 
   always_ff @(posedge clk) begin
@@ -93,7 +212,7 @@ module kb_tree_plane (
       rounded_up <= 1'b0;
       difference <= 32'd0;
     end else if (step) begin
-      rounded_up <= aligned_round_up;
+      rounded_up <= added_round_up;
       difference <= rounded;
     end
   end
