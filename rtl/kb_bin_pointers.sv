@@ -27,6 +27,7 @@ module kb_bin_pointers
   logic [BINS-1:0]        load_select;
   logic [31:0]            load_value;
   logic [BINS-1:0]        pointer_enable;
+  logic [BINS-1:0][31:0]  counted_pointer;
 
   // table sector operands
   // the running total and the start value stay in carry-save form because the last table
@@ -92,6 +93,24 @@ module kb_bin_pointers
     end
   end
 
+  // The count adds into the low three bits only. The upper bits take a carry select whose
+  // increment is written as a log-depth prefix, which synthesis keeps shallower than the plain sum.
+  for (genvar b = 0; b < BINS; b++) begin : g_bin
+    logic [3:0]       low_sum;
+    logic [5:0][28:0] ones_below;
+
+    assign low_sum = {1'b0, bin_pointer[b][2:0]} + {1'b0, count[b]};
+    assign ones_below[0] = {bin_pointer[b][30:3], 1'b1};
+
+    for (genvar level = 1; level < 6; level++) begin : g_level
+      localparam int DISTANCE = 1 << (level - 1);
+      assign ones_below[level] = ones_below[level-1] & {ones_below[level-1][28-DISTANCE:0], {DISTANCE{1'b1}}};
+    end
+
+    assign counted_pointer[b][31:3] = low_sum[3] ? (bin_pointer[b][31:3] ^ ones_below[5]) : bin_pointer[b][31:3];
+    assign counted_pointer[b][2:0] = low_sum[2:0];
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < BINS; b++) begin
       if (rst) begin
@@ -100,7 +119,7 @@ module kb_bin_pointers
         if (load_select[b]) begin
           bin_pointer[b] <= load_value;
         end else begin
-          bin_pointer[b] <= bin_pointer[b] + 32'(count[b]);
+          bin_pointer[b] <= counted_pointer[b];
         end
       end
     end

@@ -350,7 +350,7 @@ module kb_encode
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       enc_req[slot] = {OP_STORE64, stage3_address[slot], 2'b00, stage3_code[slot], stage3_index[slot]};
-      ev_bin[slot] = {desc_p, stage3_code[slot][4:0]};
+      ev_bin[slot] = 8'({desc_p, stage3_code[slot][RADIX_BITS-1:0]});
     end
   end
 

@@ -34,7 +34,6 @@ module kb_histogram
   logic                               counting;
   logic                               active_sram;
   logic                               counting_start;
-  logic [1:0]                         zero_table;
   logic [1:0]                         drain_table;
 
   logic                               reset_clearing;
@@ -56,7 +55,9 @@ module kb_histogram
   logic [COUNTERS-1:0]                candidates;
   logic                               candidate_found;
   logic [INDEX_BITS-1:0]              candidate_index;
+  logic [COUNTERS-1:0]                candidate_onehot;
   logic [INDEX_BITS-1:0]              work_index;
+  logic [COUNTERS-1:0]                work_select;
   logic                               selected_written;
   logic [6:0]                         selected_count;
 
@@ -75,7 +76,7 @@ module kb_histogram
   logic                               drain_finish;
   logic                               drain_valid;
   logic                               sum_valid;
-  logic [INDEX_BITS-1:0]              sum_index;
+  logic [ADDR_BITS-1:0]               sum_address;
   logic [6:0]                         sum_count;
   logic                               sum_written;
   logic [31:0]                        drain_sum;
@@ -96,12 +97,19 @@ module kb_histogram
   logic [SECTOR_BITS-1:0]             zero_next_sector;
   logic [3:0]                         zero_remaining;
   logic [3:0]                         zero_left;
+  logic [3:0]                         store_left;
   logic [SLOTS-1:0]                   zero_load;
   logic [SLOTS-1:0][1:0]              zero_store;
   logic [SLOTS-1:0]                   drain_load;
   logic [SLOTS-1:0]                   slot_free;
-  logic [11:0]                        table_offset;
-  logic [ADDR_BITS-1:0]               sector_address;
+  logic [1:0]                         zero_table_start;
+  logic [ADDR_BITS-1:0]               zero_address;
+  logic [11:0]                        zero_offset_start;
+  logic [ADDR_BITS-1:5]               zero_address_next;
+  logic [3:0][5:0]                    zero_low;
+  logic [3:0][ADDR_BITS-1:0]          zero_store_address;
+  logic [11:0]                        drain_offset;
+  logic [ADDR_BITS-1:0]               drain_address;
   logic [SLOTS-1:0]                   slot_add;
   logic [SLOTS-1:0][ADDR_BITS-1:0]    slot_address;
   logic [SLOTS-1:0][31:0]             slot_value;
@@ -130,12 +138,10 @@ module kb_histogram
     if (rst) begin
       counting <= 1'b0;
       active_sram <= 1'b0;
-      zero_table <= '0;
       drain_table <= '0;
     end else if (pass_start) begin
       counting <= counting_start;
       active_sram <= pass_number[0];
-      zero_table <= 2'((pass_number + 4'd2) % 4'd3);
       drain_table <= 2'((pass_number + 4'd1) % 4'd3);
     end
   end
@@ -170,26 +176,35 @@ module kb_histogram
   end
 
   // index under work
-  // the flush engine and the drain never run together and share this register and its decoder
+  // The flush engine and the drain never run together and share these registers. The choice is
+  // also held one-hot, so no index decoder sits between it and the next choice.
   always_ff @(posedge clk) begin
     if (rst) begin
       work_index <= '0;
+      work_select <= '0;
     end else if (flush_choose || drain_choose) begin
       work_index <= candidate_index;
+      work_select <= candidate_onehot;
     end
   end
 
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
-      select_onehot[i] = work_index == INDEX_BITS'(i);
+      select_onehot[i] = work_select[i];
       flush_subtract[i] = flush_read && select_onehot[i];
       written_set[i] = flush_write && select_onehot[i];
       drain_clear[i] = drain_valid && select_onehot[i];
     end
   end
 
-  assign selected_written = written[work_index];
-  assign selected_count = accumulator[work_index];
+  always_comb begin
+    selected_written = 1'b0;
+    selected_count = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      selected_written = selected_written | (written[i] && select_onehot[i]);
+      selected_count = selected_count | (select_onehot[i] ? accumulator[i] : 7'd0);
+    end
+  end
 
   // pre-accumulators
   always_comb begin
@@ -254,9 +269,10 @@ module kb_histogram
   kb_lowest_set #(
     .WIDTH (COUNTERS)
   ) u_lowest_set (
-    .bits  (candidates),
-    .found (candidate_found),
-    .index (candidate_index)
+    .bits   (candidates),
+    .found  (candidate_found),
+    .index  (candidate_index),
+    .onehot (candidate_onehot)
   );
 
   // flush engine
@@ -332,11 +348,11 @@ module kb_histogram
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sum_index <= '0;
+      sum_address <= '0;
       sum_count <= '0;
       sum_written <= 1'b0;
     end else if (drain_valid) begin
-      sum_index <= work_index;
+      sum_address <= drain_address;
       sum_count <= selected_count;
       sum_written <= selected_written;
     end
@@ -417,20 +433,57 @@ module kb_histogram
     zero_left = zeroing ? zero_remaining : 4'b0000;
     for (int j = 0; j < SLOTS; j++) begin
       zero_load[j] = 1'b0;
-      zero_store[j] = '0;
       if (slot_free[j] && (zero_left != 4'b0000) && zero_lane[j]) begin
         zero_load[j] = 1'b1;
-        for (int m = 3; m >= 0; m--) begin
-          if (zero_left[m]) begin
-            zero_store[j] = 2'(m);
-          end
+        zero_left = zero_left & (zero_left - 4'd1);
+      end
+    end
+  end
+
+  // the same order without the zeroing term, for the address choice only, which zero_load
+  // already qualifies
+  always_comb begin
+    store_left = zero_remaining;
+    for (int j = 0; j < SLOTS; j++) begin
+      zero_store[j] = '0;
+      for (int m = 3; m >= 0; m--) begin
+        if (store_left[m]) begin
+          zero_store[j] = 2'(m);
         end
-        zero_left[zero_store[j]] = 1'b0;
+      end
+      if (slot_free[j] && zero_lane[j]) begin
+        store_left[zero_store[j]] = 1'b0;
       end
     end
   end
 
   assign zero_next_sector = zero_sector + SECTOR_BITS'(desc_pcount);
+  assign zero_table_start = 2'((pass_number + 4'd2) % 4'd3);
+
+  // sector address and its upper bits plus one, both registered, so a store address is a choice
+  // between registers without an add
+  assign zero_offset_start = {zero_table_start, 10'd0} | {4'd0, desc_p, 5'd0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      zero_address <= '0;
+      zero_address_next <= '0;
+    end else if (pass_start) begin
+      zero_address <= desc_table_base + ADDR_BITS'(zero_offset_start);
+      zero_address_next <= desc_table_base[ADDR_BITS-1:5] + (ADDR_BITS-5)'(zero_offset_start[11:5]) + (ADDR_BITS-5)'(1);
+    end else if (zeroing && (zero_left == 4'b0000)) begin
+      zero_address <= zero_address + ADDR_BITS'({desc_pcount, 5'd0});
+      zero_address_next <= zero_address_next + (ADDR_BITS-5)'(desc_pcount);
+    end
+  end
+
+  // the four stores of the sector
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      zero_low[m] = {1'b0, zero_address[4:0]} + {1'b0, 2'(m), 3'b000};
+      zero_store_address[m] = {zero_low[m][5] ? zero_address_next : zero_address[ADDR_BITS-1:5], zero_low[m][4:0]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -463,16 +516,9 @@ module kb_histogram
     end
   end
 
-  // table address, shared by zeroing and drain
-  always_comb begin
-    if (zeroing) begin
-      table_offset = {zero_table, 10'd0} + 12'(zero_sector) * 12'd32;
-    end else begin
-      table_offset = {drain_table, 10'd0} + 12'(sum_index % INDEX_BITS'(BINS)) * 12'd32 + 12'(sum_index / INDEX_BITS'(BINS)) * 12'd4;
-    end
-  end
-
-  assign sector_address = desc_table_base + ADDR_BITS'(table_offset);
+  // drained word's table address, registered with its sum
+  assign drain_offset = {drain_table, 10'd0} + 12'(work_index % INDEX_BITS'(BINS)) * 12'd32 + 12'(work_index / INDEX_BITS'(BINS)) * 12'd4;
+  assign drain_address = desc_table_base + ADDR_BITS'(drain_offset);
 
   // output registers, one per lane
   always_ff @(posedge clk) begin
@@ -498,10 +544,10 @@ module kb_histogram
       end else if (zero_load[j] || drain_load[j]) begin
         slot_add[j] <= drain_load[j];
         if (drain_load[j]) begin
-          slot_address[j] <= sector_address;
+          slot_address[j] <= sum_address;
           slot_value[j] <= drain_sum;
         end else begin
-          slot_address[j] <= sector_address + ADDR_BITS'({zero_store[j], 3'b000});
+          slot_address[j] <= zero_store_address[zero_store[j]];
           slot_value[j] <= '0;
         end
       end

@@ -32,9 +32,9 @@ module kb_scatter
 
   logic [KEYS-1:0]                    decode_valid;
   logic [KEYS-1:0][63:0]              decode_key;
-  logic [KEYS-1:0][RADIX_BITS-1:0]    decode_digit;
   logic [KEYS-1:0][RADIX_BITS-1:0]    decode_next_digit;
   logic [KEYS-1:0][1:0]               decode_rank;
+  logic [KEYS-1:0][BINS-1:0]          decode_select;
   logic [BINS-1:0][2:0]               count;
 
   logic [BINS-1:0][31:0]              bin_pointer;
@@ -44,11 +44,17 @@ module kb_scatter
   logic [KEYS-1:0][63:0]              index_key;
   logic [KEYS-1:0][RADIX_BITS-1:0]    index_next_digit;
   logic [KEYS-1:0][31:0]              element_index;
+  logic [KEYS-1:0][31:0]              snapshot;
 
   logic [ADDR_BITS-1:0]               out_base;
   logic [BLOCKS-1:1][34:0]            block_boundary;
   logic                               counting_pass;
+  logic [KEYS-1:0][BLOCKS-1:1]        reached;
   logic [KEYS-1:0][2:0]               block;
+
+  logic [KEYS-1:0]                    event_pending;
+  logic [KEYS-1:0][BLOCKS-1:1]        block_reached;
+  logic [KEYS-1:0][RADIX_BITS-1:0]    event_next_digit;
 
   logic [KEYS-1:0][ADDR_BITS-1:0]     req_address;
   logic [KEYS-1:0][63:0]              req_key;
@@ -108,14 +114,18 @@ module kb_scatter
   always_ff @(posedge clk) begin
     if (rst) begin
       decode_key <= '0;
-      decode_digit <= '0;
       decode_next_digit <= '0;
       decode_rank <= '0;
+      decode_select <= '0;
     end else if (key_valid) begin
       decode_key <= key;
-      decode_digit <= digit;
       decode_next_digit <= next_digit;
       decode_rank <= rank;
+      for (int i = 0; i < KEYS; i++) begin
+        for (int b = 0; b < BINS; b++) begin
+          decode_select[i][b] <= digit[i] == RADIX_BITS'(b);
+        end
+      end
     end
   end
 
@@ -133,6 +143,16 @@ module kb_scatter
   );
 
   // pointer snapshot plus rank
+  // the digit reaches this stage decoded, so the snapshot is a single and-or level
+  always_comb begin
+    for (int i = 0; i < KEYS; i++) begin
+      snapshot[i] = '0;
+      for (int b = 0; b < BINS; b++) begin
+        snapshot[i] = snapshot[i] | (decode_select[i][b] ? bin_pointer[b] : 32'd0);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       index_valid <= '0;
@@ -150,7 +170,7 @@ module kb_scatter
       index_key <= decode_key;
       index_next_digit <= decode_next_digit;
       for (int i = 0; i < KEYS; i++) begin
-        element_index[i] <= bin_pointer[decode_digit[i]] + 32'(decode_rank[i]);
+        element_index[i] <= snapshot[i] + 32'(decode_rank[i]);
       end
     end
   end
@@ -170,26 +190,23 @@ module kb_scatter
     end
   end
 
-  // destination block by comparison with q*S
+  // destination block, compared with q*S beside the address add
   always_comb begin
     for (int i = 0; i < KEYS; i++) begin
-      block[i] = '0;
       for (int q = 1; q < BLOCKS; q++) begin
-        if (35'(element_index[i]) >= block_boundary[q]) begin
-          block[i] = 3'(q);
-        end
+        reached[i][q] = (block_boundary[q][34:32] == 3'd0) && (element_index[i] >= block_boundary[q][31:0]);
       end
     end
   end
 
-  // requests and events
+  // requests
   always_ff @(posedge clk) begin
     if (rst) begin
       sc_req_valid <= '0;
-      ev_valid <= '0;
+      event_pending <= '0;
     end else if ((index_valid != '0) || (sc_req_valid != '0)) begin
       sc_req_valid <= index_valid;
-      ev_valid <= counting_pass ? index_valid : '0;
+      event_pending <= counting_pass ? index_valid : '0;
     end
   end
 
@@ -197,12 +214,46 @@ module kb_scatter
     if (rst) begin
       req_address <= '0;
       req_key <= '0;
-      ev_bin <= '0;
+      block_reached <= '0;
+      event_next_digit <= '0;
     end else if (index_valid != '0) begin
       req_key <= index_key;
+      block_reached <= reached;
+      event_next_digit <= index_next_digit;
       for (int i = 0; i < KEYS; i++) begin
         req_address[i] <= out_base + ADDR_BITS'({element_index[i], 3'b000});
-        ev_bin[i] <= 8'({block[i], index_next_digit[i]});
+      end
+    end
+  end
+
+  // events
+  // Events leave one edge after their requests, so the block compare ends in a register. The
+  // histogram's stall level allows for the extra sector in flight.
+  always_comb begin
+    for (int i = 0; i < KEYS; i++) begin
+      block[i] = '0;
+      for (int q = 1; q < BLOCKS; q++) begin
+        if (block_reached[i][q]) begin
+          block[i] = 3'(q);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_valid <= '0;
+    end else if ((event_pending != '0) || (ev_valid != '0)) begin
+      ev_valid <= event_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_bin <= '0;
+    end else if (event_pending != '0) begin
+      for (int i = 0; i < KEYS; i++) begin
+        ev_bin[i] <= 8'({block[i], event_next_digit[i]});
       end
     end
   end
@@ -213,6 +264,6 @@ module kb_scatter
     end
   end
 
-  assign unit_active = tbl_valid || key_valid || table_active || (decode_valid != '0) || (index_valid != '0) || (sc_req_valid != '0);
+  assign unit_active = tbl_valid || key_valid || table_active || (decode_valid != '0) || (index_valid != '0) || (sc_req_valid != '0) || (event_pending != '0) || (ev_valid != '0);
 
 endmodule
