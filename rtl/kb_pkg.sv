@@ -4,7 +4,7 @@ package kb_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // radix
-  parameter int RADIX_BITS = 5;
+  parameter int RADIX_BITS = 4;
   parameter int BINS = 1 << RADIX_BITS;
   parameter int CODE_BITS = 30;
   parameter int SORT_PASSES = (CODE_BITS + RADIX_BITS - 1) / RADIX_BITS;

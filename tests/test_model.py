@@ -475,7 +475,9 @@ class CaseFiles(unittest.TestCase):
                     self.assertIn(fields[1], "123")
                     self.assertEqual((len(fields[2]), len(fields[3])), (11, 16))
                 elif fields[0] == "W":
-                    expected = {0: (keys + 1) // 2, 7: keys}.get(number, 32 + (keys + 3) // 4)
+                    bins = 1 << gen_cases.RADIX_BITS
+                    tree = -(-model.CODE_BITS // gen_cases.RADIX_BITS) + 1
+                    expected = {0: (keys + 1) // 2, tree: keys}.get(number, bins + (keys + 3) // 4)
                     self.assertEqual(sectors, expected, "%s pass %d" % (name, number))
 
 
