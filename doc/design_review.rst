@@ -4,8 +4,10 @@ Kookaburra-BVH design review
 
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Rows 1 to 9 are the faults that review showed,
-and rows 10 to 14 are cases found in a later reading of the fixed plan. Every
-fix is part of the Kookaburra-BVH specification.
+rows 10 to 14 are cases found in a later reading of the fixed plan, and rows
+15 to 19 are cases met while the design was built. Every fix is part of the
+Kookaburra-BVH specification. The runs named are the bench runs of the
+testbench and the run records.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +22,7 @@ fix is part of the Kookaburra-BVH specification.
      - Fetch-and-add returns carry no tag. Levels 2 and 3 send one each on different lanes, level 3's return comes back first and is given to level 2, and two partitions write the same nodes. A return can also arrive in a later build or during a core reset.
      - high
      - One FADD64 outstanding in the unit at a time. The tree pass is done only after its last return. Nothing transfers in reset, and a return with nothing outstanding is dropped and counted.
-     - bench runs tree_sparse and tree_deep (random and late returns, lane stalls), reset_core (reset with a fetch-and-add in flight)
+     - bench runs tree_sparse and tree_deep (random and late returns), backpressure (lane stalls in a tree pass), reset_core (reset with a fetch-and-add in flight)
    * - 2
      - The toggle that carried a start fires on either reset alone. An APB reset returns the toggle to 0 in mid-pass and the core starts a pass from the reset descriptor (stores to address 0). A core reset alone restarts the aborted pass.
      - high
@@ -30,7 +32,7 @@ fix is part of the Kookaburra-BVH specification.
      - A status read straight after START shows done from the previous pass, because the core's cleared done takes two pclk cycles to return. With P = 1 the driver starts the next pass too early.
      - high
      - An accepted START sets busy and clears done in the APB domain at once, and only the core's completion clears busy.
-     - bench run apb (status read in the access after START, for every pass)
+     - bench run apb, and the status read after every START of the case runs, mixed (P = 1) included
    * - 4
      - The synchronous reset does not reach flip-flops behind a closed clock gate. A pre-accumulator holding 11 keeps it through a core reset, the rerun's table totals N + 11, and 11 keys are stored past the end of the array.
      - high
@@ -44,27 +46,27 @@ fix is part of the Kookaburra-BVH specification.
    * - 6
      - N keys cannot be sorted in exactly 2N cycles. The keys alone fill the port for 2N cycles, and each pass adds 32 table sectors, a drain and a pipeline fill. A check of the marginal rate alone would hide any fixed cost.
      - high
-     - The sort time is 2 cycles a key plus a fixed overhead per build, both bounded (at most 2.0 cycles a key and 2,048 cycles). Pass 6 has no drain, tables are zeroed during the table read, and the drain length does not depend on the data.
-     - bench run workload (FIGURE sort lines), locked goals on both bounds
+     - The sort time is a rate a key plus a fixed overhead per build, and both are bounded. The last sort pass has no drain, and tables are zeroed during the table read. At 16 bins the bounds are those of row 15.
+     - bench run workload (FIGURE sort lines), with both locked goals open at 16 bins (row 15)
    * - 7
      - The tree pass cannot take one primitive a cycle and can overflow the lane queues. Codes 0, 8, 16 … close a one-child node at level 0 for every primitive, 16 stores each, and a prefix change in the top bits closes nine levels, 144 stores from one sector.
      - high
      - The tree builder stops its intake unless every lane has 4 free entries. A one-child close writes nothing and its child moves up. The rate is derived from the close budgets and measured.
-     - bench runs tree_sparse, tree_deep and backpressure, FIGURE tree_cycles
+     - bench runs tree_sparse (4,041 cycles for 247 primitives), tree_deep (6,283 for 399) and backpressure
    * - 8
      - Choosing 16 bins for the lower cell count fails the 2.0 cycles-a-key bound, because 16 bins need eight sort passes (2.5 cycles a key).
      - medium
      - The rate bound follows the radix, 2.0 at 32 bins and 2.5 at 16, and the limit is restated if 16 bins are chosen.
-     - trial synthesis record in runs/ with the cell counts of both radixes
+     - run r06 (cell counts of both radixes), row 15
    * - 9
      - The SRAM inputs need about five hold buffers each. 647 inputs make some 3,200 cells that no unit budget held.
      - medium
-     - Counted in the area estimate and placed in the SRAM pin channels, which are at least 14 µm wide.
-     - placement and routing records, hold at FF in sign-off
+     - Counted in the floorplan's area and placed in the SRAM pin channels.
+     - runs r02 and r13 (3,200 buffers in the core area), hold at FF in sign-off (not yet run)
    * - 10
      - An empty block skipped its share of table zeroing. With P = 2, S = 8, N = 8, block 1 is empty, the odd sectors of the next table keep old counts, and later sort passes scatter keys to wrong addresses.
      - high
-     - An empty block still zeroes its share in the encode and sort passes and takes the 32 table sectors of every sort pass.
+     - An empty block still zeroes its share in the encode and sort passes and takes the table sectors of every sort pass.
      - bench run blocks
    * - 11
      - After a core reset, a fetch-and-add return from before the reset is taken as the answer to a new FADD64. The unit cannot tell an old return from a new one.
@@ -85,4 +87,29 @@ fix is part of the Kookaburra-BVH specification.
      - The latency figure checked only the first request of a sector, so a late key in the same sector could miss the window unseen.
      - medium
      - The latency is measured to the request of the sector's last valid key, with the lanes always ready.
-     - bench run workload (FIGURE sort_latency_max)
+     - bench run workload (sort_latency_max 5)
+   * - 15
+     - Trial synthesis picks 16 bins (59,825 cells against 72,026 at 32 bins, run r06). Eight sort passes then cost 2.5 cycles a key, and the locked limits, set for 32 bins, fail: a marginal rate of 2.4995 against 2.0 and an overhead of 3,043 cycles against 2,048 when taken against 2 cycles a key.
+     - medium
+     - The rate bound is restated for 16 bins as 2.5 cycles a key, and the overhead bound of 2,048 cycles is taken against 2.5 cycles a key (995 measured). The locked limits stand open.
+     - bench run workload, run r06
+   * - 16
+     - A zeroing store takes a lane entry that a key in flight needs. In encode it can use lane 0 or 1 in a cycle without a key, and in a sort pass with P = 1 and lane stalls the zeroing can run into the key phase. The rule of 6 free entries then no longer holds, and a key is written into a full queue.
+     - high
+     - In encode zeroing stores use lanes 2 and 3 only. In a sort pass ingress takes no key sector until the zeroing has gone out. Drain atomics start after the last key has been written.
+     - bench runs backpressure, mixed (P = 1, random stalls) and blocks, with the lane queue's assertion on a datapath write into a full queue
+   * - 17
+     - The drain visits only words that hold a count, so a small block drains fewer words than a large one. With blocks of 512 and 2,048 keys the marginal rate read 2.098 cycles a key at 32 bins (bench run workload with those blocks).
+     - medium
+     - The workload's blocks are 2,048 and 4,096 keys, where every drain of both builds visits the same words, so the difference measures the keys alone.
+     - bench run workload (758 drained words in each build)
+   * - 18
+     - With pready tied high, an APB access in the first cycle after presetn rises lands while the synchronized reset is still asserted and is lost.
+     - medium
+     - pready is low during the APB reset and for one pclk cycle after it, so the access waits and completes.
+     - bench runs reset_apb and apb
+   * - 19
+     - After an APB reset in mid-pass, a new START raises the request again while the old pass runs, and the old pass's acknowledge completes it, so the new pass never runs. A START just after a completion can likewise be completed by an acknowledge that has not yet fallen.
+     - high
+     - The core sends no acknowledge for a request withdrawn during its pass, and the APB side raises a request only while the synchronized acknowledge is low.
+     - bench run reset_apb

@@ -29,7 +29,7 @@ The driver places the following regions so that none overlaps another.
      - 8·N bytes
      - 8 bytes. Keys after every odd sort pass.
    * - histogram tables (table_base)
-     - 3 × 1,024 bytes
+     - 3 × 1,024 bytes, of which the first 512 of each are used
      - 32 bytes. Three tables that rotate by pass.
    * - level counters (counter_base)
      - 16 × 8 bytes
@@ -62,9 +62,9 @@ the others.
    of the node pool.
 4. Encode. Set up each read engine for the encode stream, write START = 0 in
    every partition, wait until all show done, and fence memory.
-5. Sort. For k = 1 to 6, set up the read engines for pass k, write START = k,
+5. Sort. For k = 1 to 8, set up the read engines for pass k, write START = k,
    wait until all show done, and fence memory.
-6. Tree. Set up the read engines for the tree stream, write START = 7, wait
+6. Tree. Set up the read engines for the tree stream, write START = 9, wait
    until all show done, and fence memory.
 7. Join the roots (see below).
 
@@ -90,11 +90,11 @@ Table zeroing
 
 Each of the three tables must be zero before the pass that adds into it.
 The driver zeroes table 1 before the encode pass. From then on, during pass
-k (k = 0 to 5) partition p zeroes every sector c of table (k+2) mod 3 with
-c mod P = p, so the P partitions together zero the whole table. Empty blocks
-take their share too. Pass 5 zeroes table 1 and pass 6 adds nothing, so
-table 1 is already zero after a complete build. The driver zeroes it before
-every build all the same, in case the previous build was cut short.
+k (k = 0 to 7) partition p zeroes every sector c (0 to 15) of table
+(k+2) mod 3 with c mod P = p, so the P partitions together zero the whole
+table. Empty blocks take their share too. Pass 8 neither adds nor zeroes, so
+after a complete build table 1 still holds the counts added in pass 6, and
+the driver must zero it before every build.
 
 Counters and chunks
 -------------------
@@ -131,9 +131,9 @@ block (L = 0) takes only the table sectors of the sort passes.
      - Sectors, in order
    * - 0
      - ceil(L/2) centroid sectors, sector j holding centroids p·S + 2j and p·S + 2j + 1
-   * - k = 1 to 6
-     - the 32 sectors of table k mod 3 in bin order 0 to 31, then ceil(L/4) key sectors holding positions p·S to p·S + L − 1 of key_base (k odd) or alt_base (k even)
-   * - 7
+   * - k = 1 to 8
+     - the 16 sectors of table k mod 3 in bin order 0 to 15, then ceil(L/4) key sectors holding positions p·S to p·S + L − 1 of key_base (k odd) or alt_base (k even)
+   * - 9
      - L primitive sectors, sector j holding the box of the primitive named by key p·S + j of the sorted array at key_base, followed by that key
 
 The slots past the end of a block in its last sector may hold anything. The

@@ -103,7 +103,7 @@ Ports
      - out
      - 1
      - pclk
-     - low during APB reset and until the fifth pclk edge after it, high otherwise
+     - low during APB reset and for one pclk cycle after it, high otherwise
    * - pslverr
      - out
      - 1
@@ -151,8 +151,9 @@ in the integration notes, one per transfer. rr_ready is driven from a
 register and is low while the core is in reset, outside a pass, in a tree
 pass while the builder's input buffer is full, and in the encode and sort
 passes whenever a sector might not fit (see the specification, section Lane
-queues and rr_ready) or the histogram stalls. The source must keep a
-presented data sector until it transfers, except as stated below.
+queues and rr_ready) or the histogram stalls. In a sort pass it is also low
+for key sectors until the pass's table zeroing has gone out. The source must
+keep a presented data sector until it transfers, except as stated below.
 
 Fetch-and-add returns
 ---------------------
@@ -249,8 +250,12 @@ Lane assignment
      - lane i
    * - sort key in sector slot i (0 to 3)
      - lane i
-   * - table zeroing store, drain ADD32
-     - any lane with room, while no key request in flight can need that entry
+   * - table zeroing store, encode pass
+     - lane 2 or 3, whichever has room
+   * - table zeroing store, sort pass
+     - any lane with room. No key sector is taken until the pass's last zeroing store has left the histogram.
+   * - drain ADD32
+     - any lane with room, after the last key request of the pass has been written
    * - node store m (0 to 15)
      - lane m mod 4
    * - FADD64
@@ -315,11 +320,12 @@ returns can meet on one address or resource is listed below.
 Registers
 =========
 
-The register port is APB with 32-bit registers. pready is low while presetn
-is low and rises after the fifth rising pclk edge at which presetn is
-sampled high, so the earliest access after an APB reset completes at the
-sixth edge. Two edges go to the reset synchronizer, two to refilling the
-synchronized status from the core and one to the registered reply. An access
+The register port is APB with 32-bit registers. pready is low while the
+synchronized APB reset is asserted and rises after the third rising pclk
+edge at which presetn is sampled high, so the earliest access after an APB
+reset completes at the fourth edge. Two edges go to the reset synchronizer
+and one to the registered reply. The status synchronizers have no reset, so
+core_ready and core_active are valid in the first cycle after it. An access
 that meets the end of an APB reset therefore waits and then completes
 normally, and pready is high at all other times. prdata and pslverr come from
 registers loaded in the setup phase. An access to an address not
@@ -349,7 +355,7 @@ Map
      - START
      - WO
      - reads 0
-     - [3:0] pass to start
+     - [3:0] pass to start: 0 encode, 1 to 8 sort, 9 tree
    * - 0x008
      - STATUS
      - RO
@@ -507,7 +513,7 @@ changed, when any of the following holds:
 * p ≥ P,
 * N > P·S,
 * the pass is the tree pass and chunk_nodes is 0,
-* the pass number is greater than SORT_PASSES + 1 (7 at 32 bins).
+* the pass number is greater than 9 (SORT_PASSES + 1 at 16 bins).
 
 An accepted START clears done, aborted and refused, sets busy, records the
 pass and raises the start request to the core. START does not check the
@@ -611,12 +617,12 @@ key_base in even ones, at 8 times the element index.
 Histogram table
 ---------------
 
-Table t (0, 1, 2) occupies 1,024 bytes at table_base + 1024·t. Sector c (0
-to 31) at offset 32·c holds G[q][c] for q = 0 to 7 as 32-bit words at offset
-4·q, where G[q][c] is the number of keys of block q of the pass that reads
-the table with digit c. Words q ≥ P are 0. The drain of pass k adds into table (k+1) mod 3 at
-32·c + 4·q. Zeroing of sector c is four STORE64 of 0 at 32·c + 8·m, m = 0 to
-3.
+Table t (0, 1, 2) starts at table_base + 1024·t. Sector c (0 to 15) at
+offset 32·c holds G[q][c] for q = 0 to 7 as 32-bit words at offset 4·q,
+where G[q][c] is the number of keys of block q of the pass that reads the
+table with digit c. Only the first 512 bytes of a table are used. Words
+q ≥ P are 0. The drain of pass k adds into table (k+1) mod 3 at 32·c + 4·q.
+Zeroing of sector c is four STORE64 of 0 at 32·c + 8·m, m = 0 to 3.
 
 Primitive sector (tree input)
 -----------------------------
@@ -669,7 +675,8 @@ Level counters
 
 The counter of tree level L (0 to 15) is a 64-bit word at
 counter_base + 8·L, holding the next free node index of the pool. Each FADD64
-adds chunk_nodes and returns the first index of the reserved chunk. A level
-reserves chunks only once a record has been appended to it in the pass, and
-holds at most two, so a tree pass may leave up to two unused chunks a level. The final
-counter values are not part of the result.
+adds chunk_nodes and returns the first index of the reserved chunk, of
+which the unit uses bits 36:0. A level reserves chunks only once a record
+has been appended to it in the pass, and holds at most two, so a tree pass
+may leave up to two unused chunks a level. The final counter values are not
+part of the result.
