@@ -575,14 +575,15 @@ module kb_histogram
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) overflow == '0);
-  assert property (@(posedge clk) disable iff (rst) !pass_start || ((written == '0) && (visit == '0)));
-  assert property (@(posedge clk) disable iff (rst) !pass_start || hist_clear_done);
-  assert property (@(posedge clk) disable iff (rst) !((flush_read && flush_write) || (flush_read && drain_valid) || (flush_write && drain_valid)));
-  assert property (@(posedge clk) disable iff (rst) !reset_clearing || !(flush_read || flush_write || drain_valid || pass_clearing));
-  assert property (@(posedge clk) disable iff (rst) !drain_valid || visit[work_index]);
-  assert property (@(posedge clk) disable iff (rst) !drain_mode || (event_valid == '0));
-  assert property (@(posedge clk) disable iff (rst) !sum_valid || (slot_free != '0));
-  assert property (@(posedge clk) disable iff (rst) !zeroing || (desc_pcount != 4'd0));
+  // checks wait for a defined reset, so a four-state start does not trip them
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) overflow == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !pass_start || ((written == '0) && (visit == '0)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !pass_start || hist_clear_done);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !((flush_read && flush_write) || (flush_read && drain_valid) || (flush_write && drain_valid)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !reset_clearing || !(flush_read || flush_write || drain_valid || pass_clearing));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !drain_valid || visit[work_index]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !drain_mode || (event_valid == '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !sum_valid || (slot_free != '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !zeroing || (desc_pcount != 4'd0));
 
 endmodule

@@ -123,9 +123,9 @@ module kb_lane_queue
   assign free = 4'(QUEUE_DEPTH) - {3'd0, head_valid} - {1'b0, body_count};
 
   // a datapath write is never refused, so it needs a free entry or a head that leaves
-  datapath_room: assert property (@(posedge clk) rst || !dp_valid || !full || out_ready);
+  datapath_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !dp_valid || !full || out_ready);
 
   // the lanes take an empty head for an empty queue
-  head_first: assert property (@(posedge clk) rst || head_valid || (body_count == 3'd0));
+  head_first: assert property (@(posedge clk) disable iff (rst !== 1'b0) head_valid || (body_count == 3'd0));
 
 endmodule
