@@ -1,0 +1,60 @@
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the SRAMs have a typical view only, so they take a wider derate than the cells
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7*]
+
+# mode
+# scan_en high selects the scan input of every scan flop and opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+# test_mode high takes the domain resets straight from rst_n and presetn
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set apb_clock [at_mean_arrival pclk]
+
+# core ports
+set core_inputs [get_ports {rr_valid rr_atomic rr_data* st*_ready rst_n scan_en test_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_outputs [get_ports {rr_ready st*_valid st*_req* scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_clock -max 2000 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 2000 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# apb ports and chain 0
+set apb_inputs [get_ports {psel penable pwrite paddr* pwdata* pstrb* presetn scan_in[0]}]
+set apb_outputs [get_ports {prdata* pready pslverr irq scan_out[0]}]
+set_input_delay {*}$apb_clock -max 2000 $apb_inputs
+set_input_delay {*}$apb_clock -min 0 $apb_inputs
+set_output_delay {*}$apb_clock -max 2000 $apb_outputs
+set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# clock-domain crossings
+# the functional crossings stay asynchronous in test, and every path from clk to pclk ends on a synchronizer's first stage or on qualified result data, so it is bounded by one core period
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# the clk to pclk paths have no fixed phase, so hold has no meaning there
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# every path from pclk to clk ends on a synchronizer's first stage or on qualified descriptor data, so it is bounded by one core period
+set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# the pclk to clk paths have no fixed phase, so hold has no meaning there
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
