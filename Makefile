@@ -1,0 +1,52 @@
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+RADIX ?= 5
+RADIX_DIR := $(BUILD)/synth_radix$(RADIX)
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+STAMPS := $(BUILD)/stamps
+
+SDC_FUNC := constraints/kookaburra_func.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RADIX_FILES := $(patsubst rtl/kb_pkg.sv,$(RADIX_DIR)/kb_pkg.sv,$(RTL_FILES))
+FLOW_FILES := flow/settings.tcl flow/common.tcl
+
+.PHONY: all synth synth-radix floorplan place check-floorplan FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(SYNTH_DIR)/kookaburra.v
+
+# the same RTL with another radix, RADIX_BITS = $(RADIX), for the cell count
+synth-radix: $(RADIX_DIR)/kookaburra.v
+
+floorplan: $(FLOORPLAN_DIR)/grid.odb
+
+place: $(PLACE_DIR)/kookaburra.odb $(PLACE_DIR)/placed.png
+
+check-floorplan: $(PLACE_DIR)/kookaburra.odb
+	python3 scripts/check_floorplan.py $(PLACE_DIR)/kookaburra.def flow/settings.tcl
+
+include tools/flow.mk
+
+# content stamps
+# A stage runs again when the content of its inputs changes, not their dates. Its stamp holds the hashes of its
+# inputs and is rewritten only when they differ, so that make sees it change only then.
+define stamp
+$(STAMPS)/$(1): $(3) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) $(TOOL_FILES)))
+$(eval $(call stamp,synth_radix$(RADIX),$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) $(TOOL_FILES)))
+$(eval $(call stamp,floorplan,$(SYNTH_DIR)/kookaburra.v flow/floorplan.tcl $(FLOW_FILES) $(TOOL_FILES),$(SYNTH_DIR)/kookaburra.v))
+$(eval $(call stamp,grid,$(FLOORPLAN_DIR)/floorplan.def flow/pdn.tcl $(FLOW_FILES) $(TOOL_FILES),$(FLOORPLAN_DIR)/floorplan.odb))
+$(eval $(call stamp,scan,$(FLOORPLAN_DIR)/grid.def flow/scan_replace.tcl $(FLOW_FILES) $(TOOL_FILES),$(FLOORPLAN_DIR)/grid.odb))
+$(eval $(call stamp,global,$(PLACE_DIR)/scan.def flow/global_place.tcl $(SDC_FUNC) $(FLOW_FILES) $(TOOL_FILES),$(PLACE_DIR)/scan.odb))
+$(eval $(call stamp,stitch,$(PLACE_DIR)/global.def flow/scan_stitch.tcl $(FLOW_FILES) $(TOOL_FILES),$(PLACE_DIR)/global.odb))
+$(eval $(call stamp,detail,$(PLACE_DIR)/stitch.def flow/detail_place.tcl $(SDC_FUNC) $(FLOW_FILES) $(TOOL_FILES),$(PLACE_DIR)/stitch.odb))
+
+FORCE:

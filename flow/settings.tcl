@@ -1,0 +1,66 @@
+# platform
+set platform $::env(PLATFORM_DIR)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "kookaburra"}]
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set threads 8
+set vt_tags {R L SL}
+set macro_masters {fakeram7_256x32 fakeram7_128x64 fakeram7_64x256}
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+set sdc_func $project_root/constraints/kookaburra_func.sdc
+
+# cells that layout must not add
+# the *xp* and *x1p* cells have poor pin access, and each flop must keep a scan twin
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*
+}
+
+# floorplan
+set target_utilization 0.53
+set aspect_ratio 1.6
+set scan_growth 0.10
+set hold_buffer_count 3200
+set hold_buffer_master BUFx2_ASAP7_75t_R
+set core_margin 2.16
+set macro_halo 2.0
+set channel_histogram 10.8
+set channel_child 14.4
+set channel_bounds 21.6
+set macro_group_gap 4.32
+set tree_group_left 0.08
+set histogram_centre 0.72
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_ports {rr_*}
+set east_ports {st0_* st1_* st2_* st3_*}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set grid_layers {M8 M9}
+set grid_m8_width 0.12
+set grid_m8_spacing 0.15
+set grid_m8_pitch 0.54
+set grid_m8_offset 0.135
+set grid_m9_width 1.12
+set grid_m9_spacing 1.04
+set grid_m9_pitch 4.8
+set grid_m9_offset 1.0
+
+# routing
+set signal_layers M2-M7
+
+# scan
+set scan_chain_count 8
+set asynchronous_ports {rst_n presetn}
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# placement
+set place_density 0.62
+set place_seed 1
