@@ -1,0 +1,15 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
+r01,synthesis,,,,,,14099,73407,r01_clock_gating.rst
+r02,detailed placement,-64.5,-2448.5,6.8,18 tracks over 115%,not run,15796,78383,r02_first_placement.rst
+r03,detailed placement,-399.7,-39772.0,11.7,57 tracks over 115%,not run,15485,73301,r03_synthesis_effort.rst
+r04,detailed placement,-62.2,-2950.6,6.8,54 tracks over 115%,not run,15827,78815,r04_repair_price.rst
+r05,detailed placement,-336.7,-16282.7,11.4,5 tracks over 115%,not run,15572,75529,r05_synthesis_derate.rst
+r06,synthesis,,,,,,12777,59810,r06_radix.rst
+r07,detailed placement,-369.8,-96726.4,11.4,5 tracks over 115%,not run,15599,75956,r07_physical_synthesis.rst
+r08,detailed placement,-459.9,-23164.7,3.0,86 tracks over 115%,not run,15556,75069,r08_early_signoff.rst
+r09,detailed placement,-364.4,-17809.4,12.9,61 tracks over 115%,not run,15571,75239,r09_reachable_ends.rst
+r10,detailed placement,-316.9,-14643.3,15.1,20 tracks over 115%,not run,15579,75291,r10_reset_port_delay.rst
+r11,detailed placement,-327.1,-3363.9,4.6,13 tracks over 115%,not run,15705,77408,r11_rebuild_operators.rst
+r12,detailed placement,-24.8,-113.4,15.0,0 tracks over 115%,not run,16403,80577,r12_target_met.rst
+r13,detailed placement,-8.3,-23.3,13.3,0 tracks over 115%,not run,16247,77710,r13_floorplan_order.rst
+r14,detailed placement,6.6,0.0,8.6,0 tracks over 115%,not run,14393,64285,r14_final_synthesis_effort.rst
