@@ -114,16 +114,21 @@ def full_build(writer, rng, desc, centroids, tree=False, box_size=1.0, notes=())
         writer.add_pass(model.tree_pass(desc, primitives, counters)[0])
 
 
-def tree_build(writer, rng, desc, codes, notes=()):
-    codes = sorted(codes)
+def tree_build(writer, rng, desc, codes, notes=(), boxes=None, ordered=True):
+    if ordered:
+        codes = sorted(codes)
     start, length = desc.block(desc.p)
     assert length == len(codes)
     indices = list(range(start, start + length))
     rng.shuffle(indices)
     primitives = []
-    for code, index in zip(codes, indices):
-        point = tuple(f32(axis * 0.125 - 40.0) for axis in model.demorton(code))
-        primitives.append((box_around(rng, point, 0.5), model.make_key(code, index)))
+    for i, (code, index) in enumerate(zip(codes, indices)):
+        if boxes is None:
+            point = tuple(f32(axis * 0.125 - 40.0) for axis in model.demorton(code))
+            box = box_around(rng, point, 0.5)
+        else:
+            box = boxes[i]
+        primitives.append((box, model.make_key(code, index)))
     counters = counter_values(rng)
     writer.build(desc, length, counters, notes)
     writer.add_pass(model.tree_pass(desc, primitives, counters)[0])
@@ -199,7 +204,30 @@ def case_blocks():
                           chunk_nodes=3, minimum=(f32(-1.0),) * 3, scale=(9, 9, 9))
         centroids = clustered_scene(rng, desc.n, -1.0, 1.0, clusters=4, spread=0.05, repeats=0.1)
         full_build(writer, rng, desc, centroids, tree=layout["tree"], box_size=0.02)
+
+    # one code for every key, so one counter takes the whole block and flushes four times a pass
+    code = repeated_digit_code(9)
+    desc = descriptor(n=2048, s=256, p=2, partitions=8, minimum=(PLUS_ZERO,) * 3, scale=(0, 0, 0))
+    full_build(writer, rng, desc, [centroid_of(code)] * desc.n, notes=[("shape", "skew")])
+
+    # Four counters reach a flush in the same cycle and the flushes go lowest first, so the last
+    # of them keeps counting past the stall level while it waits.
+    codes = [code & ~0xF0 | digit << 4 for digit in (0, 1, 2, 9)] * 64 + [code] * 64
+    desc = descriptor(n=8 * len(codes), s=len(codes), p=2, partitions=8, minimum=(PLUS_ZERO,) * 3, scale=(0, 0, 0))
+    full_build(writer, rng, desc, [centroid_of(code) for code in codes] * 8, notes=[("shape", "stall")])
     return writer
+
+
+def repeated_digit_code(digit):
+    code = 2 << 28
+    for position in range(7):
+        code |= digit << (4 * position)
+    return code
+
+
+def centroid_of(code):
+    # with minimum 0 and scale 0 each axis lands in the middle of its cell
+    return tuple(f32(axis + 0.5) for axis in model.demorton(code))
 
 
 # fp32 patterns for the special encode passes
@@ -313,7 +341,48 @@ def case_tree_sparse():
     s = 4 * ((len(codes) + 3) // 4) + 4
     desc = descriptor(n=2 * s + len(codes), s=s, p=2, partitions=3, chunk_nodes=3)
     tree_build(writer, rng, desc, codes, notes=[("shape", "mixed")])
+
+    # planes near the largest finite value, so extents and child offsets overflow
+    codes = []
+    boxes = []
+    for group in range(14):
+        children = 3 if group % 3 == 0 else 2
+        plane_sets = [HUGE_PLANES[(group + 2 * a) % len(HUGE_PLANES)] for a in range(3)]
+        for child in range(children):
+            planes = [plane_sets[a][child % len(plane_sets[a])] for a in range(3)]
+            if child == 2:
+                planes = [SMALL_PLANES] * 3
+            codes.append((group // 7) << 6 | (group % 7) << 3 | child)
+            boxes.append(tuple(plane[0] for plane in planes) + tuple(plane[1] for plane in planes))
+    desc = descriptor(n=len(codes), s=4 * ((len(codes) + 3) // 4), p=0, partitions=1, chunk_nodes=2)
+    tree_build(writer, rng, desc, codes, notes=[("shape", "huge")], boxes=boxes)
     return writer
+
+
+def negative(bits):
+    return bits | 1 << 31
+
+
+HALF_MAX = 0x7EFFFFFF
+
+# (min, max) of one axis for a node's first and second child
+HUGE_PLANES = [
+    # the extent rounds up past the largest finite value
+    [(negative(model.MAX_FINITE), f32(-1.0e38)), (f32(2.0e38), model.MAX_FINITE)],
+    # the extent's rounding carries out of the mantissa
+    [(f32(-1.0), f32(0.5)), (f32(1.0), model.MAX_FINITE)],
+    # biased exponents 250 and 251
+    [(PLUS_ZERO, f32(1.0e37)), (f32(2.0e37), f32(3.0e37))],
+    # biased exponents 252 and 253
+    [(PLUS_ZERO, f32(6.0e37)), (f32(9.0e37), f32(1.2e38))],
+    # biased exponent 254
+    [(f32(-1.0e38), PLUS_ZERO), (f32(1.0e38), f32(1.5e38))],
+    # the extent is exactly the largest finite value
+    [(negative(HALF_MAX), f32(-1.0)), (PLUS_ZERO, HALF_MAX)],
+    # the exact extent lies between the largest finite value and 2^128
+    [(negative(HALF_MAX), PLUS_ZERO), (f32(1.0), 0x7F000000)],
+]
+SMALL_PLANES = (f32(-2.0), f32(3.0))
 
 
 def case_tree_deep():
@@ -335,6 +404,16 @@ def case_tree_deep():
     s = 4 * ((len(codes) + 3) // 4)
     desc = descriptor(n=len(codes), s=s, p=0, partitions=1, chunk_nodes=2)
     tree_build(writer, rng, desc, codes, notes=[("shape", "fill"), ("chunk", 2)])
+
+    # Unsorted codes whose top digit changes at every primitive send each leaf straight to
+    # level 9, which fills every eight primitives and opens level 10. The first of these trees
+    # leaves a spare level-10 chunk behind, the second writes two level-10 nodes from chunks of
+    # one, so it must reserve its own.
+    for count, chunk in ((30, 2), (80, 1)):
+        codes = [(i % 8) << 27 | rng.getrandbits(27) for i in range(count)]
+        s = 4 * ((count + 3) // 4)
+        desc = descriptor(n=s + count, s=s, p=1, partitions=2, chunk_nodes=chunk)
+        tree_build(writer, rng, desc, codes, notes=[("shape", "unsorted"), ("chunk", chunk)], ordered=False)
     return writer
 
 

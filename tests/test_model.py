@@ -279,15 +279,16 @@ def tree_code_sets():
 
 
 class TreeChecks:
-    def check_tree(self, desc, counters, primitives, build_pass, tree):
+    def check_tree(self, desc, counters, primitives, build_pass, tree, ordered=True):
         if not primitives:
             self.assertIsNone(build_pass.root)
             return
         nodes = {node.address: node for node in tree.nodes}
         boxes = {key & 0xFFFFFFFF: box for box, key in primitives}
         codes_by_index = {key & 0xFFFFFFFF: model.key_code(key) for box, key in primitives}
-        self.assertEqual([model.key_code(key) for box, key in primitives],
-                         sorted(model.key_code(key) for box, key in primitives))
+        if ordered:
+            self.assertEqual([model.key_code(key) for box, key in primitives],
+                             sorted(model.key_code(key) for box, key in primitives))
 
         # every primitive exactly once under the root
         leaves = []
@@ -341,7 +342,9 @@ class TreeChecks:
             low = exact(node.origin[a])
             high = max(exact(child.box[a + 3]) for child in node.children)
             self.assertGreaterEqual(255 * step, high - low)
-            if exponents[a] > -128:
+
+            # an extent that rounds up to infinity takes the largest exponent, however loose
+            if exponents[a] > -128 and exponents[a] != 127:
                 self.assertLess(255 * step / 2, high - low)
         for child, box in zip(node.children, quantized):
             for a in range(3):
@@ -419,13 +422,14 @@ class CaseTrees(TreeChecks, unittest.TestCase):
             model.tree_pass = original
 
     def test_structure(self):
+        unsorted = {("tree_deep", 2), ("tree_deep", 3)}
         for name, trees in self.trees.items():
-            for item in trees:
+            for index, item in enumerate(trees):
                 with self.subTest(case=name, keys=len(item[2])):
-                    self.check_tree(*item)
+                    self.check_tree(*item, ordered=(name, index) not in unsorted)
 
     def test_shapes(self):
-        sparse, cascade, _ = self.trees["tree_sparse"]
+        sparse, cascade, _, huge = self.trees["tree_sparse"]
         self.assertNotIn(0, {node.level for node in sparse[4].nodes})
 
         desc, counters, primitives, _, _ = cascade
@@ -438,10 +442,17 @@ class CaseTrees(TreeChecks, unittest.TestCase):
         else:
             self.fail("no code with bit 29 set in the cascade")
 
-        deep, fill = self.trees["tree_deep"]
+        self.assertIn(127, {e for node in huge[4].nodes for e in node.exponents})
+
+        deep, fill, spare, second = self.trees["tree_deep"]
         self.assertGreaterEqual(max(node.level for node in deep[4].nodes), 4)
         self.assertTrue(any(len(node.children) == 8 for node in deep[4].nodes + fill[4].nodes))
         self.assertEqual((deep[0].chunk_nodes, fill[0].chunk_nodes), (1, 2))
+
+        # the first unsorted tree leaves a level-10 chunk unused, the second needs two of its own
+        self.assertEqual((spare[0].chunk_nodes, second[0].chunk_nodes), (2, 1))
+        self.assertEqual(sum(1 for node in spare[4].nodes if node.level == 10), 1)
+        self.assertGreaterEqual(sum(1 for node in second[4].nodes if node.level == 10), 2)
         self.assertIn(None, [item[3].root for item in self.trees["blocks"]])
 
 
