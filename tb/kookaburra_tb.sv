@@ -1614,6 +1614,8 @@ module kookaburra_tb;
       "tree_deep": begin
         return_latency_min = 10;
         return_latency_max = 60;
+        // a cascade of closes writes several nodes after one free-entry check, so the lanes must fill
+        lane_stall_percent = 90;
       end
       "mixed": begin
         noisy_source = 1'b1;
