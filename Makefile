@@ -29,6 +29,7 @@ check-floorplan: $(PLACE_DIR)/kookaburra.odb
 	python3 scripts/check_floorplan.py $(PLACE_DIR)/kookaburra.def flow/settings.tcl
 
 include tools/flow.mk
+include tools/checks.mk
 
 # content stamps
 # A stage runs again when the content of its inputs changes, not their dates. Its stamp holds the hashes of its
@@ -50,3 +51,23 @@ $(eval $(call stamp,stitch,$(PLACE_DIR)/global.def flow/scan_stitch.tcl $(FLOW_F
 $(eval $(call stamp,detail,$(PLACE_DIR)/stitch.def flow/detail_place.tcl $(SDC_FUNC) $(FLOW_FILES) $(TOOL_FILES),$(PLACE_DIR)/stitch.odb))
 
 FORCE:
+
+# the small picture that the README shows, from the placed layout
+runs/placed.png: $(PLACE_DIR)/kookaburra.odb
+	PICTURE_DEF=$(PLACE_DIR)/kookaburra.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.18 $(PICTURE) flow/picture.tcl \
+	  > $(PLACE_DIR)/picture_small.log 2>&1 || { tail -20 $(PLACE_DIR)/picture_small.log; exit 1; }
+
+# continuous integration
+# the test command: model and cases, the bench with mutants in sign-off, the flow to placement with its checks,
+# the equivalence of the placed netlist, and the constraints and taps on the placed layout
+ci: test-model bench-signoff place check-floorplan equivalence early-signoff
+
+test-model:
+	python3 tests/test_model.py
+	python3 tests/gen_cases.py --check
+
+bench-signoff:
+	signoff run signoff/kookaburra.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
+
+early-signoff: $(PLACE_DIR)/kookaburra.odb
+	signoff run signoff/kookaburra.toml --early $(PLACE_DIR)/kookaburra.def --out $(BUILD)/signoff/early
