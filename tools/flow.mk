@@ -13,6 +13,12 @@ SYNTH_SCRIPT := tools/synth.tcl
 define run_stage
 	@mkdir -p $(dir $(4))
 	STAGE_IN=$(3) STAGE_OUT=$(4) $(LAYOUT) flow/$(2).tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+	$(call unmatched_constraints,$(4).log)
+endef
+
+# a constraint that names no object is only a warning to the timer, so the stage fails on it here
+define unmatched_constraints
+	@! grep -E '\[WARNING STA-(0363|0364|0365|0366|0367|0471)\]' $(1) || { echo "$(1): a constraint matches nothing"; exit 1; }
 endef
 
 $(SYNTH_DIR)/kookaburra.v: $(STAMPS)/synth
