@@ -29,6 +29,7 @@ check-floorplan: $(PLACE_DIR)/kookaburra.odb
 	python3 scripts/check_floorplan.py $(PLACE_DIR)/kookaburra.def flow/settings.tcl
 
 include tools/flow.mk
+include tools/equivalence.mk
 include tools/checks.mk
 
 # content stamps
