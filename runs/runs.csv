@@ -13,3 +13,4 @@ r11,detailed placement,-327.1,-3363.9,4.6,13 tracks over 115%,not run,15705,7740
 r12,detailed placement,-24.8,-113.4,15.0,0 tracks over 115%,not run,16403,80577,r12_target_met.rst
 r13,detailed placement,-8.3,-23.3,13.3,0 tracks over 115%,not run,16247,77710,r13_floorplan_order.rst
 r14,detailed placement,6.6,0.0,8.6,0 tracks over 115%,not run,14393,64285,r14_final_synthesis_effort.rst
+r15,clock tree,1.9,0.0,10.0,not run,not run,15311,72656,r15_first_clock_tree.rst
