@@ -4,17 +4,21 @@ RADIX ?= 5
 RADIX_DIR := $(BUILD)/synth_radix$(RADIX)
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
 STAMPS := $(BUILD)/stamps
 
 SDC_FUNC := constraints/kookaburra_func.sdc
+SDC_SHIFT := constraints/kookaburra_shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RADIX_FILES := $(patsubst rtl/kb_pkg.sv,$(RADIX_DIR)/kb_pkg.sv,$(RTL_FILES))
 FLOW_FILES := flow/settings.tcl flow/common.tcl
 
-.PHONY: all synth synth-radix floorplan place check-floorplan FORCE
+.PHONY: all synth synth-radix floorplan place cts route final check-floorplan FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 
 synth: $(SYNTH_DIR)/kookaburra.v
 
@@ -24,6 +28,12 @@ synth-radix: $(RADIX_DIR)/kookaburra.v
 floorplan: $(FLOORPLAN_DIR)/grid.odb
 
 place: $(PLACE_DIR)/kookaburra.odb $(PLACE_DIR)/placed.png
+
+cts: $(CTS_DIR)/kookaburra.odb
+
+route: $(ROUTE_DIR)/eco.odb
+
+final: $(FINAL_DIR)/kookaburra.odb
 
 check-floorplan: $(PLACE_DIR)/kookaburra.odb
 	python3 scripts/check_floorplan.py $(PLACE_DIR)/kookaburra.def flow/settings.tcl
@@ -50,6 +60,11 @@ $(eval $(call stamp,scan,$(FLOORPLAN_DIR)/grid.def flow/scan_replace.tcl $(FLOW_
 $(eval $(call stamp,global,$(PLACE_DIR)/scan.def flow/global_place.tcl $(SDC_FUNC) $(FLOW_FILES) $(TOOL_FILES),$(PLACE_DIR)/scan.odb))
 $(eval $(call stamp,stitch,$(PLACE_DIR)/global.def flow/scan_stitch.tcl $(FLOW_FILES) $(TOOL_FILES),$(PLACE_DIR)/global.odb))
 $(eval $(call stamp,detail,$(PLACE_DIR)/stitch.def flow/detail_place.tcl $(SDC_FUNC) $(FLOW_FILES) $(TOOL_FILES),$(PLACE_DIR)/stitch.odb))
+$(eval $(call stamp,cts,$(PLACE_DIR)/kookaburra.def flow/cts.tcl $(SDC_FUNC) $(FLOW_FILES) $(TOOL_FILES),$(PLACE_DIR)/kookaburra.odb))
+$(eval $(call stamp,groute,$(CTS_DIR)/kookaburra.def flow/global_route.tcl $(SDC_FUNC) $(FLOW_FILES) $(TOOL_FILES),$(CTS_DIR)/kookaburra.odb))
+$(eval $(call stamp,droute,$(ROUTE_DIR)/global.def flow/detail_route.tcl $(FLOW_FILES) $(TOOL_FILES),$(ROUTE_DIR)/global.odb))
+$(eval $(call stamp,eco,$(ROUTE_DIR)/detail.def flow/eco.tcl $(SDC_FUNC) $(FLOW_FILES) $(TOOL_FILES),$(ROUTE_DIR)/detail.odb))
+$(eval $(call stamp,finish,$(ROUTE_DIR)/eco.def flow/finish.tcl $(FLOW_FILES) $(TOOL_FILES),$(ROUTE_DIR)/eco.odb))
 
 FORCE:
 

@@ -15,6 +15,24 @@ proc read_libraries {} {
   }
 }
 
+# slow and fast corners for the steps from the clock tree on
+# The SRAMs have a typical view only, which serves both corners.
+proc read_corner_libraries {} {
+  global platform vt_tags macro_masters
+  define_corners ss ff
+  foreach {corner kit_corner} {ss SS ff FF} {
+    foreach tag $vt_tags {
+      foreach group {SIMPLE INVBUF AO OA SEQ} {
+        set name [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${kit_corner}_nldm_*.lib*]
+        read_liberty -corner $corner [lindex [lsort $name] 0]
+      }
+    }
+    foreach macro $macro_masters {
+      read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+  }
+}
+
 proc read_lefs {} {
   global platform vt_tags macro_masters
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -26,18 +44,27 @@ proc read_lefs {} {
   }
 }
 
-# scan_en and test_mode stay free before the clock tree, so that shift paths get hold repair as well
+# scan_en stays free in the layout steps, so that shift paths get hold repair as well. test_mode stays low: free, it
+# joins the clk and pclk resets into false paths that no mode has.
 proc read_constraints {} {
   global sdc_func platform
+  set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
   read_sdc $sdc_func
   unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
   source $platform/setRC.tcl
 }
 
 proc open_stage {} {
   read_libraries
   read_db $::env(STAGE_IN).odb
+  read_constraints
+}
+
+# a stage behind the clock tree, timed at both corners with propagated clocks
+proc open_clocked_stage {} {
+  read_corner_libraries
+  read_db $::env(STAGE_IN).odb
+  set ::env(CLOCK_TREE_BUILT) 1
   read_constraints
 }
 

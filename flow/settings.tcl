@@ -64,3 +64,26 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # placement
 set place_density 0.62
 set place_seed 1
+
+# clock tree
+# M5 carries the clock wires. LVT buffers keep the insertion delay short without raising the SLVT share.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set clock_cluster_size 24
+
+# repair after the tree
+set setup_margin 5
+set hold_margin 10
+
+# routing
+# Global routing keeps a share of each layer's tracks for the detailed router's own detours.
+set clock_layers M4-M7
+set routing_adjustment 0.25
+set route_iterations 64
+set route_seed 1
+
+# fill
+# Decap cells are left out, because cells added after routing can break spacing to its wires.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

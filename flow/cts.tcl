@@ -1,0 +1,111 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_corner_libraries
+read_db $::env(STAGE_IN).odb
+read_constraints
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# clock wires run on M5, whose resistance is far below the platform's estimate
+set_wire_rc -clock -layer $clock_wire_layer
+
+# SRAM clock pins off the tree
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers around
+# them. They are taken off their unit's gated clock here and joined to a leaf of its register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "clock of [$inst getName] does not come from a unit clock gate"
+  }
+  dict set sram_clocks [$inst getName] [$gate getName]
+  $pin disconnect
+}
+
+# tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size -no_inverters
+
+# SRAM clock pins on the register tree
+# Each SRAM takes the leaf net of its own unit gate whose driver lies nearest its clock pin. Only buffers are
+# followed from the gate, so the leaf is never behind a finer gate.
+proc leaf_nets {net} {
+  set leaves {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend leaves {*}[leaf_nets [[$inst getFirstOutput] getNet]]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} { lappend leaves $net }
+  return $leaves
+}
+
+set out [open $::env(STAGE_OUT).srams.txt w]
+dict for {name gate_name} $sram_clocks {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set gate [$block findInst $gate_name]
+  set best ""
+  set best_distance 1e12
+  foreach net [leaf_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { error "no leaf of $gate_name for $name" }
+  $pin connect $best
+  puts $out [format "%s %s %s %.1f" $name $gate_name [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
+}
+close $out
+
+# constraints again, now that port budgets can follow the mean clock arrival
+set ::env(CLOCK_TREE_BUILT) 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+run_hook REPAIR_HOOK
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage
+
+# reports, functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+set report $::env(STAGE_OUT)
+report_worst_slack -max -digits 1 > $report.timing.txt
+report_tns -digits 1 >> $report.timing.txt
+report_worst_slack -min -digits 1 >> $report.timing.txt
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> $report.timing.txt
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $report.timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report.paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report.paths.txt
+report_clock_skew -digits 1 > $report.skew.txt
+report_design_area > $report.area.txt
+run_hook REPORT_HOOK

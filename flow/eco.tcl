@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_clocked_stage
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_extraction_rules_file $platform/rcx_patterns.rules
+set report $::env(STAGE_OUT)
+
+proc report_stage {file} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set_case_analysis 0 [get_ports scan_en]
+  report_worst_slack -max -digits 1 > $file
+  report_tns -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -violators >> $file
+  report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $file
+  unset_case_analysis [get_ports scan_en]
+}
+
+# timing on the extracted routes
+report_stage $report.before.txt
+
+# repairs, then the touched nets routed again
+# scan_en is free here, so the shift paths keep their hold repair
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $report.drc.rpt -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
+
+save_stage
+report_stage $report.after.txt

@@ -1,0 +1,11 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_clocked_stage
+set block [ord::get_db_block]
+
+# fillers, and every new cell on the supplies
+filler_placement $filler_cells
+global_connect
+check_placement
+
+save_stage

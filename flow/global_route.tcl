@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_clocked_stage
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer $clock_wire_layer
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# first route, then repair against the routed estimates
+global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt
+estimate_parasitics -global_routing
+run_hook REPAIR_HOOK
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# the repaired cells take legal places and their nets new routes
+detailed_placement
+check_placement
+global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt
+estimate_parasitics -global_routing
+
+save_stage
+
+# reports, functional mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+set report $::env(STAGE_OUT)
+report_worst_slack -max -digits 1 > $report.timing.txt
+report_tns -digits 1 >> $report.timing.txt
+report_worst_slack -min -digits 1 >> $report.timing.txt
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> $report.timing.txt
+report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $report.timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report.paths.txt
+report_design_area > $report.area.txt
+run_hook REPORT_HOOK
