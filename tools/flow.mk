@@ -61,3 +61,29 @@ $(PLACE_DIR)/kookaburra.odb: $(STAMPS)/detail
 $(PLACE_DIR)/placed.png: $(PLACE_DIR)/kookaburra.odb
 	PICTURE_DEF=$(PLACE_DIR)/kookaburra.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+
+$(CTS_DIR)/kookaburra.odb: export REPAIR_HOOK := tools/hooks/place_repair.tcl
+$(CTS_DIR)/kookaburra.odb: $(STAMPS)/cts
+	$(call run_stage,cts,cts,$(PLACE_DIR)/kookaburra,$(CTS_DIR)/kookaburra)
+	head -3 $(CTS_DIR)/kookaburra.timing.txt
+
+$(ROUTE_DIR)/global.odb: export REPAIR_HOOK := tools/hooks/place_repair.tcl
+$(ROUTE_DIR)/global.odb: $(STAMPS)/groute
+	$(call run_stage,groute,global_route,$(CTS_DIR)/kookaburra,$(ROUTE_DIR)/global)
+	head -3 $(ROUTE_DIR)/global.timing.txt
+	$(call route_overflow,$(ROUTE_DIR)/global.log)
+
+$(ROUTE_DIR)/detail.odb: $(STAMPS)/droute
+	$(call run_stage,droute,detail_route,$(ROUTE_DIR)/global,$(ROUTE_DIR)/detail)
+
+$(ROUTE_DIR)/eco.odb: $(STAMPS)/eco
+	$(call run_stage,eco,eco,$(ROUTE_DIR)/detail,$(ROUTE_DIR)/eco)
+	head -4 $(ROUTE_DIR)/eco.after.txt
+
+$(FINAL_DIR)/kookaburra.odb: $(STAMPS)/finish
+	$(call run_stage,finish,finish,$(ROUTE_DIR)/eco,$(FINAL_DIR)/kookaburra)
+
+# detailed routing starts only from a global route without overflow
+define route_overflow
+	@! grep -E '\[(WARNING|ERROR) GRT-' $(1) | grep -i overflow || { echo "$(1): global route overflow"; exit 1; }
+endef
