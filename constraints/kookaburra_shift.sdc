@@ -49,13 +49,9 @@ set_output_delay {*}$apb_clock -max 2000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # resets
-# rst_n and presetn stay asynchronous in test: the bypass that test_mode selects is a synchronous reset, timed as
-# the port delays above give it, but the synchronizer's first stage still samples the raw pin
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_core_reset.meta*/D]
-# rst_n has no hold relation to clk at the synchronizer, which resolves a late change
+# The synchronizer's first stage still samples the raw rst_n and presetn in test. Their port delays bound setup
+# there, but neither pin has a hold relation to its clock, and the synchronizer resolves a late change.
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_core_reset.meta*/D]
-set_max_delay 909 -ignore_clock_latency -from [get_ports presetn] -to [get_pins u_apb_reset.meta*/D]
-# presetn has no hold relation to pclk at the synchronizer, which resolves a late change
 set_false_path -hold -from [get_ports presetn] -to [get_pins u_apb_reset.meta*/D]
 
 # clock-domain crossings

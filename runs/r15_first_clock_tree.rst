@@ -44,6 +44,14 @@ Two faults were found in the constraints rather than the tree:
   and held no hold exception there (−19.2 ps). The shift constraints now carry the same
   bound and hold exception on those two paths as the functional ones.
 
+A second clock tree with both fixes (same commit as the fixes) gave func setup +1.2 ps,
+TNS 0 and hold +10.0 ps, and shift hold +10.0 ps. Shift setup then missed by 1,541 ps on the
+two synchronizer paths, because the shift constraints had also bounded them by one core
+period, below their 2 ns port delay. That bound was taken out again, leaving only the hold
+exception, which has not been timed since. During that tree's repair, with scan_en free,
+setup also missed by 116 ps from scan_en into the SE pins of pclk flip-flops, which the
+crossing bound from clk to pclk covers in neither mode. This is listed and not yet resolved.
+
 Both fixes are in the stage inputs, so the next run rebuilds placement and the tree.
 Global routing, detailed routing, the ECO stage, fill and the GDS have been written as
 flow stages but have not been run yet.
