@@ -55,3 +55,8 @@ crossing bound from clk to pclk covers in neither mode. This is listed and not y
 Both fixes are in the stage inputs, so the next run rebuilds placement and the tree.
 Global routing, detailed routing, the ECO stage, fill and the GDS have been written as
 flow stages but have not been run yet.
+
+Global routing then ran on the second tree (run r16, ``make build/route/global.odb``): func
+setup +23.5 ps, TNS 0, hold +8.3 ps on global-route estimates, design area 15,449 µm² (58%).
+The stage's overflow check found no overflow message in the router's log, but the log
+names no overflow figure either, so that check has not been seen to fail.

@@ -19,6 +19,7 @@ doc/design_review.rst.
 |---|---|---|---|
 | clock, func, SS, placed | 909 ps | WNS +6.6 ps, TNS 0 | r14, a6c48d0 |
 | clock, func, SS, clock tree (estimates) | 909 ps | WNS +1.9 ps, hold +10.0 ps | r15, a6c48d0 |
+| clock, func, SS, global route (estimates) | 909 ps | WNS +23.5 ps, TNS 0, hold +8.3 ps | r16, 2aa6cb4 |
 | hold, shift, clock tree | ≥ 0 | +10.0 ps after the reset synchronizer exceptions (−19.2 ps before) | r15 |
 | cells | about 48,000 | 59,810 synthesized, 64,285 placed | r14, a6c48d0 |
 | radix | nearer 48,000 cells | 16 bins (59,825) against 32 bins (72,026) | r06 |
@@ -46,7 +47,7 @@ clock tree, so they are estimates.
 
 ## Open
 
-- Global routing, detailed routing, the ECO stage, fill and the GDS merge are
+- Global routing has run once (r16). Detailed routing, the ECO stage, fill and the GDS merge are
   written as flow stages (`make final`) but have not been run. The whole
   sign-off (`signoff run signoff/kookaburra.toml`) has not been run on a routed
   layout, so timing, layout, decks and power have no sign-off figure yet.
