@@ -41,6 +41,8 @@ check-floorplan: $(PLACE_DIR)/kookaburra.odb
 include tools/flow.mk
 include tools/equivalence.mk
 include tools/checks.mk
+include tools/views.mk
+include flow/views.mk
 
 # content stamps
 # A stage runs again when the content of its inputs changes, not their dates. Its stamp holds the hashes of its
