@@ -41,9 +41,9 @@ $(VIEWS_DIR)/kookaburra_model.sdc: $(SDC_FUNC)
 	  sed '/^[[:space:]]*set_driving_cell/d' $<; } > $@
 	! grep -v '^#' $@ | grep -q set_driving_cell
 
-# parasitics and timing model, one corner a session
-$(VIEWS_DIR)/kookaburra_%.lib $(VIEWS_DIR)/kookaburra_%.spef: $(VIEWS_DESIGN).odb $(VIEWS_DIR)/kookaburra_model.sdc \
-  flow/views.tcl $(FLOW_FILES)
+# parasitics, the drivers left without them, and timing model, one corner a session
+$(VIEWS_DIR)/kookaburra_%.lib $(VIEWS_DIR)/kookaburra_%.spef $(VIEWS_DIR)/unannotated_%.txt: $(VIEWS_DESIGN).odb \
+  $(VIEWS_DIR)/kookaburra_model.sdc flow/views.tcl scripts/check_annotation.tcl $(FLOW_FILES)
 	VIEWS_STEP=corner VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/kookaburra_model.sdc EXTRACT_OPTIONS="$(VIEWS_EXTRACT_OPTIONS)" \
 	  STAGE_IN=$(VIEWS_DESIGN) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl \
 	  > $(VIEWS_DIR)/corner_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/corner_$*.log; exit 1; }

@@ -53,7 +53,8 @@ switch $::env(VIEWS_STEP) {
     extract_parasitics -ext_model_file $rules {*}[expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : ""}]
     write_spef $views/${design}_$name.spef
     read_spef $views/${design}_$name.spef
-    report_parasitic_annotation
+    source $project_root/scripts/check_annotation.tcl
+    write_annotation_list $views/unannotated_$name.txt
 
     # timing model
     # The SDC has no driving cell, which write_timing_model would otherwise add to every arc from an input.

@@ -266,18 +266,22 @@ check-scan-enable-fault: $(TIMING_DESIGN)
 # hand-off views against the final layout and the functional constraints
 VIEWS_CHECKED := build/views/kookaburra.lef $(foreach corner,ss tt ff,build/views/kookaburra_$(corner).lib)
 views_models := $(foreach corner,ss tt ff,--lib $(corner)=build/views/kookaburra_$(corner).lib)
+# drivers that each corner session of the views left without parasitics
+VIEWS_ANNOTATION := $(foreach corner,ss tt ff,build/views/unannotated_$(corner).txt)
 check_views = python3 scripts/check_views.py --def build/final/kookaburra.def --sdc $(SDC_FUNC) --settings flow/settings.tcl \
   --config signoff/kookaburra.toml --kit $(PLATFORM_DIR)
 
-check-views: $(VIEWS_CHECKED) build/final/kookaburra.def
+check-views: $(VIEWS_CHECKED) $(VIEWS_ANNOTATION) build/final/kookaburra.def
 	@mkdir -p $(CHECKS)
 	$(check_views) --lef build/views/kookaburra.lef $(views_models) > $(CHECKS)/views.txt; \
 	  code=$$?; cat $(CHECKS)/views.txt; exit $$code
+	python3 scripts/check_annotation.py $(VIEWS_ANNOTATION) > $(CHECKS)/annotation.txt; \
+	  code=$$?; cat $(CHECKS)/annotation.txt; exit $$code
 
 # A copy of the abstract with rr_valid moved 1 um in from the west edge, and a copy of the slow model without
 # st2_ready. The check must name each fault.
 VIEWS_FAULT := $(CHECKS)/views_fault
-check-views-fault: $(VIEWS_CHECKED) build/final/kookaburra.def
+check-views-fault: $(VIEWS_CHECKED) build/views/kookaburra_tt.spef build/final/kookaburra.def
 	@mkdir -p $(VIEWS_FAULT)
 	sed '/^  PIN rr_valid$$/,/^  END rr_valid$$/s/RECT  0 \([0-9.]*\) 0.084 /RECT  1 \1 1.084 /' build/views/kookaburra.lef \
 	  > $(VIEWS_FAULT)/moved_pin.lef
@@ -291,3 +295,17 @@ check-views-fault: $(VIEWS_CHECKED) build/final/kookaburra.def
 	if $(check_views) --lef build/views/kookaburra.lef $(views_models) --lib ss=$(VIEWS_FAULT)/no_port_ss.lib \
 	  > $(VIEWS_FAULT)/no_port.log; then echo "the views check passed a model without a port"; exit 1; fi
 	grep -E '^FAIL ss: [0-9]+ of [0-9]+ ports in the model, missing st2_ready' $(VIEWS_FAULT)/no_port.log
+# A copy of the typical parasitics without the first net's, read back on the final layout, leaves that net's driver
+# without parasitics. The annotation check must name the net.
+	awk '$$1 == "*D_NET" { skip = ($$2 == "*1") } !skip { print } $$1 == "*END" { skip = 0 }' \
+	  build/views/kookaburra_tt.spef > $(VIEWS_FAULT)/one_net_less.spef
+	test $$(grep -c '^\*D_NET' $(VIEWS_FAULT)/one_net_less.spef) -eq \
+	  $$(( $$(grep -c '^\*D_NET' build/views/kookaburra_tt.spef) - 1 ))
+	CHECK_DEF=build/final/kookaburra.def CHECK_SPEF=$(VIEWS_FAULT)/one_net_less.spef CHECK_CORNER=TT \
+	  ANNOTATION_LIST=$(VIEWS_FAULT)/unannotated.txt timeout 900 $(LAYOUT) scripts/check_annotation.tcl \
+	  > $(VIEWS_FAULT)/annotation_list.log 2>&1 || { tail -5 $(VIEWS_FAULT)/annotation_list.log; exit 1; }
+	if python3 scripts/check_annotation.py $(VIEWS_FAULT)/unannotated.txt > $(VIEWS_FAULT)/annotation.log; then \
+	  echo "the annotation check passed parasitics without a net"; exit 1; fi
+	grep -E '^(MISS|FAIL)' $(VIEWS_FAULT)/annotation.log
+	net=$$(awk '$$1 == "*1" { print $$2; exit }' build/views/kookaburra_tt.spef); \
+	  grep -q "^MISS unannotated .* drives net $$net with [1-9][0-9]* loads and a wire$$" $(VIEWS_FAULT)/annotation.log
