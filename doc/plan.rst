@@ -1063,7 +1063,7 @@ checks the registers after every pass.
    * - backpressure
      - a full build with random lane stalls and random gaps in the source
    * - reset_core
-     - core reset alone in mid-sort, in mid-tree with a fetch-and-add in flight (its late return must count as stray) and between passes, including a four-cycle reset, with an APB access and a START in the first cycle after each, then the pass rerun and checked in full
+     - core reset alone in mid-sort, in mid-tree with a fetch-and-add in flight (its late return must count as stray) and between passes, including a four-cycle reset. After every core reset of the run, the initial one included, a return at the last edge of core_rst must be dropped and one at the first edge after it counted as stray. After each of the four resets a START and a STATUS read follow in the first pclk cycles, and the pass is rerun and checked in full.
    * - reset_apb
      - APB reset alone in mid-pass (the pass completes, core_active is seen) and between passes, with an access in the first cycle after it
    * - fp_special
@@ -1186,6 +1186,36 @@ error bit in STATUS and IRQ_STATUS, no root and no node written. Sign-off's
 mutants run on a flattened copy of the design with its registers renamed, so
 no bench there can preset the levels, and the mutant that never sets the flag
 survives.
+
+Sign-off's mutant that resets ``keys_in_done`` to 1 instead of 0 changes no
+output and no other register, so no run can catch it. Let E be the first
+rising edge at which ``core_rst`` is sampled low, which is the third edge that
+samples ``rst_n`` high. The flag's readers are ``stream_end`` in ingress, the
+drain registers of the histogram and the histogram's unit gate.
+
+.. list-table:: keys_in_done reset to 1, edge by edge
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Edge
+     - keys_in_done (design, mutant)
+     - Readers
+   * - first edge with core_rst high
+     - equal
+     - every register loads its reset value, and the mutant's flag is set
+   * - later edges of core_rst
+     - 0, 1
+     - the readers are held by the reset itself, and core_rst opens the unit gate
+   * - E
+     - 0, 1
+     - ingress is in IDLE and does not read ``stream_end``. The drain registers are enabled but hold, because ``pass_start``, ``pass_active``, ``need_drain``, ``drain_request`` and ``drain_mode`` are still 0. The unit gate is open anyway, because ``reset_clearing`` holds it open through the 256 cycles of the SRAM clear. Both flags load ``marker[3]``, which is 0.
+   * - E + 1 onwards
+     - 0, 0
+     - the two designs hold the same state
+
+This holds for a reset of any length, in mid-pass or between passes, and
+whatever the ports do at E. A mutant check whose proof of it does not finish
+in time counts the mutant as a survivor.
 
 A second testbench (kookaburra_gating_tb) runs the quarter-load case and counts
 the edges of every clock gate's output. Each scatter stage's clock may run at

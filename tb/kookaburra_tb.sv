@@ -235,6 +235,11 @@ module kookaburra_tb;
   bit fadd_trigger_armed = 1'b0;
   bit fadd_triggered = 1'b0;
 
+  // returns at the end of a core reset
+  bit edge_returns = 1'b0;
+  bit edge_return_live = 1'b0;
+  int edge_strays = 0;
+
   // measurements of the live pass
   longint cycle = 0;
   longint first_ready_edge = -1;
@@ -443,6 +448,7 @@ module kookaburra_tb;
       stream_on = 1'b0;
       sector_pending = 1'b0;
       strays_delivered = 0;
+      edge_strays = 0;
       foreach (return_stray[i]) begin
         if (!return_stray[i]) begin
           return_stray[i] = 1'b1;
@@ -456,7 +462,16 @@ module kookaburra_tb;
     end
 
     // read-return port, ignored until the first core reset has acted
-    if (core_reset_seen && rr_valid === 1'b1 && rr_atomic === 1'b1) begin
+    // core_rst falls after the second edge that samples rst_n high, so the core must take a return
+    // at the third and drop one at the second
+    if (core_reset_seen && edge_return_live && rr_valid === 1'b1 && rr_atomic === 1'b1) begin
+      if (verbose) $display("cycle %0d: return at edge %0d after the core reset", cycle, since_release);
+      if (since_release == 3) begin
+        strays_delivered++;
+        edge_strays++;
+      end
+    end
+    else if (core_reset_seen && rr_valid === 1'b1 && rr_atomic === 1'b1) begin
       if (return_value.size() == 0) begin
         mismatch("bench delivered a return that nobody owed");
       end
@@ -544,7 +559,13 @@ module kookaburra_tb;
       else st_ready[lane] <= (draw() % 100) >= lane_stall_percent;
     end
 
-    if (return_value.size() != 0 && cycle >= return_due[0] && !hold_returns && rst_n === 1'b1 && since_release >= 8) begin
+    edge_return_live = edge_returns && rst_n === 1'b1 && (since_release == 1 || since_release == 2);
+    if (edge_return_live) begin
+      rr_valid <= 1'b1;
+      rr_atomic <= 1'b1;
+      rr_data <= {8{32'hA5A5_5A5A}};
+    end
+    else if (return_value.size() != 0 && cycle >= return_due[0] && !hold_returns && rst_n === 1'b1 && since_release >= 8) begin
       rr_valid <= 1'b1;
       rr_atomic <= 1'b1;
       rr_data <= {noisy_source ? noise() : 192'h0, return_value[0]};
@@ -1313,7 +1334,9 @@ module kookaburra_tb;
           fence();
           memory = memory_at_start;
           run_pass(pass);
-          if (strays_delivered != 1) mismatch($sformatf("%0d stray returns delivered, the test needs one", strays_delivered));
+          if (strays_delivered - edge_strays != 1) begin
+            mismatch($sformatf("%0d late stray returns delivered, the test needs one", strays_delivered - edge_strays));
+          end
         end
       end
       else begin
@@ -1660,6 +1683,7 @@ module kookaburra_tb;
       "reset_core": begin
         return_latency_min = 2;
         return_latency_max = 12;
+        edge_returns = 1'b1;
       end
       "tree_sparse": begin
         noisy_source = 1'b1;
