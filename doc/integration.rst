@@ -308,88 +308,194 @@ slack is given at SS and FF.
 Hand-off views
 ==============
 
-``make views`` writes the views from the final layout. Each timing model and
-its parasitics are written in a session of their own, with only that
-corner's libraries loaded, so that no corner's figures leak into another's.
-The abstract and the three timing models are also kept in views/, where
-``make views-commit`` renews them from the signed-off build together with
-the generated tables of this document. Sign-off holds the committed copies
-equal to a fresh build. The other views stay in the build folder.
+``make views`` writes the views from the final layout. The constraints of
+each mode are written by a session that reads the final layout, both
+corners and both modes as the final stage does, so every port budget names
+the register whose clock arrival it counts from and the file needs no helper
+script. Each set of parasitics and each timing model is written in a session
+of its own, with only that corner's libraries loaded, so that no corner's
+figures leak into another's. The timing models are written from the mode's
+hand-off constraints without their driving cells. The abstract and the six
+timing models are also kept in views/, where ``make views-commit`` renews
+them from the signed-off build together with the generated tables of this
+document. Sign-off's rebuilt check holds each committed copy equal to a
+fresh build. The other views stay in the build folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 34 46
+   :widths: 16 10 10 28 36
 
    * - View
+     - Mode
+     - Corner
      - File
-     - Use
+     - Checked by
    * - abstract
+     - all
+     - all
      - views/kookaburra.lef
-     - placement and routing of the partition. The outline, the signal pins, the supply pins and the obstructions.
+     - check-views, against the final DEF. Sign-off's rebuilt check.
    * - timing models
+     - func
+     - SS, TT, FF
      - views/kookaburra_ss.lib, kookaburra_tt.lib, kookaburra_ff.lib
-     - timing of the partition with the unit as one cell. Setup is signed off at SS, and hold at SS and FF.
-   * - layout
-     - build/final/kookaburra.gds
-     - the merged layout for the partition's stream-out. The SRAMs are only their LEF outline and obstructions, because the kit has no layout for them.
-   * - netlist
-     - build/views/kookaburra.v
-     - simulation, equivalence and power. Filler and tap cells are left out.
-   * - netlist with supplies
-     - build/views/kookaburra.pg.v
-     - LVS and supply connection at the partition. Every cell is in it, filler and tap cells included.
-   * - parasitics
-     - build/views/kookaburra_ss.spef, _tt, _ff
-     - flat timing of the partition with the netlist. The kit has one set of extraction rules, so the three files hold the same values.
+     - check-views, against the functional constraints, and at SS and FF against the reset paths of the hand-off session. Sign-off's rebuilt check.
+   * - timing models
+     - shift
+     - SS, TT, FF
+     - views/kookaburra_shift_ss.lib, kookaburra_shift_tt.lib, kookaburra_shift_ff.lib
+     - check-views, against the shift constraints. Sign-off's rebuilt check.
    * - constraints
+     - func, shift
+     - all
      - build/views/kookaburra_func.sdc, kookaburra_shift.sdc
-     - the unit's own constraints by mode, as signed off
-   * - constraints, as timed
-     - build/views/kookaburra.sdc
-     - the functional constraints as the final session expanded them, with each budget's reference register named
+     - check-views, which reads each at SS and FF with the netlist and parasitics below and compares its worst setup and hold with the final stage's
+   * - netlist
+     - all
+     - all
+     - build/views/kookaburra.v
+     - check-views' timing sessions, and the reset and power checks
+   * - netlist with supplies
+     - all
+     - all
+     - build/views/kookaburra.pg.v
+     - none of the unit's checks. It serves LVS and supply connection at the partition, and holds every cell, filler and tap cells included.
+   * - parasitics
+     - all
+     - SS, TT, FF
+     - build/views/kookaburra_ss.spef, _tt, _ff
+     - check-views' timing sessions (SS, FF) and check-power (TT). The kit has one set of extraction rules, so the three files hold the same values.
+   * - layout
+     - all
+     - all
+     - build/final/kookaburra.gds
+     - sign-off's DRC and LVS. The SRAMs are only their LEF outline and obstructions, because the kit has no layout for them.
+
+The final stage writes the worst setup and hold slack of each mode at SS and
+FF to build/final/kookaburra.timing.txt, beside the layout, on parasitics
+extracted after the fillers. It is the reference for the hand-off
+constraints.
 
 Using the timing models
 -----------------------
 
-The models were written from the functional constraints without their
-driving cells, so every arc starts at the pin. The setup and hold arcs
-already hold the unit's own derates, and they leave out its clock
-uncertainty, which the partition applies with its own. The clock-to-output
-arcs hold no derate, so the partition's 5% cell derate goes on them as on
-any cell. The clock pins carry the unit's insertion delay as clock tree
-arcs, which the partition's tree allows for.
+Every arc starts at the pin, because the models' constraints have no
+driving cells. The setup and hold arcs already hold the unit's own
+derates, and they leave out its clock uncertainty, which the partition
+applies with its own. The clock-to-output arcs hold no derate, so the
+partition's 5% cell derate goes on them as on any cell. The clock pins
+carry the unit's insertion delay as clock tree arcs, which the partition's
+tree allows for.
 
-The models leave out the following, so the partition must take them from
-the netlist and parasitics, or treat them as stated.
+The functional models (library kookaburra_ss and so on) time the unit with
+scan_en and test_mode low. The shift models (library kookaburra_shift_ss
+and so on) time it with both high and both clocks at 10 ns, with 2.0 ns
+outside the unit at every port. In both, scan_en and test_mode are pins
+without arcs, and no arc starts from them, because the mode holds them at a
+constant. The partition holds them at the same value by its own case
+analysis in each mode. Chain 0 (scan_in[0], scan_out[0]) is timed against
+pclk and chains 1 to 7 against clk.
 
-* Path exceptions with -to or -through. rst_n and presetn are modelled as
-  ordinary inputs of clk and pclk with a setup and a hold arc, although the
-  unit bounds each of them to one core period into its synchronizer and has
-  no hold relation there. The partition may treat both as asynchronous. The
-  clock-domain crossings inside the unit are bounded in the same way and do
-  not reach a port.
-* Shift mode. The models are of the functional mode only. Scan shift at the
-  partition is timed flat, with kookaburra_shift.sdc.
-* scan_en and test_mode, which the functional mode holds low, and
-  paddr[1:0], which nothing reads, have no arcs.
+Reset ports
+-----------
+
+rst_n and presetn are asynchronous. In functional mode each reaches only
+the first stage of its synchronizer, which it must reach within one core
+period (909 ps) counted without clock latency, and it has no hold relation
+to the clock there. The functional models therefore have no hold arc at
+these two ports. Their setup arc holds the unit's share of the period,
+which is the delay from the port to the synchronizer plus that flop's setup
+time, as a function of the transition at the port. The model writer leaves
+out every exception with -to, so it would give each port a hold arc of about
+the synchronizer's clock insertion and a setup arc counted from it.
+flow/views.mk therefore removes the hold arcs and sets the setup tables to
+the figure that the same session reports, and the first line of each
+functional model says so.
+
+The partition bounds its own share into each pin and drops hold there, for
+example with the unit as u_kookaburra:
+
+.. code-block:: tcl
+
+   set_max_delay 909 -ignore_clock_latency -to [get_pins u_kookaburra/rst_n]
+   set_false_path -hold -to [get_pins u_kookaburra/rst_n]
+   set_max_delay 909 -ignore_clock_latency -to [get_pins u_kookaburra/presetn]
+   set_false_path -hold -to [get_pins u_kookaburra/presetn]
+
+The timer subtracts the model's setup figure from the 909 ps, and the
+partition's path to the pin must fit in the rest.
+
+.. list-table:: Setup figure of the reset ports at a transition of 0 ps, from the views of the signed-off layout (the 'reset bound' lines of each corner session, run r25)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Port
+     - SS
+     - TT
+     - FF
+   * - rst_n
+     - 86.75 ps
+     - 57.83 ps
+     - 41.76 ps
+   * - presetn
+     - 78.05 ps
+     - 50.14 ps
+     - 37.28 ps
+
+In shift mode test_mode takes the domain resets straight from rst_n and
+presetn, so the shift models give them ordinary setup and hold arcs against
+clk and pclk, and combinational arcs to rr_ready, the stK_valid outputs and
+pready. Their hold exception into the synchronizer's first stage names an
+inner pin too, so it reaches the model writer as a disabled check at that
+flop's D pin, and the hold arcs come from the domain's flip-flops alone.
+
+What the models leave out
+-------------------------
+
+* The clock-domain crossings inside the unit, which are bounded to one core
+  period and do not reach a port.
 * The SRAMs have a typical view only. The unit reads it at every corner with
   a 10% derate, so the models' figures for paths through an SRAM are
   estimates at SS and FF, and so is the minimum period where such a path
   sets it.
+* paddr[1:0], which nothing reads, has no arcs.
 
-``make check-views`` holds the views to the final layout and the
-constraints. It checks that the abstract's size equals the die, that every
-port is a pin on the edge and layer where the layout has it, that M1 to M7
-are obstructed over the whole outline, and that the supply pins are the M9
-straps with every feed point of the sign-off configuration on one of them.
-It checks that each model is of its own corner (voltage, temperature,
-and clock-to-output and insertion falling from SS to TT to FF), that it
-holds every port with its arcs against the clock that the constraints give,
-and that each clock's minimum period fits its period. Against every port
-budget it works out the margin that the partition would see with the
-model, taking the models' own insertion delay for the outside registers and
-the constraints' driving cell and load. It prints each figure it checks,
-and a check that cannot be made fails.
+Checks of the views
+-------------------
+
+``make check-views`` holds the views to the final layout, the constraints
+and the final stage's timing, and prints each figure it checks. A check that
+cannot be made fails, and so does a figure that is missing from a log.
+
+* Abstract. Its size equals the die, every port is a pin on the edge and
+  layer where the layout has it, M1 to M7 are obstructed over the whole
+  outline, and the supply pins are the M9 straps with every feed point of
+  the sign-off configuration on one of them.
+* Timing models of each mode. Each is of its own corner (voltage,
+  temperature, and clock-to-output and insertion falling from SS to TT to
+  FF) and has its own library name. It holds every port with its arcs
+  against the clock that the mode's constraints give, each clock's minimum
+  period fits its period, and against every port budget the margin that the
+  partition would see with the model is worked out, taking the model's own
+  insertion delay for the outside registers and the constraints' driving
+  cell and load. Every scan_in and scan_out pin is checked against the clock
+  of its chain. The pins that the mode holds by case analysis have no arc.
+* Reset ports of the functional models. They have no hold arc, their setup
+  figure fits the bound of 909 ps, and the first line of the model says how
+  it was set. At SS and FF the figure at the transition of the hand-off
+  session equals that session's delay into the synchronizer within 1 ps.
+* Hand-off constraints. They source no file and name no path of any
+  machine, and their port budgets name their reference registers. Each mode
+  is read at SS and at FF into a session of its own with only the hand-off
+  netlist, the corner's parasitics and the kit's libraries of that corner,
+  and its worst setup and hold slack must equal those of the final stage
+  within 1 ps.
+
+``make check-views-fault`` plants one fault in a copy of each kind of view
+and requires the check to name it: a pin moved off its edge, a port missing
+from a model, a hold arc put back on rst_n, a shift model without the arcs
+of scan_out[3], functional constraints with a core clock of 900 ps, and
+constraints that source a file or name a library by its path.
 
 Pin map
 =======

@@ -13,3 +13,11 @@ save_stage
 
 # stage to stage distance of every synchronizer, for the run's record
 report_synchronizers [synchronizer_pairs] $::env(STAGE_OUT).synchronizers.txt
+
+# worst setup and hold of every scene, on parasitics extracted after the fillers
+# The extraction reaches the timer only through a SPEF, which is read back and removed, since the views write their own.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(STAGE_OUT).timing.spef
+read_spef $::env(STAGE_OUT).timing.spef
+file delete $::env(STAGE_OUT).timing.spef
+report_scenes $::env(STAGE_OUT).timing.txt

@@ -5,16 +5,27 @@ set_thread_count 4
 set views $::env(VIEWS_DIR)
 set rules $platform/rcx_patterns.rules
 
+# reset ports into their synchronizers
+# Each reset port is bounded by a set_max_delay that ignores clock latency. The figure printed is the delay from the
+# port to the synchronizer's first stage plus that flop's setup time, which the functional models take as the port's
+# setup time.
+proc report_reset_bounds {} {
+  global asynchronous_ports
+  foreach port $asynchronous_ports {
+    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
+    if {$path eq "" || ![$path is_path_delay]} continue
+    set start [get_property [lindex [get_property $path points] 0] arrival]
+    set internal [expr {[get_property $path arrival] - $start + [sta::time_sta_ui [$path margin]]}]
+    puts [format "reset bound %s %s internal %.2f slack %.2f slew %.2f" $port [get_full_name [get_property $path endpoint]] \
+      $internal [get_property $path slack] [get_property [get_ports $port] slew_max]]
+  }
+}
+
 switch $::env(VIEWS_STEP) {
   netlist {
     read_libraries
     read_db $::env(STAGE_IN).odb
     set block [ord::get_db_block]
-
-    # constraints as the final session sees them
-    set ::clock_tree_built 1
-    read_sdc $sdc_func
-    write_sdc $views/$design.sdc
 
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
@@ -63,6 +74,44 @@ switch $::env(VIEWS_STEP) {
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     write_timing_model -library_name ${design}_$name -cell_name $design $views/${design}_$name.lib
+    report_reset_bounds
+  }
+
+  constraints {
+    # each mode as the final session expands it, with the reference registers of its budgets
+    open_clocked_stage
+    dict for {mode sdc} $modes {
+      write_sdc -mode $mode $views/${design}_$mode.sdc
+    }
+  }
+
+  model {
+    # timing model of one more mode, on the parasitics that the corner step wrote
+    set mode $::env(VIEWS_MODE)
+    set name [string tolower $::env(VIEWS_CORNER)]
+    read_corner $name
+    read_db $::env(STAGE_IN).odb
+    read_spef $views/${design}_$name.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_SDC)
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    write_timing_model -library_name ${design}_${mode}_$name -cell_name $design $views/${design}_${mode}_$name.lib
+  }
+
+  timing {
+    # the handed-off netlist, parasitics and constraints of one mode and corner, and nothing else
+    set name [string tolower $::env(VIEWS_CORNER)]
+    read_corner $name
+    read_verilog $views/$design.v
+    link_design $design
+    read_spef $views/${design}_$name.spef
+    read_sdc $::env(VIEWS_SDC)
+    foreach {kind delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+      puts "views timing $kind [expr {$path eq "" ? "none" : [format %.2f [get_property $path slack]]}]"
+    }
+    report_reset_bounds
   }
 
   default {

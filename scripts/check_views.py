@@ -37,8 +37,9 @@ def read_settings(path):
     tcl = tkinter.Tcl()
     tcl.eval("source {%s}" % path)
     settings = {name: tcl.eval("set %s" % name) for name in ("pin_layer_horizontal", "pin_layer_vertical", "signal_layers")}
-    for name in ("west_ports", "east_ports", "grid_layers", "macro_masters"):
+    for name in ("west_ports", "east_ports", "grid_layers", "macro_masters", "asynchronous_ports"):
         settings[name] = tcl.splitlist(tcl.eval("set %s" % name))
+    settings["scan_chain_count"] = int(tcl.eval("set scan_chain_count"))
     return settings
 
 
@@ -479,7 +480,8 @@ def read_constraints(path, ports):
             constraints["exceptions"].append({
                 "kind": kind, "hold_only": "-hold" in found, "setup_only": "-setup" in found,
                 "from_ports": names([found.get("-from", "")], "port"), "to_ports": names([found.get("-to", "")], "port"),
-                "to": found.get("-to", ""), "through": found.get("-through", "")})
+                "to": found.get("-to", ""), "through": found.get("-through", ""),
+                "value": float(rest[0]) if rest else None})
             return ""
         return command
 
@@ -620,17 +622,22 @@ def check_abstract(lef, layout, settings, config):
             rail, len(points), "" if not outside else ", off them: %s" % outside[:5]))
 
 
-def check_timing_models(models, constraints, lef, layout, settings, kit):
+def model_name(mode, corner):
+    return "kookaburra_%s" % corner if mode == "func" else "kookaburra_%s_%s" % (mode, corner)
+
+
+def check_timing_models(mode, models, constraints, layout, lef, settings, kit, bounds):
     ports = {name: pin["direction"] for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     clocks = {port: name for name, clock in constraints["clocks"].items() for port in clock["ports"]}
     loads = {name: layout["net_loads"].get(layout["pins"][name]["net"]) for name in ports}
     unconnected = {name for name, count in loads.items() if count == 0}
-    unknown = sorted(name for name, count in loads.items() if count is None)
-    verdict(not unknown, "%d port nets found in the DEF%s" % (
-        len(ports) - len(unknown), "" if not unknown else ", not " + " ".join(unknown[:10])))
-    constant = set(constraints["case"])
+    constant = constraints["case"]
+    # a hold exception that names an inner pin does not reach the model, so only one on the port alone counts here
     hold_free = {port for exception in constraints["exceptions"] if exception["hold_only"] and exception["kind"] == "false_path"
-                 for port in exception["from_ports"]}
+                 and not exception["to"] and not exception["through"] for port in exception["from_ports"]}
+    # ports bounded by a set_max_delay of their own into an inner pin, the resets into their synchronizers
+    bounded = {port: exception["value"] for exception in constraints["exceptions"]
+               if exception["kind"] == "max_delay" and exception["to"] for port in exception["from_ports"]}
     derate_late = constraints["derate"].get(("late", "cell_delay"), 1.0)
     derate_early = constraints["derate"].get(("early", "cell_delay"), 1.0)
     setup_uncertainty = constraints["uncertainty"].get("setup", 0.0)
@@ -638,10 +645,13 @@ def check_timing_models(models, constraints, lef, layout, settings, kit):
     reference = {}
 
     for corner, path in models.items():
+        label = "%s %s" % (mode, corner)
         library = read_liberty(path)
+        verdict(library.args[:1] == [model_name(mode, corner)], "%s: library %s in %s" % (
+            label, " ".join(library.args), path))
         cells = library.all("cell")
         verdict(len(cells) == 1 and cells[0].args[0] == layout["design"], "%s: %s holds the cell %s" % (
-            corner, path, " ".join(cell.args[0] for cell in cells)))
+            label, path, " ".join(cell.args[0] for cell in cells)))
         if not cells:
             continue
         cell = cells[0]
@@ -650,7 +660,7 @@ def check_timing_models(models, constraints, lef, layout, settings, kit):
         # the corner of the kit's own libraries
         kit_path = sorted(glob.glob("%s/lib/NLDM/asap7sc7p5t_INVBUF_RVT_%s_nldm_*.lib*" % (kit, corner.upper())))
         if not kit_path:
-            verdict(False, "%s: no kit library of the corner under %s" % (corner, kit))
+            verdict(False, "%s: no kit library of the corner under %s" % (label, kit))
             continue
         kit_library = read_liberty(kit_path[0])
         corner_keys = ("nom_voltage", "nom_temperature", "time_unit")
@@ -659,21 +669,21 @@ def check_timing_models(models, constraints, lef, layout, settings, kit):
         verdict(all(m is not None and k is not None and (m == k or same(float(m), float(k)))
                     for m, k in zip(model_values[:2], kit_values[:2])) and model_values[2] == kit_values[2],
                 "%s: %s V, %s C, time unit %s, as the kit's %s library" % (
-                    corner, model_values[0], model_values[1], model_values[2], corner.upper()))
+                    label, model_values[0], model_values[1], model_values[2], corner.upper()))
         capacitance_unit = library.attributes.get("capacitive_load_unit", [["?", "?"]])[0]
         verdict(capacitance_unit == ["1", "fF"] or capacitance_unit == ["1", "ff"],
-                "%s: capacitance in %s %s, as the constraints" % (corner, *capacitance_unit))
+                "%s: capacitance in %s %s, as the constraints" % (label, *capacitance_unit))
 
         # every port with its arcs
         pins = liberty_pins(cell)
         supplies = {group.args[0] for group in cell.all("pg_pin")}
         lef_supplies = {name for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")}
         verdict(supplies == lef_supplies, "%s: supply pins %s, LEF %s" % (
-            corner, " ".join(sorted(supplies)), " ".join(sorted(lef_supplies))))
+            label, " ".join(sorted(supplies)), " ".join(sorted(lef_supplies))))
         missing = sorted(set(ports) - set(pins))
         extra = sorted(set(pins) - set(ports))
         verdict(not missing and not extra, "%s: %d of %d ports in the model%s%s" % (
-            corner, len(set(ports) & set(pins)), len(ports),
+            label, len(set(ports) & set(pins)), len(ports),
             "" if not missing else ", missing " + " ".join(missing[:10]),
             "" if not extra else ", not in the layout " + " ".join(extra[:10])))
 
@@ -697,8 +707,9 @@ def check_timing_models(models, constraints, lef, layout, settings, kit):
             return max(values)
 
         problems = []
-        skipped = {"constant": [], "unconnected": []}
+        skipped = []
         margins = {}
+        port_margins = {}
         latency = {}
         for clock_port, clock in clocks.items():
             pin = pins.get(clock_port)
@@ -719,21 +730,27 @@ def check_timing_models(models, constraints, lef, layout, settings, kit):
                           default=None)
             verdict(minimum is not None and minimum <= period,
                     "%s: %s minimum period %s ps within its period of %.0f ps, insertion %.1f to %.1f ps at %.1f ps" % (
-                        corner, clock, "none" if minimum is None else "%.2f" % minimum, period, early, late, transition))
+                        label, clock, "none" if minimum is None else "%.2f" % minimum, period, early, late, transition))
             reference.setdefault(("latency", clock), {})[corner] = late
+
+        # ports that the mode holds at a constant have no arc, and no arc starts from them
+        related_anywhere = {arc.attributes.get("related_pin") for pin in pins.values() for arc in pin.all("timing")}
+        held = sorted(port for port in constant if port in ports)
+        faulty = [port for port in held if port not in pins or pins[port].all("timing") or port in related_anywhere]
+        if held:
+            verdict(not faulty, "%s: %s, held at %s by case analysis, are pins without arcs, and no arc starts from them%s" % (
+                label, " and ".join(held), " and ".join(sorted({str(constant[port]) for port in held})),
+                "" if not faulty else ", not so for " + " ".join(faulty)))
 
         for port, direction in sorted(ports.items()):
             pin = pins.get(port)
-            if pin is None or port in clocks:
+            if pin is None or port in clocks or port in constant:
                 continue
             timing = pin.all("timing")
-            if port in constant:
-                skipped["constant"].append(port)
-                continue
             if port in unconnected:
                 if timing:
                     problems.append("%s has no load in the layout but has arcs" % port)
-                skipped["unconnected"].append(port)
+                skipped.append(port)
                 continue
             delay = constraints["input" if direction == "INPUT" else "output"].get(port)
             if delay is None:
@@ -750,23 +767,38 @@ def check_timing_models(models, constraints, lef, layout, settings, kit):
             group = "%s %s on %s" % (expected_side(port, settings), "inputs" if direction == "INPUT" else "outputs", clock)
             if direction == "INPUT":
                 setup = arcs(pin, "setup_rising")
-                hold = arcs(pin, "hold_rising")
+                hold = arcs(pin, "hold_rising") + arcs(pin, "hold_falling")
+                point = {"related_pin_transition": clock_transition, "constrained_pin_transition": drive_transition(port)}
+                if port in bounded:
+                    # a reset into its synchronizer: the setup figure is the delay into it, within the bound, and no hold
+                    figure = max((v for arc in setup for v in table_values(arc, ("rise_constraint", "fall_constraint"), templates, point)),
+                                 default=None)
+                    verdict(figure is not None and not hold and related == {clock_port} and figure + delay.get("max", 0.0) <= bounded[port],
+                            "%s: %s setup %s ps against %s, within its bound of %.0f ps into the synchronizer, %d hold arcs" % (
+                                label, port, "none" if figure is None else "%.1f" % figure, clock_port, bounded[port], len(hold)))
+                    bounds[(mode, corner, port)] = lambda slew, setup=setup, templates=templates, transition=clock_transition: max(
+                        v for arc in setup for v in table_values(arc, ("rise_constraint", "fall_constraint"), templates,
+                                                                 {"related_pin_transition": transition, "constrained_pin_transition": slew}))
+                    continue
                 if not setup or not hold or related != {clock_port}:
                     problems.append("%s lacks setup and hold against %s (has %s)" % (
                         port, clock_port, " ".join(sorted(a.attributes.get("timing_type", "?") for a in timing)) or "none"))
                     continue
-                point = {"related_pin_transition": clock_transition, "constrained_pin_transition": drive_transition(port)}
                 setup_time = max(v for arc in setup for v in table_values(arc, ("rise_constraint", "fall_constraint"), templates, point))
                 hold_time = max(v for arc in hold for v in table_values(arc, ("rise_constraint", "fall_constraint"), templates, point))
                 setup_margin = period - setup_uncertainty - (late + delay.get("max", 0.0) + setup_time)
                 margins.setdefault((group, "setup"), []).append((setup_margin, port, setup_time))
+                port_margins.setdefault(port, {})["setup"] = setup_margin
                 if port in hold_free:
                     continue
                 hold_margin = early + delay.get("min", 0.0) - hold_time - hold_uncertainty
                 margins.setdefault((group, "hold"), []).append((hold_margin, port, hold_time))
+                port_margins.setdefault(port, {})["hold"] = hold_margin
             else:
                 outputs = arcs(pin, "rising_edge")
-                if not outputs or related != {clock_port}:
+                through = [arc for arc in timing if arc.attributes.get("timing_type", "combinational") == "combinational"]
+                sources = {arc.attributes.get("related_pin") for arc in through}
+                if not outputs or related - sources != {clock_port}:
                     problems.append("%s lacks a clock-to-output arc from %s" % (port, clock_port))
                     continue
                 load = constraints["load"].get(port, 0.0) + float(pin.attributes.get("capacitance", 0.0))
@@ -780,23 +812,54 @@ def check_timing_models(models, constraints, lef, layout, settings, kit):
                 hold_margin = early_delay * derate_early - late - hold_uncertainty + delay.get("min", 0.0)
                 margins.setdefault((group, "max delay"), []).append((setup_margin, port, late_delay))
                 margins.setdefault((group, "min delay"), []).append((hold_margin, port, early_delay))
+                port_margins.setdefault(port, {}).update({"max delay": setup_margin, "min delay": hold_margin})
                 reference.setdefault(("output", port), {})[corner] = late_delay
 
+                # paths straight through the unit, from an input budgeted on the same clock
+                for source in sorted(sources):
+                    budget = constraints["input"].get(source)
+                    if budget is None or budget["clock"] != clock:
+                        problems.append("%s has a path from %s, which has no budget on %s" % (port, source, clock))
+                        continue
+                    point = {"input_net_transition": drive_transition(source), "total_output_net_capacitance": load}
+                    value = max(v for arc in through if arc.attributes.get("related_pin") == source
+                                for v in table_values(arc, ("cell_rise", "cell_fall"), templates, point))
+                    margin = period - setup_uncertainty - budget.get("max", 0.0) - value * derate_late - delay.get("max", 0.0)
+                    margins.setdefault(("%s to %s" % (source, group), "through"), []).append((margin, port, value))
+
         for problem in problems[:20]:
-            print("  %s: %s" % (corner, problem))
+            print("  %s: %s" % (label, problem))
         verdict(not problems, "%s: every timed port has its arcs against its clock%s" % (
-            corner, "" if not problems else ", %d faults" % len(problems)))
-        for reason, names_ in skipped.items():
-            if names_:
-                note("%s: no arcs at %s, as expected, since %s" % (
-                    corner, " ".join(names_), "the functional mode holds them by case analysis" if reason == "constant"
-                    else "nothing in the layout reads them"))
+            label, "" if not problems else ", %d faults" % len(problems)))
+        if skipped:
+            note("%s: no arcs at %s, as expected, since nothing in the layout reads them" % (label, " ".join(skipped)))
+
+        # scan ports, chain 0 on pclk and the others on clk
+        scan_faults = []
+        for chain in range(settings["scan_chain_count"]):
+            clock_port = "pclk" if chain == 0 else "clk"
+            for port, kinds in (("scan_in[%d]" % chain, ("setup_rising", "hold_rising")), ("scan_out[%d]" % chain, ("rising_edge",))):
+                pin = pins.get(port)
+                budget = constraints["input" if port.startswith("scan_in") else "output"].get(port, {})
+                found = {(arc.attributes.get("related_pin"), arc.attributes.get("timing_type")) for arc in pin.all("timing")} if pin else set()
+                if budget.get("clock") is None or constraints["clocks"][budget["clock"]]["ports"] != [clock_port] \
+                        or not all((clock_port, kind) in found for kind in kinds) or port not in port_margins:
+                    scan_faults.append(port)
+        worst = {kind: min((values[kind], port) for port, values in port_margins.items() if port.startswith("scan_") and kind in values)
+                 for kind in ("setup", "hold", "max delay", "min delay")
+                 if any(port.startswith("scan_") and kind in values for port, values in port_margins.items())}
+        periods = sorted({constraints["clocks"][name]["period"] for name in constraints["clocks"]})
+        verdict(not scan_faults and len(worst) == 4 and all(value >= 0 for value, _ in worst.values()),
+                "%s: scan_in and scan_out of %d chains on their clocks (0 on pclk, the others on clk) at %s ps, worst margins %s%s" % (
+                    label, settings["scan_chain_count"], " and ".join("%.0f" % p for p in periods),
+                    ", ".join("%s %.1f ps at %s" % (kind, value, port) for kind, (value, port) in worst.items()),
+                    "" if not scan_faults else ", faults at " + " ".join(scan_faults)))
 
         # port budgets
         for group, kind in sorted(margins):
-            worst = min(margins[(group, kind)])
-            verdict(worst[0] >= 0, "%s: %s, %s: %d ports, worst margin %.1f ps at %s (arc %.1f ps)" % (
-                corner, group, kind, len(margins[(group, kind)]), worst[0], worst[1], worst[2]))
+            worst_port = min(margins[(group, kind)])
+            verdict(worst_port[0] >= 0, "%s: %s, %s: %d ports, worst margin %.1f ps at %s (arc %.1f ps)" % (
+                label, group, kind, len(margins[(group, kind)]), worst_port[0], worst_port[1], worst_port[2]))
 
     # each corner its own figures
     order = [corner for corner in ("ss", "tt", "ff") if corner in models]
@@ -804,20 +867,90 @@ def check_timing_models(models, constraints, lef, layout, settings, kit):
         out_of_order = [key[1] for key, values in reference.items() if len(values) == len(order)
                         and not all(values[a] > values[b] for a, b in zip(order, order[1:]))]
         outputs = [key for key in reference if key[0] == "output"]
-        verdict(bool(outputs) and not out_of_order, "clock-to-output and insertion fall from %s in every one of %d arcs%s" % (
-            " > ".join(c.upper() for c in order), len(reference), "" if not out_of_order else
+        verdict(bool(outputs) and not out_of_order, "%s: clock-to-output and insertion fall from %s in every one of %d arcs%s" % (
+            mode, " > ".join(c.upper() for c in order), len(reference), "" if not out_of_order else
             ", not in " + " ".join(out_of_order[:10])))
         sample = next((key for key in sorted(reference) if key[0] == "output"), None)
         if sample:
-            note("e.g. %s: %s ps" % (sample[1], " / ".join("%.1f" % reference[sample][c] for c in order)))
+            note("%s e.g. %s: %s ps" % (mode, sample[1], " / ".join("%.1f" % reference[sample][c] for c in order)))
+    return bounded
+
+
+# hand-off constraints
+
+MACHINE_PATH = re.compile(r'(?:^|[\s{"\[=])(?:/|~/)[^\s}"\]]*', re.M)
+
+
+def check_handoff(mode, path):
+    text = Path(path).read_text()
+    sourced = [line.strip() for line in text.splitlines() if re.match(r"\s*source\b", line)]
+    paths = [match.strip(" {\"[=") for match in MACHINE_PATH.findall(text)]
+    verdict(not sourced and not paths, "%s: %s sources no file and names no path%s" % (
+        mode, path, "" if not sourced and not paths else ", has " + " ".join((sourced + paths)[:5])))
+    references = len(re.findall(r"-reference_pin \[get_pins ", text))
+    verdict(references > 0 and "at_mean_arrival" not in text and "mean_clock_arrival" not in text,
+            "%s: %d port budgets name their reference register, and none is left to work out" % (mode, references))
+
+
+# timing of the hand-off views against the final stage
+
+def read_final_timing(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.fullmatch(r"(\w+)_(ss|tt|ff) (setup|hold) (\S+)", line.strip())
+        if match:
+            mode, corner, kind, value = match.groups()
+            figures[(mode, corner, kind)] = None if value == "none" else float(value)
+    return figures
+
+
+def read_views_timing(path):
+    figures, resets = {}, {}
+    for line in Path(path).read_text().splitlines():
+        match = re.fullmatch(r"views timing (setup|hold) (\S+)", line.strip())
+        if match:
+            figures[match.group(1)] = None if match.group(2) == "none" else float(match.group(2))
+        match = re.fullmatch(r"reset bound (\S+) (\S+) internal (\S+) slack (\S+) slew (\S+)", line.strip())
+        if match:
+            resets[match.group(1)] = tuple(float(match.group(n)) for n in (3, 4, 5))
+    return figures, resets
+
+
+def check_views_timing(reference_path, logs, bounds, bounded, tolerance=1.0):
+    final = read_final_timing(reference_path) if reference_path and Path(reference_path).is_file() else {}
+    verdict(bool(final), "final stage report %s with %d figures" % (reference_path, len(final)))
+    for mode in ("func", "shift"):
+        for corner in ("ss", "ff"):
+            log = logs.get((mode, corner))
+            figures, resets = read_views_timing(log) if log and Path(log).is_file() else ({}, {})
+            for kind in ("setup", "hold"):
+                ours, theirs = final.get((mode, corner, kind)), figures.get(kind)
+                verdict(ours is not None and theirs is not None and abs(ours - theirs) <= tolerance,
+                        "%s %s %s: final stage %s ps, hand-off views %s ps" % (
+                            mode, corner.upper(), kind, "missing" if ours is None else "%.1f" % ours,
+                            "missing" if theirs is None else "%.2f" % theirs))
+            # the model's setup figure at the transition that the hand-off session gives the port
+            for port, bound in sorted(bounded.get(mode, {}).items()):
+                internal, slack, slew = resets.get(port, (None, None, None))
+                model = bounds.get((mode, corner, port))
+                figure = model(slew) if model and slew is not None else None
+                verdict(figure is not None and internal is not None and abs(figure - internal) <= tolerance
+                        and internal <= bound and slack >= 0,
+                        "%s %s %s into its synchronizer at %s ps: model %s ps, hand-off views %s ps, bound %.0f ps" % (
+                            mode, corner.upper(), port, "?" if slew is None else "%.1f" % slew,
+                            "missing" if figure is None else "%.2f" % figure,
+                            "missing" if internal is None else "%.2f" % internal, bound))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE")
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--lib", action="append", default=[], metavar="[MODE:]CORNER=FILE")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
+    parser.add_argument("--handoff", action="append", default=[], metavar="MODE=FILE")
+    parser.add_argument("--timing", action="append", default=[], metavar="MODE:CORNER=LOG")
+    parser.add_argument("--final-timing")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--kit", required=True)
@@ -827,14 +960,29 @@ def main():
     layout = read_def(args.def_path)
     lef = read_lef(args.lef, layout["design"])
     config = tomllib.load(open(args.config, "rb"))
-    models = dict(entry.split("=", 1) for entry in args.lib)
-    for corner in ("ss", "tt", "ff"):
-        verdict(corner in models and Path(models[corner]).is_file(),
-                "timing model at %s: %s" % (corner.upper(), models.get(corner, "not given")))
-    models = {corner: path for corner, path in models.items() if Path(path).is_file()}
+    sdc = dict(entry.split("=", 1) for entry in args.sdc)
+    models = {}
+    for entry in args.lib:
+        key, path = entry.split("=", 1)
+        mode, corner = key.split(":", 1) if ":" in key else ("func", key)
+        models.setdefault(mode, {})[corner] = path
+    logs = {}
+    for entry in args.timing:
+        key, path = entry.split("=", 1)
+        logs[tuple(key.split(":", 1))] = path
+
+    for mode in sdc:
+        for corner in ("ss", "tt", "ff"):
+            path = models.get(mode, {}).get(corner)
+            verdict(path is not None and Path(path).is_file(),
+                    "%s timing model at %s: %s" % (mode, corner.upper(), path or "not given"))
+        models[mode] = {corner: path for corner, path in models.get(mode, {}).items() if Path(path).is_file()}
 
     ports = {name: pin["direction"] for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
-    constraints = read_constraints(args.sdc, ports)
+    unknown = sorted(name for name in ports if layout["net_loads"].get(layout["pins"][name]["net"]) is None)
+    verdict(not unknown, "%d port nets found in the DEF%s" % (
+        len(ports) - len(unknown), "" if not unknown else ", not " + " ".join(unknown[:10])))
+    constraints = {mode: read_constraints(path, ports) for mode, path in sdc.items()}
 
     print("abstract %s against %s" % (args.lef, args.def_path))
     if "size" not in lef:
@@ -842,15 +990,38 @@ def main():
     else:
         check_abstract(lef, layout, settings, config)
 
-    print("timing models against %s" % args.sdc)
-    check_timing_models(models, constraints, lef, layout, settings, args.kit)
+    bounds, bounded = {}, {}
+    for mode, path in sdc.items():
+        print("%s timing models against %s" % (mode, path))
+        bounded[mode] = check_timing_models(mode, models[mode], constraints[mode], layout, lef, settings, args.kit, bounds)
+        header = "/* %s:" % " and ".join(bounded[mode])
+        for corner, model in models[mode].items():
+            if bounded[mode]:
+                first = Path(model).read_text().split("\n", 1)[0]
+                verdict(first.startswith(header), "%s %s: first line of the model says how its reset arcs were set: %s" % (
+                    mode, corner, first[:100]))
+
+    print("hand-off constraints")
+    handoff = dict(entry.split("=", 1) for entry in args.handoff)
+    for mode in sdc:
+        path = handoff.get(mode)
+        if path is None or not Path(path).is_file():
+            verdict(False, "%s: hand-off constraints %s" % (mode, path or "not given"))
+            continue
+        check_handoff(mode, path)
+
+    print("timing of the hand-off views against %s" % args.final_timing)
+    check_views_timing(args.final_timing, logs, bounds, bounded)
 
     # what the models leave out
-    for exception in constraints["exceptions"]:
-        if exception["to"] or exception["through"]:
-            note("the models leave out %s -from %s -to %s" % (
-                exception["kind"] + (" -hold" if exception["hold_only"] else ""),
-                " ".join(exception["from_ports"]) or "(clock or pins)", exception["to"].replace("pin:", "").replace("clock:", "")))
+    for mode, path in sdc.items():
+        for exception in constraints[mode]["exceptions"]:
+            # the reset ports' exceptions reach the models by flow/views.mk, as checked above
+            if (exception["to"] or exception["through"]) and not set(exception["from_ports"]) & set(settings["asynchronous_ports"]):
+                note("%s: the models leave out %s -from %s -to %s" % (
+                    mode, exception["kind"] + (" -hold" if exception["hold_only"] else ""),
+                    " ".join(exception["from_ports"]) or "(clock or pins)",
+                    exception["to"].replace("pin:", "").replace("clock:", "")))
     single = [macro for macro in settings["macro_masters"]
               if not glob.glob("%s/lib/NLDM/%s_*.lib*" % (args.kit, macro))]
     if single:

@@ -263,38 +263,99 @@ check-scan-enable-fault: $(TIMING_DESIGN)
 	  echo "the scan enable report passed scan_en 9,990 ps late"; exit 1; fi
 	grep -E '^FAIL scan_en setup' $(CHECKS)/timing_fault/scan_enable.log
 
-# hand-off views against the final layout and the functional constraints
-VIEWS_CHECKED := build/views/kookaburra.lef $(foreach corner,ss tt ff,build/views/kookaburra_$(corner).lib)
-views_models := $(foreach corner,ss tt ff,--lib $(corner)=build/views/kookaburra_$(corner).lib)
+# hand-off views against the final layout, the constraints of each mode and the final stage's timing
+# Each mode's hand-off constraints are read at SS and FF into a session of their own with the hand-off netlist, the
+# corner's parasitics and the kit's libraries alone, and must give the final stage's worst setup and hold.
+VIEWS_MODES := func shift
+VIEWS_TIMING_CORNERS := ss ff
+VIEWS_TIMING := $(CHECKS)/views_timing
+VIEWS_FINAL_TIMING := build/final/kookaburra.timing.txt
+VIEWS_CHECKED := build/views/kookaburra.lef $(foreach corner,ss tt ff,build/views/kookaburra_$(corner).lib \
+  build/views/kookaburra_shift_$(corner).lib) $(foreach mode,$(VIEWS_MODES),build/views/kookaburra_$(mode).sdc)
+VIEWS_TIMING_LOGS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),$(VIEWS_TIMING)/$(mode)_$(corner).log))
+views_models := $(foreach corner,ss tt ff,--lib $(corner)=build/views/kookaburra_$(corner).lib \
+  --lib shift:$(corner)=build/views/kookaburra_shift_$(corner).lib)
+views_timing_logs := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),\
+  --timing $(mode):$(corner)=$(VIEWS_TIMING)/$(mode)_$(corner).log))
+check_views = python3 scripts/check_views.py --def build/final/kookaburra.def --settings flow/settings.tcl \
+  --config signoff/kookaburra.toml --kit $(PLATFORM_DIR) --final-timing $(VIEWS_FINAL_TIMING) \
+  $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=constraints/kookaburra_$(mode).sdc)
 # drivers that each corner session of the views left without parasitics
 VIEWS_ANNOTATION := $(foreach corner,ss tt ff,build/views/unannotated_$(corner).txt)
-check_views = python3 scripts/check_views.py --def build/final/kookaburra.def --sdc $(SDC_FUNC) --settings flow/settings.tcl \
-  --config signoff/kookaburra.toml --kit $(PLATFORM_DIR)
+views_handoff = $(foreach mode,$(VIEWS_MODES),--handoff $(mode)=build/views/kookaburra_$(mode).sdc)
 
-check-views: $(VIEWS_CHECKED) $(VIEWS_ANNOTATION) build/final/kookaburra.def
+# views_timing SDC,CORNER,LOG: one mode's hand-off constraints at one corner, in a session of its own
+define views_timing
+	@mkdir -p $(dir $(3))
+	VIEWS_STEP=timing VIEWS_DIR=build/views VIEWS_CORNER=$(2) VIEWS_SDC=$(1) timeout 900 $(LAYOUT) flow/views.tcl > $(3) 2>&1 \
+	  || { tail -5 $(3); exit 1; }
+	$(call unmatched_constraints,$(3))
+endef
+
+define views_timing_rule
+$(VIEWS_TIMING)/$(1)_$(2).log: build/views/kookaburra_$(1).sdc build/views/kookaburra.v build/views/kookaburra_$(2).spef flow/views.tcl
+	$$(call views_timing,$$<,$(2),$$@)
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),$(eval $(call views_timing_rule,$(mode),$(corner)))))
+
+check-views: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) $(VIEWS_ANNOTATION) build/final/kookaburra.def
 	@mkdir -p $(CHECKS)
-	$(check_views) --lef build/views/kookaburra.lef $(views_models) > $(CHECKS)/views.txt; \
+	$(check_views) --lef build/views/kookaburra.lef $(views_models) $(views_handoff) $(views_timing_logs) > $(CHECKS)/views.txt; \
 	  code=$$?; cat $(CHECKS)/views.txt; exit $$code
 	python3 scripts/check_annotation.py $(VIEWS_ANNOTATION) > $(CHECKS)/annotation.txt; \
 	  code=$$?; cat $(CHECKS)/annotation.txt; exit $$code
 
-# A copy of the abstract with rr_valid moved 1 um in from the west edge, and a copy of the slow model without
-# st2_ready. The check must name each fault.
+# Each copy below carries one fault, and the check must name it: the abstract with rr_valid moved 1 um in from the
+# west edge, the slow model without st2_ready, the slow model with a hold arc on rst_n again, the slow shift model
+# without the arcs of scan_out[3], the functional constraints with the core clock at 900 ps (read at SS in a session
+# of their own), with a line that sources a file, and with a library named by its path.
 VIEWS_FAULT := $(CHECKS)/views_fault
-check-views-fault: $(VIEWS_CHECKED) build/views/kookaburra_tt.spef build/final/kookaburra.def
+views_fault_check = $(check_views) $(views_models) $(views_handoff) $(views_timing_logs)
+check-views-fault: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) build/views/kookaburra_tt.spef build/final/kookaburra.def
 	@mkdir -p $(VIEWS_FAULT)
 	sed '/^  PIN rr_valid$$/,/^  END rr_valid$$/s/RECT  0 \([0-9.]*\) 0.084 /RECT  1 \1 1.084 /' build/views/kookaburra.lef \
 	  > $(VIEWS_FAULT)/moved_pin.lef
 	test $$(diff build/views/kookaburra.lef $(VIEWS_FAULT)/moved_pin.lef | grep -c '^>') -eq 1
-	if $(check_views) --lef $(VIEWS_FAULT)/moved_pin.lef $(views_models) > $(VIEWS_FAULT)/moved_pin.log; then \
+	if $(views_fault_check) --lef $(VIEWS_FAULT)/moved_pin.lef > $(VIEWS_FAULT)/moved_pin.log; then \
 	  echo "the views check passed a pin off its edge"; exit 1; fi
 	grep -E '^  rr_valid at .* off the west edge in the LEF' $(VIEWS_FAULT)/moved_pin.log
 	awk '/^    pin\("st2_ready"\) \{$$/ { skip = 1 } !skip { print } skip && /^    \}$$/ { skip = 0 }' \
 	  build/views/kookaburra_ss.lib > $(VIEWS_FAULT)/no_port_ss.lib
 	! grep -q 'pin("st2_ready")' $(VIEWS_FAULT)/no_port_ss.lib
-	if $(check_views) --lef build/views/kookaburra.lef $(views_models) --lib ss=$(VIEWS_FAULT)/no_port_ss.lib \
+	if $(views_fault_check) --lef build/views/kookaburra.lef --lib ss=$(VIEWS_FAULT)/no_port_ss.lib \
 	  > $(VIEWS_FAULT)/no_port.log; then echo "the views check passed a model without a port"; exit 1; fi
-	grep -E '^FAIL ss: [0-9]+ of [0-9]+ ports in the model, missing st2_ready' $(VIEWS_FAULT)/no_port.log
+	grep -E '^FAIL func ss: [0-9]+ of [0-9]+ ports in the model, missing st2_ready' $(VIEWS_FAULT)/no_port.log
+	awk '/^    pin\("rst_n"\) \{$$/ { port = 1 } port && /^      timing\(\) \{$$/ { size = 0; grab = 1 } \
+	  grab { arc[++size] = $$0 } { print } \
+	  grab && /^      \}$$/ { grab = 0; if (port) { for (i = 1; i <= size; i++) { line = arc[i]; sub(/setup_rising/, "hold_rising", line); print line } } port = 0 }' \
+	  build/views/kookaburra_ss.lib > $(VIEWS_FAULT)/reset_hold_ss.lib
+	test $$(grep -c 'timing_type : hold_rising' $(VIEWS_FAULT)/reset_hold_ss.lib) -eq $$(( $$(grep -c 'timing_type : hold_rising' build/views/kookaburra_ss.lib) + 1 ))
+	if $(views_fault_check) --lef build/views/kookaburra.lef --lib ss=$(VIEWS_FAULT)/reset_hold_ss.lib \
+	  > $(VIEWS_FAULT)/reset_hold.log; then echo "the views check passed a model with a hold arc on rst_n"; exit 1; fi
+	grep -E '^FAIL func ss: rst_n setup .* 1 hold arcs' $(VIEWS_FAULT)/reset_hold.log
+	awk '/^    pin\("scan_out\[3\]"\) \{$$/ { port = 1 } port && /^      timing\(\) \{$$/ { skip = 1 } !skip { print } \
+	  skip && /^      \}$$/ { skip = 0 } /^    \}$$/ { port = 0 }' build/views/kookaburra_shift_ss.lib > $(VIEWS_FAULT)/no_scan_out_ss.lib
+	test $$(diff build/views/kookaburra_shift_ss.lib $(VIEWS_FAULT)/no_scan_out_ss.lib | grep -c 'related_pin : "clk"') -ge 1
+	if $(views_fault_check) --lef build/views/kookaburra.lef --lib shift:ss=$(VIEWS_FAULT)/no_scan_out_ss.lib \
+	  > $(VIEWS_FAULT)/no_scan_out.log; then echo "the views check passed a shift model without a scan_out arc"; exit 1; fi
+	grep -E '^FAIL shift ss: scan_in and scan_out .* faults at scan_out\[3\]' $(VIEWS_FAULT)/no_scan_out.log
+	sed 's/^create_clock -name clk -period 909.0000 /create_clock -name clk -period 900.0000 /' build/views/kookaburra_func.sdc \
+	  > $(VIEWS_FAULT)/fast_func.sdc
+	test $$(diff build/views/kookaburra_func.sdc $(VIEWS_FAULT)/fast_func.sdc | grep -c '^>') -eq 1
+	$(call views_timing,$(VIEWS_FAULT)/fast_func.sdc,ss,$(VIEWS_FAULT)/fast_func_ss.log)
+	if $(views_fault_check) --lef build/views/kookaburra.lef --timing func:ss=$(VIEWS_FAULT)/fast_func_ss.log \
+	  > $(VIEWS_FAULT)/fast_func.log; then echo "the views check passed constraints with another clock period"; exit 1; fi
+	grep -E '^FAIL func SS setup: final stage' $(VIEWS_FAULT)/fast_func.log
+	{ echo 'source /opt/signoff/sdc.tcl'; cat build/views/kookaburra_func.sdc; } > $(VIEWS_FAULT)/sourcing_func.sdc
+	if $(views_fault_check) --lef build/views/kookaburra.lef --handoff func=$(VIEWS_FAULT)/sourcing_func.sdc \
+	  > $(VIEWS_FAULT)/sourcing.log; then echo "the views check passed constraints that source a file"; exit 1; fi
+	grep -E '^FAIL func: .* sources no file and names no path, has source /opt/signoff/sdc.tcl' $(VIEWS_FAULT)/sourcing.log
+	sed '0,/^# libraries: /s//# libraries: \/opt\/orfs\/flow\/platforms\/asap7\/lib\/NLDM\//' build/views/kookaburra_shift.sdc \
+	  > $(VIEWS_FAULT)/path_shift.sdc
+	test $$(diff build/views/kookaburra_shift.sdc $(VIEWS_FAULT)/path_shift.sdc | grep -c '^>') -eq 1
+	if $(views_fault_check) --lef build/views/kookaburra.lef --handoff shift=$(VIEWS_FAULT)/path_shift.sdc \
+	  > $(VIEWS_FAULT)/path.log; then echo "the views check passed constraints that name a path"; exit 1; fi
+	grep -E '^FAIL shift: .* names no path, has /opt/orfs/' $(VIEWS_FAULT)/path.log
 # A copy of the typical parasitics without the first net's, read back on the final layout, leaves that net's driver
 # without parasitics. The annotation check must name the net.
 	awk '$$1 == "*D_NET" { skip = ($$2 == "*1") } !skip { print } $$1 == "*END" { skip = 0 }' \

@@ -111,3 +111,15 @@ built = "build/views/kookaburra_tt.lib"
 [[rebuilt]]
 committed = "views/kookaburra_ff.lib"
 built = "build/views/kookaburra_ff.lib"
+
+[[rebuilt]]
+committed = "views/kookaburra_shift_ss.lib"
+built = "build/views/kookaburra_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/kookaburra_shift_tt.lib"
+built = "build/views/kookaburra_shift_tt.lib"
+
+[[rebuilt]]
+committed = "views/kookaburra_shift_ff.lib"
+built = "build/views/kookaburra_shift_ff.lib"
