@@ -5,8 +5,10 @@ Kookaburra-BVH design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Rows 1 to 9 are the faults that review showed,
 rows 10 to 14 are cases found in a later reading of the fixed plan, rows
-15 to 19 are cases met while the design was built, and rows 20 to 25 are
-findings on the routed build of run r19. Every fix is part of the
+15 to 19 are cases met while the design was built, rows 20 to 25 are
+findings on the routed build of run r19, and rows 26 to 31 are findings of a
+reading of release 1.0's hand-off as a partition's integration would read it,
+fixed in release 1.0.1. Every fix is part of the
 Kookaburra-BVH specification. The runs named are the bench runs of the
 testbench and the run records.
 
@@ -144,3 +146,33 @@ testbench and the run records.
      - medium
      - Three windows of 1,024 cycles in a steady state, stated in the specification, checked equal by the power check.
      - make check-power (and its fault); run r23
+   * - 26
+     - The hand-off constraints of each mode were copies of the project's constraints and sourced the sign-off tool's helper file by a path of the build machine, so a partition's timer without that file stopped there. The one expanded file was of func alone.
+     - medium
+     - Each mode's constraints are written as the final session expands them: reference registers resolved, no source line, no path of any machine.
+     - make check-views (each mode at SS and FF in a fresh session with only the hand-off netlist, SPEF and the kit's libraries, within 1 ps of the final stage), and its faults
+   * - 27
+     - Each corner session of the views reported 224 drivers without parasitics, and the README gave 219, a figure of an earlier layout; neither set had been examined.
+     - low
+     - All 224 drive nothing: 210 nets of one pin (full-adder carry outputs unused by synthesis, and bits 255:192 of the bounds SRAM's read port) and 14 full-adder outputs on no net, left by the timing repair's rebuilt cones. Every net with a driver and a load is annotated. The count follows the layout (216 after synthesis, 219 after placement, 224 after the clock tree's repair).
+     - make check-views (the annotation list of each corner, by class), and its fault
+   * - 28
+     - The functional timing models gave rst_n a hold arc of about 350 ps and a setup arc against clk, because the model writer leaves out exceptions with -to. A partition would have put some 350 ps of hold buffers on its reset.
+     - medium
+     - The functional models have no hold arc at rst_n and presetn, and their setup figure is the delay into the synchronizer (rst_n 86.75 ps at SS), which the partition bounds with its own one-period max delay, as the integration notes show.
+     - make check-views (no reset hold arc, the figure within one period), and its fault
+   * - 29
+     - The timing models were of func alone, so a partition had to time scan shift flat.
+     - medium
+     - Shift-mode models at SS, TT and FF from the expanded shift constraints, committed beside the functional ones.
+     - make check-views (scan_in and scan_out arcs at 10 ns, scan_en and test_mode without arcs); sign-off's rebuilt check
+   * - 30
+     - In one clean build's sign-off the control draw counted mutant 90 (keys_in_done's reset value inverted) as a survivor, where runs r23 and r24 had settled it as changing no output. No bench run sent a return at the edges around the end of a core reset.
+     - low
+     - The mutant changes no output (the specification's test list gives the cycle-by-cycle reason). The reset_core run now sends a return at the last edge of each core reset and one at the first edge after it, which catches a core reset released one edge early or late.
+     - bench run reset_core; sign-off's mutants
+   * - 31
+     - The routing ECO extracts the routed layout but never reads the result back, and the extraction reaches the timer only through a SPEF that is read back. Its repair and its before and after reports (func SS setup 63.6 and 14.5 ps) therefore saw no wire parasitics, and the final stage printed no timing.
+     - medium
+     - The final stage now reports every scene on parasitics extracted after the fillers (func SS setup 5.3 ps, hold 22.6 ps). The ECO is unchanged, since changing it would change the signed-off layout; listed as open.
+     - build/final/kookaburra.timing.txt; check-views; sign-off's slack check on its own extraction
