@@ -25,3 +25,5 @@ r23,sign-off,15.0,0.0,9.5,none (0 router markers),0 (62 of 308 windows),,59905,r
 r24,release (clean checkout),15.0,0.0,9.5,none (0 router markers),0 (62 of 308 windows),,59905,r24_release.rst
 r21-trial,sign-off trial (--only timing groups; scan_en free in shift),23.4,0.0,9.5,not run,not run,,59905,r21_modes_synchronizers.rst
 r22-trial,sign-off trial (--only grid routing drc ir; full V5 arrays),,,,none,16 (M7.W.2),,59905,r22_signoff_pass.rst
+r25,sign-off (views by mode),15.0,0.0,9.5,none (0 router markers),0 (62 of 308 windows),,59905,r25_handoff_views.rst
+r26,release 1.0.1 (clean checkout),15.0,0.0,9.5,none (0 router markers),0 (62 of 308 windows),,59905,r26_release.rst
