@@ -103,6 +103,33 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DIR)/kookaburra.odb $(FINAL_DIR)/kookaburra.gds views
 	signoff run signoff/kookaburra.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kookaburra
 
+# Sign-off's DRC runs the deck on a draw of the die's windows; other seeds draw others. Each seed's run has a folder
+# of its own (make -j runs several), and drc-windows reports which windows the whole sign-off's draw and the seeds'
+# draws reached together.
+DRC_SEEDS ?= 2 3
+DRC_SEED_JOBS ?= 4
+.PHONY: drc-seeds drc-windows
+drc-seeds: $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed).log)
+
+$(BUILD)/signoff/drc_seed%.log: $(FINAL_DIR)/kookaburra.odb $(FINAL_DIR)/kookaburra.gds
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/kookaburra.toml --only drc --seed $* -j $(DRC_SEED_JOBS) --out $(BUILD)/signoff/drc_seed$* \
+	  > $@.new 2>&1; tail -1 $@.new
+	grep '^PASS  drc' $@.new && mv $@.new $@
+
+# Only runs whose drc check passed are counted: the whole sign-off's and each seed's with a passing log.
+drc-windows:
+	folders=""; \
+	if python3 -c 'import json, sys; sys.exit(json.load(open("$(BUILD)/signoff/kookaburra/report.json"))["checks"]["drc"]["status"] != "pass")' \
+	  2>/dev/null; then folders="$(BUILD)/signoff/kookaburra/drc"; fi; \
+	for log in $(sort $(wildcard $(BUILD)/signoff/drc_seed*.log)); do \
+	  grep -q '^PASS  drc' $$log && folders="$$folders $${log%.log}/drc"; \
+	done; \
+	$(VIEWS_PYTHON) scripts/drc_windows.py --die $$(awk '$$1 == "UNITS" { unit = $$4 } \
+	  $$1 == "DIEAREA" { print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' $(FINAL_DIR)/kookaburra.def) \
+	  --def $(FINAL_DIR)/kookaburra.def $(foreach macro,$(VIEWS_MACROS),--macro $(macro)=$$(awk \
+	    '$$1 == "SIZE" { print $$2 "," $$4; exit }' $(PLATFORM_DIR)/lef/$(macro).lef)) $$folders
+
 # continuous integration
 # the test command: model and cases, the bench with mutants in sign-off, the flow to placement with its checks,
 # the equivalence of the placed netlist, and the constraints and taps on the placed layout

@@ -311,8 +311,8 @@ Hand-off views
 ``make views`` writes the views from the final layout. The constraints of
 each mode are written by a session that reads the final layout, both
 corners and both modes as the final stage does, so every port budget names
-the register whose clock arrival it counts from and the file needs no helper
-script. Each set of parasitics and each timing model is written in a session
+the register whose clock arrival it counts from and the file reads no other
+file. Each set of parasitics and each timing model is written in a session
 of its own, with only that corner's libraries loaded, so that no corner's
 figures leak into another's. The timing models are written from the mode's
 hand-off constraints without their driving cells. The abstract and the six
@@ -364,7 +364,7 @@ fresh build. The other views stay in the build folder.
      - all
      - SS, TT, FF
      - build/views/kookaburra_ss.spef, _tt, _ff
-     - check-views' timing sessions (SS, FF) and check-power (TT). The kit has one set of extraction rules, so the three files hold the same values.
+     - check-views' timing sessions (SS, FF) and check-power (TT); check-views also lists every driver that each corner leaves without parasitics (224, all without a load: 210 nets of one pin and 14 outputs on no net) and fails on any other. The kit has one set of extraction rules, so the three files hold the same values.
    * - layout
      - all
      - all

@@ -27,3 +27,4 @@ r21-trial,sign-off trial (--only timing groups; scan_en free in shift),23.4,0.0,
 r22-trial,sign-off trial (--only grid routing drc ir; full V5 arrays),,,,none,16 (M7.W.2),,59905,r22_signoff_pass.rst
 r25,sign-off (views by mode),15.0,0.0,9.5,none (0 router markers),0 (62 of 308 windows),,59905,r25_handoff_views.rst
 r26,release 1.0.1 (clean checkout),15.0,0.0,9.5,none (0 router markers),0 (62 of 308 windows),,59905,r26_release.rst
+r27,DRC draws (--only drc --seed 2 to 15),,,,,0 (235 of 308 windows over 15 draws),,59905,r27_drc_draws.rst

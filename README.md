@@ -45,7 +45,7 @@ design review of run r19: the lane queue's body read is defined for every pointe
 | clock, both modes, SS to FF, routed | 909 ps | setup +15.0 ps, hold +9.5 ps | r26, 2967610 |
 | static drop per rail | ≤ 3% | VDD 1.12%, VSS 1.19% (8.4 mV) | r26, 2967610 |
 | power straps | M8 and M9 | M8 and M9 only | r26, 2967610 |
-| DRC, LVS, routing, grid | clean | clean (DRC on 62 of 308 windows) | r26, 2967610 |
+| DRC, LVS, routing, grid | clean | clean (DRC on 62 of 308 windows; 235 of 308 over 15 draws, r27) | r26, 2967610 |
 | equivalence, crossings, structure | pass | pass | r26, 2967610 |
 | mutants, all / control | ≥ 85% / ≥ 70% | 96.7% / 95% by the main bench alone, at the release bars (100% / 95% with the clock-activity bench, r25, ee7dd59) | r26, 2967610 |
 | coverage, lines / branches | ≥ 90% | 99.6% / 97.9% by the main bench alone | r26, 2967610 |
@@ -104,6 +104,9 @@ constraints, the floorplan and the layout are unchanged. What changed:
 - The testbench sends a return at the last edge of each core reset and one at the
   first edge after it; the specification's test list says why the mutant that
   resets keys_in_done to 1 cannot be seen at the ports.
+
+Commits after 2967610 add run records, documents, and two report targets for DRC
+draws (`make drc-seeds`, `make drc-windows`, run r27); no build result changes.
 
 ## Release 1.0
 
@@ -164,11 +167,13 @@ Its known weaknesses and open items are listed under Open below.
   bench, which does not count at a release) catches it, and it bounds only the
   scatter's four stage gates. The review asked for both mutants to be caught by the
   main bench; neither can be under sign-off's rules, and the bars are met without them.
-- The DRC deck runs on the windows that sign-off draws (62 of 308). Run r23's draw and
-  two more on the same layout (`signoff run signoff/kookaburra.toml --only drc --seed 2`,
-  then `--seed 3`) were clean. How far the three draws overlap was not measured, so
-  part of the die has not been checked by the deck. A KLayout count finds no M5 or M7
-  shape wider than the deck's limits across the layer's direction.
+- The DRC deck runs on the windows that sign-off draws (62 of 308). Fourteen more
+  draws on the same layout (`make -j3 drc-seeds DRC_SEEDS="2 3 ... 15"`, run r27) were
+  all clean, and with run r25's draw they reached 235 of the 308 windows (`make
+  drc-windows`). The draw favours windows with cells: of the 73 never drawn, 41 lie
+  mostly over an SRAM, 22 on the die's edge and 10 elsewhere. Those windows, about a
+  quarter of the die, have not been checked by the deck. A KLayout count finds no M5
+  or M7 shape wider than the deck's limits across the layer's direction.
 - The hand-off views' three SPEF files are equal, because the kit has one extraction
   model, and that extraction reads func SS setup at +5.3 ps where sign-off's own reads
   +15.0 ps. The timing models leave out exceptions with -to or -through: the reset
@@ -196,8 +201,10 @@ Its known weaknesses and open items are listed under Open below.
 
 `make` runs synthesis, floorplan, power grid, scan replacement, placement,
 stitching, the clock tree, global and detailed routing, the routing ECO and fill,
-each stage saving its database under build/, and then writes the GDS and the
-hand-off views (LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC).
+each stage saving its database under build/ (the final stage also its timing on
+extracted parasitics), and then writes the GDS and the hand-off views: the LEF, the
+functional and shift-mode Liberty at SS, TT and FF, the netlists, the SPEF of each
+corner and the expanded constraints of each mode.
 `make signoff` runs the whole sign-off on the routed design. The test command,
 which CI runs through `.ci/run`, is
 
@@ -208,9 +215,12 @@ lock,design,bench,mutants,coverage`, the flow through placement with its floorpl
 check (and that check on a bad input), the equivalence of the placed netlist and
 the early sign-off on the placed DEF. `make -k checks` runs the project's own checks
 on the routed design (clock gating, Vt share, reset X, scan shift, power ratios,
-clock tree, latency, scan_en timing, the views and the tree depth limit), and
+clock tree, latency, scan_en timing, the views with their timing, reset arcs and
+parasitics, and the tree depth limit), and
 `make -k checks-faults` shows each of them failing on a bad input. `make views-commit`
-renews the committed views from the final layout.
+renews the committed views from the final layout. `make -j3 drc-seeds DRC_SEEDS="2 3 4"`
+runs sign-off's DRC on other draws of windows, each in a folder of its own, and `make
+drc-windows` counts the windows that the passing draws reached together.
 
 The project needs the `signoff` command, which is its sign-off, and the
 synthesis, layout, simulation and equivalence tools named in tools/README.rst,
