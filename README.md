@@ -26,7 +26,7 @@ hand-off views, their checks, the testbench and the documents (see Release 1.0.1
 below). Run r25 (`make signoff` at commit ee7dd59, the same design) passed 30 checks
 with the record check 30 of 30 against run r23's figures, so no main figure moved
 and runs/signoff.csv stays as run r23 recorded it. CI (`.ci/run` in a fresh clone of
-commit 875e311, empty HOME) passed in 455 s.
+commit 5241808, empty HOME) passed in 401 s.
 
 There is no pending row and no failing bench run, so neither signoff/pending nor
 tb/pending exists. The locked limits, as corrected (cells 60,000, sort rate 2.5 cycles a
