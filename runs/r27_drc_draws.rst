@@ -16,3 +16,9 @@ been checked by the deck.
 ``make drc-windows`` places each window by the layers that its GDS clips to it, and counts only runs whose drc
 check passed. It is a report of coverage and judges nothing; it stops with an error on a folder without windows
 (seen on an empty folder).
+
+A first attempt failed: three ``make drc-seeds`` invocations started side by side in one build folder raced on
+the stage stamps (``mv: cannot stat 'build/stamps/synth.new'``), two of them stopped, and one deleted the
+floorplan stamp, so the floorplan stage ran again (its DEF came out unchanged and nothing after it ran). The seeds
+of the two stopped invocations were run again directly with ``signoff run``, and the target was changed to one rule
+per seed, so that a single ``make -j3 drc-seeds`` runs several side by side.
