@@ -154,14 +154,34 @@ check-power: $(POWER)/workload.json $(POWER)/idle.json $(POWER)/quarter.json
 	python3 scripts/power_ratio.py ratios $^ --windows $(foreach run,workload idle quarter,$(POWER)/$(run).window.log) \
 	  > $(POWER)/ratios.txt; code=$$?; cat $(POWER)/ratios.txt; exit $$code
 
-# An idle run at 23% of the sort's power must fail the ratio, and the quarter window of 252 cycles that
-# the bench gave before its windows were lengthened must fail the window length.
+# An idle run at 23% of the sort's power must fail the ratio, the quarter window of 252 cycles that
+# the bench gave before its windows were lengthened must fail the window length, and the sort window of release
+# 1.0.1 (17.60 mW of standard cells) must fail the sort figure.
 check-power-fault:
 	@mkdir -p $(CHECKS)/power_fault
+	! python3 scripts/power_ratio.py ratios tests/cases/power_sort_release101.json \
+	  tests/cases/power_sort_release101.json tests/cases/power_sort_release101.json > $(CHECKS)/power_fault/sort.txt
+	grep '^FAIL sort_cell_power_mw' $(CHECKS)/power_fault/sort.txt
 	! python3 scripts/power_ratio.py ratios tests/cases/power_sort.json tests/cases/power_idle_high.json \
 	  tests/cases/power_sort.json
 	! python3 scripts/power_ratio.py window tests/cases/power_short_window.log quarter 2> $(CHECKS)/power_fault/window.txt
 	grep 'fewer than 1000' $(CHECKS)/power_fault/window.txt
+
+# where each window's power goes: by unit, by clock tree level and by clock gate
+.PHONY: power-breakdown
+power-breakdown: $(foreach run,workload idle quarter,$(POWER)/$(run).breakdown.txt)
+
+$(POWER)/%.instances.json: $(POWER)/%.vcd scripts/power_activity.tcl
+	POWER_NETLIST=$(POWER_NETLIST) POWER_ACTIVITY=$< POWER_SCOPE=kookaburra_tb/dut POWER_REPORT=$(POWER)/$*.all.json \
+	  POWER_INSTANCES=$@.new POWER_SPEF=$(POWER_SPEF) sta -no_init -exit -threads 2 scripts/power_activity.tcl \
+	  > $(POWER)/$*.instances.log 2>&1 || { tail -5 $(POWER)/$*.instances.log; exit 1; }
+	mv $@.new $@
+
+$(POWER)/%.breakdown.txt: $(POWER)/%.instances.json $(CHECK_LAYOUT) scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py --def $(CHECK_LAYOUT) --vcd $(POWER)/$*.vcd --instances $< \
+	  --gates-out $(POWER)/$*.gates.tsv > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	head -16 $@
 
 # tree depth limit
 # No bench run can stream the 1,835,009 primitives that reach the limit, and sign-off's mutants run on a flattened

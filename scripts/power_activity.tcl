@@ -30,3 +30,8 @@ read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
 
 report_power
 report_power -format json > $::env(POWER_REPORT)
+
+# each instance apart, for the breakdown by unit and clock tree level
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  report_power -instances [get_cells *] -digits 6 -format json > $::env(POWER_INSTANCES)
+}
