@@ -3,12 +3,12 @@
 
 usage: power_ratio.py window RUN.log PREFIX [--min-cycles N]
        power_ratio.py ratios SORT.json IDLE.json QUARTER.json [--windows SORT.log IDLE.log QUARTER.log]
-                             [--idle-max PERCENT] [--quarter-max PERCENT]
+                             [--sort-max MW] [--idle-max PERCENT] [--quarter-max PERCENT]
 
 window prints the simulator plusargs for the run's power window, from its FIGURE PREFIX_from_ns and
 PREFIX_to_ns lines, and fails unless the run passed and the window holds at least N core cycles. ratios reads
 the power reports (sta's JSON), splits the standard-cell power into clock network, sequential, combinational
-and leakage, and gives the SRAMs apart. The ratios count the standard cells alone. With --windows it also reads
+and leakage, and gives the SRAMs apart. The sort figure and the ratios count the standard cells alone. With --windows it also reads
 the logs of the window runs, which must all hold the same number of core cycles.
 """
 
@@ -114,6 +114,11 @@ def ratios(arguments):
         print("FIGURE cell_power_%s_mw %.4f" % (name, powers[name]["cells"]))
         print("FIGURE sram_power_%s_mw %.4f" % (name, powers[name]["sram"]))
 
+    if powers["sort"]["cells"] > arguments.sort_max:
+        print("FAIL sort_cell_power_mw %.3f > %g" % (powers["sort"]["cells"], arguments.sort_max))
+        failed = True
+    else:
+        print("PASS sort_cell_power_mw %.3f <= %g" % (powers["sort"]["cells"], arguments.sort_max))
     for name, limit in (("idle", arguments.idle_max), ("quarter", arguments.quarter_max)):
         share = 100.0 * powers[name]["cells"] / powers["sort"]["cells"]
         print("FIGURE %s_power_ratio_pct %.2f" % (name, share))
@@ -138,6 +143,7 @@ def main():
     ratios_parser.add_argument("quarter")
     ratios_parser.add_argument("--windows", nargs=3, metavar="LOG")
     ratios_parser.add_argument("--min-cycles", type=int, default=1000)
+    ratios_parser.add_argument("--sort-max", type=float, default=14.96)
     ratios_parser.add_argument("--idle-max", type=float, default=15.0)
     ratios_parser.add_argument("--quarter-max", type=float, default=40.0)
     arguments = parser.parse_args()
