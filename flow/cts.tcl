@@ -10,6 +10,61 @@ set block [ord::get_db_block]
 # clock wires run on M5, whose resistance is far below the platform's estimate
 set_wire_rc -clock -layer $clock_wire_layer
 
+# clock gates merged by enable
+# Synthesis shares each enable's registers out among gates of five or six flops, which the placer scatters over up
+# to 115 um, and the tree builder then put a leaf buffer behind almost every gate (run r28: 2,432 leaf buffers with
+# six sinks each, 6.65 mW of the 8.53 mW clock network in the sort window). Gates on one enable, clock and test
+# enable are merged into the first of them, placed at the centre of its flops, so that the tree behind it is
+# built from where the flops stand. Buffers that placement put on an enable or scan_en are followed back to their
+# source.
+proc buffered_source {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set gate_groups {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set key {}
+  foreach pin {ENA CLK SE} { lappend key [[buffered_source [[$inst findITerm $pin] getNet]] getName] }
+  dict lappend gate_groups $key $inst
+}
+set merged 0
+dict for {key gates} $gate_groups {
+  set kept [lindex $gates 0]
+  set kept_net [[$kept findITerm GCLK] getNet]
+  foreach gate [lrange $gates 1 end] {
+    set net [[$gate findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $gate} continue
+      $iterm disconnect
+      $iterm connect $kept_net
+    }
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $net
+    incr merged
+  }
+  set x 0.0
+  set y 0.0
+  set loads 0
+  foreach iterm [$kept_net getITerms] {
+    if {[$iterm getInst] eq $kept} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    incr loads
+  }
+  if {$loads} { $kept setLocation [expr {round($x / $loads)}] [expr {round($y / $loads)}] }
+}
+puts "clock gates: $merged merged into others, [dict size $gate_groups] left"
+detailed_placement
+
 # SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers around
 # them. They are taken off their unit's gated clock here and joined to a leaf of its register tree afterwards.

@@ -69,9 +69,10 @@ set place_density 0.62
 set place_seed 1
 
 # clock tree
-# M5 carries the clock wires. LVT buffers keep the insertion delay short without raising the SLVT share.
+# M5 carries the clock wires. LVT buffers keep the insertion delay short without raising the SLVT share. The
+# smaller buffers serve leaves with few sinks, which took a BUFx12 apiece while BUFx8 was the smallest offered.
 set clock_wire_layer M5
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
 set clock_cluster_size 24
