@@ -6,8 +6,15 @@ set_dont_use $dont_use_cells
 set_extraction_rules_file $platform/rcx_patterns.rules
 set report $::env(STAGE_OUT)
 
-proc report_stage {file} {
+# The extraction reaches the timer only through a SPEF, which is written beside the stage and read back.
+proc read_extracted {spef} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+proc report_stage {file} {
+  read_extracted [file rootname $file].spef
   report_scenes $file
   report_check_types -max_slew -max_capacitance -violators >> $file
 }
@@ -58,7 +65,6 @@ close $out
 # Setup and hold are repaired in every scene at once: func (scan_en at 0) and shift (scan_en at 1), at SS and FF.
 # Up to run r19 the layout's repairs read only the functional constraints with scan_en left free, so they timed
 # scan_en's paths into every scan enable pin at the core period, which no mode has.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
