@@ -87,6 +87,18 @@ $(eval $(call stamp,finish,$(ROUTE_DIR)/eco.def flow/finish.tcl $(FLOW_FILES) $(
 
 FORCE:
 
+# the power check on the logical netlist of a stage before routing, with its placement parasitics, in a folder of
+# its own (make stage-power POWER_STAGE=cts)
+POWER_STAGE ?= cts
+POWER_STAGE_DIR := $(BUILD)/stage_power/$(POWER_STAGE)
+.PHONY: stage-power
+stage-power: $(BUILD)/$(POWER_STAGE)/kookaburra.odb
+	@mkdir -p $(POWER_STAGE_DIR)
+	STAGE_IN=$(BUILD)/$(POWER_STAGE)/kookaburra STAGE_OUT=$(POWER_STAGE_DIR)/kookaburra $(LAYOUT) flow/stage_netlist.tcl \
+	  > $(POWER_STAGE_DIR)/netlist.log 2>&1 || { tail -20 $(POWER_STAGE_DIR)/netlist.log; exit 1; }
+	$(MAKE) check-power CHECKS=$(POWER_STAGE_DIR)/checks POWER_NETLIST=$(POWER_STAGE_DIR)/kookaburra.v \
+	  POWER_SPEF=$(POWER_STAGE_DIR)/kookaburra_func_ss.spef
+
 # the small picture that the README shows, from the placed layout
 runs/placed.png: $(PLACE_DIR)/kookaburra.odb
 	PICTURE_DEF=$(PLACE_DIR)/kookaburra.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.18 $(PICTURE) flow/picture.tcl \
