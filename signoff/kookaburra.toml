@@ -123,3 +123,9 @@ built = "build/views/kookaburra_shift_tt.lib"
 [[rebuilt]]
 committed = "views/kookaburra_shift_ff.lib"
 built = "build/views/kookaburra_shift_ff.lib"
+
+# Release 1.1 brings the standard cells' power in the sort window 15% below release 1.0.1's (17.25 mW by sign-off,
+# 35.65 mW in all with 18.40 mW on the SRAMs): 18.40 + 0.85 x 17.25 mW.
+[[goal]]
+figure = "power_mw"
+max = 33.06
