@@ -11,28 +11,31 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # clock gates merged by enable
-# Synthesis shares each enable's registers out among gates of five or six flops, which the placer scatters over up
-# to 115 um, and the tree builder then put a leaf buffer behind almost every gate (run r28: 2,432 leaf buffers with
-# six sinks each, 6.65 mW of the 8.53 mW clock network in the sort window). Gates on one enable, clock and test
-# enable are merged into the first of them, placed at the centre of its flops, so that the tree behind it is
-# built from where the flops stand. Buffers that placement put on an enable or scan_en are followed back to their
-# source.
-proc buffered_source {net} {
+# Synthesis shares each enable's registers out among gates of five to eight flops, which the placer scatters over
+# up to 115 um, and the tree builder then put a leaf buffer behind almost every gate (run r28: 2,432 leaf buffers,
+# most with six sinks, and 6.65 mW in the buffers behind gates, of the 8.53 mW clock network in the sort window).
+# Gates on one enable, clock and test enable are merged into the first of them, placed at the centre of its flops,
+# so that the tree behind it is built from where the flops stand. Buffers and inverters that placement put on an enable or scan_en are followed
+# back to their source, and the source's name carries a ! for an odd count of inverters.
+proc driven_source {net} {
+  set inverted 0
   while 1 {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $net }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+    if {[string match INV* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
     set net [[$driver findITerm A] getNet]
   }
+  return [expr {$inverted ? "![$net getName]" : [$net getName]}]
 }
 
 set gate_groups {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set key {}
-  foreach pin {ENA CLK SE} { lappend key [[buffered_source [[$inst findITerm $pin] getNet]] getName] }
+  foreach pin {ENA CLK SE} { lappend key [driven_source [[$inst findITerm $pin] getNet]] }
   dict lappend gate_groups $key $inst
 }
 set merged 0
