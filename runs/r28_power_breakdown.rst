@@ -35,7 +35,13 @@ u_encode        0.002  0.001  0.400  0.403    0.120   0.019
 u_registers     0.002  0.204  0.001  0.207    0.207   0.207
 u_tree          0.004  0.039  0.102  0.145    0.060   0.026
 pclk root       0.109                0.109    0.109   0.109
+unattributed                  0.019  0.019    0.111   0.002
+top-level flops        0.003         0.003    0.003   0.003
 ==============  =====  =====  =====  =======  ======  ====
+
+The figures are the timer's by instance. Their clock cells add up to 8.547 mW, where its clock group reads
+8.530 mW. Cells that feed no flop, SRAM or output port are unattributed. The simulation runs without delays, so
+no figure here counts glitches.
 
 The clock tree
 --------------
@@ -50,8 +56,8 @@ of them leaves, and 1,768 nets with six sinks. The tree is 9 to 11 levels deep, 
 Part of the clk and pclk trees         cells   sort, mW    rises a cycle
 =====================================  ======  ==========  ==========
 ungated root and the first gates       239     0.878       1.0
-buffers behind the unit gates          2,496   6.651       0.16 to 0.61
-register-group gates (ICGx1)           2,309   1.13        0.01 to 0.84
+buffers behind gates                   2,496   6.651       0.16 to 0.61
+gates behind other gates (ICGx1)       2,204   1.018       0.01 to 0.84
 =====================================  ======  ==========  ==========
 
 The buffers behind gates are 78% of the clock network's power in the sort window. The register-group gates of
@@ -87,13 +93,14 @@ a leaf buffer behind every small gate        6.65        merge the gates of one 
                                                          and let the tree builder cluster the flops by place
 BUFx12 on leaves of six sinks                (in 6.65)   offer BUFx4 and BUFx6f, so that each leaf is sized by
                                                          its load
-ungated root, 9 to 11 levels                 0.88        fewer levels follow from fewer leaves; no other change
+ungated root, 9 to 11 levels                 0.88        none: the tree builder sets the levels, and the
+                                                         merged gates leave them as they were (10 to 12)
 APB registers clocked while unchanged        0.21        none in this release: an RTL change after freeze for
                                                          1.2% of the window
 ingress encode index loaded every cycle      0.04        none: too small for an RTL change
-encoder and tree logic on the shared input   0.50        none in this release: isolating the 256-bit input costs
-                                                         256 cells over the synthesized 59,905 and an RTL change
-                                                         after freeze
+encoder and tree logic on the shared input   0.50        none in this release: isolating the 256-bit input takes
+                                                         the synthesized count from 59,905 to at least 60,161,
+                                                         over the 60,000 planned, and an RTL change after freeze
 cell sizing off the critical paths           part of     tried at the clock tree stage (power recovery by the
                                              4.01        layout tool), kept only if timing holds
 routing ECO without wire parasitics          none        the ECO reads its extraction back (design review row 31)
