@@ -6,9 +6,10 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Rows 1 to 9 are the faults that review showed,
 rows 10 to 14 are cases found in a later reading of the fixed plan, rows
 15 to 19 are cases met while the design was built, rows 20 to 25 are
-findings on the routed build of run r19, and rows 26 to 31 are findings of a
+findings on the routed build of run r19, rows 26 to 31 are findings of a
 reading of release 1.0's hand-off as a partition's integration would read it,
-fixed in release 1.0.1. Every fix is part of the
+fixed in release 1.0.1, and rows 32 to 36 are the findings of a review of the
+power breakdown and plan of fixes for release 1.1 (run r28). Every fix is part of the
 Kookaburra-BVH specification. The runs named are the bench runs of the
 testbench and the run records.
 
@@ -174,5 +175,30 @@ testbench and the run records.
    * - 31
      - The routing ECO extracts the routed layout but never reads the result back, and the extraction reaches the timer only through a SPEF that is read back. Its repair and its before and after reports (func SS setup 63.6 and 14.5 ps) therefore saw no wire parasitics, and the final stage printed no timing.
      - medium
-     - The final stage now reports every scene on parasitics extracted after the fillers (func SS setup 5.3 ps, hold 22.6 ps). The ECO is unchanged, since changing it would change the signed-off layout; listed as open.
-     - build/final/kookaburra.timing.txt; check-views; sign-off's slack check on its own extraction
+     - The final stage reports every scene on parasitics extracted after the fillers. In release 1.1 the ECO writes its extraction as a SPEF and reads it back before it repairs and reports, so both see the routed wires (run r30: func FF hold 3.2 ps before its repair, 11.9 ps after).
+     - build/route/eco.before.txt and eco.after.txt; build/final/kookaburra.timing.txt; sign-off's slack check on its own extraction
+   * - 32
+     - The clock gate merge followed only buffers back from each test enable, but placement had put inverter pairs on scan_en, so the test enables of the 2,329 gates sat on 48 nets and 665 gates were left where 340 groups share one enable, clock and test enable.
+     - medium
+     - Enables and test enables are followed through buffers and inverters to their source, with the polarity in the key. 335 gates are left.
+     - build/cts/kookaburra.log (gates merged and left); make check-power and sign-off's power check on run r30
+   * - 33
+     - The merged layout of run r29 had been through the power check alone: no clock tree, latency, scan, reset or views check and no sign-off. The scatter loop's slack fell from 48.0 to 29.8 ps at SS.
+     - medium
+     - Run r29 went through the whole sign-off (SIGNOFF PASS), and the release layout of run r30 through sign-off and every own check, the loop and latency among them. Clock-pin slew at TT is sign-off's clocks check, which the project does not repeat.
+     - runs r29 and r30; make checks
+   * - 34
+     - Run r28's plan said that fewer leaves would give the tree fewer levels, but the merged tree is 10 to 12 levels deep against 9 to 11 before, so the ungated root saves nothing.
+     - low
+     - The claim is withdrawn. The root is left as the tree builder sets it, and listed as open.
+     - run r28; make power-breakdown on run r30
+   * - 35
+     - Run r28's tables did not add up: the tree rows gave 8.66 mW against a clock group of 8.53 mW, and the quarter-load column left out 0.12 mW of unattributed cells. The clock tree stage's comment gave gates of five or six flops where the report gave five to eight.
+     - low
+     - The tables are by instance and add up to 8.547 mW, against the timer's clock group of 8.530 mW. The unattributed cells have a row, and the comment gives five to eight.
+     - run r28
+   * - 36
+     - The power check simulates without delays, so no window counts glitches, and the encoder's and tree builder's cones behind the shared 256-bit ingress register draw more than the 0.50 mW that run r28 gives. The reason for leaving their inputs unisolated was not the strongest one.
+     - low
+     - Stated in run r28 and the integration notes. Isolation would take the synthesized count from 59,905 to at least 60,161, over the 60,000 planned, so it is not taken in release 1.1 and stays open.
+     - run r28
