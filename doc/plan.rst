@@ -457,6 +457,18 @@ quarter-load ratio at 50% (run r17). The body gate of a lane queue leaves
 st_ready out of its enable, to keep the port off the gate's path, so it
 saves power only at part load.
 
+Synthesis shares each enable's registers out among ICGx1 gates of five to
+eight flops, the most that one gate drives without a tree. The placer puts
+each flop beside its data, so one gate's flops can lie 100 µm apart, and the
+tree builder then puts a leaf buffer behind almost every gate. At the clock
+tree stage the gates of one enable, clock and test enable are therefore
+merged into one gate at the centre of its flops, and the tree builder
+clusters the flops behind it by place, with buffers from BUFx4 to BUFx12
+sized by their load. The enables are compared at their source, through the
+buffers and inverter pairs that placement put on them. This took the 2,329
+synthesized gates to 335 and the clock network of the sort window from 8.53
+to 2.94 mW (runs r28 to r30).
+
 The synchronized reset of the domain is ORed into the enable of every clock
 gate. Without it, a flip-flop behind a closed gate would keep its value
 through a synchronous reset. A unit's valid outputs return to 0 before its
@@ -1098,6 +1110,9 @@ checks the registers after every pass.
    * - tree_cycles / tree_primitives
      - tree runs
      - recorded
+   * - standard-cell power, sustained sort
+     - workload
+     - ≤ 14.96 mW (15% below release 1.0.1's 17.60 mW)
    * - idle power / sustained sort power
      - idle, workload
      - ≤ 15%
