@@ -92,22 +92,21 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
   -sink_clustering_size $clock_cluster_size -no_inverters
 
 # SRAM clock pins on the register tree
-# Each SRAM takes the leaf net of its own unit gate whose driver lies nearest its clock pin. Only buffers are
-# followed from the gate, so the leaf is never behind a finer gate.
-proc leaf_nets {net} {
-  set leaves {}
-  set loads 0
+# Each SRAM takes the net of its own unit gate's tree that passes nearest its clock pin. Only buffers are followed
+# from the gate, so the net is never behind a finer gate. With the register-group gates merged, few leaves of the
+# tree builder's unit gate stand near its SRAMs (run r30: 63 to 75 um from the nearest leaf's driver, and the far
+# SRAMs clocked up to 73 ps after the latest flop), so a net counts by every pin on it, and its buffers and gates
+# upstream of the leaves count too.
+proc gate_tree_nets {net} {
+  set nets [list $net]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend leaves {*}[leaf_nets [[$inst getFirstOutput] getNet]]
-    } else {
-      incr loads
+      lappend nets {*}[gate_tree_nets [[$inst getFirstOutput] getNet]]
     }
   }
-  if {$loads > 0} { lappend leaves $net }
-  return $leaves
+  return $nets
 }
 
 set out [open $::env(STAGE_OUT).srams.txt w]
@@ -118,9 +117,9 @@ dict for {name gate_name} $sram_clocks {
   set gate [$block findInst $gate_name]
   set best ""
   set best_distance 1e12
-  foreach net [leaf_nets [[$gate findITerm GCLK] getNet]] {
+  foreach net [gate_tree_nets [[$gate findITerm GCLK] getNet]] {
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
       lassign [[$iterm getInst] getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
@@ -129,26 +128,31 @@ dict for {name gate_name} $sram_clocks {
       }
     }
   }
-  if {$best eq ""} { error "no leaf of $gate_name for $name" }
+  if {$best eq ""} { error "no net of $gate_name for $name" }
   $pin connect $best
   puts $out [format "%s %s %s %.1f" $name $gate_name [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
 }
 close $out
 
-# SRAM clock pins behind a buffer at their leaf's driver
-# An SRAM's clock pin lies up to 45 um from its leaf's driver. Hung on the leaf directly, that wire and the pin
-# slowed every register on the leaf (run r18: a port register of the histogram 52 ps after the mean arrival of
-# port registers). A buffer beside the driver takes the SRAMs' load off the leaf.
-set sram_leaves {}
+# SRAM clock pins behind a buffer beside them
+# Hung on the net directly, the wire to the SRAMs and their pins slowed every register on it (run r18: a port
+# register of the histogram 52 ps after the mean arrival of port registers). A buffer at the centre of the clock
+# pins that share a net takes their load off it.
+set sram_nets {}
 dict for {name gate_name} $sram_clocks {
-  dict lappend sram_leaves [[[$block findInst $name] findITerm clk] getNet] $name
+  dict lappend sram_nets [[[$block findInst $name] findITerm clk] getNet] $name
 }
-dict for {net names} $sram_leaves {
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  set dbu [$block getDefUnits]
+set dbu [$block getDefUnits]
+dict for {net names} $sram_nets {
+  set x 0.0
+  set y 0.0
+  foreach name $names {
+    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
+    set x [expr {$x + double($pin_x) / $dbu / [llength $names]}]
+    set y [expr {$y + double($pin_y) / $dbu / [llength $names]}]
+  }
   insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap name $names { get_pins $name/clk }] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clock \
-    -net_name sram_clock
+    -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
 }
 
 # constraints again, now that port budgets can follow the mean clock arrival
