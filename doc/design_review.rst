@@ -185,13 +185,13 @@ testbench and the run records.
    * - 33
      - The merged layout of run r29 had been through the power check alone: no clock tree, latency, scan, reset or views check and no sign-off. The scatter loop's slack fell from 48.0 to 29.8 ps at SS.
      - medium
-     - Run r29 went through the whole sign-off (SIGNOFF PASS), and the release layout of run r30 through sign-off and every own check, the loop and latency among them. Clock-pin slew at TT is sign-off's clocks check, which the project does not repeat.
-     - runs r29 and r30; make checks
+     - Runs r29 and r30 went through the whole sign-off (SIGNOFF PASS). Run r30's own checks then failed in check-views, on SRAM clocks 73 ps after the latest flop, which run r31 mended. Run r31 went through sign-off and every own check, the loop and latency among them. Clock-pin slew at TT is sign-off's clocks check, which the project does not repeat.
+     - runs r29 to r31; make checks
    * - 34
      - Run r28's plan said that fewer leaves would give the tree fewer levels, but the merged tree is 10 to 12 levels deep against 9 to 11 before, so the ungated root saves nothing.
      - low
-     - The claim is withdrawn. The root is left as the tree builder sets it, and listed as open.
-     - run r28; make power-breakdown on run r30
+     - The claim is withdrawn. The root's levels are left as the tree builder sets them. Its power still fell from 0.739 to 0.365 mW, because it now drives 335 gates in place of 2,329.
+     - runs r28 and r31 (make power-breakdown)
    * - 35
      - Run r28's tables did not add up: the tree rows gave 8.66 mW against a clock group of 8.53 mW, and the quarter-load column left out 0.12 mW of unattributed cells. The clock tree stage's comment gave gates of five or six flops where the report gave five to eight.
      - low

@@ -806,7 +806,7 @@ with its parasitics, with the activity of the testbench's runs. The SRAMs'
 power is what their typical views give, so figures that include them are
 estimates.
 
-.. list-table:: Power of the signed-off layout, mW at TT (make check-power, run r23, commit 4147640)
+.. list-table:: Power of the signed-off layout, mW at TT (make check-power, run r31, commit 78036d4)
    :header-rows: 1
    :widths: 22 10 12 14 10 12 10 10
 
@@ -819,29 +819,125 @@ estimates.
      - SRAMs
      - Ratio
    * - sustained sort, 24,717.0 to 25,648.8 ns
-     - 8.530
-     - 4.967
-     - 4.010
-     - 0.086
-     - 17.598
+     - 2.940
+     - 4.946
+     - 4.000
+     - 0.062
+     - 11.898
      - 0.902
-     - 100%
+     - 100% (at most 14.96 mW)
    * - idle, clocks running, no valid input, 597.0 to 1,528.8 ns
-     - 0.791
+     - 0.373
      - 0.239
      - 0.000
-     - 0.091
-     - 1.118
+     - 0.066
+     - 0.678
      - 0.902
-     - 6.35% (at most 15%)
+     - 5.70% (at most 15%)
    * - quarter load, one valid sector in four, 7,020.2 to 7,952.0 ns
-     - 2.920
-     - 1.729
-     - 1.670
-     - 0.087
-     - 6.408
+     - 1.123
+     - 1.721
+     - 1.592
+     - 0.062
+     - 4.488
      - 0.902
-     - 36.41% (at most 40%)
+     - 37.72% (at most 40%)
+
+Release 1.0.1's layout drew 17.598 mW of standard cells in the same sort window
+(clock network 8.530, sequential 4.967, combinational 4.010, leakage 0.086), 1.118
+mW idle (6.35%) and 6.408 mW at quarter load (36.41%), by the same check (runs r23
+and r28). Release 1.1 merges the clock gates of one enable at the clock tree stage,
+so that the tree behind each gate is built from where its flops stand, and cuts the
+clock network's power by two thirds. The RTL is unchanged.
+
+.. list-table:: Standard-cell power by unit, mW at TT (make power-breakdown; release 1.0.1 run r28, release 1.1 run r31)
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10
+
+   * - Unit
+     - Sort, 1.0.1
+     - Sort, 1.1
+     - Quarter, 1.0.1
+     - Quarter, 1.1
+     - Idle, 1.0.1
+     - Idle, 1.1
+   * - u_scatter
+     - 7.786
+     - 5.434
+     - 2.385
+     - 1.565
+     - 0.013
+     - 0.011
+   * - u_lanes
+     - 4.570
+     - 2.584
+     - 1.570
+     - 1.281
+     - 0.014
+     - 0.009
+   * - u_ingress
+     - 1.842
+     - 1.411
+     - 0.570
+     - 0.404
+     - 0.085
+     - 0.038
+   * - u_histogram
+     - 1.380
+     - 0.885
+     - 0.503
+     - 0.326
+     - 0.012
+     - 0.009
+   * - u_tree
+     - 0.145
+     - 0.178
+     - 0.060
+     - 0.064
+     - 0.026
+     - 0.020
+   * - u_encode
+     - 0.403
+     - 0.397
+     - 0.120
+     - 0.117
+     - 0.019
+     - 0.018
+   * - u_registers
+     - 0.207
+     - 0.207
+     - 0.207
+     - 0.206
+     - 0.207
+     - 0.206
+   * - clock roots (clk and pclk, above every gate)
+     - 0.739
+     - 0.365
+     - 0.739
+     - 0.365
+     - 0.739
+     - 0.365
+   * - output port drivers
+     - 0.504
+     - 0.521
+     - 0.137
+     - 0.142
+     - 0.000
+     - 0.000
+   * - other cells
+     - 0.022
+     - 0.017
+     - 0.114
+     - 0.030
+     - 0.005
+     - 0.003
+
+A unit's figure holds its flops, the logic that feeds them and the clock cells
+behind its gates, each instance as the timer reports it, so the columns add up to
+within 1% of the group totals above. The encoder and the tree builder keep drawing
+0.40 and 0.14 mW in the sort window with their clocks shut, because their logic
+reads the ingress register that carries every stream. The simulation runs without
+delays, so no figure counts glitches.
 
 Each window is 1,024 core cycles in a steady state (the specification, section
 on power). The ratios count the standard cells alone. The timer rounds each

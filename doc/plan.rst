@@ -465,9 +465,11 @@ tree stage the gates of one enable, clock and test enable are therefore
 merged into one gate at the centre of its flops, and the tree builder
 clusters the flops behind it by place, with buffers from BUFx4 to BUFx12
 sized by their load. The enables are compared at their source, through the
-buffers and inverter pairs that placement put on them. This took the 2,329
+buffers and inverter pairs that placement put on them. Each SRAM's clock pin
+then takes the net of its unit gate's tree that passes nearest it, behind a
+buffer beside the SRAM. This took the 2,329
 synthesized gates to 335 and the clock network of the sort window from 8.53
-to 2.94 mW (runs r28 to r30).
+to 2.94 mW (runs r28 to r31).
 
 The synchronized reset of the domain is ORed into the enable of every clock
 gate. Without it, a flip-flop behind a closed gate would keep its value
@@ -1252,6 +1254,9 @@ and the equivalence proof needed that x as a don't-care. The body is now read th
 a mux defined for every pointer value (7 reads the last entry, as 6 does), and an
 assertion checks that the pointers never hold 7 (commit 216a060, asked for by the design
 review of run r19). The proof now takes x as a free value.
+
+Release 1.1 changes no RTL. Its power recovery is in the clock tree stage alone
+(section Clock gating).
 
 The die outline frozen with it is 210.38 × 133.92 µm (28,175 µm²), with a core of
 206.06 × 129.06 µm at 58.4% utilization after routing (run r19), and it is fixed in the

@@ -74,4 +74,5 @@ r30    11.998       5.65%   37.49%        335    1,249       +36.9/+11.6  PASS, 
 =====  ===========  ======  ============  =====  ==========  ===========  ===========================
 
 Setup and hold are sign-off's, func SS and func FF. Not done: the power recovery, the compact leaf gates, and any
-change of the ungated root, which stays at 10 to 12 levels as the tree builder sets it.
+change of the ungated root's 10 to 12 levels, which the tree builder sets. The root's power fell anyway, from
+0.739 to 0.365 mW on both clocks, since it drives 335 gates in place of 2,329 (run r31's breakdown).
