@@ -81,6 +81,11 @@ set clock_cluster_size 24
 set setup_margin 5
 set hold_margin 10
 
+# routing ECO
+# Sign-off's extraction read the west inputs' hold 4.5 ps below the layout tool's (run r31: 6.9 against 11.4 ps at
+# FF), so the ECO pads hold further than the stages before it.
+set eco_hold_margin 15
+
 # routing
 # Global routing keeps a share of each layer's tracks for the detailed router's own detours.
 set clock_layers M4-M7
