@@ -1,4 +1,4 @@
-r29 to r31: clock gates merged by enable
+r29 to r32: clock gates merged by enable
 ========================================
 
 Run r28 found 6.65 mW of the sort window's 17.60 mW in the buffers behind the clock gates: synthesis shares each
@@ -63,7 +63,15 @@ Run r31
 Each SRAM now takes the net of its unit gate's tree that passes nearest its clock pin, counted by every pin on
 the net and not only by its driver, and its buffer stands at the centre of the clock pins that it drives. At
 the clock tree stage the SRAMs then lie within the flops' spread of arrivals, and the stage's setup slack went
-from 1.2 to 16.6 ps. The figures of run r31 follow in its own record.
+from 1.2 to 16.6 ps. Routed, the latest SRAM clock came 22 ps before the latest flop's at SS (425.9 against
+448.0 ps), the sort window drew 11.898 mW, idle 5.70% and quarter load 37.72%, and ``make -k checks`` passed,
+check-views among them. Sign-off at commit c9e7e00 ended SIGNOFF PASS, 29 checks passed, power 30.05 mW, setup
++25.8 ps and hold +6.9 ps (``r31_signoff.txt``).
+
+The hold figure was 2.6 ps below release 1.0.1's. Its path runs from rr_data[2] into the ingress skid register,
+whose clock comes 35 ps after the mean arrival that the port budget counts from. The layout tool's own extraction
+read that corner at 11.4 ps, so the ECO, which pads hold to 10 ps, left it alone. Run r32 gives the ECO a hold
+margin of its own, 15 ps.
 
 =====  ===========  ======  ============  =====  ==========  ===========  ===========================
 Run    sort, mW     idle    quarter load  gates  clock bufs  setup/hold   sign-off
@@ -71,6 +79,7 @@ Run    sort, mW     idle    quarter load  gates  clock bufs  setup/hold   sign-o
 r28    17.598       6.35%   36.41%        2,329  2,563       +15.0/+9.5   PASS (release 1.0.1, r26)
 r29    13.498       5.32%   35.92%        665    1,931       +27.8/+10.9  PASS
 r30    11.998       5.65%   37.49%        335    1,249       +36.9/+11.6  PASS, check-views failed
+r31    11.898       5.70%   37.72%        335    1,249       +25.8/+6.9   PASS, every own check passed
 =====  ===========  ======  ============  =====  ==========  ===========  ===========================
 
 Setup and hold are sign-off's, func SS and func FF. Not done: the power recovery, the compact leaf gates, and any
