@@ -280,7 +280,7 @@ register stages from the rr_* inputs until a request lane output is reached,
 and gives the setup slack at the registers of each stage at SS. The loop's
 slack is given at SS and FF.
 
-.. list-table:: Key path and loop on the signed-off layout (make latency-report, run r23, commit 4147640)
+.. list-table:: Key path and loop on the signed-off layout (make latency-report, run r32, commit edac66e)
    :header-rows: 1
    :widths: 60 40
 
@@ -289,21 +289,21 @@ slack is given at SS and FF.
    * - key latency, read-return input to request lane output
      - 5 cycles (at most 6)
    * - stage 1, ingress data register, slack at SS
-     - 65.4 ps
+     - 96.9 ps
    * - stage 2, scatter decode, slack at SS
-     - 24.9 ps
+     - 91.3 ps
    * - stage 3, element index, slack at SS
-     - 44.0 ps
+     - 39.3 ps
    * - stage 4, request, slack at SS
-     - 74.2 ps
+     - 51.0 ps
    * - stage 5, lane queue head, slack at SS
-     - 45.5 ps
+     - 45.8 ps
    * - lane outputs, slack at SS
-     - 84.1 ps
+     - 87.4 ps
    * - scatter loop, setup slack at SS and FF
-     - 48.0 ps, 431.4 ps
+     - 20.1 ps, 423.7 ps
    * - scatter loop, hold slack at SS and FF
-     - 103.5 ps, 46.6 ps
+     - 104.1 ps, 46.7 ps
 
 Hand-off views
 ==============
@@ -364,7 +364,7 @@ fresh build. The other views stay in the build folder.
      - all
      - SS, TT, FF
      - build/views/kookaburra_ss.spef, _tt, _ff
-     - check-views' timing sessions (SS, FF) and check-power (TT); check-views also lists every driver that each corner leaves without parasitics (224, all without a load: 210 nets of one pin and 14 outputs on no net) and fails on any other. The kit has one set of extraction rules, so the three files hold the same values.
+     - check-views' timing sessions (SS, FF) and check-power (TT); check-views also lists every driver that each corner leaves without parasitics (216 in run r32, all without a load: 210 nets of one pin and 6 outputs on no net) and fails on any other. The kit has one set of extraction rules, so the three files hold the same values.
    * - layout
      - all
      - all
@@ -425,7 +425,7 @@ example with the unit as u_kookaburra:
 The timer subtracts the model's setup figure from the 909 ps, and the
 partition's path to the pin must fit in the rest.
 
-.. list-table:: Setup figure of the reset ports at a transition of 0 ps, from the views of the signed-off layout (the 'reset bound' lines of each corner session, run r25)
+.. list-table:: Setup figure of the reset ports at a transition of 0 ps, from the views of the signed-off layout (the 'reset bound' lines of each corner session, run r32)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -434,13 +434,13 @@ partition's path to the pin must fit in the rest.
      - TT
      - FF
    * - rst_n
-     - 86.75 ps
-     - 57.83 ps
-     - 41.76 ps
+     - 82.28 ps
+     - 53.42 ps
+     - 39.97 ps
    * - presetn
-     - 78.05 ps
-     - 50.14 ps
-     - 37.28 ps
+     - 76.13 ps
+     - 48.41 ps
+     - 36.98 ps
 
 In shift mode test_mode takes the domain resets straight from rst_n and
 presetn, so the shift models give them ordinary setup and hold arcs against
@@ -806,7 +806,7 @@ with its parasitics, with the activity of the testbench's runs. The SRAMs'
 power is what their typical views give, so figures that include them are
 estimates.
 
-.. list-table:: Power of the signed-off layout, mW at TT (make check-power, run r31, commit 78036d4)
+.. list-table:: Power of the signed-off layout, mW at TT (make check-power, run r32, commit edac66e)
    :header-rows: 1
    :widths: 22 10 12 14 10 12 10 10
 
@@ -821,9 +821,9 @@ estimates.
    * - sustained sort, 24,717.0 to 25,648.8 ns
      - 2.940
      - 4.946
-     - 4.000
+     - 4.040
      - 0.062
-     - 11.898
+     - 11.998
      - 0.902
      - 100% (at most 14.96 mW)
    * - idle, clocks running, no valid input, 597.0 to 1,528.8 ns
@@ -833,15 +833,15 @@ estimates.
      - 0.066
      - 0.678
      - 0.902
-     - 5.70% (at most 15%)
+     - 5.65% (at most 15%)
    * - quarter load, one valid sector in four, 7,020.2 to 7,952.0 ns
      - 1.123
      - 1.721
-     - 1.592
+     - 1.605
      - 0.062
-     - 4.488
+     - 4.508
      - 0.902
-     - 37.72% (at most 40%)
+     - 37.57% (at most 40%)
 
 Release 1.0.1's layout drew 17.598 mW of standard cells in the same sort window
 (clock network 8.530, sequential 4.967, combinational 4.010, leakage 0.086), 1.118
@@ -850,7 +850,7 @@ and r28). Release 1.1 merges the clock gates of one enable at the clock tree sta
 so that the tree behind each gate is built from where its flops stand, and cuts the
 clock network's power by two thirds. The RTL is unchanged.
 
-.. list-table:: Standard-cell power by unit, mW at TT (make power-breakdown; release 1.0.1 run r28, release 1.1 run r31)
+.. list-table:: Standard-cell power by unit, mW at TT (make power-breakdown; release 1.0.1 run r28, release 1.1 run r31, whose layout differs from run r32's only by hold buffers of the routing ECO)
    :header-rows: 1
    :widths: 20 10 10 10 10 10 10
 

@@ -73,6 +73,14 @@ whose clock comes 35 ps after the mean arrival that the port budget counts from.
 read that corner at 11.4 ps, so the ECO, which pads hold to 10 ps, left it alone. Run r32 gives the ECO a hold
 margin of its own, 15 ps.
 
+Run r32
+-------
+
+With the ECO's hold margin at 15 ps (commit edac66e), the layout tool read func FF hold at 14.4 ps after the ECO,
+and sign-off at 10.6 ps. Nothing before the ECO changed: the global route's figures are those of run r31. Sign-off
+ended SIGNOFF PASS, 29 checks passed, power 30.09 mW (goal 33.06), setup +25.8 ps, hold +10.6 ps, drop 1.10% on VDD
+and 1.17% on VSS, and ``make -k checks`` passed (``r32_signoff.txt``). runs/signoff.csv holds this run's figures.
+
 =====  ===========  ======  ============  =====  ==========  ===========  ===========================
 Run    sort, mW     idle    quarter load  gates  clock bufs  setup/hold   sign-off
 =====  ===========  ======  ============  =====  ==========  ===========  ===========================
@@ -80,6 +88,7 @@ r28    17.598       6.35%   36.41%        2,329  2,563       +15.0/+9.5   PASS (
 r29    13.498       5.32%   35.92%        665    1,931       +27.8/+10.9  PASS
 r30    11.998       5.65%   37.49%        335    1,249       +36.9/+11.6  PASS, check-views failed
 r31    11.898       5.70%   37.72%        335    1,249       +25.8/+6.9   PASS, every own check passed
+r32    11.998       5.65%   37.57%        335    1,249       +25.8/+10.6  PASS, every own check passed
 =====  ===========  ======  ============  =====  ==========  ===========  ===========================
 
 Setup and hold are sign-off's, func SS and func FF. Not done: the power recovery, the compact leaf gates, and any

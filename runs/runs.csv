@@ -28,3 +28,9 @@ r22-trial,sign-off trial (--only grid routing drc ir; full V5 arrays),,,,none,16
 r25,sign-off (views by mode),15.0,0.0,9.5,none (0 router markers),0 (62 of 308 windows),,59905,r25_handoff_views.rst
 r26,release 1.0.1 (clean checkout),15.0,0.0,9.5,none (0 router markers),0 (62 of 308 windows),,59905,r26_release.rst
 r27,DRC draws (--only drc --seed 2 to 15),,,,,0 (235 of 308 windows over 15 draws),,59905,r27_drc_draws.rst
+r28,power breakdown (release 1.0.1 layout),,,,,,,59905,r28_power_breakdown.rst
+r29-trials,clock tree trials (stage power check),,,,,,,59905,r29_clock_gate_merge.rst
+r29,sign-off (gates merged through buffers),27.8,0.0,10.9,none (0 router markers),0 (62 of 308 windows),,59905,r29_clock_gate_merge.rst
+r30,sign-off (gates merged through inverter pairs),36.9,0.0,11.6,none (0 router markers),0 (62 of 308 windows),,59905,r29_clock_gate_merge.rst
+r31,sign-off (SRAM clocks on the nearest net),25.8,0.0,6.9,none (0 router markers),0 (62 of 308 windows),,59905,r29_clock_gate_merge.rst
+r32,sign-off (ECO hold margin 15 ps),25.8,0.0,10.6,none (0 router markers),0 (62 of 308 windows),,59905,r29_clock_gate_merge.rst

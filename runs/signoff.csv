@@ -12,18 +12,18 @@ kookaburra,bench_sort_keys_small,2048
 kookaburra,bench_sort_latency_max,5
 kookaburra,bench_tree_cycles,4536
 kookaburra,bench_tree_primitives,280
-kookaburra,cell_area_um2,11639.3
+kookaburra,cell_area_um2,10760.9
 kookaburra,core_area_um2,26594.6
 kookaburra,die_area_um2,28174.6
 kookaburra,excepted_endpoints,2846
 kookaburra,exceptions,18
-kookaburra,hold_slack_ns,0.009509
+kookaburra,hold_slack_ns,0.010562
 kookaburra,max_delays_ns,0.909
 kookaburra,period_ns,0.909
-kookaburra,power_mw,35.6498
-kookaburra,setup_slack_ns,0.015019
+kookaburra,power_mw,30.0874
+kookaburra,setup_slack_ns,0.025786
 kookaburra,sort_cycles_per_key,2.49951
 kookaburra,sort_overhead_cycles,995
 kookaburra,synth_cells,59905
-kookaburra,timed_endpoints,62262
-kookaburra,wire_length_um,538236
+kookaburra,timed_endpoints,58274
+kookaburra,wire_length_um,519084
