@@ -782,21 +782,21 @@ drop analysis holds at the supply.
 
 The unit's own static drop stays within 3% of the supply on each rail
 (21 mV at TT, 0.70 V), with these points held at the supply and the
-power of sign-off's workload run (35.65 mW, of which 18.40 mW on the seven
+power of sign-off's workload run (30.09 mW, of which 18.40 mW on the seven
 SRAMs). Any drop above the feed points, in the bumps and the
 partition's grid, adds to it and must fit the chip's budget outside the
 unit.
 
-.. list-table:: Supply figures of the signed-off layout (sign-off's ir check, run r23, commit 4147640)
+.. list-table:: Supply figures of the signed-off layout (sign-off's ir check, run r32, commit edac66e)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - static drop, VDD
-     - 1.12% of the supply (7.87 mV, at child SRAM 2)
+     - 1.10% of the supply (7.7 mV, at child SRAM 2)
    * - static drop, VSS
-     - 1.19% of the supply (8.35 mV, at child SRAM 1)
+     - 1.17% of the supply (8.18 mV, at child SRAM 1)
 
 Power
 =====
@@ -945,6 +945,7 @@ group to three digits, so the parts may miss the standard-cell total by a few
 hundredths of a milliwatt. Inside these windows the SRAMs are not clocked and
 show their leakage only. Sign-off's power run of the same sort window, with the
 SRAMs counted at the 2.5 mW each that the requirements give them, reads
-35.65 mW in all, 18.40 mW of it on the SRAMs (run r23). 94.29% of the
-flip-flops are behind clock gates, and 5.44% of the standard cells are SLVT
-(make check-clock-gates and check-vt, run r23).
+30.09 mW in all, 18.40 mW of it on the SRAMs (run r32), against 35.65 mW for
+release 1.0.1 (run r23). 94.29% of the flip-flops are behind clock gates, and
+4.49% of the standard cells are SLVT (make check-clock-gates and check-vt, run
+r32).

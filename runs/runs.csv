@@ -34,3 +34,4 @@ r29,sign-off (gates merged through buffers),27.8,0.0,10.9,none (0 router markers
 r30,sign-off (gates merged through inverter pairs),36.9,0.0,11.6,none (0 router markers),0 (62 of 308 windows),,59905,r29_clock_gate_merge.rst
 r31,sign-off (SRAM clocks on the nearest net),25.8,0.0,6.9,none (0 router markers),0 (62 of 308 windows),,59905,r29_clock_gate_merge.rst
 r32,sign-off (ECO hold margin 15 ps),25.8,0.0,10.6,none (0 router markers),0 (62 of 308 windows),,59905,r29_clock_gate_merge.rst
+r33,release 1.1 (clean checkout),25.8,0.0,10.6,none (0 router markers),0 (62 of 308 windows),,59905,r33_release.rst
