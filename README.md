@@ -22,7 +22,8 @@ with the release bars, 30 checks passed (record 30 of 30 against run r32), and `
 passed in the same checkout. The standard cells of the sort window draw 11.998 mW,
 32% below release 1.0.1's 17.60 mW, against the target of 14.96 mW, with idle at
 5.65% and quarter load at 37.57% of it. Release 1.0.1 stays signed off as the
-design at commit 2967610 (run r26).
+design at commit 2967610 (run r26). CI (`.ci/run` in a fresh clone of commit f581a68, empty HOME)
+passed in 492 s.
 
 There is no pending row and no failing bench run, so neither signoff/pending nor
 tb/pending exists. The testbench is held fixed for release 1.1 and equals the
