@@ -14,6 +14,13 @@ SDC_SHIFT := constraints/kookaburra_shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RADIX_FILES := $(patsubst rtl/kb_pkg.sv,$(RADIX_DIR)/kb_pkg.sv,$(RTL_FILES))
 FLOW_FILES := flow/settings.tcl flow/common.tcl
+# the layout's core period (flow/settings.tcl), at which synthesis reads the constraints too
+IMPLEMENTATION_PERIOD := $(shell sed -n 's/^set implementation_period \([0-9]*\).*/\1/p' flow/settings.tcl)
+# the speed grades' core periods in ps: the 1.1 GHz grade, signed off by signoff/kookaburra.toml, and the 1.2 GHz
+# grade, by signoff/kookaburra_1200mhz.toml, whose files carry the suffix
+MAIN_PERIOD := 909
+GRADE_PERIOD := 833
+GRADE_SUFFIX := _1200mhz
 
 .PHONY: all synth synth-radix floorplan place cts route final check-floorplan check-floorplan-fault signoff FORCE
 .DELETE_ON_ERROR:
@@ -71,8 +78,8 @@ $(STAMPS)/$(1): $(3) FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) $(TOOL_FILES)))
-$(eval $(call stamp,synth_radix$(RADIX),$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) $(TOOL_FILES)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) flow/settings.tcl $(TOOL_FILES)))
+$(eval $(call stamp,synth_radix$(RADIX),$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) flow/settings.tcl $(TOOL_FILES)))
 $(eval $(call stamp,floorplan,$(SYNTH_DIR)/kookaburra.v flow/floorplan.tcl $(FLOW_FILES) $(TOOL_FILES),$(SYNTH_DIR)/kookaburra.v))
 $(eval $(call stamp,grid,$(FLOORPLAN_DIR)/floorplan.def flow/pdn.tcl $(FLOW_FILES) $(TOOL_FILES),$(FLOORPLAN_DIR)/floorplan.odb))
 $(eval $(call stamp,scan,$(FLOORPLAN_DIR)/grid.def flow/scan_replace.tcl $(FLOW_FILES) $(TOOL_FILES),$(FLOORPLAN_DIR)/grid.odb))
@@ -114,6 +121,11 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DIR)/kookaburra.odb $(FINAL_DIR)/kookaburra.gds views
 	signoff run signoff/kookaburra.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kookaburra
+
+# the 1.2 GHz grade's sign-off of the same layout
+.PHONY: signoff-1200mhz
+signoff-1200mhz: $(FINAL_DIR)/kookaburra.odb $(FINAL_DIR)/kookaburra.gds views
+	signoff run signoff/kookaburra_1200mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kookaburra_1200mhz
 
 # Sign-off's DRC runs the deck on a draw of the die's windows; other seeds draw others. Each seed's run has a folder
 # of its own (make -j runs several), and drc-windows reports which windows the whole sign-off's draw and the seeds'

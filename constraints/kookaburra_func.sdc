@@ -1,5 +1,16 @@
+# core clock period in ps
+# The 1.1 GHz grade runs clk at 909 ps. The 1.2 GHz grade sets CORE_PERIOD to 833, as a Tcl or environment
+# variable; the reset and crossing bounds below are one core period and follow it.
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 909
+}
+
 # clocks
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -74,22 +85,22 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
 
 # rst_n is asynchronous to clk and is read only by the first stage of its synchronizer, so it is bounded by one core period there
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_core_reset.meta*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_core_reset.meta*/D]
 # rst_n has no hold relation to clk, and the synchronizer resolves a late change
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_core_reset.meta*/D]
 
 # presetn is asynchronous to pclk and is read only by the first stage of its synchronizer, so it is bounded by one core period there
-set_max_delay 909 -ignore_clock_latency -from [get_ports presetn] -to [get_pins u_apb_reset.meta*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn] -to [get_pins u_apb_reset.meta*/D]
 # presetn has no hold relation to pclk, and the synchronizer resolves a late change
 set_false_path -hold -from [get_ports presetn] -to [get_pins u_apb_reset.meta*/D]
 
 # clock-domain crossings
 # clk and pclk are asynchronous, and every path from clk to pclk ends on a synchronizer's first stage or on result data that a synchronized acknowledge qualifies, so it is bounded by one core period
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # the clk to pclk paths have no fixed phase, so hold has no meaning there
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # every path from pclk to clk ends on a synchronizer's first stage or on descriptor data that a synchronized request qualifies, so it is bounded by one core period
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # the pclk to clk paths have no fixed phase, so hold has no meaning there
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

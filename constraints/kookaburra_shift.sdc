@@ -1,3 +1,14 @@
+# core clock period in ps
+# The 1.1 GHz grade runs clk at 909 ps. The 1.2 GHz grade sets CORE_PERIOD to 833, as a Tcl or environment
+# variable; the crossing bounds below are one core period and follow it.
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 909
+}
+
 # clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -56,11 +67,11 @@ set_false_path -hold -from [get_ports presetn] -to [get_pins u_apb_reset.meta*/D
 
 # clock-domain crossings
 # the functional crossings stay asynchronous in test, and every path from clk to pclk ends on a synchronizer's first stage or on qualified result data, so it is bounded by one core period
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # the clk to pclk paths have no fixed phase, so hold has no meaning there
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # every path from pclk to clk ends on a synchronizer's first stage or on qualified descriptor data, so it is bounded by one core period
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # the pclk to clk paths have no fixed phase, so hold has no meaning there
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -50,7 +50,10 @@ proc read_lefs {} {
 set modes [list func $sdc_func shift $project_root/constraints/kookaburra_shift.sdc]
 
 proc read_constraints {} {
-  global modes platform
+  global modes platform implementation_period
+  # The constraints take the core period from CORE_PERIOD. A stage always runs at the layout's own period; a report
+  # session of the views may ask for another by SESSION_PERIOD.
+  set ::env(CORE_PERIOD) [expr {[info exists ::env(SESSION_PERIOD)] ? $::env(SESSION_PERIOD) : $implementation_period}]
   set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
   set defined [lmap scene [sta::scenes] { $scene name }]
   dict for {mode sdc} $modes {

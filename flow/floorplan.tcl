@@ -13,7 +13,7 @@ set report [open $::env(STAGE_OUT).txt w]
 # synthesized cells grown by the scan flops, the hold buffers expected at the SRAM inputs and the macros, at the
 # target utilization; rows come in multiples of eight, so that the core's top edge lies on the M4 track grid
 # (0.048 um) and the SRAMs' pins, flush with it, land on tracks. That sizing is still reported, and a netlist that
-# would need more than the frozen core at the target utilization stops the floorplan.
+# would need more area than the frozen core at the target utilization stops the floorplan.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -43,8 +43,13 @@ puts $report [format "macro_area_um2 %.1f macros %d" $macro_area [llength $macro
 puts $report [format "placed_area_um2 %.1f target_utilization %.2f core_area_um2 %.1f" $placed_area $target_utilization $core_area]
 puts $report [format "sized core %d sites x %d rows, frozen core %d sites x %d rows" $sized_sites $sized_rows $sites $rows]
 puts $report [format "core %d sites x %d rows = %.3f x %.3f um" $sites $rows [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
-if {$sized_sites * $sized_rows > $sites * $rows} {
-  error "the netlist needs a core of $sized_sites sites x $sized_rows rows at the target utilization, more than the frozen outline"
+# The frozen core is the one outline, so the netlist must fit its area; the sized core above only shows the shape
+# that the aspect ratio alone would give, whose rows round up by eight.
+set frozen_area [expr {$sites * $site_width * $rows * $row_height}]
+puts $report [format "core area needed %.1f um2, frozen core %.1f um2" $core_area $frozen_area]
+if {$core_area > $frozen_area} {
+  error [format "the netlist needs a core of %.1f um2 at the target utilization, more than the frozen core's %.1f um2" \
+    $core_area $frozen_area]
 }
 
 set core_right [expr {$core_margin + $sites * $site_width}]

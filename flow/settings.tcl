@@ -10,6 +10,11 @@ set macro_masters {fakeram7_256x32 fakeram7_128x64 fakeram7_64x256}
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 set sdc_func $project_root/constraints/kookaburra_func.sdc
 
+# core clock period of the layout, in ps
+# One layout serves two speed grades: 1.1 GHz (909 ps) and 1.2 GHz (833 ps). Synthesis and every stage time it at
+# the faster grade's period, and sign-off judges it at both.
+set implementation_period 833
+
 # cells that layout must not add
 # the *xp* and *x1p* cells have poor pin access, and each flop must keep a scan twin
 set dont_use_cells {

@@ -13,8 +13,11 @@ VIEWS_EXTRACT_OPTIONS ?=
 
 VIEWS_SESSION_FILES := $(addprefix $(VIEWS_DIR)/kookaburra,.lef .v .pg.v)
 VIEWS_MODE_SDC := $(foreach mode,$(VIEWS_SDC_MODES),$(VIEWS_DIR)/kookaburra_$(mode).sdc)
+VIEWS_GRADE_SDC := $(foreach mode,$(VIEWS_SDC_MODES),$(VIEWS_DIR)/kookaburra_$(mode)$(GRADE_SUFFIX).sdc)
+# the final layout's worst slacks at each grade's period, for the views check
+VIEWS_FINAL_TIMINGS := $(VIEWS_DIR)/final_timing.txt $(VIEWS_DIR)/final_timing$(GRADE_SUFFIX).txt
 VIEWS_SHIFT_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/kookaburra_shift_$(corner).lib)
-VIEWS_FILES := $(VIEWS_SESSION_FILES) $(VIEWS_MODE_SDC) \
+VIEWS_FILES := $(VIEWS_SESSION_FILES) $(VIEWS_MODE_SDC) $(VIEWS_GRADE_SDC) $(VIEWS_FINAL_TIMINGS) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/kookaburra_$(corner).lib $(VIEWS_DIR)/kookaburra_$(corner).spef) \
   $(VIEWS_SHIFT_MODELS) $(VIEWS_FINAL_DIR)/kookaburra.spef
 
@@ -76,18 +79,43 @@ $(VIEWS_SESSION_FILES) &: $(VIEWS_DESIGN).odb flow/views.tcl $(FLOW_FILES)
 	  > $(VIEWS_DIR)/netlist.log 2>&1 || { tail -20 $(VIEWS_DIR)/netlist.log; exit 1; }
 	$(call views_drop_writer,$(VIEWS_DIR)/kookaburra.lef)
 
-# constraints of each mode as the final session expands them
+# constraints of each mode as the final session expands them, at the 1.1 GHz grade's period and, with the suffix, at
+# the 1.2 GHz grade's
 # The final session holds the SS and FF libraries, so the writer names the SS library in every set_driving_cell.
 # That name is dropped, so that a session of any one corner finds the cell in its own library.
-$(VIEWS_MODE_SDC) &: $(VIEWS_DESIGN).odb flow/views.tcl $(FLOW_FILES) $(SDC_FUNC) $(SDC_SHIFT)
+# views_constraints PERIOD,SUFFIX,FILES
+define views_constraints
 	@mkdir -p $(VIEWS_DIR)
-	VIEWS_STEP=constraints STAGE_IN=$(VIEWS_DESIGN) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl \
-	  > $(VIEWS_DIR)/constraints.log 2>&1 || { tail -20 $(VIEWS_DIR)/constraints.log; exit 1; }
-	$(call unmatched_constraints,$(VIEWS_DIR)/constraints.log)
-	for file in $(VIEWS_MODE_SDC); do \
+	SESSION_PERIOD=$(1) VIEWS_SUFFIX=$(2) VIEWS_STEP=constraints STAGE_IN=$(VIEWS_DESIGN) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/constraints$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/constraints$(2).log; exit 1; }
+	$(call unmatched_constraints,$(VIEWS_DIR)/constraints$(2).log)
+	for file in $(3); do \
 	  sed -i -e '1{/generated-by: /d}' -e 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $$file || exit 1; \
 	  ! grep -n -E '^[[:space:]]*source|(^|[[:space:]{"])/|at_mean_arrival|set_driving_cell -library' $$file || exit 1; \
+	  grep -q -E '^create_clock -name clk -period $(1)\.0000 |^    -to \[get_clocks \{pclk\}\] $(1)\.0000$$' $$file \
+	    || { echo "$$file: neither clk nor the crossing bound is at $(1) ps"; exit 1; }; \
 	done
+endef
+
+$(VIEWS_MODE_SDC) &: $(VIEWS_DESIGN).odb flow/views.tcl $(FLOW_FILES) $(SDC_FUNC) $(SDC_SHIFT)
+	$(call views_constraints,$(MAIN_PERIOD),,$(VIEWS_MODE_SDC))
+
+$(VIEWS_GRADE_SDC) &: $(VIEWS_DESIGN).odb flow/views.tcl $(FLOW_FILES) $(SDC_FUNC) $(SDC_SHIFT)
+	$(call views_constraints,$(GRADE_PERIOD),$(GRADE_SUFFIX),$(VIEWS_GRADE_SDC))
+
+# worst setup and hold of each scene of the final layout at a grade's period
+$(VIEWS_DIR)/final_timing.txt: $(VIEWS_DESIGN).odb flow/views.tcl $(FLOW_FILES) $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(VIEWS_DIR)
+	SESSION_PERIOD=$(MAIN_PERIOD) VIEWS_STEP=final_timing VIEWS_TIMING_REPORT=$@ STAGE_IN=$(VIEWS_DESIGN) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/final_timing.log 2>&1 || { tail -20 $(VIEWS_DIR)/final_timing.log; exit 1; }
+	$(call unmatched_constraints,$(VIEWS_DIR)/final_timing.log)
+
+$(VIEWS_DIR)/final_timing$(GRADE_SUFFIX).txt: $(VIEWS_DESIGN).odb flow/views.tcl $(FLOW_FILES) $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(VIEWS_DIR)
+	SESSION_PERIOD=$(GRADE_PERIOD) VIEWS_STEP=final_timing VIEWS_TIMING_REPORT=$@ STAGE_IN=$(VIEWS_DESIGN) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/final_timing$(GRADE_SUFFIX).log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/final_timing$(GRADE_SUFFIX).log; exit 1; }
+	$(call unmatched_constraints,$(VIEWS_DIR)/final_timing$(GRADE_SUFFIX).log)
 
 # A driving cell on the clock port would go into every arc of the timing model, so the models' constraints have none.
 $(VIEWS_DIR)/kookaburra_%_model.sdc: $(VIEWS_DIR)/kookaburra_%.sdc

@@ -78,11 +78,24 @@ switch $::env(VIEWS_STEP) {
   }
 
   constraints {
-    # each mode as the final session expands it, with the reference registers of its budgets
+    # each mode as the final session expands it, with the reference registers of its budgets, at the core period of
+    # SESSION_PERIOD; a speed grade's files carry VIEWS_SUFFIX
     open_clocked_stage
+    set suffix [expr {[info exists ::env(VIEWS_SUFFIX)] ? $::env(VIEWS_SUFFIX) : ""}]
     dict for {mode sdc} $modes {
-      write_sdc -mode $mode $views/${design}_$mode.sdc
+      write_sdc -mode $mode $views/${design}_$mode$suffix.sdc
     }
+  }
+
+  final_timing {
+    # worst setup and hold of every scene of the final layout at the core period of SESSION_PERIOD, on parasitics
+    # extracted as the final stage extracts them
+    open_clocked_stage
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(VIEWS_TIMING_REPORT).spef
+    read_spef $::env(VIEWS_TIMING_REPORT).spef
+    file delete $::env(VIEWS_TIMING_REPORT).spef
+    report_scenes $::env(VIEWS_TIMING_REPORT)
   }
 
   model {

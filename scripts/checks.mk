@@ -1,7 +1,20 @@
 # the project's own checks, beside sign-off
 
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-CHECKS := build/checks
+
+# speed grade
+# The checks run at the 1.1 GHz grade's core period by default. GRADE=1200mhz runs them at the 1.2 GHz grade's, into
+# a folder of their own: the constraints read CORE_PERIOD, the bench runs its clock at that period, and the views
+# check reads the grade's hand-off constraints and sign-off configuration.
+GRADE ?=
+ifneq ($(filter-out 1200mhz,$(GRADE)),)
+$(error GRADE is empty for 1.1 GHz or 1200mhz, not $(GRADE))
+endif
+CHECK_SUFFIX := $(if $(GRADE),_$(GRADE))
+CHECK_PERIOD := $(if $(GRADE),$(GRADE_PERIOD),$(MAIN_PERIOD))
+export CORE_PERIOD := $(CHECK_PERIOD)
+CHECK_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CHECK_PERIOD) / 1000 }')
+CHECKS := build/checks$(CHECK_SUFFIX)
 CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # designs under check
@@ -133,12 +146,14 @@ $(POWER)/files.f: $(POWER_NETLIST) $(POWER_BENCH) $(FLAVOUR_CELL_MODELS)
 	$(call simulation_files,$@,$(POWER_NETLIST),$(POWER_BENCH))
 
 $(POWER)/%.run.log: $(POWER)/files.f $(wildcard tests/cases/*.txt)
-	$(call check_simulate,$<,kookaburra_tb power_window) +test=$* > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	$(call check_simulate,$<,kookaburra_tb power_window) +test=$* +period_ns=$(CHECK_PERIOD_NS) > $@.new 2>&1 \
+	  || { tail -5 $@.new; exit 1; }
 	mv $@.new $@
 
 $(POWER)/%.vcd: $(POWER)/%.run.log
 	window=$$(python3 scripts/power_ratio.py window $< $(power_window_prefix_$*)) || exit 1; \
-	$(call check_simulate,$(POWER)/files.f,kookaburra_tb power_window) +test=$* $$window +activity_file=$@.new \
+	$(call check_simulate,$(POWER)/files.f,kookaburra_tb power_window) +test=$* +period_ns=$(CHECK_PERIOD_NS) $$window \
+	  +activity_file=$@.new \
 	  > $(POWER)/$*.window.log 2>&1 || { tail -5 $(POWER)/$*.window.log; exit 1; }
 	grep -q '^activity from' $(POWER)/$*.window.log
 	mv $@.new $@
@@ -149,9 +164,12 @@ $(POWER)/%.json: $(POWER)/%.vcd scripts/power_activity.tcl
 	  || { tail -5 $(POWER)/$*.sta.log; exit 1; }
 	mv $@.new $@
 
+# The sort figure's limit is release 1.1's target of 14.96 mW at 1.1 GHz, and at 1.2 GHz that target scaled to the
+# clock, as the grade's power goal is: 14.96 x 909 / 833 = 16.32 mW.
+POWER_SORT_MAX := $(if $(GRADE),16.32,14.96)
 check-power: $(POWER)/workload.json $(POWER)/idle.json $(POWER)/quarter.json
-	@echo "netlist $(POWER_NETLIST), parasitics $(or $(POWER_SPEF),none)"
-	python3 scripts/power_ratio.py ratios $^ --windows $(foreach run,workload idle quarter,$(POWER)/$(run).window.log) \
+	@echo "netlist $(POWER_NETLIST), parasitics $(or $(POWER_SPEF),none), clk at $(CHECK_PERIOD) ps"
+	python3 scripts/power_ratio.py ratios $^ --sort-max $(POWER_SORT_MAX) --windows $(foreach run,workload idle quarter,$(POWER)/$(run).window.log) \
 	  > $(POWER)/ratios.txt; code=$$?; cat $(POWER)/ratios.txt; exit $$code
 
 # An idle run at 23% of the sort's power must fail the ratio, the quarter window of 252 cycles that
@@ -254,14 +272,13 @@ check-clock-tree-fault: $(CLOCK_TREE_FAULT_DEF)
 	  echo "the clock tree report passed a layout without a tree"; exit 1; fi
 	grep '^ERROR no clock tree' $(CHECKS)/timing_fault/clock_tree.log
 
-# A copy of the constraints at half the core period leaves every stage short.
+# The constraints at half the core period leave every stage short.
 check-latency-fault: $(TIMING_DESIGN)
 	@mkdir -p $(CHECKS)/timing_fault
-	sed 's/-name clk -period 909 /-name clk -period 455 /' constraints/kookaburra_func.sdc > $(CHECKS)/timing_fault/fast.sdc
-	test $$(grep -c -- '-period 455 ' $(CHECKS)/timing_fault/fast.sdc) -eq 1
-	if CHECK_DEF=$< CHECK_SPEF=$(TIMING_SPEF) CHECK_SDC=$(CHECKS)/timing_fault/fast.sdc timeout 900 $(LAYOUT) scripts/latency_report.tcl \
+	if CORE_PERIOD=$$(( $(CHECK_PERIOD) / 2 )) CHECK_DEF=$< CHECK_SPEF=$(TIMING_SPEF) timeout 900 $(LAYOUT) scripts/latency_report.tcl \
 	  > $(CHECKS)/timing_fault/latency.log 2>&1; then \
 	  echo "the latency report passed a clock of twice the frequency"; exit 1; fi
+	grep -q "^note: clk period $$(( $(CHECK_PERIOD) / 2 )) ps" $(CHECKS)/timing_fault/latency.log
 	grep -E '^FAIL' $(CHECKS)/timing_fault/latency.log
 
 # scan_en between shift and capture, at the shift period, at both corners
@@ -289,20 +306,20 @@ check-scan-enable-fault: $(TIMING_DESIGN)
 VIEWS_MODES := func shift
 VIEWS_TIMING_CORNERS := ss ff
 VIEWS_TIMING := $(CHECKS)/views_timing
-VIEWS_FINAL_TIMING := build/final/kookaburra.timing.txt
+VIEWS_FINAL_TIMING := build/views/final_timing$(CHECK_SUFFIX).txt
 VIEWS_CHECKED := build/views/kookaburra.lef $(foreach corner,ss tt ff,build/views/kookaburra_$(corner).lib \
-  build/views/kookaburra_shift_$(corner).lib) $(foreach mode,$(VIEWS_MODES),build/views/kookaburra_$(mode).sdc)
+  build/views/kookaburra_shift_$(corner).lib) $(foreach mode,$(VIEWS_MODES),build/views/kookaburra_$(mode)$(CHECK_SUFFIX).sdc)
 VIEWS_TIMING_LOGS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),$(VIEWS_TIMING)/$(mode)_$(corner).log))
 views_models := $(foreach corner,ss tt ff,--lib $(corner)=build/views/kookaburra_$(corner).lib \
   --lib shift:$(corner)=build/views/kookaburra_shift_$(corner).lib)
 views_timing_logs := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),\
   --timing $(mode):$(corner)=$(VIEWS_TIMING)/$(mode)_$(corner).log))
 check_views = python3 scripts/check_views.py --def build/final/kookaburra.def --settings flow/settings.tcl \
-  --config signoff/kookaburra.toml --kit $(PLATFORM_DIR) --final-timing $(VIEWS_FINAL_TIMING) \
+  --config signoff/kookaburra$(CHECK_SUFFIX).toml --kit $(PLATFORM_DIR) --final-timing $(VIEWS_FINAL_TIMING) \
   $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=constraints/kookaburra_$(mode).sdc)
 # drivers that each corner session of the views left without parasitics
 VIEWS_ANNOTATION := $(foreach corner,ss tt ff,build/views/unannotated_$(corner).txt)
-views_handoff = $(foreach mode,$(VIEWS_MODES),--handoff $(mode)=build/views/kookaburra_$(mode).sdc)
+views_handoff = $(foreach mode,$(VIEWS_MODES),--handoff $(mode)=build/views/kookaburra_$(mode)$(CHECK_SUFFIX).sdc)
 
 # views_timing SDC,CORNER,LOG: one mode's hand-off constraints at one corner, in a session of its own
 define views_timing
@@ -313,12 +330,13 @@ define views_timing
 endef
 
 define views_timing_rule
-$(VIEWS_TIMING)/$(1)_$(2).log: build/views/kookaburra_$(1).sdc build/views/kookaburra.v build/views/kookaburra_$(2).spef flow/views.tcl
+$(VIEWS_TIMING)/$(1)_$(2).log: build/views/kookaburra_$(1)$(CHECK_SUFFIX).sdc build/views/kookaburra.v build/views/kookaburra_$(2).spef \
+  flow/views.tcl
 	$$(call views_timing,$$<,$(2),$$@)
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),$(eval $(call views_timing_rule,$(mode),$(corner)))))
 
-check-views: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) $(VIEWS_ANNOTATION) build/final/kookaburra.def
+check-views: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) $(VIEWS_ANNOTATION) build/final/kookaburra.def $(VIEWS_FINAL_TIMING)
 	@mkdir -p $(CHECKS)
 	$(check_views) --lef build/views/kookaburra.lef $(views_models) $(views_handoff) $(views_timing_logs) > $(CHECKS)/views.txt; \
 	  code=$$?; cat $(CHECKS)/views.txt; exit $$code
@@ -328,10 +346,12 @@ check-views: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) $(VIEWS_ANNOTATION) build/fin
 # Each copy below carries one fault, and the check must name it: the abstract with rr_valid moved 1 um in from the
 # west edge, the slow model without st2_ready, the slow model with a hold arc on rst_n again, the slow shift model
 # without the arcs of scan_out[3], the functional constraints with the core clock at 900 ps (read at SS in a session
-# of their own), with a line that sources a file, and with a library named by its path.
+# of their own), with a line that sources a file, and with a library named by its path. The period fault takes the
+# grade's own period less 9 ps.
 VIEWS_FAULT := $(CHECKS)/views_fault
 views_fault_check = $(check_views) $(views_models) $(views_handoff) $(views_timing_logs)
-check-views-fault: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) build/views/kookaburra_tt.spef build/final/kookaburra.def
+check-views-fault: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) build/views/kookaburra_tt.spef build/final/kookaburra.def \
+  $(VIEWS_FINAL_TIMING)
 	@mkdir -p $(VIEWS_FAULT)
 	sed '/^  PIN rr_valid$$/,/^  END rr_valid$$/s/RECT  0 \([0-9.]*\) 0.084 /RECT  1 \1 1.084 /' build/views/kookaburra.lef \
 	  > $(VIEWS_FAULT)/moved_pin.lef
@@ -359,20 +379,20 @@ check-views-fault: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) build/views/kookaburra_
 	if $(views_fault_check) --lef build/views/kookaburra.lef --lib shift:ss=$(VIEWS_FAULT)/no_scan_out_ss.lib \
 	  > $(VIEWS_FAULT)/no_scan_out.log; then echo "the views check passed a shift model without a scan_out arc"; exit 1; fi
 	grep -E '^FAIL shift ss: scan_in and scan_out .* faults at scan_out\[3\]' $(VIEWS_FAULT)/no_scan_out.log
-	sed 's/^create_clock -name clk -period 909.0000 /create_clock -name clk -period 900.0000 /' build/views/kookaburra_func.sdc \
-	  > $(VIEWS_FAULT)/fast_func.sdc
-	test $$(diff build/views/kookaburra_func.sdc $(VIEWS_FAULT)/fast_func.sdc | grep -c '^>') -eq 1
+	sed 's/^create_clock -name clk -period $(CHECK_PERIOD).0000 /create_clock -name clk -period $(shell echo $$(($(CHECK_PERIOD) - 9))).0000 /' \
+	  build/views/kookaburra_func$(CHECK_SUFFIX).sdc > $(VIEWS_FAULT)/fast_func.sdc
+	test $$(diff build/views/kookaburra_func$(CHECK_SUFFIX).sdc $(VIEWS_FAULT)/fast_func.sdc | grep -c '^>') -eq 1
 	$(call views_timing,$(VIEWS_FAULT)/fast_func.sdc,ss,$(VIEWS_FAULT)/fast_func_ss.log)
 	if $(views_fault_check) --lef build/views/kookaburra.lef --timing func:ss=$(VIEWS_FAULT)/fast_func_ss.log \
 	  > $(VIEWS_FAULT)/fast_func.log; then echo "the views check passed constraints with another clock period"; exit 1; fi
 	grep -E '^FAIL func SS setup: final stage' $(VIEWS_FAULT)/fast_func.log
-	{ echo 'source /opt/signoff/sdc.tcl'; cat build/views/kookaburra_func.sdc; } > $(VIEWS_FAULT)/sourcing_func.sdc
+	{ echo 'source /opt/signoff/sdc.tcl'; cat build/views/kookaburra_func$(CHECK_SUFFIX).sdc; } > $(VIEWS_FAULT)/sourcing_func.sdc
 	if $(views_fault_check) --lef build/views/kookaburra.lef --handoff func=$(VIEWS_FAULT)/sourcing_func.sdc \
 	  > $(VIEWS_FAULT)/sourcing.log; then echo "the views check passed constraints that source a file"; exit 1; fi
 	grep -E '^FAIL func: .* sources no file and names no path, has source /opt/signoff/sdc.tcl' $(VIEWS_FAULT)/sourcing.log
-	sed '0,/^# libraries: /s//# libraries: \/opt\/orfs\/flow\/platforms\/asap7\/lib\/NLDM\//' build/views/kookaburra_shift.sdc \
+	sed '0,/^# libraries: /s//# libraries: \/opt\/orfs\/flow\/platforms\/asap7\/lib\/NLDM\//' build/views/kookaburra_shift$(CHECK_SUFFIX).sdc \
 	  > $(VIEWS_FAULT)/path_shift.sdc
-	test $$(diff build/views/kookaburra_shift.sdc $(VIEWS_FAULT)/path_shift.sdc | grep -c '^>') -eq 1
+	test $$(diff build/views/kookaburra_shift$(CHECK_SUFFIX).sdc $(VIEWS_FAULT)/path_shift.sdc | grep -c '^>') -eq 1
 	if $(views_fault_check) --lef build/views/kookaburra.lef --handoff shift=$(VIEWS_FAULT)/path_shift.sdc \
 	  > $(VIEWS_FAULT)/path.log; then echo "the views check passed constraints that name a path"; exit 1; fi
 	grep -E '^FAIL shift: .* names no path, has /opt/orfs/' $(VIEWS_FAULT)/path.log

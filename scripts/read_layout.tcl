@@ -52,6 +52,7 @@ puts "corner $corner, clock tree repeaters $tree_repeaters"
 
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$project_root/constraints/kookaburra_func.sdc"}]
 read_sdc $sdc
+puts [format "note: clk period %.0f ps" [get_property [get_clocks clk] period]]
 
 # parasitics
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
