@@ -23,7 +23,7 @@ endef
 
 $(SYNTH_DIR)/kookaburra.v: $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIS) $(SYNTH_SCRIPT) kookaburra $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	CORE_PERIOD=$(IMPLEMENTATION_PERIOD) $(SYNTHESIS) $(SYNTH_SCRIPT) kookaburra $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|SEQ-011" $(SYNTH_DIR)/synth.log
 
@@ -31,7 +31,7 @@ $(RADIX_DIR)/kookaburra.v: $(STAMPS)/synth_radix$(RADIX)
 	@mkdir -p $(RADIX_DIR)
 	sed -E 's/RADIX_BITS = [0-9]+;/RADIX_BITS = $(RADIX);/' rtl/kb_pkg.sv > $(RADIX_DIR)/kb_pkg.sv
 	grep -q "RADIX_BITS = $(RADIX);" $(RADIX_DIR)/kb_pkg.sv
-	$(SYNTHESIS) $(SYNTH_SCRIPT) kookaburra $(RADIX_DIR) $(SDC_FUNC) $(RADIX_FILES) > $(RADIX_DIR)/synth.log 2>&1 \
+	CORE_PERIOD=$(IMPLEMENTATION_PERIOD) $(SYNTHESIS) $(SYNTH_SCRIPT) kookaburra $(RADIX_DIR) $(SDC_FUNC) $(RADIX_FILES) > $(RADIX_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(RADIX_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(RADIX_DIR)/synth.log
 
