@@ -13,7 +13,7 @@ SDC_FUNC := constraints/kookaburra_func.sdc
 SDC_SHIFT := constraints/kookaburra_shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RADIX_FILES := $(patsubst rtl/kb_pkg.sv,$(RADIX_DIR)/kb_pkg.sv,$(RTL_FILES))
-FLOW_FILES := flow/settings.tcl flow/common.tcl
+FLOW_FILES := flow/settings.tcl flow/common.tcl flow/pin_positions.tcl
 # the layout's core period (flow/settings.tcl), at which synthesis reads the constraints too
 IMPLEMENTATION_PERIOD := $(shell sed -n 's/^set implementation_period \([0-9]*\).*/\1/p' flow/settings.tcl)
 # the speed grades' core periods in ps: the 1.1 GHz grade, signed off by signoff/kookaburra.toml, and the 1.2 GHz

@@ -111,7 +111,11 @@ proc open_clocked_stage {} {
 
 # rr_* on the west edge, the request lanes on the east, all else on the south
 proc place_ports {} {
-  global west_ports east_ports macro_halo pin_layer_horizontal pin_layer_vertical
+  global west_ports east_ports macro_halo pin_layer_horizontal pin_layer_vertical pin_positions
+  if {[info exists pin_positions]} {
+    source $pin_positions
+    return
+  }
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set west {}

@@ -45,6 +45,9 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set west_ports {rr_*}
 set east_ports {st0_* st1_* st2_* st3_*}
+# Each port keeps its place in release 1.1's abstract, so that a top built around that abstract takes the layout of
+# either grade unchanged.
+set pin_positions $project_root/flow/pin_positions.tcl
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
