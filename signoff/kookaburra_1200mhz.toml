@@ -128,6 +128,16 @@ built = "build/views/kookaburra_shift_tt.lib"
 committed = "views/kookaburra_shift_ff.lib"
 built = "build/views/kookaburra_shift_ff.lib"
 
+# The locked limits bound the clock and the crossing bounds at 909 ps at most, so these goals hold the grade to its own
+# 833 ps: a run whose constraints missed CORE_PERIOD fails here.
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
+[[goal]]
+figure = "max_delays_ns"
+max = 0.833
+
 # The 1.2 GHz grade's power goal is the 1.1 GHz goal scaled to its clock: 33.06 mW x 909 / 833.
 [[goal]]
 figure = "power_mw"
