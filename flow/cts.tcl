@@ -92,11 +92,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
   -sink_clustering_size $clock_cluster_size -no_inverters
 
 # SRAM clock pins on the register tree
-# Each SRAM takes the net of its own unit gate's tree that passes nearest its clock pin. Only buffers are followed
-# from the gate, so the net is never behind a finer gate. With the register-group gates merged, few leaves of the
-# tree builder's unit gate stand near its SRAMs (run r30: 63 to 75 um from the nearest leaf's driver, and the far
-# SRAMs clocked up to 73 ps after the latest flop), so a net counts by every pin on it, and its buffers and gates
-# upstream of the leaves count too.
+# Each SRAM takes a net of its own unit gate's tree, followed through buffers only, so that it is never behind a
+# finer gate. Its clock is to arrive with the mean of the flops behind that gate, so the net is the one whose driver's
+# arrival, with the SRAM's own buffer below (sram_clock_delay), comes nearest that mean; within 15 ps of the best, the
+# one that passes nearest the clock pin. The nearest net alone was often a leaf (run r36: two SRAMs clocked 70 ps
+# after the latest flop). A net counts by every pin on it, so that buffers upstream of the leaves count too.
 proc gate_tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -109,28 +109,62 @@ proc gate_tree_nets {net} {
   return $nets
 }
 
-set out [open $::env(STAGE_OUT).srams.txt w]
+# clock pins of the flops behind a net, through buffers and finer gates
+proc tree_flop_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG)} $master]} {
+      lappend pins {*}[tree_flop_pins [[$inst getFirstOutput] getNet]]
+    } elseif {[regexp {^(DFF|SDF)} $master]} {
+      lappend pins [sta::db_to_sta_pin $iterm]
+    }
+  }
+  return $pins
+}
+
+proc driver_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] }
+  }
+  error "net [$net getName] has no driver"
+}
+
+# every choice is made on the tree as built, before any SRAM loads it
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set choices {}
 dict for {name gate_name} $sram_clocks {
-  set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set gate [$block findInst $gate_name]
-  set best ""
-  set best_distance 1e12
-  foreach net [gate_tree_nets [[$gate findITerm GCLK] getNet]] {
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
+  set gate_net [[[$block findInst $gate_name] findITerm GCLK] getNet]
+  set flops [tree_flop_pins $gate_net]
+  if {![llength $flops]} { error "no flops behind $gate_name" }
+  set target [expr {[tcl::mathop::+ {*}[lmap flop $flops { get_property $flop arrival_max_rise }]] / [llength $flops]}]
+  set candidates {}
+  foreach net [gate_tree_nets $gate_net] {
+    set distance 1e12
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} continue
       lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+      set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
     }
+    lappend candidates [list $net [expr {abs([driver_arrival $net] + $sram_clock_delay - $target)}] $distance]
   }
-  if {$best eq ""} { error "no net of $gate_name for $name" }
-  $pin connect $best
-  puts $out [format "%s %s %s %.1f" $name $gate_name [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
+  set closest [lindex [lsort -real -index 1 $candidates] 0 1]
+  foreach candidate [lsort -real -index 2 $candidates] {
+    if {[lindex $candidate 1] <= $closest + 15} break
+  }
+  dict set choices $name [concat $candidate $target]
+}
+
+set out [open $::env(STAGE_OUT).srams.txt w]
+dict for {name choice} $choices {
+  lassign $choice net error distance target
+  [[$block findInst $name] findITerm clk] connect $net
+  puts $out [format "%s %s %.1f um, %.1f ps from the flops' mean of %.1f ps" $name [$net getName] \
+    [expr {$distance / double([$block getDefUnits])}] $error $target]
 }
 close $out
 

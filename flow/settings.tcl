@@ -84,6 +84,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
 set clock_cluster_size 24
+# an SRAM's clock buffer and pin wire at SS, a BUFx12 for one or two SRAMs (run r36: 61 and 11 ps)
+set sram_clock_delay 70
 
 # repair after the tree
 set setup_margin 5
