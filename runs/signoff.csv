@@ -12,18 +12,18 @@ kookaburra,bench_sort_keys_small,2048
 kookaburra,bench_sort_latency_max,5
 kookaburra,bench_tree_cycles,4536
 kookaburra,bench_tree_primitives,280
-kookaburra,cell_area_um2,10760.9
+kookaburra,cell_area_um2,10838
 kookaburra,core_area_um2,26594.6
 kookaburra,die_area_um2,28174.6
 kookaburra,excepted_endpoints,2846
 kookaburra,exceptions,18
-kookaburra,hold_slack_ns,0.010562
+kookaburra,hold_slack_ns,0.0134
 kookaburra,max_delays_ns,0.909
 kookaburra,period_ns,0.909
-kookaburra,power_mw,30.0874
-kookaburra,setup_slack_ns,0.025786
+kookaburra,power_mw,30.5518
+kookaburra,setup_slack_ns,0.096663
 kookaburra,sort_cycles_per_key,2.49951
 kookaburra,sort_overhead_cycles,995
-kookaburra,synth_cells,59905
-kookaburra,timed_endpoints,58274
-kookaburra,wire_length_um,519084
+kookaburra,synth_cells,60555
+kookaburra,timed_endpoints,58266
+kookaburra,wire_length_um,521849
