@@ -8,8 +8,10 @@ rows 10 to 14 are cases found in a later reading of the fixed plan, rows
 15 to 19 are cases met while the design was built, rows 20 to 25 are
 findings on the routed build of run r19, rows 26 to 31 are findings of a
 reading of release 1.0's hand-off as a partition's integration would read it,
-fixed in release 1.0.1, and rows 32 to 36 are the findings of a review of the
-power breakdown and plan of fixes for release 1.1 (run r28). Every fix is part of the
+fixed in release 1.0.1, rows 32 to 36 are the findings of a review of the
+power breakdown and plan of fixes for release 1.1 (run r28), and rows 37 to 50
+are the findings of a review of the 833 ps timing report and plan of fixes for
+the 1.2 GHz grade (run r34), rows 48 to 50 from a second reading of it. Every fix is part of the
 Kookaburra-BVH specification. The runs named are the bench runs of the
 testbench and the run records.
 
@@ -202,3 +204,73 @@ testbench and the run records.
      - low
      - Stated in run r28 and the integration notes. Isolation would take the synthesized count from 59,905 to at least 60,161, over the 60,000 planned, so it is not taken in release 1.1 and stays open.
      - run r28
+   * - 37
+     - The plan took the scatter loop's 50 ps miss for a flavour and sizing problem, but its worst path is the pointer increment's ripple carry, 17 OR gates in series and an XOR, with 9 of its 20 cells already SLVT.
+     - high
+     - The layout is synthesized and built at 833 ps, so synthesis maps the increment for that period. The loop stays one cycle and the RTL is unchanged.
+     - make check-latency GRADE=1200mhz (scatter loop at SS and FF at 833 ps, run r37); sign-off's slack check of signoff/kookaburra_1200mhz.toml
+   * - 38
+     - Layout may not resize or change the flavour of a flop, since every scan flop is on the don't-use list, yet the flops' clock-to-output (114 to 141 ps, SDFHx1 RVT) is the largest single delay on most failing paths.
+     - medium
+     - Not changed. The layout built at 833 ps meets the period with the flops that synthesis chose, so no flop sizing is needed. It stays a reserve for a faster grade.
+     - runs r35 to r37 (sign-off at 833 ps)
+   * - 39
+     - Run r34's record misread its own tables: cells take 34 to 52 ps, not 34 to 41, the histogram's and the ingress to encoder paths hold no SLVT, and fanouts of 28, 33 and 35 went unnamed beside 43 and 22.
+     - low
+     - The record is corrected, and the plan is kept as it was reviewed.
+     - run r34
+   * - 40
+     - A hold buffer of 32 ps sits on the east inputs' worst setup path, more than its 28.4 ps miss, and the routing ECO's margins were kept rather than derived from the measured gap.
+     - medium
+     - The margins are derived in run r37. Sign-off read setup 2.1 ps above the layout tool at run r35 and 5.7 ps above at run r32, and the ECO's setup repair found nothing to repair (the layout tool's func SS setup was +20.7 ps before it), so its 5 ps setup margin costs nothing. Hold read up to 5.0 ps below the layout tool (scan_in[7], row 49) and 4.5 ps below at run r31, so the 15 ps hold margin stays, for at least 10 ps at sign-off. No east input fails setup after the ECO.
+     - runs r35 and r37 (build/route/eco.before.txt and eco.after.txt, sign-off's slack check at both periods)
+   * - 41
+     - The outputs' gap between the tools is not extraction: the data arrival at rr_ready agrees within 2.2 ps, but the layout tool times the budget's reference register 65 ps earlier than sign-off, so it reads east, west and test outputs 44 to 67 ps worse.
+     - medium
+     - Port classes are left out of the margin derivation, and their repair at 833 ps is over-cautious. Why the layout tool times the reference register so early was not found, and it stays open.
+     - run r34 (class reports from both tools' parasitics)
+   * - 42
+     - The SRAM clock delay the plan offered (about 15 ps) overstated the room, since the layout tool reads SRAM input hold at +19.9 ps and the ECO pads hold to 15 ps, and late SRAM clocks had failed check-views before (run r30).
+     - medium
+     - No useful skew is applied. Run r36 then met late SRAM clocks without it, from the nearest-net hookup, and failed check-views, so each SRAM's clock now joins the net whose arrival meets the mean of its unit's flops.
+     - make check-views and make check-clock-tree at both grades (run r37)
+   * - 43
+     - The clock gate enables were left as an afterthought, though no fix in the plan reached them: the merged gates are clocked 112 ps before the flops that launch their enables, and the gates cannot be resized.
+     - medium
+     - The layout built at 833 ps meets every gate enable without splitting gates, so release 1.1's clock power stays.
+     - sign-off's slack check at both periods, run r37
+   * - 44
+     - The plan judged each fix at 909 ps only and named neither the 1.2 GHz grade's power goal, idle and quarter ratios, drop, nor a whole sign-off of both configurations.
+     - high
+     - Each layout is judged at both periods: both configurations' sign-off in full, and make checks with and without GRADE=1200mhz, which runs the power check at 833 ps.
+     - runs r36 and r37
+   * - 45
+     - Synthesis at 833 ps gives 60,562 cells against 59,905, and the plan gave no area budget. The floorplan check, which compared shapes rounded to 8 rows, would have stopped it, and the check was changed to compare area without a record.
+     - medium
+     - The check now compares the needed core area with the frozen core's, and the plan's Die size section gives the 39 µm² left. The 60,000 cells are an estimate that sign-off's size check holds to 1.5 times.
+     - floorplan stage report (build/floorplan/floorplan.txt); sign-off's size check
+   * - 46
+     - The 1.2 GHz configuration includes the locked limits, which bound the clock and the longest max delay at 909 ps, so a run whose constraints lost CORE_PERIOD would pass at 909 ps.
+     - high
+     - Goals hold period_ns and max_delays_ns of signoff/kookaburra_1200mhz.toml to 0.833 ns. A copy of it without the mode variables failed goals, with period_ns at 0.909 ns.
+     - sign-off's goals check; the run of that copy (run r35)
+   * - 47
+     - A new encoder stage would change the architecture and need its own review, the lane queues' free-entry rule and the rr_ready stall level derived again, and it reaches neither the ingress to encoder nor the descriptor classes.
+     - low
+     - No stage is added and release 1.2 changes no RTL. The descriptor paths were not made multicycle.
+     - run r37 (no RTL change; sign-off's bench, mutants and equivalence)
+   * - 48
+     - The power risk lies in dynamic power, not leakage: leakage is 0.06 mW, but at run r35 the clock network rose from 2.94 to 3.49 mW, leaving 0.27 mW of room under the 40% quarter ratio at 909 ps.
+     - medium
+     - The power check runs at 909 ps and 833 ps on each layout, and the integration notes give both, by class and by unit.
+     - make check-power and make check-power GRADE=1200mhz (runs r35 to r37)
+   * - 49
+     - Sign-off anchors the hold budget of scan_in[7] to one register (desc_scale_x[6], 209.1 ps) and the class report to another (node_index[10], 212.7 ps), so the true hold gap there is 5.0 ps, not the 1.5 ps that run r34 gave.
+     - medium
+     - The 15 ps ECO hold margin covers it (row 40).
+     - run r34; sign-off's hold check at FF
+   * - 50
+     - Two failing classes hinge on a weak last stage: the SRAM input's AO221x1 drives 12.2 fF at 157 ps slew, and a clock gate's ENA has 98 ps slew from an OAI21x1, while the gate itself stays ICGx1 RVT.
+     - low
+     - The layout built at 833 ps meets both classes. Which drivers its repair resized was not looked at, and the clock gate cell is left as synthesis has it.
+     - sign-off's slack check at 833 ps, run r37

@@ -75,7 +75,11 @@ west output                     7     2/2/3   340.6   25.3    -       3      u_c
 =============================== ===== ======= ======= ======= ======= ====== ===============================================================================================================
 
 No class is bound by wire: the longest wire share is 35 ps (east inputs, a port net). Every internal class is 15 to
-23 cells deep at 34 to 41 ps a cell, and its worst path already holds 3 to 16 SLVT cells with most of the rest LVT.
+23 cells deep at 34 to 52 ps a cell. Most worst paths already hold 3 to 16 SLVT cells, but the histogram's and
+the ingress to encoder path hold none, and fanouts of 28 to 43 sit on the SRAM input, ingress and register paths.
+The scatter loop's worst path is the pointer increment's ripple carry, 17 OR gates in series and an XOR. Its
+launching flops, and those of most classes, are SDFHx1 RVT, at 114 to 141 ps clock-to-output; layout may not
+resize a scan flop.
 
 Classes that pass at SS: SRAM outputs (+24.2 ps), east outputs (+55.7 ps), west inputs (+60.0 ps), west output
 ``rr_ready`` (+45.5 ps; the layout tool reads -3.1 ps), test outputs (+68.2 ps), and the reset bound (rst_n into its
@@ -121,3 +125,7 @@ Plan of fixes by cause
    of 15 ps.
 9. At 909 ps, every fix is judged by the stage power check: sort-window cells at most 14.96 mW, idle at most 15%,
    quarter at most 40%, gated flops at least 90%, SLVT at most 32%.
+
+The plan above was reviewed as written, while the first layout at 833 ps (run r35) was being built. The review's
+findings are rows 37 to 50 of the design review, and this record's figures were corrected where it found them
+wrong (cell delay, SLVT, fanout, the loop's structure and the flops).

@@ -36,3 +36,5 @@ r31,sign-off (SRAM clocks on the nearest net),25.8,0.0,6.9,none (0 router marker
 r32,sign-off (ECO hold margin 15 ps),25.8,0.0,10.6,none (0 router markers),0 (62 of 308 windows),,59905,r29_clock_gate_merge.rst
 r33,release 1.1 (clean checkout),25.8,0.0,10.6,none (0 router markers),0 (62 of 308 windows),,59905,r33_release.rst
 r34,sign-off timing at 833 ps of the release 1.1 layout,-50.2,-8856.0,10.6,,,,59905,r34_grade_timing.rst
+r35,sign-off timing at 833 ps (layout built at 833 ps),22.8,0.0,13.2,none (0 router markers),not run,,60555,r35_grade_layout.rst
+r36,sign-off at 909 ps (ports kept; check-views failed),97.6,0.0,13.0,none (0 router markers),0 (62 of 308 windows),,60555,r35_grade_layout.rst
