@@ -178,7 +178,7 @@ Clocks, resets and test pins
    * - Pin
      - Connection
    * - clk
-     - the partition's L2 clock, 1.1 GHz. In shift mode 100 MHz.
+     - the partition's L2 clock, 1.1 GHz, or 1.2 GHz in the 1.2 GHz grade. In shift mode 100 MHz.
    * - pclk
      - the APB clock, 200 MHz, asynchronous to clk. In shift mode 100 MHz.
    * - rst_n
@@ -227,6 +227,46 @@ clocks run at 10 ns, and every scan port has 2.0 ns outside the unit in and
 out. scan_en also opens every clock gate, and test_mode takes the domain
 resets straight from rst_n and presetn. In functional mode both pins must be
 held low.
+
+Speed grades
+============
+
+The same layout, abstract and timing models serve two speed grades. A
+partition chooses the grade by the clock that it gives the unit, and takes the
+matching constraints and figures below. Nothing else changes between the grades:
+the port budgets in ps, the corners, derates and uncertainty, the pins and
+their positions, and every mode but the core period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - clk period
+     - 909 ps
+     - 833 ps
+   * - bound on rst_n and on the clk and pclk crossings
+     - 909 ps
+     - 833 ps
+   * - unit constraints, functional and shift modes
+     - build/views/kookaburra_func.sdc, kookaburra_shift.sdc
+     - build/views/kookaburra_func_1200mhz.sdc, kookaburra_shift_1200mhz.sdc
+   * - ``CORE_PERIOD`` for the project's own constraints
+     - unset, or 909
+     - 833
+   * - sign-off configuration
+     - signoff/kookaburra.toml
+     - signoff/kookaburra_1200mhz.toml
+   * - own checks
+     - ``make checks``
+     - ``make checks GRADE=1200mhz``, into build/checks_1200mhz
+
+The timing models are written once, from the 1.1 GHz grade's functional and
+shift constraints. Their arcs do not depend on the period, and the clock's
+minimum period in the SS model (814 ps) lies within both periods, so a
+partition reads the same models at either grade with its own clock.
 
 Timing at the ports
 ===================
@@ -280,30 +320,40 @@ register stages from the rr_* inputs until a request lane output is reached,
 and gives the setup slack at the registers of each stage at SS. The loop's
 slack is given at SS and FF.
 
-.. list-table:: Key path and loop on the signed-off layout (make latency-report, run r32, commit edac66e)
+.. list-table:: Key path and loop on the signed-off layout at each grade's period (make latency-report and make latency-report GRADE=1200mhz, run r37)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Figure
-     - Value
+     - 1.1 GHz (909 ps)
+     - 1.2 GHz (833 ps)
    * - key latency, read-return input to request lane output
      - 5 cycles (at most 6)
+     - 5 cycles (at most 6)
    * - stage 1, ingress data register, slack at SS
-     - 96.9 ps
+     - 138.6 ps
+     - 62.6 ps
    * - stage 2, scatter decode, slack at SS
-     - 91.3 ps
+     - 163.6 ps
+     - 87.6 ps
    * - stage 3, element index, slack at SS
-     - 39.3 ps
+     - 106.7 ps
+     - 30.7 ps
    * - stage 4, request, slack at SS
-     - 51.0 ps
+     - 122.0 ps
+     - 46.0 ps
    * - stage 5, lane queue head, slack at SS
-     - 45.8 ps
+     - 100.0 ps
+     - 24.0 ps
    * - lane outputs, slack at SS
-     - 87.4 ps
+     - 159.5 ps
+     - 83.5 ps
    * - scatter loop, setup slack at SS and FF
-     - 20.1 ps, 423.7 ps
+     - 114.8 ps, 462.3 ps
+     - 38.8 ps, 386.3 ps
    * - scatter loop, hold slack at SS and FF
-     - 104.1 ps, 46.7 ps
+     - 95.7 ps, 42.0 ps
+     - 95.7 ps, 42.0 ps
 
 Hand-off views
 ==============
@@ -348,8 +398,8 @@ fresh build. The other views stay in the build folder.
    * - constraints
      - func, shift
      - all
-     - build/views/kookaburra_func.sdc, kookaburra_shift.sdc
-     - check-views, which reads each at SS and FF with the netlist and parasitics below and compares its worst setup and hold with the final stage's
+     - build/views/kookaburra_func.sdc, kookaburra_shift.sdc at 909 ps; kookaburra_func_1200mhz.sdc, kookaburra_shift_1200mhz.sdc at 833 ps
+     - check-views at each grade, which reads each at SS and FF with the netlist and parasitics below and compares its worst setup and hold with the final layout's at that period (build/views/final_timing.txt and final_timing_1200mhz.txt)
    * - netlist
      - all
      - all
@@ -782,35 +832,39 @@ drop analysis holds at the supply.
 
 The unit's own static drop stays within 3% of the supply on each rail
 (21 mV at TT, 0.70 V), with these points held at the supply and the
-power of sign-off's workload run (30.09 mW, of which 18.40 mW on the seven
-SRAMs). Any drop above the feed points, in the bumps and the
-partition's grid, adds to it and must fit the chip's budget outside the
-unit.
+power of sign-off's workload run (30.55 mW at 1.1 GHz and 31.62 mW at
+1.2 GHz, of which 18.40 mW on the seven SRAMs). Any drop above the feed
+points, in the bumps and the partition's grid, adds to it and must fit the
+chip's budget outside the unit.
 
-.. list-table:: Supply figures of the signed-off layout (sign-off's ir check, run r32, commit edac66e)
+.. list-table:: Supply figures of the signed-off layout (sign-off's ir check of each configuration, run r37)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - Figure
-     - Value
+     - 1.1 GHz
+     - 1.2 GHz
    * - static drop, VDD
-     - 1.10% of the supply (7.7 mV, at child SRAM 2)
+     - 1.105% of the supply (7.73 mV, at child SRAM 2)
+     - 1.111% of the supply (7.78 mV, at child SRAM 2)
    * - static drop, VSS
-     - 1.17% of the supply (8.18 mV, at child SRAM 1)
+     - 1.171% of the supply (8.20 mV, at child SRAM 1)
+     - 1.177% of the supply (8.24 mV, at child SRAM 1)
 
 Power
 =====
 
 Standard-cell power is measured at TT (0.70 V, 25 C) on the routed netlist
-with its parasitics, with the activity of the testbench's runs. The SRAMs'
-power is what their typical views give, so figures that include them are
-estimates.
+with its parasitics, with the activity of the testbench's runs, at each
+grade's clock (``make check-power``, and ``make check-power GRADE=1200mhz``,
+which runs the testbench's clock at 833 ps). The SRAMs' power is what their
+typical views give, so figures that include them are estimates.
 
-.. list-table:: Power of the signed-off layout, mW at TT (make check-power, run r32, commit edac66e)
+.. list-table:: Power of the signed-off layout, mW at TT (run r37)
    :header-rows: 1
-   :widths: 22 10 12 14 10 12 10 10
+   :widths: 22 10 10 12 14 10 12 10
 
-   * - Run and window
+   * - Grade, run and window
      - Clock network
      - Sequential
      - Combinational
@@ -818,126 +872,150 @@ estimates.
      - Standard cells
      - SRAMs
      - Ratio
-   * - sustained sort, 24,717.0 to 25,648.8 ns
-     - 2.940
-     - 4.946
-     - 4.040
-     - 0.062
-     - 11.998
+   * - 1.1 GHz, sustained sort, 24,717.0 to 25,648.8 ns
+     - 3.030
+     - 5.065
+     - 4.190
+     - 0.123
+     - 12.398
      - 0.902
      - 100% (at most 14.96 mW)
-   * - idle, clocks running, no valid input, 597.0 to 1,528.8 ns
-     - 0.373
+   * - 1.1 GHz, idle, clocks running, no valid input, 597.0 to 1,528.8 ns
+     - 0.416
      - 0.239
      - 0.000
-     - 0.066
-     - 0.678
+     - 0.134
+     - 0.788
      - 0.902
-     - 5.65% (at most 15%)
-   * - quarter load, one valid sector in four, 7,020.2 to 7,952.0 ns
-     - 1.123
-     - 1.721
-     - 1.605
-     - 0.062
-     - 4.508
+     - 6.36% (at most 15%)
+   * - 1.1 GHz, quarter load, one valid sector in four, 7,020.2 to 7,952.0 ns
+     - 1.179
+     - 1.749
+     - 1.671
+     - 0.125
+     - 4.718
      - 0.902
-     - 37.57% (at most 40%)
+     - 38.05% (at most 40%)
+   * - 1.2 GHz, sustained sort, 22,855.4 to 23,709.4 ns
+     - 3.290
+     - 5.510
+     - 4.560
+     - 0.123
+     - 13.498
+     - 0.902
+     - 100% (at most 16.32 mW)
+   * - 1.2 GHz, idle, 557.9 to 1,412.0 ns
+     - 0.445
+     - 0.243
+     - 0.000
+     - 0.134
+     - 0.818
+     - 0.902
+     - 6.06% (at most 15%)
+   * - 1.2 GHz, quarter load, 6,475.6 to 7,329.6 ns
+     - 1.278
+     - 1.894
+     - 1.826
+     - 0.125
+     - 5.118
+     - 0.902
+     - 37.92% (at most 40%)
 
-Release 1.0.1's layout drew 17.598 mW of standard cells in the same sort window
-(clock network 8.530, sequential 4.967, combinational 4.010, leakage 0.086), 1.118
-mW idle (6.35%) and 6.408 mW at quarter load (36.41%), by the same check (runs r23
-and r28). Release 1.1 merges the clock gates of one enable at the clock tree stage,
-so that the tree behind each gate is built from where its flops stand, and cuts the
-clock network's power by two thirds. The RTL is unchanged.
+Release 1.1's layout, built at 909 ps, drew 11.998 mW of standard cells in the
+1.1 GHz sort window (clock network 2.940, sequential 4.946, combinational 4.040,
+leakage 0.062), 5.65% idle and 37.57% at quarter load (run r32). The layout
+built at 833 ps for both grades draws 0.40 mW more at 1.1 GHz, from deeper
+sizing and more SLVT cells (10.41% against 4.49%), whose leakage doubles.
+Release 1.0.1 drew 17.598 mW (runs r23 and r28).
 
-.. list-table:: Standard-cell power by unit, mW at TT (make power-breakdown; release 1.0.1 run r28, release 1.1 run r31, whose layout differs from run r32's only by hold buffers of the routing ECO)
+.. list-table:: Standard-cell power by unit, mW at TT (make power-breakdown and make power-breakdown GRADE=1200mhz, run r37)
    :header-rows: 1
-   :widths: 20 10 10 10 10 10 10
+   :widths: 22 10 10 10 10 10 10
 
    * - Unit
-     - Sort, 1.0.1
-     - Sort, 1.1
-     - Quarter, 1.0.1
-     - Quarter, 1.1
-     - Idle, 1.0.1
-     - Idle, 1.1
+     - Sort, 1.1 GHz
+     - Sort, 1.2 GHz
+     - Quarter, 1.1 GHz
+     - Quarter, 1.2 GHz
+     - Idle, 1.1 GHz
+     - Idle, 1.2 GHz
    * - u_scatter
-     - 7.786
-     - 5.434
-     - 2.385
-     - 1.565
-     - 0.013
-     - 0.011
-   * - u_lanes
-     - 4.570
-     - 2.584
-     - 1.570
-     - 1.281
-     - 0.014
-     - 0.009
-   * - u_ingress
-     - 1.842
-     - 1.411
-     - 0.570
-     - 0.404
-     - 0.085
-     - 0.038
-   * - u_histogram
-     - 1.380
-     - 0.885
-     - 0.503
-     - 0.326
-     - 0.012
-     - 0.009
-   * - u_tree
-     - 0.145
-     - 0.178
-     - 0.060
-     - 0.064
-     - 0.026
+     - 5.534
+     - 6.037
+     - 1.597
+     - 1.741
      - 0.020
-   * - u_encode
-     - 0.403
-     - 0.397
-     - 0.120
-     - 0.117
-     - 0.019
-     - 0.018
-   * - u_registers
-     - 0.207
-     - 0.207
-     - 0.207
-     - 0.206
-     - 0.207
-     - 0.206
-   * - clock roots (clk and pclk, above every gate)
-     - 0.739
-     - 0.365
-     - 0.739
-     - 0.365
-     - 0.739
-     - 0.365
-   * - output port drivers
-     - 0.504
-     - 0.521
-     - 0.137
-     - 0.142
-     - 0.000
-     - 0.000
-   * - other cells
-     - 0.022
-     - 0.017
-     - 0.114
+     - 0.020
+   * - u_lanes
+     - 2.788
+     - 3.040
+     - 1.387
+     - 1.511
+     - 0.031
+     - 0.031
+   * - u_ingress
+     - 1.480
+     - 1.615
+     - 0.430
+     - 0.469
+     - 0.040
+     - 0.044
+   * - u_histogram
+     - 0.879
+     - 0.957
+     - 0.322
+     - 0.350
+     - 0.016
+     - 0.016
+   * - u_tree
+     - 0.183
+     - 0.197
+     - 0.074
+     - 0.078
      - 0.030
+     - 0.030
+   * - u_encode
+     - 0.388
+     - 0.421
+     - 0.123
+     - 0.132
+     - 0.030
+     - 0.030
+   * - u_registers
+     - 0.216
+     - 0.218
+     - 0.208
+     - 0.210
+     - 0.206
+     - 0.207
+   * - clock roots (clk and pclk, above every gate)
+     - 0.409
+     - 0.438
+     - 0.409
+     - 0.438
+     - 0.409
+     - 0.438
+   * - output port drivers
+     - 0.503
+     - 0.549
+     - 0.140
+     - 0.153
+     - 0.001
+     - 0.001
+   * - other cells
+     - 0.018
+     - 0.021
+     - 0.030
+     - 0.034
+     - 0.004
      - 0.005
-     - 0.003
 
 A unit's figure holds its flops, the logic that feeds them and the clock cells
 behind its gates, each instance as the timer reports it, so the columns add up to
 within 1% of the group totals above. The encoder and the tree builder keep drawing
-0.40 and 0.14 mW in the sort window with their clocks shut, because their logic
-reads the ingress register that carries every stream. The simulation runs without
-delays, so no figure counts glitches.
+0.39 and 0.18 mW in the 1.1 GHz sort window with their clocks shut, because their
+logic reads the ingress register that carries every stream. The simulation runs
+without delays, so no figure counts glitches.
 
 Each window is 1,024 core cycles in a steady state (the specification, section
 on power). The ratios count the standard cells alone. The timer rounds each
@@ -945,7 +1023,7 @@ group to three digits, so the parts may miss the standard-cell total by a few
 hundredths of a milliwatt. Inside these windows the SRAMs are not clocked and
 show their leakage only. Sign-off's power run of the same sort window, with the
 SRAMs counted at the 2.5 mW each that the requirements give them, reads
-30.09 mW in all, 18.40 mW of it on the SRAMs (run r32), against 35.65 mW for
-release 1.0.1 (run r23). 94.29% of the flip-flops are behind clock gates, and
-4.49% of the standard cells are SLVT (make check-clock-gates and check-vt, run
-r32).
+30.55 mW in all at 1.1 GHz (goal at most 33.06 mW) and 31.62 mW at 1.2 GHz
+(goal at most 36.07 mW), run r37. 94.29% of the flip-flops are behind clock
+gates, and 10.41% of the standard cells are SLVT (make check-clock-gates and
+check-vt, run r37).

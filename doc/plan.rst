@@ -402,7 +402,7 @@ Clocks, resets and modes
      - pclk
      - Case analysis
    * - func
-     - 909 ps
+     - 909 ps (1.1 GHz grade), 833 ps (1.2 GHz grade)
      - 5 ns
      - scan_en = 0, test_mode = 0
    * - shift
@@ -418,7 +418,7 @@ two-stage synchronizer, except the descriptor and the results, which are held
 stable and captured under an enable that follows a synchronized handshake
 signal. Crossing paths, and the paths from ``rst_n`` and ``presetn`` to the
 first stage of their synchronizers, are bounded by a maximum delay of one
-core period (0.909 ns).
+core period (0.909 ns, or 0.833 ns in the 1.2 GHz grade).
 
 Every flip-flop has a synchronous, active-high reset, except the flip-flops
 of the synchronizers themselves. A status synchronizer without a reset keeps
@@ -432,6 +432,22 @@ each reset does alone, in mid-pass and between passes, is specified in the
 interface specification, section Resets. In short, a core reset aborts the
 pass and an APB reset leaves a running pass alone, and neither can create or
 repeat a start.
+
+Speed grades
+------------
+
+One layout serves two speed grades, 1.1 GHz and 1.2 GHz. Both modes'
+constraints take the core period from ``CORE_PERIOD`` (909 ps unless it is
+set), and the reset and crossing bounds follow it. Synthesis and every layout
+stage work at 833 ps (``implementation_period`` in the flow settings). The
+layout is signed off twice: by ``signoff/kookaburra.toml`` at 909 ps and by
+``signoff/kookaburra_1200mhz.toml`` at 833 ps, which differs only in the
+period, the workload's clock, goals that hold its period and bounds to 833 ps,
+and a power goal scaled to the clock (36.07 mW against 33.06 mW). Corners,
+derates, uncertainty and the port budgets in ps are the same in both grades.
+The ports keep the positions of release 1.1's abstract, so a top built around
+that abstract takes the layout of either grade. The grades differ only in the
+clock that the partition gives the unit.
 
 Clock gating
 ------------
@@ -522,6 +538,10 @@ Die size
 The die is a rectangle of about 1.6:1, long side east-west, sized for 53%
 utilization at the floorplan (standard cells after scan replacement plus
 macros, over the core area). The macro sizes come from the kit's LEF.
+The floorplan stage stops on a netlist that needs more core area than the
+frozen core at that utilization, with the expected hold buffers added. The
+netlist synthesized at 833 ps needs 26,667 µm² of the core's 26,706 µm², so
+39 µm² are left.
 
 .. list-table::
    :header-rows: 1
@@ -1114,13 +1134,13 @@ checks the registers after every pass.
      - recorded
    * - standard-cell power, sustained sort
      - workload
-     - ≤ 14.96 mW (15% below release 1.0.1's 17.60 mW)
+     - ≤ 14.96 mW at 1.1 GHz (15% below release 1.0.1's 17.60 mW), ≤ 16.32 mW at 1.2 GHz (scaled by 909/833)
    * - idle power / sustained sort power
      - idle, workload
-     - ≤ 15%
+     - ≤ 15% at each grade's clock
    * - quarter-load power / sustained sort power
      - quarter, workload
-     - ≤ 40%
+     - ≤ 40% at each grade's clock
    * - flip-flops behind a clock gate
      - netlist
      - ≥ 90%
@@ -1132,7 +1152,7 @@ checks the registers after every pass.
      - ≤ 3% of the supply
    * - synthesized cells
      - sign-off
-     - ≤ 60,000
+     - 60,000 planned, an estimate; sign-off's size check holds the netlist to 1.5 times it
    * - die area
      - sign-off
      - ≤ 28,200 µm² (the outline frozen at RTL freeze, 210.38 × 133.92 µm)
@@ -1257,6 +1277,12 @@ review of run r19). The proof now takes x as a free value.
 
 Release 1.1 changes no RTL. Its power recovery is in the clock tree stage alone
 (section Clock gating).
+
+Release 1.2 changes no RTL either. The 1.2 GHz grade comes from synthesis and
+layout at 833 ps (section Speed grades). Run r34 timed release 1.1's layout at
+833 ps and found every failing class bound by cell delay, 15 to 23 cells deep.
+Synthesis at 833 ps maps those paths anew, and the layout then met 833 ps with no
+retiming, so the spare cycle of key latency (5 of 6) is still unused.
 
 The die outline frozen with it is 210.38 × 133.92 µm (28,175 µm²), with a core of
 206.06 × 129.06 µm at 58.4% utilization after routing (run r19), and it is fixed in the
