@@ -38,3 +38,4 @@ r33,release 1.1 (clean checkout),25.8,0.0,10.6,none (0 router markers),0 (62 of 
 r34,sign-off timing at 833 ps of the release 1.1 layout,-50.2,-8856.0,10.6,,,,59905,r34_grade_timing.rst
 r35,sign-off timing at 833 ps (layout built at 833 ps),22.8,0.0,13.2,none (0 router markers),not run,,60555,r35_grade_layout.rst
 r36,sign-off at 909 ps (ports kept; check-views failed),97.6,0.0,13.0,none (0 router markers),0 (62 of 308 windows),,60555,r35_grade_layout.rst
+r37,sign-off at 909 and 833 ps (SRAM clocks at the flops' mean),20.7,0.0,13.4,none (0 router markers),0 (213 of 308 windows in nine draws),,60555,r35_grade_layout.rst
