@@ -39,3 +39,4 @@ r34,sign-off timing at 833 ps of the release 1.1 layout,-50.2,-8856.0,10.6,,,,59
 r35,sign-off timing at 833 ps (layout built at 833 ps),22.8,0.0,13.2,none (0 router markers),not run,,60555,r35_grade_layout.rst
 r36,sign-off at 909 ps (ports kept; check-views failed),97.6,0.0,13.0,none (0 router markers),0 (62 of 308 windows),,60555,r35_grade_layout.rst
 r37,sign-off at 909 and 833 ps (SRAM clocks at the flops' mean),20.7,0.0,13.4,none (0 router markers),0 (213 of 308 windows in nine draws),,60555,r35_grade_layout.rst
+r38,release 1.2 (clean checkout) at 909 and 833 ps,20.7,0.0,13.4,none (0 router markers),0 (62 of 308 windows),,60555,r38_release.rst
