@@ -40,3 +40,4 @@ r35,sign-off timing at 833 ps (layout built at 833 ps),22.8,0.0,13.2,none (0 rou
 r36,sign-off at 909 ps (ports kept; check-views failed),97.6,0.0,13.0,none (0 router markers),0 (62 of 308 windows),,60555,r35_grade_layout.rst
 r37,sign-off at 909 and 833 ps (SRAM clocks at the flops' mean),20.7,0.0,13.4,none (0 router markers),0 (213 of 308 windows in nine draws),,60555,r35_grade_layout.rst
 r38,release 1.2 (clean checkout) at 909 and 833 ps,20.7,0.0,13.4,none (0 router markers),0 (62 of 308 windows),,60555,r38_release.rst
+r39,DRC on 23 more draws of the release 1.2 layout,,,,,0 (252 of 308 windows in 24 draws),,60555,r39_drc_draws.rst

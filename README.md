@@ -26,7 +26,8 @@ At 1.1 GHz the standard cells of the sort window draw 12.398 mW against the targ
 of 14.96 mW, with idle at 6.36% and quarter load at 38.05% of it; at 1.2 GHz they
 draw 13.498 mW, with idle at 6.06% and quarter load at 37.92%. Release 1.1 stays
 signed off as the design at commit efe8c94 (run r33), and release 1.0.1 as the
-design at commit 2967610 (run r26).
+design at commit 2967610 (run r26). CI (`.ci/run` with an empty HOME, in a
+fresh clone of commit 351f3d0) ran the test command below with exit 0 in 468 s.
 
 There is no pending row and no failing bench run, so neither signoff/pending nor
 tb/pending exists. The testbench is held fixed and equals the locked copy
@@ -52,7 +53,7 @@ in the floorplan settings, and the ports keep the places of release 1.1's abstra
 | clock, both modes, SS to FF, routed | 909 ps; 833 ps | setup +96.7 ps, hold +13.4 ps | setup +20.7 ps, hold +13.4 ps | r38, bfb5fc6 |
 | static drop per rail | ≤ 3% | VDD 1.105%, VSS 1.171% | VDD 1.111%, VSS 1.177% | r38, bfb5fc6 |
 | power straps | M8 and M9 | M8 and M9 only | same layout | r38, bfb5fc6 |
-| DRC, LVS, routing, grid | clean | clean (DRC: 62 windows in sign-off, 213 of 308 with eight more draws) | clean | r38, bfb5fc6; r37 |
+| DRC, LVS, routing, grid | clean | clean (DRC: 62 windows in sign-off, 252 of 308 with 23 more draws) | clean | r38, bfb5fc6; r39 |
 | equivalence, crossings, structure | pass | pass | pass | r38, bfb5fc6 |
 | mutants, all / control | ≥ 85% / ≥ 70% | 96.7% / 95% by the main bench alone, at the release bars | 96.7% / 95%, the same bench | r38, bfb5fc6 |
 | coverage, lines / branches | ≥ 90% | 99.6% / 97.9% by the main bench alone | same bench | r38, bfb5fc6 |
@@ -227,9 +228,9 @@ records and the documents.
   it by proof within a time limit, and one clean build of release 1.0.1 counted it as
   a survivor (control 90.0%, still above 70%).
 - The DRC deck runs on the windows that sign-off draws (62 of 308). On release 1.2's
-  layout nine draws reached 213 of the 308 windows (run r37's record of its draws);
-  the 95 never drawn, about a third of the die, mostly over SRAMs and on its edge,
-  have not been checked by the deck.
+  layout 24 draws reached 252 of the 308 windows, all clean (run r39's record of its
+  draws); the 56 never drawn, about a sixth of the die, 39 of them mostly over SRAMs and
+  12 on its edge, have not been checked by the deck.
 - The hand-off views' three SPEF files are equal, because the kit has one extraction
   model. The timing models leave out exceptions with -to or -through. The SRAMs have a
   typical view only, so every figure through an SRAM is an estimate.
