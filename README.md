@@ -53,7 +53,7 @@ in the floorplan settings, and the ports keep the places of release 1.1's abstra
 | clock, both modes, SS to FF, routed | 909 ps; 833 ps | setup +96.7 ps, hold +13.4 ps | setup +20.7 ps, hold +13.4 ps | r38, bfb5fc6 |
 | static drop per rail | ≤ 3% | VDD 1.105%, VSS 1.171% | VDD 1.111%, VSS 1.177% | r38, bfb5fc6 |
 | power straps | M8 and M9 | M8 and M9 only | same layout | r38, bfb5fc6 |
-| DRC, LVS, routing, grid | clean | clean (DRC: 62 windows in sign-off, 252 of 308 with 23 more draws) | clean | r38, bfb5fc6; r39 |
+| DRC, LVS, routing, grid | clean | clean (DRC: 62 windows in sign-off, 252 of 308 with 23 more draws) | clean | r38, bfb5fc6; r39, b941b6d and bfb5fc6 (same layout) |
 | equivalence, crossings, structure | pass | pass | pass | r38, bfb5fc6 |
 | mutants, all / control | ≥ 85% / ≥ 70% | 96.7% / 95% by the main bench alone, at the release bars | 96.7% / 95%, the same bench | r38, bfb5fc6 |
 | coverage, lines / branches | ≥ 90% | 99.6% / 97.9% by the main bench alone | same bench | r38, bfb5fc6 |
