@@ -106,6 +106,22 @@ stage-power: $(BUILD)/$(POWER_STAGE)/kookaburra.odb
 	$(MAKE) check-power CHECKS=$(POWER_STAGE_DIR)/checks POWER_NETLIST=$(POWER_STAGE_DIR)/kookaburra.v \
 	  POWER_SPEF=$(POWER_STAGE_DIR)/kookaburra_func_ss.spef
 
+# hold-repair cells of the routed layout by the stage that added them and the cause that each serves, with their
+# power in the windows of make power-breakdown where these exist, and the cells that hold repair may choose from
+HOLD_REPORT_WINDOWS := $(foreach window,workload:sort idle:idle quarter:quarter,$(if $(wildcard $(BUILD)/checks/power/$(firstword $(subst :, ,$(window))).instances.json),--power $(lastword $(subst :, ,$(window)))=$(BUILD)/checks/power/$(firstword $(subst :, ,$(window))).instances.json))
+.PHONY: hold-repair-report hold-cell-table
+hold-repair-report: $(ROUTE_DIR)/eco.odb
+	python3 scripts/hold_repair_report.py --stage cts=$(CTS_DIR)/kookaburra.def,$(CTS_DIR)/kookaburra.hold_ends.txt \
+	  --stage groute=$(ROUTE_DIR)/global.def,$(ROUTE_DIR)/global.hold_ends.txt \
+	  --stage eco=$(ROUTE_DIR)/eco.def,$(ROUTE_DIR)/eco.hold_ends.txt --final $(ROUTE_DIR)/eco.def \
+	  $(foreach flavour,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(HOLD_REPORT_WINDOWS) \
+	  --ends-out $(BUILD)/hold_ends.tsv > $(BUILD)/hold_repair.txt.new || { cat $(BUILD)/hold_repair.txt.new; exit 1; }
+	mv $(BUILD)/hold_repair.txt.new $(BUILD)/hold_repair.txt
+	cat $(BUILD)/hold_repair.txt
+
+hold-cell-table:
+	python3 scripts/hold_cell_table.py --platform $(PLATFORM_DIR)
+
 # the small picture that the README shows, from the placed layout
 runs/placed.png: $(PLACE_DIR)/kookaburra.odb
 	PICTURE_DEF=$(PLACE_DIR)/kookaburra.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.18 $(PICTURE) flow/picture.tcl \

@@ -95,6 +95,26 @@ proc report_scenes {file} {
   }
 }
 
+# every end below a hold margin, in each scene, with both clock paths
+# Written ahead of each hold repair, so that the repair's cells can be traced to the cause of each miss.
+proc report_hold_ends {file margin} {
+  close [open $file w]
+  foreach scene [scene_names] {
+    report_checks -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin \
+      -format full_clock_expanded -digits 1 >> $file
+  }
+}
+
+# hold slack of every end within reach of repair, at the fast corner, one line each
+proc report_hold_slacks {file} {
+  close [open $file w]
+  foreach scene [scene_names] {
+    if {![string match *_ff $scene]} continue
+    report_checks -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 40 \
+      -format end -digits 1 >> $file
+  }
+}
+
 proc open_stage {} {
   read_libraries
   read_db $::env(STAGE_IN).odb

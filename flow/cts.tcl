@@ -198,6 +198,7 @@ run_hook REPAIR_HOOK
 
 # repair at both corners
 repair_design
+report_hold_ends $::env(STAGE_OUT).hold_ends.txt $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -209,6 +210,7 @@ save_stage
 # reports, each mode and corner
 estimate_parasitics -placement
 set report $::env(STAGE_OUT)
+report_hold_slacks $report.hold_slacks.txt
 report_scenes $report.timing.txt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report.paths.txt
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report.paths.txt

@@ -21,6 +21,7 @@ proc report_stage {file} {
 
 # timing on the extracted routes
 report_stage $report.before.txt
+report_hold_slacks $report.before.hold_slacks.txt
 
 # port registers that the clock reaches late
 # Sign-off holds each register on a port path within 5% of the period of the mean clock arrival at such registers.
@@ -67,6 +68,7 @@ close $out
 # scan_en's paths into every scan enable pin at the core period, which no mode has.
 global_route -start_incremental
 repair_design
+report_hold_ends $report.hold_ends.txt $eco_hold_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
@@ -76,6 +78,7 @@ detailed_route -output_drc $report.drc.rpt -droute_end_iter $route_iterations -o
 
 save_stage
 report_stage $report.after.txt
+report_hold_slacks $report.after.hold_slacks.txt
 set out [open $report.ports.txt a]
 puts $out "late by more than [format %.1f $bound] ps after the mean, after repair"
 foreach {register late} [late_port_registers $bound] { puts $out [format "%s %.1f ps late" $register $late] }

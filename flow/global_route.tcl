@@ -11,6 +11,7 @@ global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt
 estimate_parasitics -global_routing
 run_hook REPAIR_HOOK
 repair_design
+report_hold_ends $::env(STAGE_OUT).hold_ends.txt $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -25,6 +26,7 @@ save_stage
 # reports, each mode and corner
 estimate_parasitics -global_routing
 set report $::env(STAGE_OUT)
+report_hold_slacks $report.hold_slacks.txt
 report_scenes $report.timing.txt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report.paths.txt
 report_design_area > $report.area.txt

@@ -140,7 +140,7 @@ POWER_BENCH := tb/kookaburra_tb.sv tests/power_window.sv
 power_window_prefix_workload := power
 power_window_prefix_idle := idle
 power_window_prefix_quarter := quarter
-.SECONDARY: $(foreach run,workload idle quarter,$(POWER)/$(run).run.log $(POWER)/$(run).vcd)
+.SECONDARY: $(foreach run,workload idle quarter,$(POWER)/$(run).run.log $(POWER)/$(run).vcd $(POWER)/$(run).instances.json)
 
 $(POWER)/files.f: $(POWER_NETLIST) $(POWER_BENCH) $(FLAVOUR_CELL_MODELS)
 	$(call simulation_files,$@,$(POWER_NETLIST),$(POWER_BENCH))
