@@ -23,6 +23,10 @@ module kb_ingress
   input  logic [255:0]          rr_data,
   input  logic                  rr_atomic,
 
+  // operand isolation
+  output logic                  encode_inputs_enable,
+  output logic                  tree_inputs_enable,
+
   // encode
   output logic                  enc_valid,
   output logic [255:0]          enc_data,
@@ -337,15 +341,27 @@ module kb_ingress
     end
   end
 
+  // operand isolation
+  // the encoder and the tree builder see the input register only in their own passes. pass_kind is
+  // registered and holds still through a pass, so these terms switch only between passes.
+  assign encode_inputs_enable = pass_kind == KIND_ENCODE;
+  assign tree_inputs_enable = pass_kind == KIND_TREE;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       enc_mask <= 2'b0;
       enc_index <= 32'b0;
+    end else if (take && encode_inputs_enable) begin
+      enc_mask <= last_sector && block_len[0] ? 2'b01 : 2'b11;
+      enc_index <= next_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       tbl_bin <= '0;
       key_mask <= 4'b0;
     end else if (take) begin
-      enc_mask <= last_sector && block_len[0] ? 2'b01 : 2'b11;
-      enc_index <= next_index;
       tbl_bin <= table_count[RADIX_BITS-1:0];
       if (last_sector) begin
         case (block_len[1:0])
@@ -360,7 +376,8 @@ module kb_ingress
     end
   end
 
-  assign enc_data = data_q;
+  // the scatter engine takes data_q as it is, so no isolation term enters the key path
+  assign enc_data = data_q & {256{encode_inputs_enable}};
   assign tbl_data = data_q;
   assign key_data = data_q;
 
@@ -391,8 +408,8 @@ module kb_ingress
   end
 
   assign prim_valid = head_valid;
-  assign prim_data = data_q;
-  assign prim_last = head_last;
+  assign prim_data = data_q & {256{tree_inputs_enable}};
+  assign prim_last = head_last && tree_inputs_enable;
 
   // fetch-and-add returns
   // a return is taken in every cycle out of reset. Only one may be outstanding, so a second

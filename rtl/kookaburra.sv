@@ -111,6 +111,8 @@ module kookaburra
   logic         fret_valid;
   logic [63:0]  fret_data;
   logic [15:0]  stray_count;
+  logic         encode_inputs_enable;
+  logic         tree_inputs_enable;
 
   logic [1:0]   enc_req_valid;
   logic [1:0][REQ_BITS-1:0] enc_req;
@@ -197,47 +199,49 @@ module kookaburra
 
   // ingress runs on the free clock because returns can arrive in any cycle
   kb_ingress u_ingress (
-    .clk              (clk),
-    .rst              (core_rst),
-    .test_enable      (scan_en),
-    .start            (start),
-    .pass_number      (pass_number),
-    .desc_n           (desc_n),
-    .desc_s           (desc_s),
-    .desc_p           (desc_p),
-    .pass_active      (pass_active),
-    .pass_kind        (pass_kind),
-    .pass_start       (pass_start),
-    .keys_in_done     (keys_in_done),
-    .pass_done        (pass_done),
-    .rr_valid         (rr_valid),
-    .rr_ready         (rr_ready),
-    .rr_data          (rr_data),
-    .rr_atomic        (rr_atomic),
-    .enc_valid        (enc_valid),
-    .enc_data         (enc_data),
-    .enc_mask         (enc_mask),
-    .enc_index        (enc_index),
-    .tbl_valid        (tbl_valid),
-    .tbl_bin          (tbl_bin),
-    .tbl_data         (tbl_data),
-    .key_valid        (key_valid),
-    .key_data         (key_data),
-    .key_mask         (key_mask),
-    .prim_valid       (prim_valid),
-    .prim_data        (prim_data),
-    .prim_last        (prim_last),
-    .prim_ready       (prim_ready),
-    .fret_valid       (fret_valid),
-    .fret_data        (fret_data),
-    .fadd_outstanding (fadd_outstanding),
-    .stray_count      (stray_count),
-    .lane_free        (lane_free),
-    .hist_stall       (hist_stall),
-    .hist_zeroing     (hist_zeroing),
-    .hist_busy        (hist_busy),
-    .tree_busy        (tree_busy),
-    .lanes_empty      (lanes_empty)
+    .clk                  (clk),
+    .rst                  (core_rst),
+    .test_enable          (scan_en),
+    .start                (start),
+    .pass_number          (pass_number),
+    .desc_n               (desc_n),
+    .desc_s               (desc_s),
+    .desc_p               (desc_p),
+    .pass_active          (pass_active),
+    .pass_kind            (pass_kind),
+    .pass_start           (pass_start),
+    .keys_in_done         (keys_in_done),
+    .pass_done            (pass_done),
+    .rr_valid             (rr_valid),
+    .rr_ready             (rr_ready),
+    .rr_data              (rr_data),
+    .rr_atomic            (rr_atomic),
+    .encode_inputs_enable (encode_inputs_enable),
+    .tree_inputs_enable   (tree_inputs_enable),
+    .enc_valid            (enc_valid),
+    .enc_data             (enc_data),
+    .enc_mask             (enc_mask),
+    .enc_index            (enc_index),
+    .tbl_valid            (tbl_valid),
+    .tbl_bin              (tbl_bin),
+    .tbl_data             (tbl_data),
+    .key_valid            (key_valid),
+    .key_data             (key_data),
+    .key_mask             (key_mask),
+    .prim_valid           (prim_valid),
+    .prim_data            (prim_data),
+    .prim_last            (prim_last),
+    .prim_ready           (prim_ready),
+    .fret_valid           (fret_valid),
+    .fret_data            (fret_data),
+    .fadd_outstanding     (fadd_outstanding),
+    .stray_count          (stray_count),
+    .lane_free            (lane_free),
+    .hist_stall           (hist_stall),
+    .hist_zeroing         (hist_zeroing),
+    .hist_busy            (hist_busy),
+    .tree_busy            (tree_busy),
+    .lanes_empty          (lanes_empty)
   );
 
   // unit clock gates
@@ -380,6 +384,13 @@ module kookaburra
     .unit_active     (histogram_active)
   );
 
+  // the lanes' free counts and ready move in every pass, so the tree builder sees them only in its own
+  logic [LANES-1:0][3:0] tree_lane_free;
+  logic [LANES-1:0] tree_lanes_ready;
+
+  assign tree_lane_free = lane_free & {(4 * LANES){tree_inputs_enable}};
+  assign tree_lanes_ready = tree_req_ready & {LANES{tree_inputs_enable}};
+
   kb_tree u_tree (
     .clk               (tree_clk),
     .rst               (core_rst),
@@ -389,7 +400,7 @@ module kookaburra
     .desc_node_base    (desc_node_base),
     .desc_counter_base (desc_counter_base),
     .desc_chunk        (desc_chunk),
-    .lane_free         (lane_free),
+    .lane_free         (tree_lane_free),
     .prim_valid        (prim_valid),
     .prim_data         (prim_data),
     .prim_last         (prim_last),
@@ -398,7 +409,7 @@ module kookaburra
     .fret_data         (fret_data),
     .tree_req_valid    (tree_req_valid),
     .tree_req          (tree_req),
-    .tree_req_ready    (tree_req_ready),
+    .tree_req_ready    (tree_lanes_ready),
     .tree_busy         (tree_busy),
     .fadd_outstanding  (fadd_outstanding),
     .root_valid        (root_valid),
