@@ -3,6 +3,7 @@ module kb_apb_registers
 (
   input  logic         pclk,
   input  logic         rst,
+  input  logic         test_enable,
 
   // apb
   input  logic         psel,
@@ -293,13 +294,24 @@ module kb_apb_registers
   assign start_write = access && pwrite && word == ADDR_START;
   assign start_accept = start_write && !error_q;
 
+  // write clock gate
+  // synthesis keeps the write enables of these registers as multiplexers, so they are gated here
+  logic write_clk;
+
+  kb_clock_gate u_write_gate (
+    .clk         (pclk),
+    .enable      (write_ok || rst),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
   // descriptor registers
   // write_word merges the strobed bytes into the register's present value (its read value)
   logic [31:0] write_word;
 
   assign write_word = (read_value & ~byte_mask) | (pwdata & byte_mask);
 
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge write_clk) begin
     if (rst) begin
       n_q <= 32'b0;
       s_q <= 32'b0;
@@ -383,18 +395,24 @@ module kb_apb_registers
   assign complete = busy && req && ack_sync;
   assign abort = busy && !core_ready_sync;
 
+  always_ff @(posedge write_clk) begin
+    if (rst) begin
+      pass_q <= 4'b0;
+    end else if (start_accept) begin
+      pass_q <= new_pass;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (rst) begin
       busy <= 1'b0;
       req <= 1'b0;
       done <= 1'b0;
       aborted <= 1'b0;
-      pass_q <= 4'b0;
     end else if (start_accept) begin
       busy <= 1'b1;
       done <= 1'b0;
       aborted <= 1'b0;
-      pass_q <= new_pass;
     end else if (abort) begin
       busy <= 1'b0;
       req <= 1'b0;
@@ -444,7 +462,7 @@ module kb_apb_registers
 
   assign irq_events = {complete && !abort && result_error, abort, complete && !abort};
 
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge write_clk) begin
     if (rst) begin
       irq_enable <= 3'b0;
     end else if (write_ok && word == ADDR_IRQ_ENABLE) begin

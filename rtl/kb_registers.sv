@@ -79,6 +79,7 @@ module kb_registers
   kb_apb_registers u_apb (
     .pclk               (pclk),
     .rst                (apb_rst),
+    .test_enable        (test_enable),
     .psel               (psel),
     .penable            (penable),
     .pwrite             (pwrite),
