@@ -294,16 +294,59 @@ module kb_apb_registers
   assign start_write = access && pwrite && word == ADDR_START;
   assign start_accept = start_write && !error_q;
 
-  // write clock gate
-  // synthesis keeps the write enables of these registers as multiplexers, so they are gated here
-  logic write_clk;
+  // write clock gates
+  // synthesis keeps the write enables of these registers as multiplexers, so each register gets
+  // a gate that opens only for a write to it, and loads whenever its clock runs
+  localparam int WRITE_N = 0;
+  localparam int WRITE_S = 1;
+  localparam int WRITE_PART = 2;
+  localparam int WRITE_CHUNK = 3;
+  localparam int WRITE_KEY_BASE = 4;
+  localparam int WRITE_ALT_BASE = 5;
+  localparam int WRITE_TABLE_BASE = 6;
+  localparam int WRITE_NODE_BASE = 7;
+  localparam int WRITE_COUNTER_BASE = 8;
+  localparam int WRITE_MIN_X = 9;
+  localparam int WRITE_MIN_Y = 10;
+  localparam int WRITE_MIN_Z = 11;
+  localparam int WRITE_SCALE = 12;
+  localparam int WRITE_START = 13;
+  localparam int WRITE_IRQ_ENABLE = 14;
+  localparam int WRITTEN = 15;
 
-  kb_clock_gate u_write_gate (
-    .clk         (pclk),
-    .enable      (write_ok || rst),
-    .test_enable (test_enable),
-    .gated_clk   (write_clk)
-  );
+  logic [WRITTEN-1:0] write_select;
+  logic [WRITTEN-1:0] write_clk;
+
+  always_comb begin
+    write_select = '0;
+    case (word)
+      ADDR_N: write_select[WRITE_N] = 1'b1;
+      ADDR_S: write_select[WRITE_S] = 1'b1;
+      ADDR_PART: write_select[WRITE_PART] = 1'b1;
+      ADDR_CHUNK: write_select[WRITE_CHUNK] = 1'b1;
+      ADDR_KEY_LO, ADDR_KEY_HI: write_select[WRITE_KEY_BASE] = 1'b1;
+      ADDR_ALT_LO, ADDR_ALT_HI: write_select[WRITE_ALT_BASE] = 1'b1;
+      ADDR_TABLE_LO, ADDR_TABLE_HI: write_select[WRITE_TABLE_BASE] = 1'b1;
+      ADDR_NODE_LO, ADDR_NODE_HI: write_select[WRITE_NODE_BASE] = 1'b1;
+      ADDR_COUNTER_LO, ADDR_COUNTER_HI: write_select[WRITE_COUNTER_BASE] = 1'b1;
+      ADDR_MIN_X: write_select[WRITE_MIN_X] = 1'b1;
+      ADDR_MIN_Y: write_select[WRITE_MIN_Y] = 1'b1;
+      ADDR_MIN_Z: write_select[WRITE_MIN_Z] = 1'b1;
+      ADDR_SCALE: write_select[WRITE_SCALE] = 1'b1;
+      ADDR_START: write_select[WRITE_START] = 1'b1;
+      ADDR_IRQ_ENABLE: write_select[WRITE_IRQ_ENABLE] = 1'b1;
+      default: ;
+    endcase
+  end
+
+  for (genvar index = 0; index < WRITTEN; index++) begin : g_write
+    kb_clock_gate u_write_gate (
+      .clk         (pclk),
+      .enable      ((write_ok && write_select[index]) || rst),
+      .test_enable (test_enable),
+      .gated_clk   (write_clk[index])
+    );
+  end
 
   // descriptor registers
   // write_word merges the strobed bytes into the register's present value (its read value)
@@ -311,78 +354,119 @@ module kb_apb_registers
 
   assign write_word = (read_value & ~byte_mask) | (pwdata & byte_mask);
 
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge write_clk[WRITE_N]) begin
     if (rst) begin
       n_q <= 32'b0;
+    end else begin
+      n_q <= write_word;
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_S]) begin
+    if (rst) begin
       s_q <= 32'b0;
+    end else begin
+      s_q <= write_word;
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_PART]) begin
+    if (rst) begin
       p_q <= 3'b0;
       pcount_q <= 4'b0;
+    end else begin
+      p_q <= write_word[2:0];
+      pcount_q <= write_word[11:8];
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_CHUNK]) begin
+    if (rst) begin
       chunk_q <= 16'b0;
+    end else begin
+      chunk_q <= write_word[15:0];
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_KEY_BASE]) begin
+    if (rst) begin
       key_base_q <= '0;
+    end else if (word == ADDR_KEY_HI) begin
+      key_base_q[43:32] <= write_word[11:0];
+    end else begin
+      key_base_q[31:0] <= write_word;
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_ALT_BASE]) begin
+    if (rst) begin
       alt_base_q <= '0;
+    end else if (word == ADDR_ALT_HI) begin
+      alt_base_q[43:32] <= write_word[11:0];
+    end else begin
+      alt_base_q[31:0] <= write_word;
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_TABLE_BASE]) begin
+    if (rst) begin
       table_base_q <= '0;
+    end else if (word == ADDR_TABLE_HI) begin
+      table_base_q[43:32] <= write_word[11:0];
+    end else begin
+      table_base_q[31:0] <= write_word;
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_NODE_BASE]) begin
+    if (rst) begin
       node_base_q <= '0;
+    end else if (word == ADDR_NODE_HI) begin
+      node_base_q[43:32] <= write_word[11:0];
+    end else begin
+      node_base_q[31:0] <= write_word;
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_COUNTER_BASE]) begin
+    if (rst) begin
       counter_base_q <= '0;
+    end else if (word == ADDR_COUNTER_HI) begin
+      counter_base_q[43:32] <= write_word[11:0];
+    end else begin
+      counter_base_q[31:0] <= write_word;
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_MIN_X]) begin
+    if (rst) begin
       min_x_q <= 32'b0;
+    end else begin
+      min_x_q <= write_word;
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_MIN_Y]) begin
+    if (rst) begin
       min_y_q <= 32'b0;
+    end else begin
+      min_y_q <= write_word;
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_MIN_Z]) begin
+    if (rst) begin
       min_z_q <= 32'b0;
+    end else begin
+      min_z_q <= write_word;
+    end
+  end
+
+  always_ff @(posedge write_clk[WRITE_SCALE]) begin
+    if (rst) begin
       scale_q <= 24'b0;
-    end else if (write_ok) begin
-      if (word == ADDR_N) begin
-        n_q <= write_word;
-      end
-      if (word == ADDR_S) begin
-        s_q <= write_word;
-      end
-      if (word == ADDR_PART) begin
-        p_q <= write_word[2:0];
-        pcount_q <= write_word[11:8];
-      end
-      if (word == ADDR_CHUNK) begin
-        chunk_q <= write_word[15:0];
-      end
-      if (word == ADDR_KEY_LO) begin
-        key_base_q[31:0] <= write_word;
-      end
-      if (word == ADDR_KEY_HI) begin
-        key_base_q[43:32] <= write_word[11:0];
-      end
-      if (word == ADDR_ALT_LO) begin
-        alt_base_q[31:0] <= write_word;
-      end
-      if (word == ADDR_ALT_HI) begin
-        alt_base_q[43:32] <= write_word[11:0];
-      end
-      if (word == ADDR_TABLE_LO) begin
-        table_base_q[31:0] <= write_word;
-      end
-      if (word == ADDR_TABLE_HI) begin
-        table_base_q[43:32] <= write_word[11:0];
-      end
-      if (word == ADDR_NODE_LO) begin
-        node_base_q[31:0] <= write_word;
-      end
-      if (word == ADDR_NODE_HI) begin
-        node_base_q[43:32] <= write_word[11:0];
-      end
-      if (word == ADDR_COUNTER_LO) begin
-        counter_base_q[31:0] <= write_word;
-      end
-      if (word == ADDR_COUNTER_HI) begin
-        counter_base_q[43:32] <= write_word[11:0];
-      end
-      if (word == ADDR_MIN_X) begin
-        min_x_q <= write_word;
-      end
-      if (word == ADDR_MIN_Y) begin
-        min_y_q <= write_word;
-      end
-      if (word == ADDR_MIN_Z) begin
-        min_z_q <= write_word;
-      end
-      if (word == ADDR_SCALE) begin
-        scale_q <= write_word[23:0];
-      end
+    end else begin
+      scale_q <= write_word[23:0];
     end
   end
 
@@ -395,10 +479,10 @@ module kb_apb_registers
   assign complete = busy && req && ack_sync;
   assign abort = busy && !core_ready_sync;
 
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge write_clk[WRITE_START]) begin
     if (rst) begin
       pass_q <= 4'b0;
-    end else if (start_accept) begin
+    end else begin
       pass_q <= new_pass;
     end
   end
@@ -462,10 +546,10 @@ module kb_apb_registers
 
   assign irq_events = {complete && !abort && result_error, abort, complete && !abort};
 
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge write_clk[WRITE_IRQ_ENABLE]) begin
     if (rst) begin
       irq_enable <= 3'b0;
-    end else if (write_ok && word == ADDR_IRQ_ENABLE) begin
+    end else begin
       irq_enable <= pwdata[2:0];
     end
   end
