@@ -457,10 +457,9 @@ tree and lanes) has its own gate near the root of the clock tree, enabled
 only while the unit has work, which removes most of the tree in idle and
 stops the encoder and tree builder through the sort passes. Ingress, which
 must take a fetch-and-add return in any cycle, and the core side of the
-registers run on the free clock. Register groups behind the unit gates, and
-in ingress and the APB registers, are gated by their valid or write enable,
-and synthesis infers these gates. At least 90% of the flip-flops must be
-behind a gate.
+registers run on the free clock. Register groups behind the unit gates and
+in ingress are gated by their valid or write enable, and synthesis infers
+these gates. At least 90% of the flip-flops must be behind a gate.
 
 Between the two, the busy units' register groups have gates of their own,
 each enabled only in cycles that can write the group. These groups are
@@ -487,6 +486,41 @@ buffer beside the SRAM. This took the 2,329
 synthesized gates to 335 and the clock network of the sort window from 8.53
 to 2.94 mW (runs r28 to r31).
 
+On the pclk side, synthesis keeps the write enables of the APB registers as
+multiplexers, so these registers were clocked in every pclk cycle and drew
+0.206 mW in idle (run r37). Each register that only an APB write loads has a
+gate of its own in the RTL (g_write[i].u_write_gate in kb_apb_registers),
+opened by an accepted write to that register, and the register loads whenever
+its clock runs. A single gate for all of them would leave the multiplexers in
+place, and the netlist would then need more core area than the frozen core.
+
+.. list-table:: pclk registers
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Registers
+     - Flip-flops
+     - Clock
+   * - descriptor (N to SCALE), pass number of START, IRQ_ENABLE
+     - 434
+     - 15 write gates, one for each register
+   * - busy, request, done, aborted, refused, IRQ_STATUS, irq
+     - 9
+     - pclk
+   * - results (error, STRAY_RETURNS, root_valid, ROOT_REF, root bounds)
+     - 274
+     - pclk
+   * - reply (pready, prdata, pslverr)
+     - 34
+     - pclk
+   * - reset and status synchronizers
+     - 8
+     - pclk, no reset
+
+The handshake, status and reply registers take a new value in many cycles
+and stay on pclk. The crossings are unchanged, because the descriptor is
+still held while busy and the gate only stops its clock between writes.
+
 The synchronized reset of the domain is ORed into the enable of every clock
 gate. Without it, a flip-flop behind a closed gate would keep its value
 through a synchronous reset. A unit's valid outputs return to 0 before its
@@ -494,6 +528,49 @@ root gate closes. The gate cell's test enable is scan_en. The SRAM clock
 pins are fed from a gated clock of their unit (the histogram's from its SRAM
 group gate). They are taken off the tree while it is built and joined to the
 register tree after it.
+
+Operand isolation
+-----------------
+
+A closed unit gate stops the encoder's and the tree builder's flip-flops but
+not their logic. Both read the ingress register data_q, which carries every
+stream, so in run r37 their logic drew 0.388 and 0.183 mW in the sort window
+with their gates shut. Ingress therefore passes each unit its inputs only in
+its own pass. The two isolation terms are single assignments in kb_ingress,
+decoded from the registered pass kind, which changes only during SETUP.
+
+.. list-table:: Isolated inputs
+   :header-rows: 1
+   :widths: 28 26 46
+
+   * - Unit input
+     - Source
+     - Held outside the unit's pass by
+   * - u_encode enc_data
+     - data_q
+     - AND with encode_inputs_enable
+   * - u_encode enc_index, enc_mask
+     - ingress registers
+     - loaded only while encode_inputs_enable is high
+   * - u_tree prim_data, prim_last
+     - data_q, head_last
+     - AND with tree_inputs_enable
+   * - u_tree lane_free, tree_req_ready
+     - u_lanes
+     - AND with tree_inputs_enable, in the top level
+
+The remaining inputs are still outside these passes without a term. enc_valid
+and prim_valid are low, fret_valid and fret_data change only on a
+fetch-and-add return, and the descriptor changes only when the core captures
+it, before pass_start. Every input of u_encode and u_tree must therefore hold
+still through a pass that is not the unit's own, except pass_start, which
+falls in the second cycle of every pass.
+
+The scatter engine takes data_q with no term, so neither the key path nor
+the loop gains a cell, and the key latency stays at 5 cycles. The encoder's
+operands pass one AND level before the unpack in stage t+1. With either term
+tied to 1 the design behaves exactly as before, so no testbench run can tell
+the two apart, and a mutant that does this survives.
 
 Scan
 ----
@@ -540,8 +617,8 @@ utilization at the floorplan (standard cells after scan replacement plus
 macros, over the core area). The macro sizes come from the kit's LEF.
 The floorplan stage stops on a netlist that needs more core area than the
 frozen core at that utilization, with the expected hold buffers added. The
-netlist synthesized at 833 ps needs 26,667 µm² of the core's 26,706 µm², so
-39 µm² are left.
+netlist synthesized at 833 ps needs 26,692 µm² of the core's 26,706 µm², so
+14 µm² are left (release 1.3 RTL).
 
 .. list-table::
    :header-rows: 1
@@ -1268,12 +1345,12 @@ gates that the quarter-load power check asked for in run r17. From the freeze on
 RTL change needs a reason from a report, a review or a failing test, and the reason is
 given in the change's commit.
 
-One change followed the freeze. The lane queue read its body as body[read_pointer], a
-3-bit pointer over seven entries, so value 7 read past the end, which the RTL makes x,
-and the equivalence proof needed that x as a don't-care. The body is now read through
-a mux defined for every pointer value (7 reads the last entry, as 6 does), and an
-assertion checks that the pointers never hold 7 (commit 216a060, asked for by the design
-review of run r19). The proof now takes x as a free value.
+The first change after the freeze is in the lane queue, which read its body as
+body[read_pointer], a 3-bit pointer over seven entries, so value 7 read past the end,
+which the RTL makes x, and the equivalence proof needed that x as a don't-care. The body
+is now read through a mux defined for every pointer value (7 reads the last entry, as 6
+does), and an assertion checks that the pointers never hold 7 (commit 216a060, asked for
+by the design review of run r19). The proof now takes x as a free value.
 
 Release 1.1 changes no RTL. Its power recovery is in the clock tree stage alone
 (section Clock gating).
@@ -1287,3 +1364,54 @@ retiming, so the spare cycle of key latency (5 of 6) is still unused.
 The die outline frozen with it is 210.38 × 133.92 µm (28,175 µm²), with a core of
 206.06 × 129.06 µm at 58.4% utilization after routing (run r19), and it is fixed in the
 floorplan settings (section Die size).
+
+Release 1.3 makes the second change after the freeze. Run r37's standard-cell
+power by unit put u_encode at 0.388 mW and u_tree at 0.183 mW in the 1.1 GHz sort
+window, against 0.030 mW each in idle, although both unit gates were shut. Their
+logic reads the ingress register that carries every stream. In the same run
+u_registers drew 0.216 mW in every window, idle included, because the APB
+registers were clocked in every pclk cycle. The rule is now that the encoder's and
+the tree builder's inputs hold still in passes that are not theirs (section
+Operand isolation), and the APB-written registers have a clock gate of their own
+(section Clock gating). In the 1.1 GHz sort window u_encode and u_tree must each
+draw at most 0.060 mW.
+
+.. list-table:: Unit inputs that change in the workload run's sort passes (19,325 cycles)
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Input
+     - Width
+     - Cycles (bits toggled) before
+     - Cycles after
+   * - u_encode enc_data
+     - 256
+     - 17,178 (1,146,805)
+     - 0
+   * - u_encode enc_index
+     - 32
+     - 3 (32)
+     - 0
+   * - u_tree prim_data
+     - 256
+     - 17,178 (1,146,805)
+     - 0
+   * - u_tree lane_free
+     - 16
+     - 106 (1,288)
+     - 0
+   * - u_tree tree_req_ready
+     - 4
+     - 106 (322)
+     - 0
+   * - u_tree prim_last
+     - 1
+     - 38 (38)
+     - 0
+   * - u_tree pass_start
+     - 1
+     - 19 (19)
+     - 19 (19)
+
+Every other input of the two units was already still. The sort figures are
+unchanged (6,116 and 11,235 cycles), and the key latency stays at 5 cycles.
