@@ -32,13 +32,14 @@ TIMING_SPEF ?= $(POWER_SPEF)
 .PHONY: checks checks-faults check-clock-gates check-vt check-reset-x check-scan check-power check-clock-tree \
   check-latency latency-report check-views check-scan-enable check-depth-limit check-clock-gates-fault check-vt-fault \
   check-reset-x-fault check-scan-fault check-power-fault check-clock-tree-fault check-latency-fault check-views-fault \
-  check-scan-enable-fault check-depth-limit-fault
+  check-scan-enable-fault check-depth-limit-fault check-isolation check-isolation-fault
 
 checks: check-clock-gates check-vt check-reset-x check-scan check-power check-clock-tree check-latency check-views \
-  check-scan-enable check-depth-limit
+  check-scan-enable check-depth-limit check-isolation
 
 checks-faults: check-clock-gates-fault check-vt-fault check-reset-x-fault check-scan-fault check-power-fault \
-  check-clock-tree-fault check-latency-fault check-views-fault check-scan-enable-fault check-depth-limit-fault
+  check-clock-tree-fault check-latency-fault check-views-fault check-scan-enable-fault check-depth-limit-fault \
+  check-isolation-fault
 
 # cell models
 # The kit gives Verilog models for RVT alone. The LVT and SLVT twins behave the same, so renamed copies serve.
@@ -233,6 +234,61 @@ check-depth-limit-fault: $(CHECK_RTL_FILES) $(DEPTH_BENCH) $(wildcard rtl/models
 	  echo "the depth check passed a tree builder that never flags the limit"; exit 1; fi
 	grep -E '^(MISMATCH|BENCH)' $(DEPTH_FAULT)/run.log
 	grep -q 'STATUS error 0, expected 1' $(DEPTH_FAULT)/run.log
+
+# input isolation of the encoder and the tree builder
+# Through every pass that is not its own, each input of u_encode and u_tree must hold after the enables settle. The
+# monitor names the ports that it watches, and they must be exactly the inputs in the two modules' headers. The
+# backpressure run streams a whole build (encode, eight sorts, tree) with lane stalls, gaps and noise in unused bits.
+ISOLATION := $(CHECKS)/isolation
+ISOLATION_BENCH := tb/kookaburra_tb.sv tests/isolation_monitor.sv
+ISOLATION_RUN := +test=backpressure
+
+# isolation_files LIST,RTL: the RTL, the SRAM models, the clock gate cell's model, then the bench and the monitor
+define isolation_files
+	@mkdir -p $(dir $(1))
+	printf '%s\n' $(2) $(sort $(wildcard rtl/models/*.sv)) > $(1)
+	printf -- '-v %s\n' $(filter %_SEQ_RVT_TT_220101.v,$(KIT_CELL_MODELS)) >> $(1)
+	printf '%s\n' $(ISOLATION_BENCH) >> $(1)
+endef
+
+# unit_inputs MODULE_FILE,INSTANCE: the module's inputs, clk and rst aside, as the monitor names them
+unit_inputs = awk '/^\);/ { exit } $$1 == "input" { sub(/,$$/, "", $$NF); if ($$NF != "clk" && $$NF != "rst") \
+  print "$(2)." $$NF }' $(1)
+
+check-isolation: $(CHECK_RTL_FILES) $(ISOLATION_BENCH) $(wildcard rtl/models/*.sv)
+	$(call isolation_files,$(ISOLATION)/files.f,$(CHECK_RTL_FILES))
+	{ $(call unit_inputs,rtl/kb_encode.sv,u_encode); $(call unit_inputs,rtl/kb_tree.sv,u_tree); } | sort > $(ISOLATION)/inputs.txt
+	$(call check_simulate,$(ISOLATION)/files.f,kookaburra_tb isolation_monitor) $(ISOLATION_RUN) > $(ISOLATION)/run.log 2>&1; \
+	  code=$$?; \
+	  grep -E '^(passes|cycles|port|FIGURE isolation|ISOLATION|BENCH)' $(ISOLATION)/run.log; \
+	  awk '$$1 == "port" { print $$2 }' $(ISOLATION)/run.log | sort > $(ISOLATION)/watched.txt; \
+	  diff $(ISOLATION)/inputs.txt $(ISOLATION)/watched.txt || { echo "the monitor does not watch exactly the units' inputs"; exit 1; }; \
+	  [ $$code -eq 0 ] && grep -q '^ISOLATION PASS' $(ISOLATION)/run.log
+
+# A copy of the RTL with both isolation enables tied to 1'b1 must fail, with changes counted at both units. Exactly
+# two enable lines must be found, so that a renamed or missing enable fails here.
+ISOLATION_FAULT := $(CHECKS)/isolation_fault
+isolation_enable_line := ^\s*assign\s+(encode|tree)_inputs_enable\s*=
+isolation_enable_files = $(shell grep -lE '$(isolation_enable_line)' $(CHECK_RTL_FILES))
+isolation_fault_rtl = $(foreach file,$(CHECK_RTL_FILES),$(if $(filter $(file),$(isolation_enable_files)),\
+  $(ISOLATION_FAULT)/$(notdir $(file)),$(file)))
+
+check-isolation-fault: $(CHECK_RTL_FILES) $(ISOLATION_BENCH) $(wildcard rtl/models/*.sv)
+	@mkdir -p $(ISOLATION_FAULT)
+	rm -f $(ISOLATION_FAULT)/*.sv
+	changed=0; \
+	for file in $(isolation_enable_files); do \
+	  sed -E "s/($(isolation_enable_line)).*;/\1 1'b1;/" $$file > $(ISOLATION_FAULT)/$$(basename $$file); \
+	  changed=$$(( changed + $$(diff $$file $(ISOLATION_FAULT)/$$(basename $$file) | grep -c '^>') )); \
+	done; \
+	echo "isolation enable lines tied to 1'b1: $$changed"; \
+	[ $$changed -eq 2 ] || { echo "expected exactly two lines that assign encode_inputs_enable and tree_inputs_enable"; exit 1; }
+	$(call isolation_files,$(ISOLATION_FAULT)/files.f,$(isolation_fault_rtl))
+	if $(call check_simulate,$(ISOLATION_FAULT)/files.f,kookaburra_tb isolation_monitor) $(ISOLATION_RUN) \
+	  > $(ISOLATION_FAULT)/run.log 2>&1; then echo "the isolation check passed with both enables tied to 1"; exit 1; fi
+	grep -E '^(FIGURE isolation|ISOLATION|BENCH)' $(ISOLATION_FAULT)/run.log
+	grep -q '^FIGURE isolation_encode_changes [1-9]' $(ISOLATION_FAULT)/run.log
+	grep -q '^FIGURE isolation_tree_changes [1-9]' $(ISOLATION_FAULT)/run.log
 
 # clock tree and timing of the placed or routed layout
 check-clock-tree: $(TIMING_DESIGN)
