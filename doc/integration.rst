@@ -220,9 +220,10 @@ Scan
 Full scan uses eight chains, and no chain changes clock. Chain 0 holds the
 pclk flip-flops and runs from scan_in[0] to scan_out[0]. Chains 1 to 7 hold
 the core's flip-flops, balanced in length, and chain K runs from scan_in[K]
-to scan_out[K]. The chains are stitched by location, so their order follows
-the layout and is given by the stitching report of each build
-(build/place/stitch.txt). In shift mode scan_en and test_mode are high, both
+to scan_out[K]. The chains follow the clock tree, so their order and lengths
+are given by the clock tree stage's stitching report of each build
+(build/cts/kookaburra.stitch.txt), which ``make check-chains`` holds to the
+final layout. In shift mode scan_en and test_mode are high, both
 clocks run at 10 ns, and every scan port has 2.0 ns outside the unit in and
 out. scan_en also opens every clock gate, and test_mode takes the domain
 resets straight from rst_n and presetn. In functional mode both pins must be

@@ -490,8 +490,10 @@ On the pclk side, synthesis keeps the write enables of the APB registers as
 multiplexers, so these registers were clocked in every pclk cycle and drew
 0.206 mW in idle (run r37). Each register that only an APB write loads has a
 gate of its own in the RTL (g_write[i].u_write_gate in kb_apb_registers),
-opened by an accepted write to that register, and the register loads whenever
-its clock runs. A single gate for all of them would leave the multiplexers in
+opened by an accepted write to that register. A register of one word loads
+whenever its clock runs. The five 44-bit base addresses are written as two
+words (LO and HI) through one gate, so each half keeps a word-select
+multiplexer (220 of the 434 flip-flops). A single gate for all of them would leave the multiplexers in
 place, and the netlist would then need more core area than the frozen core.
 
 .. list-table:: pclk registers
@@ -564,7 +566,10 @@ and prim_valid are low, fret_valid and fret_data change only on a
 fetch-and-add return, and the descriptor changes only when the core captures
 it, before pass_start. Every input of u_encode and u_tree must therefore hold
 still through a pass that is not the unit's own, except pass_start, which
-falls in the second cycle of every pass.
+falls in the second cycle of every pass. The pass kind changes during SETUP,
+ahead of pass_start, so an isolated input changes once at that boundary (to 0
+as another unit's pass begins, or from 0 as its own begins), and the isolation
+check counts from the second cycle after pass_start.
 
 The scatter engine takes data_q with no term, so neither the key path nor
 the loop gains a cell, and the key latency stays at 5 cycles. The encoder's
@@ -578,8 +583,17 @@ Scan
 Full scan uses eight chains. Chain 0 holds every pclk flip-flop and chains 1
 to 7 hold the core's, balanced in length, so no chain changes clock. Scan
 replacement follows the floorplan, and the chains are stitched by location
-after the first global placement. In shift mode both
-clocks run at 10 ns and test_mode holds every domain reset at its port.
+after the first global placement, so that every stage sees scan inputs. Once
+the clock tree is built, the clock tree stage stitches them again in the
+tree's order: each clock's flops are taken depth first from its root, the
+flops of one leaf one after another by nearest neighbour, and the core's list
+is cut into seven chains of 1,874 or 1,875 flops. The two flops of a hop then
+share a leaf or a branch just above it, so the 5% derates on their clock
+paths cancel in the hold check, and no chain ends on a synchronizer's first
+stage. Stitched by place before the tree existed, two in three hops parted
+three or more levels above the leaves and 2,025 scan inputs took 5,184 hold
+cells (run r40). In shift mode both clocks run at 10 ns and test_mode holds
+every domain reset at its port.
 
 Both sign-off modes hold scan_en constant, 0 in func and 1 in shift, so no
 path starts at it in either. Its change between capture and shift is timed by

@@ -189,6 +189,158 @@ dict for {net names} $sram_nets {
     -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
 }
 
+# scan chains again, in the order of the clock tree
+# Stitched by place before the tree existed, most hops of a chain joined flops on branches that part near the root,
+# and the derates on the parted clock paths took the shift hold at the scan inputs (run r40: 2,025 scan inputs below
+# the hold margin before repair, 5,184 hold cells on them). Each chain now walks the tree depth first, so that the
+# flops of a hop share a leaf or a branch just above it, and the flops of one leaf follow one another by nearest
+# neighbour, which keeps the chains' wire as short as before (42.1 against 43.0 mm on run r40's tree).
+proc tree_order {net} {
+  set flops {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "CLK"} {
+      lappend flops $inst
+    } elseif {([string match BUF* $master] && $pin eq "A") || ([string match ICG* $master] && $pin eq "CLK")} {
+      lassign [$inst getLocation] x y
+      lappend children [list $x $y $inst]
+    }
+  }
+  foreach child [lsort -integer -index 1 [lsort -integer -index 0 $children]] {
+    lappend flops {*}[tree_order [[[lindex $child 2] getFirstOutput] getNet]]
+  }
+  return $flops
+}
+
+proc neighbour_order {flops} {
+  set ordered {}
+  set last [lindex $flops 0]
+  set count [llength $flops]
+  for {set i 0} {$i < $count} {} {
+    set net [[[lindex $flops $i] findITerm CLK] getNet]
+    set leaf {}
+    while {$i < $count && [[[lindex $flops $i] findITerm CLK] getNet] eq $net} {
+      lappend leaf [lindex $flops $i]
+      incr i
+    }
+    while {[llength $leaf]} {
+      lassign [$last getLocation] last_x last_y
+      set best 0
+      set best_distance ""
+      for {set k 0} {$k < [llength $leaf]} {incr k} {
+        lassign [[lindex $leaf $k] getLocation] x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      set last [lindex $leaf $best]
+      lappend ordered $last
+      set leaf [lreplace $leaf $best $best]
+    }
+  }
+  return $ordered
+}
+
+set pclk_flops [tree_order [[$block findBTerm pclk] getNet]]
+set clk_flops [tree_order [[$block findBTerm clk] getNet]]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+if {[llength $pclk_flops] + [llength $clk_flops] != $scan_flops} {
+  error "the clock trees reach [expr {[llength $pclk_flops] + [llength $clk_flops]}] of $scan_flops scan flops"
+}
+set chains [list [neighbour_order $pclk_flops]]
+set parts [expr {$scan_chain_count - 1}]
+for {set k 0} {$k < $parts} {incr k} {
+  set first [expr {$k * [llength $clk_flops] / $parts}]
+  set last [expr {($k + 1) * [llength $clk_flops] / $parts - 1}]
+  lappend chains [neighbour_order [lrange $clk_flops $first $last]]
+}
+
+# the net behind a port's buffer, or the port's own
+proc scan_input_net {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} { return [[$buffer getFirstOutput] getNet] }
+  }
+  return $net
+}
+
+# synchronizer flops are kept from repair, which also bars their pins from a new net
+set untouched {}
+foreach inst [concat {*}$chains] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouched $inst
+    $inst setDoNotTouch 0
+  }
+  [$inst findITerm SI] disconnect
+}
+set report [open $::env(STAGE_OUT).stitch.txt w]
+set scan_nets 0
+for {set k 0} {$k < $scan_chain_count} {incr k} {
+  set chain [lindex $chains $k]
+  set clock [expr {$k == 0 ? "pclk" : "clk"}]
+
+  # the last flop may not be a synchronizer's first stage, so one further back takes its place
+  set end [expr {[llength $chain] - 1}]
+  while {$end > 0 && [first_stage [lindex $chain $end] $clock]} { incr end -1 }
+  if {$end != [llength $chain] - 1} {
+    set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+  }
+
+  set previous [scan_input_net "scan_in\[$k\]"]
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "restitch_[incr scan_nets]"]
+    }
+    set previous [$output getNet]
+  }
+
+  # the buffer of scan_out takes the last flop's output
+  set driver ""
+  foreach iterm [[[$block findBTerm "scan_out\[$k\]"] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { error "scan_out\[$k\] has no buffer" }
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $previous
+  puts $report "chain $k $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+}
+close $report
+foreach inst $untouched { $inst setDoNotTouch 1 }
+
+# buffers and inverters that only fed scan inputs before
+set removed 1
+set unloaded 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      incr removed
+      incr unloaded
+    }
+  }
+}
+puts "scan chains stitched again in the order of the clock trees, $unloaded cells without a load removed"
+
 # constraints again, now that port budgets can follow the mean clock arrival
 set ::env(CLOCK_TREE_BUILT) 1
 read_constraints

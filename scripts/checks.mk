@@ -23,7 +23,7 @@ CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(ope
 CHECK_NETLIST ?= $(firstword $(wildcard build/views/kookaburra.v) build/synth/kookaburra.v)
 CHECK_LAYOUT ?= $(firstword $(wildcard build/final/kookaburra.def build/place/kookaburra.def) $(CHECK_NETLIST))
 SCAN_DEF ?= $(firstword $(wildcard build/final/kookaburra.def) build/place/kookaburra.def)
-SCAN_REPORT ?= build/place/stitch.txt
+SCAN_REPORT ?= build/cts/kookaburra.stitch.txt
 POWER_NETLIST ?= $(CHECK_NETLIST)
 POWER_SPEF ?= $(wildcard build/final/kookaburra.spef)
 TIMING_DESIGN ?= $(firstword $(wildcard build/final/kookaburra.def build/route/eco.def build/cts/kookaburra.def) build/place/kookaburra.def)
@@ -32,12 +32,12 @@ TIMING_SPEF ?= $(POWER_SPEF)
 .PHONY: checks checks-faults check-clock-gates check-vt check-reset-x check-scan check-power check-clock-tree \
   check-latency latency-report check-views check-scan-enable check-depth-limit check-clock-gates-fault check-vt-fault \
   check-reset-x-fault check-scan-fault check-power-fault check-clock-tree-fault check-latency-fault check-views-fault \
-  check-scan-enable-fault check-depth-limit-fault check-isolation check-isolation-fault
+  check-scan-enable-fault check-depth-limit-fault check-isolation check-isolation-fault check-chains check-chains-fault
 
-checks: check-clock-gates check-vt check-reset-x check-scan check-power check-clock-tree check-latency check-views \
-  check-scan-enable check-depth-limit check-isolation
+checks: check-clock-gates check-vt check-reset-x check-scan check-chains check-power check-clock-tree check-latency \
+  check-views check-scan-enable check-depth-limit check-isolation
 
-checks-faults: check-clock-gates-fault check-vt-fault check-reset-x-fault check-scan-fault check-power-fault \
+checks-faults: check-clock-gates-fault check-vt-fault check-reset-x-fault check-scan-fault check-chains-fault check-power-fault \
   check-clock-tree-fault check-latency-fault check-views-fault check-scan-enable-fault check-depth-limit-fault \
   check-isolation-fault
 
@@ -104,7 +104,7 @@ check-reset-x-fault: tests/reset_xcheck_tb.sv $(FLAVOUR_CELL_MODELS)
 	grep -q '^UNKNOWN irq' $(RESET_FAULT)/run.log
 
 # scan shift through every chain
-# The chains' lengths come from the stitching report, and the netlist is written from the stitched layout.
+# The chains' lengths come from the clock tree stage's stitching report, and the netlist is written from the final layout.
 scan_lengths = $$(awk '$$1 == "chain" { printf "+chain%s_length=%s ", $$2, $$4 }' $(SCAN_REPORT))
 
 $(CHECKS)/scan/kookaburra.v: $(SCAN_DEF) scripts/def_netlist.tcl
@@ -132,6 +132,33 @@ check-scan-fault: $(CHECKS)/scan/kookaburra.v $(SCAN_REPORT) tests/scan_shift_tb
 	  echo "the scan check passed a netlist with a crossed chain"; exit 1; fi
 	grep -E '^(chain|SCAN SHIFT)' $(SCAN_FAULT)/run.log
 	grep -q '^chain 3 .* mismatches [1-9]' $(SCAN_FAULT)/run.log
+
+# scan chains of the final layout
+# The clock tree stage stitches the chains again, so the floorplan check's walk of the chains (one clock each, no end
+# on a synchronizer's first stage, every scan flop once) runs on the final layout too, and the chains that it walks
+# must have the lengths of that stage's stitching report, which the scan shift check and the hand-off use.
+# chain_walk DEF,FOLDER: 0 when the walk finds no miss and matches the report
+define chain_walk
+	mkdir -p $(2)
+	python3 scripts/check_floorplan.py $(1) flow/settings.tcl > $(2)/floorplan.log || true
+	awk '$$1 == "chain" { print $$2, $$4 }' $(SCAN_REPORT) > $(2)/report.txt
+	sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' $(2)/floorplan.log > $(2)/walked.txt
+	cat $(2)/walked.txt
+	! grep -E '^MISS .*(chain|scan flops|pclk flops)' $(2)/floorplan.log
+	test $$(wc -l < $(2)/walked.txt) -eq $(shell sed -n 's/^set scan_chain_count \([0-9]*\).*/\1/p' flow/settings.tcl)
+	diff $(2)/report.txt $(2)/walked.txt
+endef
+
+check-chains: $(SCAN_DEF) $(SCAN_REPORT)
+	$(call chain_walk,$(SCAN_DEF),$(CHECKS)/chains)
+
+# The chains as placement stitched them, which the clock tree stage replaces, must fail against its report.
+check-chains-fault: $(SCAN_REPORT)
+	if $(MAKE) --no-print-directory check-chains SCAN_DEF=build/place/kookaburra.def CHECKS=$(CHECKS)/chains_fault \
+	  > $(CHECKS)/chains_fault.log 2>&1; then \
+	  echo "the chain check passed the chains of placement against the clock tree stage's report"; exit 1; fi
+	grep -E '^[<>] ' $(CHECKS)/chains_fault.log | head -4
+	grep -q '^[<>] ' $(CHECKS)/chains_fault.log
 
 # power at the typical corner
 # Each run goes twice: in full, where the bench must pass and gives its window, then again up to the window's end

@@ -4,9 +4,10 @@ module isolation_monitor;
 
   import kb_pkg::*;
 
-  // The enables are registered from pass_active and pass_kind, so they settle one edge after the pass starts and an
-  // isolated input holds from the cycle after that. The first sector of a pass reaches the units two cycles after
-  // pass_start, so the window still covers every sector.
+  // The enables decode the registered pass kind, which changes during SETUP ahead of pass_start, so an isolated input
+  // changes once at the boundary (to 0, or back from 0) and holds from then on. The window opens two cycles after
+  // pass_start and leaves that change out. The first sector of a pass reaches the units two cycles after pass_start,
+  // so the window still covers every sector.
   localparam int SETTLE_CYCLES = 2;
 
   localparam int ENCODE_PORTS = 12;
