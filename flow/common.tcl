@@ -105,12 +105,12 @@ proc report_hold_ends {file margin} {
   }
 }
 
-# hold slack of every end within reach of repair, at the fast corner, one line each
+# hold slack of every end within 100 ps, at the fast corner, one line each, to compare with sign-off end by end
 proc report_hold_slacks {file} {
   close [open $file w]
   foreach scene [scene_names] {
     if {![string match *_ff $scene]} continue
-    report_checks -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 40 \
+    report_checks -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 100 \
       -format end -digits 1 >> $file
   }
 }

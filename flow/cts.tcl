@@ -93,9 +93,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 
 # SRAM clock pins on the register tree
 # Each SRAM takes a net of its own unit gate's tree, followed through buffers only, so that it is never behind a
-# finer gate. Its clock is to arrive with the mean of the flops behind that gate, so the net is the one whose driver's
-# arrival, with the SRAM's own buffer below (sram_clock_delay), comes nearest that mean; within 15 ps of the best, the
-# one that passes nearest the clock pin. The nearest net alone was often a leaf (run r36: two SRAMs clocked 70 ps
+# finer gate. Its clock is to arrive with the mean of the flops behind that gate, less the SRAM's advance in the
+# settings, so the net is the one whose driver's arrival, with the SRAM's own buffer below (sram_clock_delay), comes
+# nearest that target; within 15 ps of the best, the one that passes nearest the clock pin. The nearest net alone was often a leaf (run r36: two SRAMs clocked 70 ps
 # after the latest flop). A net counts by every pin on it, so that buffers upstream of the leaves count too.
 proc gate_tree_nets {net} {
   set nets [list $net]
@@ -142,6 +142,8 @@ dict for {name gate_name} $sram_clocks {
   set flops [tree_flop_pins $gate_net]
   if {![llength $flops]} { error "no flops behind $gate_name" }
   set target [expr {[tcl::mathop::+ {*}[lmap flop $flops { get_property $flop arrival_max_rise }]] / [llength $flops]}]
+  set plain_name [string map {\\ ""} $name]
+  if {[dict exists $sram_clock_advance $plain_name]} { set target [expr {$target - [dict get $sram_clock_advance $plain_name]}] }
   set candidates {}
   foreach net [gate_tree_nets $gate_net] {
     set distance 1e12
@@ -163,7 +165,7 @@ set out [open $::env(STAGE_OUT).srams.txt w]
 dict for {name choice} $choices {
   lassign $choice net error distance target
   [[$block findInst $name] findITerm clk] connect $net
-  puts $out [format "%s %s %.1f um, %.1f ps from the flops' mean of %.1f ps" $name [$net getName] \
+  puts $out [format "%s %s %.1f um, %.1f ps from its target of %.1f ps" $name [$net getName] \
     [expr {$distance / double([$block getDefUnits])}] $error $target]
 }
 close $out
@@ -341,6 +343,26 @@ while {$removed} {
 }
 puts "scan chains stitched again in the order of the clock trees, $unloaded cells without a load removed"
 
+# west data inputs delayed once behind their port buffers
+# The data inputs have no minimum delay against the mean clock arrival, and at FF the derates on the reference's
+# and the register's clock paths take about 24 ps of their hold before uncertainty and hold time. Each input feeds
+# data_q, skid_data and for 64 of them fret_data, which the repair buffered one by one (run r40: 1,057 cells, 0.27 mW
+# in the sort window; run r42: 1,377). Cells behind the port buffer serve every register of an input at once.
+foreach port [get_ports rr_data*] {
+  set port_net [[$block findBTerm [get_full_name $port]] getNet]
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { set port_buffer [$iterm getInst] }
+  }
+  if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+    error "[get_full_name $port] has no port buffer"
+  }
+  set buffered_net [[$port_buffer getFirstOutput] getNet]
+  for {set k 0} {$k < $west_hold_cells} {incr k} {
+    insert_buffer -buffer_cell $hold_buffer_master -net [$buffered_net getName] -buffer_name west_hold -net_name west_hold
+  }
+}
+
 # constraints again, now that port budgets can follow the mean clock arrival
 set ::env(CLOCK_TREE_BUILT) 1
 read_constraints
@@ -348,11 +370,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 run_hook REPAIR_HOOK
 
-# repair at both corners
+# repair at both corners, hold only where it misses (as at global route)
 repair_design
 report_hold_ends $::env(STAGE_OUT).hold_ends.txt $hold_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -63,6 +63,8 @@ foreach {register late} [late_port_registers $bound] { puts $out [format "%s %.1
 close $out
 
 # repairs in both modes, then the touched nets routed again
+# Hold repair mends only the ends below the margin. By default it also padded ends that met it narrowly, against
+# crosstalk that no sign-off check times (run r42: no end below 7 ps, 818 ends padded with 739 cells).
 # Setup and hold are repaired in every scene at once: func (scan_en at 0) and shift (scan_en at 1), at SS and FF.
 # Up to run r19 the layout's repairs read only the functional constraints with scan_en left free, so they timed
 # scan_en's paths into every scan enable pin at the core period, which no mode has.
@@ -70,7 +72,7 @@ global_route -start_incremental
 repair_design
 report_hold_ends $report.hold_ends.txt $eco_hold_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -7,13 +7,17 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
 # first route, then repair against the routed estimates
+# Hold repair mends only the ends below the margin. By default each cell it put on a shared net moved the net's
+# other ends, which it then padded as well (run r41: 255 ends short by at most 8 ps took 1,221 cells and 283 resized
+# cells at this stage, against 245 and 9 with only the missed ends mended). What stays under the margin is the
+# routing ECO's to mend on extracted wires.
 global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt
 estimate_parasitics -global_routing
 run_hook REPAIR_HOOK
 repair_design
 report_hold_ends $::env(STAGE_OUT).hold_ends.txt $hold_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 # the repaired cells take legal places and their nets new routes
 detailed_placement

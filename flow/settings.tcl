@@ -86,15 +86,28 @@ set clock_max_skew 30
 set clock_cluster_size 24
 # an SRAM's clock buffer and pin wire at SS, a BUFx12 for one or two SRAMs (run r36: 61 and 11 ps)
 set sram_clock_delay 70
+# SRAMs clocked ahead of their flops' mean, in ps at SS
+# The write data inputs of child memories 2 and 3 missed the hold margin at FF by up to 14 ps before repair, 92
+# inputs that took 478 hold cells, while their inputs had 49 and 59 ps of setup at SS and their outputs over 250 ps
+# (run r40). An earlier clock moves input hold into input setup and gives the outputs the time.
+set sram_clock_advance {
+  u_tree.u_children.g_macro[2].u_macro 30
+  u_tree.u_children.g_macro[3].u_macro 30
+}
 
 # repair after the tree
 set setup_margin 5
 set hold_margin 10
+# hold cells behind each west data input's port buffer, from the inputs' median miss of 21 ps at FF before repair
+# (run r41), about 14 ps a cell
+set west_hold_cells 2
 
 # routing ECO
-# Sign-off's extraction read the west inputs' hold 4.5 ps below the layout tool's (run r31: 6.9 against 11.4 ps at
-# FF), so the ECO pads hold further than the stages before it.
-set eco_hold_margin 15
+# On the same routed layout, sign-off read the hold of an end at FF at most 5.9 ps below the layout tool's extraction
+# (an SRAM input; scan inputs 4.1, ports 3.7 ps; runs r38 and r40), so the ECO keeps that gap and 1 ps of guard.
+# From the tree to the extraction, 99% of ends lost at most 4.7 ps of hold (run r40), which the stages' margin of
+# 10 ps covers with the ECO's on top, so that the ECO pads only the few ends that routing moved further.
+set eco_hold_margin 7
 
 # routing
 # Global routing keeps a share of each layer's tracks for the detailed router's own detours.

@@ -6,7 +6,8 @@ usage: hold_repair_report.py --stage cts=CTS.def,CTS.hold_ends.txt --stage grout
                              [--ends-out ENDS.tsv]
 
 Each stage's hold ends are the layout tool's report of every end below the stage's hold margin, written just before
-its hold repair, with both clock paths expanded. A hold-repair cell is one whose name the repair gave (hold*). It
+its hold repair, with both clock paths expanded. A hold-repair cell is one whose name the repair gave (hold*), or one of the flow's own on the west inputs
+(west_hold*). It
 is traced downstream through other hold-repair cells to the ends that it delays, and takes the class of the worst
 of them in the reports. A cell whose ends are in no report is classed by its ends' pins alone.
 """
@@ -174,7 +175,7 @@ def read_power(path):
 
 
 def is_hold_cell(name, master):
-    return name.startswith("hold") and master.startswith("BUF")
+    return name.startswith(("hold", "west_hold")) and master.startswith("BUF")
 
 
 def main():
