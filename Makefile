@@ -119,6 +119,16 @@ hold-repair-report: $(ROUTE_DIR)/eco.odb
 	mv $(BUILD)/hold_repair.txt.new $(BUILD)/hold_repair.txt
 	cat $(BUILD)/hold_repair.txt
 
+# cells and area of the routed layout by kind, for the hand-off
+.PHONY: cell-kinds
+cell-kinds: $(FINAL_DIR)/kookaburra.odb
+	python3 scripts/cell_kinds.py --def $(FINAL_DIR)/kookaburra.def \
+	  $(foreach flavour,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeram7_64x256,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  > $(BUILD)/cell_kinds.txt.new || { cat $(BUILD)/cell_kinds.txt.new; exit 1; }
+	mv $(BUILD)/cell_kinds.txt.new $(BUILD)/cell_kinds.txt
+	cat $(BUILD)/cell_kinds.txt
+
 hold-cell-table:
 	python3 scripts/hold_cell_table.py --platform $(PLATFORM_DIR)
 

@@ -32,14 +32,15 @@ TIMING_SPEF ?= $(POWER_SPEF)
 .PHONY: checks checks-faults check-clock-gates check-vt check-reset-x check-scan check-power check-clock-tree \
   check-latency latency-report check-views check-scan-enable check-depth-limit check-clock-gates-fault check-vt-fault \
   check-reset-x-fault check-scan-fault check-power-fault check-clock-tree-fault check-latency-fault check-views-fault \
-  check-scan-enable-fault check-depth-limit-fault check-isolation check-isolation-fault check-chains check-chains-fault
+  check-scan-enable-fault check-depth-limit-fault check-isolation check-isolation-fault check-chains check-chains-fault \
+  check-unit-power check-unit-power-fault
 
 checks: check-clock-gates check-vt check-reset-x check-scan check-chains check-power check-clock-tree check-latency \
-  check-views check-scan-enable check-depth-limit check-isolation
+  check-views check-scan-enable check-depth-limit check-isolation check-unit-power
 
 checks-faults: check-clock-gates-fault check-vt-fault check-reset-x-fault check-scan-fault check-chains-fault check-power-fault \
   check-clock-tree-fault check-latency-fault check-views-fault check-scan-enable-fault check-depth-limit-fault \
-  check-isolation-fault
+  check-isolation-fault check-unit-power-fault
 
 # cell models
 # The kit gives Verilog models for RVT alone. The LVT and SLVT twins behave the same, so renamed copies serve.
@@ -192,21 +193,23 @@ $(POWER)/%.json: $(POWER)/%.vcd scripts/power_activity.tcl
 	  || { tail -5 $(POWER)/$*.sta.log; exit 1; }
 	mv $@.new $@
 
-# The sort figure's limit is release 1.1's target of 14.96 mW at 1.1 GHz, and at 1.2 GHz that target scaled to the
-# clock, as the grade's power goal is: 14.96 x 909 / 833 = 16.32 mW.
-POWER_SORT_MAX := $(if $(GRADE),16.32,14.96)
+# The sort figure's limit is release 1.1's figure of 11.998 mW at 1.1 GHz, so that the layout of both grades costs
+# no power at 1.1 GHz, and at 1.2 GHz that figure scaled to the clock: 11.998 x 909 / 833 = 13.09 mW.
+POWER_SORT_MAX := $(if $(GRADE),13.09,11.998)
 check-power: $(POWER)/workload.json $(POWER)/idle.json $(POWER)/quarter.json
 	@echo "netlist $(POWER_NETLIST), parasitics $(or $(POWER_SPEF),none), clk at $(CHECK_PERIOD) ps"
 	python3 scripts/power_ratio.py ratios $^ --sort-max $(POWER_SORT_MAX) --windows $(foreach run,workload idle quarter,$(POWER)/$(run).window.log) \
 	  > $(POWER)/ratios.txt; code=$$?; cat $(POWER)/ratios.txt; exit $$code
 
 # An idle run at 23% of the sort's power must fail the ratio, the quarter window of 252 cycles that
-# the bench gave before its windows were lengthened must fail the window length, and the sort window of release
-# 1.0.1 (17.60 mW of standard cells) must fail the sort figure.
+# the bench gave before its windows were lengthened must fail the window length, and release 1.2's sort window at
+# the grade's clock (12.398 mW of standard cells at 1.1 GHz and 13.498 mW at 1.2 GHz, run r37) must fail the sort
+# figure.
+POWER_SORT_RELEASE12 := tests/cases/power_sort_release12$(CHECK_SUFFIX).json
 check-power-fault:
 	@mkdir -p $(CHECKS)/power_fault
-	! python3 scripts/power_ratio.py ratios tests/cases/power_sort_release101.json \
-	  tests/cases/power_sort_release101.json tests/cases/power_sort_release101.json > $(CHECKS)/power_fault/sort.txt
+	! python3 scripts/power_ratio.py ratios $(POWER_SORT_RELEASE12) $(POWER_SORT_RELEASE12) $(POWER_SORT_RELEASE12) \
+	  --sort-max $(POWER_SORT_MAX) > $(CHECKS)/power_fault/sort.txt
 	grep '^FAIL sort_cell_power_mw' $(CHECKS)/power_fault/sort.txt
 	! python3 scripts/power_ratio.py ratios tests/cases/power_sort.json tests/cases/power_idle_high.json \
 	  tests/cases/power_sort.json
@@ -228,6 +231,21 @@ $(POWER)/%.breakdown.txt: $(POWER)/%.instances.json $(CHECK_LAYOUT) scripts/powe
 	  --gates-out $(POWER)/$*.gates.tsv > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	head -16 $@
+
+# encoder and tree builder in the sort window, by make power-breakdown: 0.060 mW each at 1.1 GHz, scaled to the
+# clock at 1.2 GHz (0.065 mW)
+UNIT_POWER_MAX := $(if $(GRADE),0.065,0.060)
+check-unit-power: $(POWER)/workload.breakdown.txt
+	python3 scripts/unit_power.py $< --max u_encode=$(UNIT_POWER_MAX) --max u_tree=$(UNIT_POWER_MAX)
+
+# release 1.2's sort window, whose encoder and tree builder read the ingress register in every pass, must fail
+check-unit-power-fault:
+	@mkdir -p $(CHECKS)
+	if python3 scripts/unit_power.py tests/cases/power_breakdown_release12.txt --max u_encode=$(UNIT_POWER_MAX) \
+	  --max u_tree=$(UNIT_POWER_MAX) > $(CHECKS)/unit_power_fault.txt; then \
+	  echo "the unit power check passed release 1.2's sort window"; exit 1; fi
+	grep '^FAIL unit_power_u_encode_mw' $(CHECKS)/unit_power_fault.txt
+	grep '^FAIL unit_power_u_tree_mw' $(CHECKS)/unit_power_fault.txt
 
 # tree depth limit
 # No bench run can stream the 1,835,009 primitives that reach the limit, and sign-off's mutants run on a flattened
