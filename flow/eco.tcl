@@ -73,6 +73,18 @@ repair_design
 report_hold_ends $report.hold_ends.txt $eco_hold_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+
+# the test enables' trees
+# Both modes hold scan_en and test_mode constant, so no repair above sees a slew on their trees, while sign-off reads
+# the slew of every pin (run r44: 10 pins of scan_en's tree at 326.8 ps at SS, over the 320 ps limit, that the
+# layout tool read at 20 ps; 347 ps once their case analysis was lifted). The case analysis is lifted for one
+# electrical repair and read again after it.
+dict for {mode sdc} $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+repair_design
+read_constraints
 detailed_placement
 check_placement
 global_route -end_incremental
