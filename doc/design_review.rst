@@ -11,7 +11,9 @@ reading of release 1.0's hand-off as a partition's integration would read it,
 fixed in release 1.0.1, rows 32 to 36 are the findings of a review of the
 power breakdown and plan of fixes for release 1.1 (run r28), and rows 37 to 50
 are the findings of a review of the 833 ps timing report and plan of fixes for
-the 1.2 GHz grade (run r34), rows 48 to 50 from a second reading of it. Every fix is part of the
+the 1.2 GHz grade (run r34), rows 48 to 50 from a second reading of it, and rows 51 to 57 are the
+findings of a review of the hold repair record, the plan of fixes and the RTL change of release 1.3 (run r40)
+and of the search for the port budgets' gap between the tools. Every fix is part of the
 Kookaburra-BVH specification. The runs named are the bench runs of the
 testbench and the run records.
 
@@ -202,7 +204,7 @@ testbench and the run records.
    * - 36
      - The power check simulates without delays, so no window counts glitches, and the encoder's and tree builder's cones behind the shared 256-bit ingress register draw more than the 0.50 mW that run r28 gives. The reason for leaving their inputs unisolated was not the strongest one.
      - low
-     - Stated in run r28 and the integration notes. Isolation would take the synthesized count from 59,905 to at least 60,161, over the 60,000 planned, so it is not taken in release 1.1 and stays open.
+     - Stated in run r28 and the integration notes. Isolation would take the synthesized count from 59,905 to at least 60,161, over the 60,000 planned, so it is not taken in release 1.1. Release 1.3 isolates them by an RTL change after freeze (rows 54 and 55).
      - run r28
    * - 37
      - The plan took the scatter loop's 50 ps miss for a flavour and sizing problem, but its worst path is the pointer increment's ripple carry, 17 OR gates in series and an XOR, with 9 of its 20 cells already SLVT.
@@ -227,7 +229,7 @@ testbench and the run records.
    * - 41
      - The outputs' gap between the tools is not extraction: the data arrival at rr_ready agrees within 2.2 ps, but the layout tool times the budget's reference register 65 ps earlier than sign-off, so it reads east, west and test outputs 44 to 67 ps worse.
      - medium
-     - Port classes are left out of the margin derivation, and their repair at 833 ps is over-cautious. Why the layout tool times the reference register so early was not found, and it stays open.
+     - Port classes are left out of the margin derivation, and their repair at 833 ps is over-cautious. Why the layout tool times the reference register so early was found for release 1.3 (row 57).
      - run r34 (class reports from both tools' parasitics)
    * - 42
      - The SRAM clock delay the plan offered (about 15 ps) overstated the room, since the layout tool reads SRAM input hold at +19.9 ps and the ECO pads hold to 15 ps, and late SRAM clocks had failed check-views before (run r30).
@@ -267,10 +269,45 @@ testbench and the run records.
    * - 49
      - Sign-off anchors the hold budget of scan_in[7] to one register (desc_scale_x[6], 209.1 ps) and the class report to another (node_index[10], 212.7 ps), so the true hold gap there is 5.0 ps, not the 1.5 ps that run r34 gave.
      - medium
-     - The 15 ps ECO hold margin covers it (row 40).
+     - The 15 ps ECO hold margin covered it (row 40). Release 1.3's ECO keeps 7 ps, which covers the measured gap (rows 52 and 57).
      - run r34; sign-off's hold check at FF
    * - 50
      - Two failing classes hinge on a weak last stage: the SRAM input's AO221x1 drives 12.2 fF at 157 ps slew, and a clock gate's ENA has 98 ps slew from an OAI21x1, while the gate itself stays ICGx1 RVT.
      - low
      - The layout built at 833 ps meets both classes. Which drivers its repair resized was not looked at, and the clock gate cell is left as synthesis has it.
      - sign-off's slack check at 833 ps, run r37
+   * - 51
+     - The integration notes named the stitching report of placement (build/place/stitch.txt) and the specification still had the chains stitched by location, while the clock tree stage stitches them again: chain 1 of the placement report starts at u_histogram.accumulator[304] and has 1,875 flops, chain 1 of the final layout starts at u_encode.stage1_small[140] and has 1,874. Patterns built from the named report would miss on every chain.
+     - medium
+     - Both documents name the clock tree stage's report (build/cts/kookaburra.stitch.txt) and describe the stitch in the tree's order. The scan shift check reads that report.
+     - make check-chains and make check-scan (run r44)
+   * - 52
+     - The 7 ps ECO hold margin rested on a comparison of the ends that the layout tool read under 40 ps only. 279 ends under 40 ps at sign-off were never compared, 34 of them SRAM inputs, the lowest g_macro[2]/wd_in[18] at 35.3 ps, and the SRAM clock advance changes the very clocking on which the gap was measured.
+     - medium
+     - Each stage's hold report now reaches 100 ps, and the gap was measured again end by end on the release 1.3 layout against its own sign-off, in both modes at FF, with no end left out: it grows with the path, up to 9.9 ps at child memory 3's write data with 86 ps of slack, but at the 982 ends that the layout tool reads under 20 ps it is at most 3.1 ps (4.8 ps under 40 ps). The 7 ps margin therefore leaves at least 3.9 ps at sign-off for an end that the ECO leaves at its margin, and is kept.
+     - run r44 (sign-off's per-end hold against build/route/eco.after.hold_slacks.txt)
+   * - 53
+     - The structural check of the chains (one clock each, no end on a synchronizer's first stage, every scan flop once) ran only on the placed layout, whose chains the clock tree stage replaces.
+     - low
+     - make check-chains runs that walk on the final layout and holds the chains' lengths to the clock tree stage's report. Its fault case, the chains of placement against that report, fails.
+     - make check-chains and check-chains-fault (run r44)
+   * - 54
+     - The pass kind, and with it both isolation terms, changes during SETUP, ahead of pass_start, so enc_data falls from the last centroid sector to 0 as sort pass 1 begins, and prim_data from the last primitive to 0 as an encode pass follows a tree pass. The monitor's window opens two cycles after pass_start and never counts that change, while the specification said that every input holds still.
+     - low
+     - The specification states the one change at the boundary (one cycle a pass), and the monitor's comment says why its window leaves it out.
+     - make check-isolation (run r44)
+   * - 55
+     - The specification said that each write-gated APB register loads whenever its clock runs, but the five 44-bit base addresses are written as LO and HI words through one gate, so 220 of the 434 flops keep a word-select multiplexer.
+     - low
+     - The specification says so. A gate for each half would change the RTL again for about 220 multiplexers and is not taken.
+     - synthesis cell report (build/synth)
+   * - 56
+     - Figures did not add up: the record gave 2,648 ends where its table sums to 2,675 end pins, the clock tree script 2,017 scan inputs and 5,185 cells where the record has 2,025 and 5,184, 5,334 BUFx2 where there are 5,339, and 0.216 mW for the APB registers where the specification has 0.206.
+     - low
+     - Corrected: the repair counts 2,648 endpoints and the report 2,675 end pins; the APB registers drew 0.206 mW in idle and 0.216 mW in the sort window.
+     - run r40's record
+   * - 57
+     - Rows 41 and 49: the layout tool times an output's budget against the reference register's early arrival, as a capture clock, and credits pessimism removal on the shared clock path, while sign-off takes the reference's late arrival, from the data path's side, with no credit. At SS the reference's early and late arrivals differ by 62.4 ps, which with the credit (13.7 to 33.9 ps) and extraction (up to 17 ps) makes the 30 to 70 ps by which the layout tool reads st*_req, st*_valid, rr_ready and scan_out worse. Both tools launch inputs from the reference's early arrival without credit, and differ there by extraction only: the layout tool reads input hold up to 4.7 ps better at SS and 4.1 ps at FF. Row 49's 5.0 ps at scan_in[7] is 1.7 ps on the release 1.2 layout.
+     - medium
+     - The layout's repair needs no margin of its own at the outputs, where it errs by 30 ps or more (11 ps at pclk outputs) on the safe side and only pays in cells. The input ports' hold gap, at most 4.7 ps, lies inside the ECO's hold margin of 7 ps.
+     - the comparison of the layout tool's and sign-off's port slacks on the release 1.2 layout (run r40); sign-off's slack check at both periods (run r44)

@@ -103,10 +103,11 @@ set hold_margin 10
 set west_hold_cells 2
 
 # routing ECO
-# On the same routed layout, sign-off read the hold of an end at FF at most 5.9 ps below the layout tool's extraction
-# (an SRAM input; scan inputs 4.1, ports 3.7 ps; runs r38 and r40), so the ECO keeps that gap and 1 ps of guard.
-# From the tree to the extraction, 99% of ends lost at most 4.7 ps of hold (run r40), which the stages' margin of
-# 10 ps covers with the ECO's on top, so that the ECO pads only the few ends that routing moved further.
+# On the same routed layout, sign-off reads hold at FF below the layout tool's extraction by a gap that grows with
+# the path: at most 3.1 ps at the 982 ends that the layout tool read under 20 ps, 4.8 ps under 40 ps, and up to
+# 9.9 ps at SRAM inputs with 60 to 100 ps of slack (run r44, every end under 100 ps compared). The ECO keeps 7 ps,
+# which covers the gap of the ends near it with 3.9 ps to spare. From the tree to the extraction, 99% of ends lost
+# at most 4.7 ps of hold (run r40), which the stages' margin of 10 ps covers with the ECO's on top.
 set eco_hold_margin 7
 
 # routing
