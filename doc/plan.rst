@@ -481,7 +481,8 @@ merged into one gate at the centre of its flops, and the tree builder
 clusters the flops behind it by place, with buffers from BUFx4 to BUFx12
 sized by their load. The enables are compared at their source, through the
 buffers and inverter pairs that placement put on them. Each SRAM's clock pin
-then takes the net of its unit gate's tree that passes nearest it, behind a
+then takes the net of its unit gate's tree whose arrival meets the mean of the
+gate's flops, less the SRAM's own advance (section Hold margins), behind a
 buffer beside the SRAM. This took the 2,329
 synthesized gates to 335 and the clock network of the sort window from 8.53
 to 2.94 mW (runs r28 to r31).
@@ -1162,6 +1163,56 @@ The minimum input and output delays are zero, so every port path also needs
 its hold margin of 8 ps against the port register's clock. The port
 registers of each interface must lie close to the mean clock arrival, within
 the sign-off tolerance for skew at port registers.
+
+At FF an input's hold check launches from the reference register's early
+arrival and captures at its own register's late arrival, with no pessimism
+removed between the two, so the 5% derates take about 24 ps from every input
+before the 8 ps of uncertainty and the hold time. The west data inputs have
+no logic to spend it on, so each of the 256 has two BUFx2 behind its port
+buffer, about 28 ps at FF, which serve its two or three registers at once
+(data_q, skid_data and, for 64 bits, fret_data). Their setup keeps at least
+90 ps at SS at 833 ps (sign-off, run r44).
+
+For outputs the layout tool and sign-off differ. Sign-off takes the reference
+register's late arrival for an output's setup, and the layout tool its early
+arrival, as a capture clock, with pessimism removal on the shared clock path,
+so the layout tool reads output setup 30 to 70 ps worse (11 ps and more at
+the pclk outputs). Its output repair errs on the safe side and needs no margin
+of its own. At the inputs both tools launch from the early arrival, and they
+differ by extraction only, at most 4.7 ps.
+
+Hold margins
+------------
+
+Hold is repaired at each stage where it arises, and only at ends that miss the
+stage's margin. Left to itself, the repair also padded ends that met it, so
+that one miss on a shared net took several cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Stage
+     - Margin
+     - Derivation
+   * - clock tree, global route
+     - 10 ps
+     - From the tree to the extraction 99% of ends lose at most 4.7 ps, which
+       leaves them above the ECO's margin (run r40).
+   * - routing ECO
+     - 7 ps
+     - Sign-off reads hold below the layout tool by at most 3.1 ps at ends
+       that the layout tool reads under 20 ps, and 4.8 ps under 40 ps (run
+       r44). The gap grows with the path, up to 9.9 ps at ends with 86 ps.
+
+Two causes are removed at the source rather than mended by cells. The scan
+chains follow the clock tree (section Scan), so the flops of a hop share a
+leaf. Child memories 2 and 3 are clocked 30 ps (SS) ahead of the tree
+builder's flops' mean, since their write data missed the hold margin by up to
+14 ps with 49 and 59 ps of input setup and over 250 ps at their outputs (run
+r40). The routed layout then has 947 hold cells (73.8 µm²), where release 1.2
+had 6,951 (553.7 µm², run r40). The die was sized with 3,200 expected hold
+buffers and stays as frozen.
 
 Verification
 ============

@@ -41,3 +41,9 @@ r36,sign-off at 909 ps (ports kept; check-views failed),97.6,0.0,13.0,none (0 ro
 r37,sign-off at 909 and 833 ps (SRAM clocks at the flops' mean),20.7,0.0,13.4,none (0 router markers),0 (213 of 308 windows in nine draws),,60555,r35_grade_layout.rst
 r38,release 1.2 (clean checkout) at 909 and 833 ps,20.7,0.0,13.4,none (0 router markers),0 (62 of 308 windows),,60555,r38_release.rst
 r39,DRC on 23 more draws of the release 1.2 layout,,,,,0 (252 of 308 windows in 24 draws),,60555,r39_drc_draws.rst
+r40,release 1.2 rebuilt with hold reports (layout unchanged),18.8,0.0,14.9,none (0 router markers),not run,,60555,r40_hold_repair.rst
+r41,route (RTL change; chains in tree order; SRAM advance; ECO hold margin 7 ps),9.8,0.0,10.0,none (0 router markers),not run,,60673,r41_hold_fixes.rst
+r42,route (hold repair of missed ends only before routing),17.7,0.0,9.5,none (0 router markers),not run,,60673,r41_hold_fixes.rst
+r43,route (two hold cells behind each west data input; ECO mends missed ends only),16.3,0.0,9.4,none (0 router markers),not run,,60673,r41_hold_fixes.rst
+r44,sign-off at 833 ps (failed electrical on scan_en's tree; rebuilt; record),20.8,0.0,9.4,none (0 router markers),0 (62 of 308 windows),10399,60666,r41_hold_fixes.rst
+r45,sign-off at 909 and 833 ps with --record (ECO repairs the test enables' trees),20.8,0.0,9.4,none (0 router markers),0 (62 of 308 windows),10400,60666,r41_hold_fixes.rst

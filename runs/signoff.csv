@@ -12,21 +12,21 @@ kookaburra,bench_sort_keys_small,2048
 kookaburra,bench_sort_latency_max,5
 kookaburra,bench_tree_cycles,4536
 kookaburra,bench_tree_primitives,280
-kookaburra,cell_area_um2,10838
+kookaburra,cell_area_um2,10399.6
 kookaburra,core_area_um2,26594.6
 kookaburra,die_area_um2,28174.6
 kookaburra,excepted_endpoints,2846
 kookaburra,exceptions,18
-kookaburra,hold_slack_ns,0.0134
+kookaburra,hold_slack_ns,0.009356
 kookaburra,max_delays_ns,0.909
 kookaburra,period_ns,0.909
-kookaburra,power_mw,30.5518
-kookaburra,setup_slack_ns,0.096663
+kookaburra,power_mw,29.3496
+kookaburra,setup_slack_ns,0.096765
 kookaburra,sort_cycles_per_key,2.49951
 kookaburra,sort_overhead_cycles,995
-kookaburra,synth_cells,60555
-kookaburra,timed_endpoints,58266
-kookaburra,wire_length_um,521849
+kookaburra,synth_cells,60666
+kookaburra,timed_endpoints,58300
+kookaburra,wire_length_um,523721
 kookaburra_1200mhz,bench_idle_from_ns,596.96
 kookaburra_1200mhz,bench_idle_to_ns,1528.8
 kookaburra_1200mhz,bench_power_from_ns,24717
@@ -40,18 +40,18 @@ kookaburra_1200mhz,bench_sort_keys_small,2048
 kookaburra_1200mhz,bench_sort_latency_max,5
 kookaburra_1200mhz,bench_tree_cycles,4536
 kookaburra_1200mhz,bench_tree_primitives,280
-kookaburra_1200mhz,cell_area_um2,10838
+kookaburra_1200mhz,cell_area_um2,10399.6
 kookaburra_1200mhz,core_area_um2,26594.6
 kookaburra_1200mhz,die_area_um2,28174.6
 kookaburra_1200mhz,excepted_endpoints,2846
 kookaburra_1200mhz,exceptions,18
-kookaburra_1200mhz,hold_slack_ns,0.0134
+kookaburra_1200mhz,hold_slack_ns,0.009356
 kookaburra_1200mhz,max_delays_ns,0.833
 kookaburra_1200mhz,period_ns,0.833
-kookaburra_1200mhz,power_mw,31.623
-kookaburra_1200mhz,setup_slack_ns,0.020663
+kookaburra_1200mhz,power_mw,30.3243
+kookaburra_1200mhz,setup_slack_ns,0.020765
 kookaburra_1200mhz,sort_cycles_per_key,2.49951
 kookaburra_1200mhz,sort_overhead_cycles,995
-kookaburra_1200mhz,synth_cells,60555
-kookaburra_1200mhz,timed_endpoints,58266
-kookaburra_1200mhz,wire_length_um,521849
+kookaburra_1200mhz,synth_cells,60666
+kookaburra_1200mhz,timed_endpoints,58300
+kookaburra_1200mhz,wire_length_um,523721
