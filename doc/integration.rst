@@ -321,7 +321,7 @@ register stages from the rr_* inputs until a request lane output is reached,
 and gives the setup slack at the registers of each stage at SS. The loop's
 slack is given at SS and FF.
 
-.. list-table:: Key path and loop on the signed-off layout at each grade's period (make latency-report and make latency-report GRADE=1200mhz, run r37)
+.. list-table:: Key path and loop on the signed-off layout at each grade's period (make latency-report and make latency-report GRADE=1200mhz, run r46)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -332,29 +332,29 @@ slack is given at SS and FF.
      - 5 cycles (at most 6)
      - 5 cycles (at most 6)
    * - stage 1, ingress data register, slack at SS
-     - 138.6 ps
-     - 62.6 ps
+     - 156.9 ps
+     - 80.9 ps
    * - stage 2, scatter decode, slack at SS
-     - 163.6 ps
-     - 87.6 ps
+     - 148.0 ps
+     - 72.0 ps
    * - stage 3, element index, slack at SS
-     - 106.7 ps
-     - 30.7 ps
+     - 109.3 ps
+     - 33.3 ps
    * - stage 4, request, slack at SS
-     - 122.0 ps
-     - 46.0 ps
+     - 123.9 ps
+     - 47.9 ps
    * - stage 5, lane queue head, slack at SS
-     - 100.0 ps
-     - 24.0 ps
+     - 87.5 ps
+     - 11.5 ps
    * - lane outputs, slack at SS
-     - 159.5 ps
-     - 83.5 ps
+     - 216.6 ps
+     - 140.6 ps
    * - scatter loop, setup slack at SS and FF
-     - 114.8 ps, 462.3 ps
-     - 38.8 ps, 386.3 ps
+     - 112.6 ps, 463.8 ps
+     - 36.6 ps, 387.8 ps
    * - scatter loop, hold slack at SS and FF
-     - 95.7 ps, 42.0 ps
-     - 95.7 ps, 42.0 ps
+     - 91.3 ps, 40.5 ps
+     - 91.3 ps, 40.5 ps
 
 Hand-off views
 ==============
@@ -833,12 +833,12 @@ drop analysis holds at the supply.
 
 The unit's own static drop stays within 3% of the supply on each rail
 (21 mV at TT, 0.70 V), with these points held at the supply and the
-power of sign-off's workload run (30.55 mW at 1.1 GHz and 31.62 mW at
+power of sign-off's workload run (29.35 mW at 1.1 GHz and 30.32 mW at
 1.2 GHz, of which 18.40 mW on the seven SRAMs). Any drop above the feed
 points, in the bumps and the partition's grid, adds to it and must fit the
 chip's budget outside the unit.
 
-.. list-table:: Supply figures of the signed-off layout (sign-off's ir check of each configuration, run r37)
+.. list-table:: Supply figures of the signed-off layout (sign-off's ir check of each configuration, run r46)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -846,11 +846,11 @@ chip's budget outside the unit.
      - 1.1 GHz
      - 1.2 GHz
    * - static drop, VDD
-     - 1.105% of the supply (7.73 mV, at child SRAM 2)
-     - 1.111% of the supply (7.78 mV, at child SRAM 2)
+     - 1.092% of the supply (7.65 mV, at child SRAM 2)
+     - 1.097% of the supply (7.68 mV, at child SRAM 2)
    * - static drop, VSS
-     - 1.171% of the supply (8.20 mV, at child SRAM 1)
-     - 1.177% of the supply (8.24 mV, at child SRAM 1)
+     - 1.161% of the supply (8.12 mV, at child SRAM 1)
+     - 1.165% of the supply (8.15 mV, at child SRAM 1)
 
 Power
 =====
@@ -861,7 +861,7 @@ grade's clock (``make check-power``, and ``make check-power GRADE=1200mhz``,
 which runs the testbench's clock at 833 ps). The SRAMs' power is what their
 typical views give, so figures that include them are estimates.
 
-.. list-table:: Power of the signed-off layout, mW at TT (run r37)
+.. list-table:: Power of the signed-off layout, mW at TT (run r46)
    :header-rows: 1
    :widths: 22 10 10 12 14 10 12 10
 
@@ -874,149 +874,261 @@ typical views give, so figures that include them are estimates.
      - SRAMs
      - Ratio
    * - 1.1 GHz, sustained sort, 24,717.0 to 25,648.8 ns
-     - 3.030
-     - 5.065
-     - 4.190
-     - 0.123
-     - 12.398
+     - 2.820
+     - 4.789
+     - 3.450
+     - 0.103
+     - 11.198
      - 0.902
-     - 100% (at most 14.96 mW)
+     - 100% (at most 11.998 mW)
    * - 1.1 GHz, idle, clocks running, no valid input, 597.0 to 1,528.8 ns
-     - 0.416
-     - 0.239
+     - 0.284
+     - 0.129
      - 0.000
-     - 0.134
-     - 0.788
+     - 0.111
+     - 0.528
      - 0.902
-     - 6.36% (at most 15%)
+     - 4.72% (at most 15%)
    * - 1.1 GHz, quarter load, one valid sector in four, 7,020.2 to 7,952.0 ns
-     - 1.179
-     - 1.749
-     - 1.671
-     - 0.125
-     - 4.718
+     - 1.089
+     - 1.602
+     - 1.472
+     - 0.105
+     - 4.268
      - 0.902
-     - 38.05% (at most 40%)
+     - 38.11% (at most 40%)
    * - 1.2 GHz, sustained sort, 22,855.4 to 23,709.4 ns
-     - 3.290
-     - 5.510
-     - 4.560
-     - 0.123
-     - 13.498
+     - 3.070
+     - 5.216
+     - 3.770
+     - 0.103
+     - 12.198
      - 0.902
-     - 100% (at most 16.32 mW)
+     - 100% (at most 13.09 mW)
    * - 1.2 GHz, idle, 557.9 to 1,412.0 ns
-     - 0.445
-     - 0.243
-     - 0.000
+     - 0.303
      - 0.134
-     - 0.818
+     - 0.000
+     - 0.111
+     - 0.548
      - 0.902
-     - 6.06% (at most 15%)
+     - 4.49% (at most 15%)
    * - 1.2 GHz, quarter load, 6,475.6 to 7,329.6 ns
-     - 1.278
-     - 1.894
-     - 1.826
-     - 0.125
-     - 5.118
+     - 1.182
+     - 1.736
+     - 1.610
+     - 0.105
+     - 4.628
      - 0.902
-     - 37.92% (at most 40%)
+     - 37.94% (at most 40%)
+
+.. list-table:: Standard cells of the sort window against release 1.2, mW at TT (runs r37 and r46)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Group
+     - 1.1 GHz, release 1.2
+     - 1.1 GHz, release 1.3
+     - 1.2 GHz, release 1.2
+     - 1.2 GHz, release 1.3
+     - Idle 1.1 GHz, 1.2
+     - Idle 1.1 GHz, 1.3
+   * - clock network
+     - 3.030
+     - 2.820
+     - 3.290
+     - 3.070
+     - 0.416
+     - 0.284
+   * - sequential
+     - 5.065
+     - 4.789
+     - 5.510
+     - 5.216
+     - 0.239
+     - 0.129
+   * - combinational
+     - 4.190
+     - 3.450
+     - 4.560
+     - 3.770
+     - 0.000
+     - 0.000
+   * - leakage
+     - 0.123
+     - 0.103
+     - 0.123
+     - 0.103
+     - 0.134
+     - 0.111
+   * - standard cells
+     - 12.398
+     - 11.198
+     - 13.498
+     - 12.198
+     - 0.788
+     - 0.528
 
 Release 1.1's layout, built at 909 ps, drew 11.998 mW of standard cells in the
-1.1 GHz sort window (clock network 2.940, sequential 4.946, combinational 4.040,
-leakage 0.062), 5.65% idle and 37.57% at quarter load (run r32). The layout
-built at 833 ps for both grades draws 0.40 mW more at 1.1 GHz, from deeper
-sizing and more SLVT cells (10.41% against 4.49%), whose leakage doubles.
-Release 1.0.1 drew 17.598 mW (runs r23 and r28).
+1.1 GHz sort window (run r32), and release 1.2's layout, built at 833 ps for both
+grades, 12.398 mW. Release 1.3 draws 11.198 mW on a layout built at 833 ps: the
+encoder's and tree builder's inputs are held still outside their passes (0.494 mW
+less in those two units), the APB-written registers are clocked only by a write
+(0.118 mW less), and 6,004 fewer hold cells draw 0.283 mW less. The combinational
+figure falls most. Release 1.0.1 drew 17.598 mW (runs r23 and r28).
 
-.. list-table:: Standard-cell power by unit, mW at TT (make power-breakdown and make power-breakdown GRADE=1200mhz, run r37)
+.. list-table:: Standard-cell power by unit, mW at TT (make power-breakdown and make power-breakdown GRADE=1200mhz, runs r37 and r46)
    :header-rows: 1
-   :widths: 22 10 10 10 10 10 10
+   :widths: 22 10 10 10 10 10 10 10
 
    * - Unit
-     - Sort, 1.1 GHz
-     - Sort, 1.2 GHz
-     - Quarter, 1.1 GHz
-     - Quarter, 1.2 GHz
-     - Idle, 1.1 GHz
-     - Idle, 1.2 GHz
+     - Sort 1.1 GHz, 1.2
+     - Sort 1.1 GHz, 1.3
+     - Sort 1.2 GHz, 1.3
+     - Quarter 1.1 GHz, 1.3
+     - Quarter 1.2 GHz, 1.3
+     - Idle 1.1 GHz, 1.3
+     - Idle 1.2 GHz, 1.3
    * - u_scatter
      - 5.534
-     - 6.037
-     - 1.597
-     - 1.741
-     - 0.020
-     - 0.020
+     - 5.566
+     - 6.072
+     - 1.637
+     - 1.785
+     - 0.017
+     - 0.017
    * - u_lanes
      - 2.788
-     - 3.040
-     - 1.387
-     - 1.511
-     - 0.031
-     - 0.031
+     - 2.553
+     - 2.784
+     - 1.304
+     - 1.421
+     - 0.022
+     - 0.022
    * - u_ingress
      - 1.480
-     - 1.615
-     - 0.430
-     - 0.469
-     - 0.040
-     - 0.044
+     - 1.326
+     - 1.446
+     - 0.391
+     - 0.426
+     - 0.039
+     - 0.043
    * - u_histogram
      - 0.879
-     - 0.957
-     - 0.322
-     - 0.350
-     - 0.016
-     - 0.016
+     - 0.874
+     - 0.953
+     - 0.352
+     - 0.383
+     - 0.015
+     - 0.015
    * - u_tree
      - 0.183
-     - 0.197
-     - 0.074
-     - 0.078
-     - 0.030
-     - 0.030
+     - 0.033
+     - 0.034
+     - 0.032
+     - 0.032
+     - 0.029
+     - 0.029
    * - u_encode
      - 0.388
-     - 0.421
-     - 0.123
-     - 0.132
-     - 0.030
-     - 0.030
+     - 0.044
+     - 0.046
+     - 0.029
+     - 0.029
+     - 0.025
+     - 0.025
    * - u_registers
      - 0.216
-     - 0.218
-     - 0.208
-     - 0.210
-     - 0.206
-     - 0.207
+     - 0.098
+     - 0.099
+     - 0.098
+     - 0.099
+     - 0.098
+     - 0.099
    * - clock roots (clk and pclk, above every gate)
      - 0.409
-     - 0.438
-     - 0.409
-     - 0.438
-     - 0.409
-     - 0.438
+     - 0.275
+     - 0.294
+     - 0.275
+     - 0.294
+     - 0.275
+     - 0.294
    * - output port drivers
      - 0.503
-     - 0.549
-     - 0.140
-     - 0.153
-     - 0.001
-     - 0.001
+     - 0.380
+     - 0.415
+     - 0.108
+     - 0.118
+     - 0.000
+     - 0.000
    * - other cells
      - 0.018
-     - 0.021
-     - 0.030
-     - 0.034
+     - 0.018
+     - 0.020
+     - 0.039
+     - 0.043
      - 0.004
      - 0.005
 
 A unit's figure holds its flops, the logic that feeds them and the clock cells
 behind its gates, each instance as the timer reports it, so the columns add up to
-within 1% of the group totals above. The encoder and the tree builder keep drawing
-0.39 and 0.18 mW in the 1.1 GHz sort window with their clocks shut, because their
-logic reads the ingress register that carries every stream. The simulation runs
-without delays, so no figure counts glitches.
+within 1% of the group totals above. In the sort window u_encode and u_tree draw
+0.044 and 0.033 mW at 1.1 GHz against their limit of 0.060 mW (``make
+check-unit-power``), about what they draw in idle: their inputs hold still outside
+their own passes (the specification, section Operand isolation). u_registers draws
+the same in every window. The west data inputs' hold cells draw 0.237 mW of
+u_ingress's figure in the 1.1 GHz sort window (``make hold-repair-report``). The
+simulation runs without delays, so no figure counts glitches.
+
+.. list-table:: Cells and area of the routed layout by kind (make cell-kinds, runs r38 and r46)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Kind
+     - Cells, release 1.2
+     - µm², release 1.2
+     - Cells, release 1.3
+     - µm², release 1.3
+   * - logic
+     - 43,726
+     - 4,573.5
+     - 43,184
+     - 4,520.6
+   * - flops
+     - 13,881
+     - 5,060.0
+     - 13,881
+     - 5,060.0
+   * - clock tree (buffers and gates)
+     - 1,650
+     - 301.8
+     - 1,652
+     - 308.8
+   * - hold repair
+     - 6,951
+     - 553.7
+     - 947
+     - 73.8
+   * - other repair (port buffers, rebuffering, remapped logic)
+     - 4,779
+     - 349.0
+     - 5,784
+     - 436.3
+   * - standard cells
+     - 70,987
+     - 10,838.0
+     - 65,448
+     - 10,399.6
+   * - taps and fill
+     - 386,394
+     - 10,950.6
+     - 400,845
+     - 11,389.0
+   * - SRAMs
+     - 7
+     - 3,702.9
+     - 7
+     - 3,702.9
 
 Each window is 1,024 core cycles in a steady state (the specification, section
 on power). The ratios count the standard cells alone. The timer rounds each
@@ -1024,7 +1136,7 @@ group to three digits, so the parts may miss the standard-cell total by a few
 hundredths of a milliwatt. Inside these windows the SRAMs are not clocked and
 show their leakage only. Sign-off's power run of the same sort window, with the
 SRAMs counted at the 2.5 mW each that the requirements give them, reads
-30.55 mW in all at 1.1 GHz (goal at most 33.06 mW) and 31.62 mW at 1.2 GHz
-(goal at most 36.07 mW), run r37. 94.29% of the flip-flops are behind clock
-gates, and 10.41% of the standard cells are SLVT (make check-clock-gates and
-check-vt, run r37).
+29.35 mW in all at 1.1 GHz (goal at most 33.06 mW) and 30.32 mW at 1.2 GHz
+(goal at most 36.07 mW), run r46. 97.41% of the flip-flops are behind clock
+gates, and 8.94% of the standard cells are SLVT (make check-clock-gates and
+check-vt, run r46).

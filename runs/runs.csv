@@ -47,3 +47,4 @@ r42,route (hold repair of missed ends only before routing),17.7,0.0,9.5,none (0 
 r43,route (two hold cells behind each west data input; ECO mends missed ends only),16.3,0.0,9.4,none (0 router markers),not run,,60673,r41_hold_fixes.rst
 r44,sign-off at 833 ps (failed electrical on scan_en's tree; rebuilt; record),20.8,0.0,9.4,none (0 router markers),0 (62 of 308 windows),10399,60666,r41_hold_fixes.rst
 r45,sign-off at 909 and 833 ps with --record (ECO repairs the test enables' trees),20.8,0.0,9.4,none (0 router markers),0 (62 of 308 windows),10400,60666,r41_hold_fixes.rst
+r46,release 1.3 (clean checkout) at 909 and 833 ps,20.8,0.0,9.4,none (0 router markers),0 (62 of 308 windows),10400,60666,r46_release.rst
