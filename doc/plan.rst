@@ -1351,7 +1351,18 @@ cover the rest:
 * the idle and quarter-load power ratios,
 * the share of flip-flops behind a clock gate and the share of SLVT cells,
 * the floorplan check of utilization, keep-outs, pin sides, macro
-  orientation, scan chains and routing layers.
+  orientation, scan chains and routing layers, and its walk of the chains on
+  the final layout, whose lengths must match the clock tree stage's stitching
+  report (``make check-chains``),
+* the encoder's and tree builder's power in the sort window, at most
+  0.060 mW each at 1.1 GHz (``make check-unit-power``),
+* a monitor beside the testbench (``make check-isolation``, backpressure run
+  on the RTL, which holds an encode pass, eight sort passes and a tree pass)
+  that counts, for every input of u_encode and u_tree, the cycles in which it
+  changes through a pass that is not the unit's own, from the second cycle
+  after pass_start to the pass's end. Every count must be 0, and a run that
+  sees no pass of some kind fails. A copy of the RTL with both isolation terms
+  tied to 1 must fail it.
 
 No run of the main testbench reaches the tree-too-deep error, because it needs
 far more primitives than a run can stream. The flag is set only when level 15
