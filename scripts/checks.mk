@@ -241,7 +241,7 @@ check-unit-power: $(POWER)/workload.breakdown.txt
 # release 1.2's sort window, whose encoder and tree builder read the ingress register in every pass, must fail
 check-unit-power-fault:
 	@mkdir -p $(CHECKS)
-	if python3 scripts/unit_power.py tests/cases/power_breakdown_release12.txt --max u_encode=$(UNIT_POWER_MAX) \
+	if python3 scripts/unit_power.py tests/cases/power_breakdown_release12.rpt --max u_encode=$(UNIT_POWER_MAX) \
 	  --max u_tree=$(UNIT_POWER_MAX) > $(CHECKS)/unit_power_fault.txt; then \
 	  echo "the unit power check passed release 1.2's sort window"; exit 1; fi
 	grep '^FAIL unit_power_u_encode_mw' $(CHECKS)/unit_power_fault.txt
