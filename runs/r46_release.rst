@@ -64,3 +64,7 @@ depth limit passed, and every fault of checks-faults made its check fail at both
 
 Sign-off's DRC ran on its own draw of 62 of the 308 windows in each configuration; the other draws of this layout
 are in run r47's record.
+
+CI in a fresh clone of commit fde9b38, whose test cases equal this checkout's, then failed the model's check on
+the unit power check's fault case, committed under a .txt name that the check reserves for generated cases. Commit
+9d343ff renames it, and run r48 repeated the release there.

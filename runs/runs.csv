@@ -48,3 +48,5 @@ r43,route (two hold cells behind each west data input; ECO mends missed ends onl
 r44,sign-off at 833 ps (failed electrical on scan_en's tree; rebuilt; record),20.8,0.0,9.4,none (0 router markers),0 (62 of 308 windows),10399,60666,r41_hold_fixes.rst
 r45,sign-off at 909 and 833 ps with --record (ECO repairs the test enables' trees),20.8,0.0,9.4,none (0 router markers),0 (62 of 308 windows),10400,60666,r41_hold_fixes.rst
 r46,release 1.3 (clean checkout) at 909 and 833 ps,20.8,0.0,9.4,none (0 router markers),0 (62 of 308 windows),10400,60666,r46_release.rst
+r47,DRC on 14 more draws of the release 1.3 layout,,,,,0 (231 of 308 windows in 15 draws),,60666,r47_drc_draws.rst
+r48,release 1.3 (clean checkout of 9d343ff) at 909 and 833 ps,20.8,0.0,9.4,none (0 router markers),0 (62 of 308 windows),10400,60666,r48_release.rst

@@ -9,25 +9,32 @@ register port on its own clock and seven SRAMs.
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed and filled design of run r37 (commit 774d1cd), the
-layout of release 1.2. The specification is in doc/plan.rst, the ports and
+The picture shows the routed and filled design of run r46 (commit 22702f3), the
+layout of release 1.3, which run r48 rebuilt byte for byte. The specification is in
+doc/plan.rst, the ports and
 registers in doc/interface.rst, the driver's sequence, the pin map, the speed
 grades, the supply hookup, the power figures and the hand-off views in
 doc/integration.rst, and the review findings in doc/design_review.rst.
 
 ## Status
 
-Release 1.2 is signed off at both speed grades: the design at commit bfb5fc6,
+Release 1.3 is signed off at both speed grades: the design at commit 9d343ff,
 built from a clean checkout by `make` and signed off by `make signoff
 SIGNOFF_FLAGS=--release` and `make signoff-1200mhz SIGNOFF_FLAGS=--release` (run
-r38), ended **SIGNOFF PASS** with the release bars in both configurations, 30 checks passed and none failed in each, record 30 of 30 in each (runs/r38_release.rst), and `make -k checks` and
-`make -k checks-faults` passed in the same checkout at both grades (`GRADE=1200mhz`).
-At 1.1 GHz the standard cells of the sort window draw 12.398 mW against the target
-of 14.96 mW, with idle at 6.36% and quarter load at 38.05% of it; at 1.2 GHz they
-draw 13.498 mW, with idle at 6.06% and quarter load at 37.92%. Release 1.1 stays
-signed off as the design at commit efe8c94 (run r33), and release 1.0.1 as the
-design at commit 2967610 (run r26). CI (`.ci/run` with an empty HOME, in a
-fresh clone of commit 351f3d0) ran the test command below with exit 0 in 468 s.
+r48), ended **SIGNOFF PASS** with the release bars in both configurations, 30
+checks passed and none failed in each, record 30 of 30 in each
+(runs/r48_release.rst), and `make -k checks` and `make -k checks-faults` passed in
+the same checkout at both grades (`GRADE=1200mhz`). Run r46 had signed off the same
+layout at commit 22702f3, whose test cases fail CI's model check on one file's name
+(runs/r46_release.rst); commit 9d343ff renames that file and nothing else. At 1.1 GHz the standard cells
+of the sort window draw 11.198 mW against the target of 11.998 mW, with idle at
+4.72% and quarter load at 38.11% of it; at 1.2 GHz they draw 12.198 mW against
+13.09 mW, with idle at 4.49% and quarter load at 37.94%. Hold repair adds 947
+cells over all stages, against 6,951 in release 1.2. Release 1.2 stays signed off
+as the design at commit bfb5fc6 (run r38), release 1.1 as the design at commit
+efe8c94 (run r33), and release 1.0.1 as the design at commit 2967610 (run r26).
+CI (`.ci/run` with an empty HOME, in a fresh clone of commit 9d343ff) ran the test
+command below with exit 0 in 559 s.
 
 There is no pending row and no failing bench run, so neither signoff/pending nor
 tb/pending exists. The testbench is held fixed and equals the locked copy
@@ -37,50 +44,91 @@ requirements as the design at 16 bins meets them; none is known to misstate them
 The locked limits bound the clock at 909 ps at most, so the 1.2 GHz configuration
 holds its own period and crossing bounds to 833 ps by goals.
 
-RTL freeze was declared at commit 7b28bb0, with one reviewed change after it (commit
-216a060). Releases 1.1 and 1.2 change no RTL. The die outline frozen with the RTL,
-210.384 × 133.920 µm (28,175 µm²) with a core of 3,816 sites by 480 rows, is fixed
-in the floorplan settings, and the ports keep the places of release 1.1's abstract.
+RTL freeze was declared at commit 7b28bb0, with two reviewed changes after it:
+commit 216a060, and release 1.3's isolation of the encoder and tree builder and
+clock gates on the APB-written registers (specification, section RTL freeze).
+The die outline frozen with the RTL, 210.384 × 133.920 µm (28,175 µm²) with a core
+of 3,816 sites by 480 rows, is fixed in the floorplan settings, and the ports keep
+the places of release 1.1's abstract.
 
 ## Targets and results
 
 | Target | Limit | 1.1 GHz (909 ps) | 1.2 GHz (833 ps) | Run, commit |
 |---|---|---|---|---|
-| standard-cell power, sort window at TT | ≤ 14.96 mW at 1.1 GHz; ≤ 16.32 mW at 1.2 GHz | 12.398 mW (clock network 3.030) | 13.498 mW (clock network 3.290) | own check, r38, bfb5fc6 |
-| idle power / sort power | ≤ 15% | 6.36% | 6.06% | own check, r38, bfb5fc6 |
-| quarter-load power / sort power | ≤ 40% | 38.05% | 37.92% | own check, r38, bfb5fc6 |
-| power, sort window at TT, sign-off | ≤ 33.06 mW; ≤ 36.07 mW (goals) | 30.55 mW (18.40 on the SRAMs) | 31.62 mW | r38, bfb5fc6 |
-| clock, both modes, SS to FF, routed | 909 ps; 833 ps | setup +96.7 ps, hold +13.4 ps | setup +20.7 ps, hold +13.4 ps | r38, bfb5fc6 |
-| static drop per rail | ≤ 3% | VDD 1.105%, VSS 1.171% | VDD 1.111%, VSS 1.177% | r38, bfb5fc6 |
-| power straps | M8 and M9 | M8 and M9 only | same layout | r38, bfb5fc6 |
-| DRC, LVS, routing, grid | clean | clean (DRC: 62 windows in sign-off, 252 of 308 with 23 more draws) | clean | r38, bfb5fc6; r39, b941b6d and bfb5fc6 (same layout) |
-| equivalence, crossings, structure | pass | pass | pass | r38, bfb5fc6 |
-| mutants, all / control | ≥ 85% / ≥ 70% | 96.7% / 95% by the main bench alone, at the release bars | 96.7% / 95%, the same bench | r38, bfb5fc6 |
-| coverage, lines / branches | ≥ 90% | 99.6% / 97.9% by the main bench alone | same bench | r38, bfb5fc6 |
-| port-register clock skew | ≤ 5% of the period | passes at SS, TT and FF | passes | r38, bfb5fc6 |
-| cells | 60,000 planned, ≤ 1.5 times by the size check | 60,555 synthesized | same netlist | r38, bfb5fc6 |
-| die area | ≤ 28,200 µm² | 28,175 µm² | same layout | r38, bfb5fc6 |
+| standard-cell power, sort window at TT | ≤ 11.998 mW at 1.1 GHz; ≤ 13.09 mW at 1.2 GHz | 11.198 mW (clock network 2.820) | 12.198 mW (clock network 3.070) | own check, r48, 9d343ff |
+| idle power / sort power | ≤ 15% | 4.72% | 4.49% | own check, r48, 9d343ff |
+| quarter-load power / sort power | ≤ 40% | 38.11% | 37.94% | own check, r48, 9d343ff |
+| u_encode, u_tree in the sort window | ≤ 0.060 mW each at 1.1 GHz | 0.044, 0.033 mW | 0.046, 0.034 mW (≤ 0.065) | own check, r48, 9d343ff |
+| power, sort window at TT, sign-off | ≤ 33.06 mW; ≤ 36.07 mW (goals) | 29.35 mW (18.40 on the SRAMs) | 30.32 mW | r48, 9d343ff |
+| hold-repair cells, every stage | ≤ 3,500 | 947 (73.8 µm²) | same layout | r48, 9d343ff |
+| clock, both modes, SS to FF, routed | 909 ps; 833 ps | setup +96.8 ps, hold +9.4 ps | setup +20.8 ps, hold +9.4 ps | r48, 9d343ff |
+| static drop per rail | ≤ 3% | VDD 1.092%, VSS 1.161% | VDD 1.097%, VSS 1.165% | r48, 9d343ff |
+| power straps | M8 and M9 | M8 and M9 only | same layout | r48, 9d343ff |
+| DRC, LVS, routing, grid | clean | clean (DRC: 62 windows in sign-off, 231 of 308 with 14 more draws) | clean | r48, 9d343ff; r47, same layout |
+| equivalence, crossings, structure | pass | pass | pass | r48, 9d343ff |
+| mutants, all / control | ≥ 85% / ≥ 70% | 96.7% / 95% by the main bench alone, at the release bars | 96.7% / 95%, the same bench | r48, 9d343ff |
+| coverage, lines / branches | ≥ 90% | 99.6% / 97.9% by the main bench alone | same bench | r48, 9d343ff |
+| port-register clock skew | ≤ 5% of the period | passes at SS, TT and FF | passes | r48, 9d343ff |
+| cells | 60,000 planned, ≤ 1.5 times by the size check | 60,666 synthesized | same netlist | r48, 9d343ff |
+| die area | ≤ 28,200 µm² | 28,175 µm² | same layout | r48, 9d343ff |
 | radix | nearer 48,000 cells | 16 bins (59,825) against 32 bins (72,026) | | r06, 2d12b9c |
-| sort rate, marginal | ≤ 2.5 cycles/key | 2.4995 | 2.4995 | r38, bfb5fc6 |
-| sort overhead | ≤ 2,048 cycles | 995 | 995 | r38, bfb5fc6 |
-| key latency | ≤ 6 cycles | 5 | 5 | own check, r38, bfb5fc6 |
-| scatter loop in one cycle | met at SS and FF | setup +114.8 ps at SS | setup +38.8 ps at SS | own check, r38, bfb5fc6 |
-| utilization, routed | 53% at floorplan | 55.1% | same layout | r38, bfb5fc6 |
-| hand-off views against the final layout, each mode at SS and FF | within 1 ps | within 0.05 ps | within 0.05 ps | own check, r38, bfb5fc6 |
-| reset ports in the functional models | no hold arc, within one period | no hold arc; rst_n 96.5 ps at SS | the same models | own check, r38, bfb5fc6 |
-| abstract | release 1.1's | equal | equal | own check and rebuilt, r38, bfb5fc6 |
-| SLVT share | ≤ 32% | 10.41% | same layout | own check, r38, bfb5fc6 |
-| clock-gated flip-flops | ≥ 90% | 94.29% | same layout | own check, r38, bfb5fc6 |
-| scan_en between shift and capture | met at 10 ns | setup 6,342.0 ps at SS, hold 61.7 ps at FF | same | own check, r38, bfb5fc6 |
-| scan shift, eight chains | pass | pass | pass | own check, r38, bfb5fc6 |
-| control outputs unknown after reset | 0 | 0 | 0 | own check, r38, bfb5fc6 |
+| sort rate, marginal | ≤ 2.5 cycles/key | 2.4995 | 2.4995 | r48, 9d343ff |
+| sort overhead | ≤ 2,048 cycles | 995 | 995 | r48, 9d343ff |
+| key latency | ≤ 6 cycles | 5 | 5 | own check, r48, 9d343ff |
+| scatter loop in one cycle | met at SS and FF | setup +112.6 ps at SS | setup +36.6 ps at SS | own check, r48, 9d343ff |
+| utilization, routed | 53% at floorplan | 53.5% | same layout | r48, 9d343ff |
+| hand-off views against the final layout, each mode at SS and FF | within 1 ps | within 0.05 ps | within 0.05 ps | own check, r48, 9d343ff |
+| reset ports in the functional models | no hold arc, within one period | no hold arc; rst_n 118.0 ps at SS | the same models | own check, r48, 9d343ff |
+| abstract | release 1.1's | equal | equal | own check and rebuilt, r48, 9d343ff |
+| SLVT share | ≤ 32% | 8.94% | same layout | own check, r48, 9d343ff |
+| clock-gated flip-flops | ≥ 90% | 97.41% | same layout | own check, r48, 9d343ff |
+| scan_en between shift and capture | met at 10 ns | setup 6,175.2 ps at SS, hold 35.9 ps at FF | same | own check, r48, 9d343ff |
+| scan shift and chains, eight chains | pass | pass | pass | own check, r48, 9d343ff |
+| encoder and tree builder inputs outside their passes | no change | none | none | own check, r48, 9d343ff |
+| control outputs unknown after reset | 0 | 0 | 0 | own check, r48, 9d343ff |
 
 The power figures of the own check come from the routed netlist with extracted
 parasitics at TT over three windows of 1,024 cycles each, in a steady state
 (doc/plan.rst), at each grade's clock, without delays, so they count no glitches.
-Sign-off's power run counts each SRAM at 2.5 mW. runs/signoff.csv holds run r37's
+Sign-off's power run counts each SRAM at 2.5 mW. runs/signoff.csv holds run r45's
 figures of both configurations (`--record`), and runs/runs.csv lists every run,
 with an .rst record of each that decided something.
+
+## Release 1.3
+
+Release 1.3 recovers area and power on the layout of both grades, with the
+testbench held fixed, the LEF unchanged and both grades signed off. It is the
+design at commit 9d343ff, signed off by run r48. What changed:
+
+- Run r40 traced release 1.2's 6,951 hold cells (553.7 µm², 0.536 mW in the 1.1 GHz
+  sort window) to their causes (runs/r40_hold_repair.rst). The plan of fixes and the
+  RTL change were reviewed (design review, rows 51 to 57).
+- The scan chains are stitched again at the clock tree stage, in the tree's
+  depth-first order, so that a hop's two flops share a leaf: the scan inputs' hold
+  cells went from 5,184 to 18. `make check-chains` holds the final chains to the
+  stage's report.
+- Child memories 2 and 3 are clocked 30 ps (SS) ahead of their flops, two cells
+  behind each west data input's port buffer serve its two or three registers, and
+  hold repair mends only the ends that miss its margin. The routing ECO's hold
+  margin is 7 ps, from the gap measured end by end between the layout tool and
+  sign-off, and it repairs the slew of the test enables' trees, which both modes
+  hold constant (runs r41 to r45, runs/r41_hold_fixes.rst).
+- The layout tool reads output budgets 30 to 70 ps worse than sign-off because it
+  takes the reference register's early arrival as a capture clock and credits
+  pessimism removal, where sign-off takes the late arrival (design review row 57).
+  Its output repair errs on the safe side, so no port margin was added.
+- One RTL change after freeze, from run r37's power by unit: the encoder's and tree
+  builder's inputs hold still in passes that are not theirs, and each APB-written
+  register has a write clock gate. `make check-isolation` watches every input of the
+  two units through each pass and fails on a copy with the isolation tied off.
+- The power check holds the sort window to 11.998 mW at 1.1 GHz and 13.09 mW at
+  1.2 GHz, and `make check-unit-power` the encoder and tree builder to 0.060 mW.
+  The timing models are renewed with their [[rebuilt]] entries, and the integration
+  notes give the power by class and by unit, and the cells by kind, beside release
+  1.2's.
+
+At 1.1 GHz the sort window's standard cells draw 11.198 mW, 1.200 mW below release
+1.2 and 0.800 mW below release 1.1.
 
 ## Release 1.2
 
@@ -169,52 +217,50 @@ records and the documents.
 
 ## Closed
 
-- RTL of every unit at full size, frozen at 7b28bb0 with one reviewed change after it,
+- RTL of every unit at full size, frozen at 7b28bb0 with two reviewed changes after it,
   and the reference model with its generated cases.
 - The testbench with its runs, coverage and mutants, all in CI, and the clock-activity
   bench. It equals the locked copy.
 - Constraints for func and shift, with the core period as a variable for the two
   speed grades. Every layout stage that times or repairs reads both modes at every
   corner it times, as sign-off does.
-- The flow from synthesis through scan, placement, the clock tree with its gate merge
-  and SRAM clock hookup, global and detailed routing, the routing ECO on extracted
-  wires and fill, the GDS merge and the hand-off views, all at 833 ps. The outline and
+- The flow from synthesis through scan, placement, the clock tree with its gate merge,
+  SRAM clock hookup and scan chains in the tree's order, global and detailed routing,
+  the routing ECO on extracted wires and fill, the GDS merge and the hand-off views,
+  all at 833 ps, with hold repaired at its causes. The outline and
   the pin positions are fixed in the settings.
 - The grid keeps every supply strap on M8 and M9; the SRAMs reach the M8 straps through
   stacks along their pins.
 - Every sign-off check of both configurations passes on the routed design of release
-  1.2, each power goal among them.
+  1.3, each power goal among them.
 - The hand-off views: the LEF and the functional and shift-mode Liberty at SS, TT
   and FF committed in views/ and held equal to a fresh build by sign-off, each corner's
   model written in a session of its own from constraints without a driving cell; each mode's
   expanded constraints at both periods, the netlists and the SPEF in the build folder,
   checked by `make check-views` at both grades.
 - The project's own checks pass on the routed netlist at both grades: the power target
-  and ratios, clock gating, the Vt share, scan shift, reset X, the clock tree, latency
-  and the scatter loop, scan_en timing, the views and the tree depth limit.
+  and ratios, the encoder's and tree builder's power and input isolation, clock gating,
+  the Vt share, scan shift and chains, reset X, the clock tree, latency and the scatter
+  loop, scan_en timing, the views and the tree depth limit.
+- The layout tool's gap to sign-off at the port budgets is explained (design review
+  row 57), and the ECO's hold margin rests on the gap measured at every end.
 
 ## Open
 
-- The layout tool times the budgets' reference registers at the output ports about
-  65 ps earlier than sign-off, so it reads the east, west and test outputs 44 to
-  67 ps worse, and it reads hold at scan_in[7] 5.0 ps better because the two tools
-  anchor that budget to different registers (design review rows 41 and 49). Why was
-  not found. The routing ECO's margins leave the port classes out.
 - Layout may not resize or change the flavour of a scan flop, whose clock-to-output
   (114 to 141 ps for SDFHx1 RVT at SS) is the largest single delay on most paths.
   The 1.2 GHz grade did not need it (row 38).
-- The netlist at 833 ps has 60,555 cells by sign-off's count, over the 60,000
-  planned and within its size check's 1.5 times, and it leaves 39 µm² of the frozen
-  core at the floorplan's 53%. Hold repair adds about 7,000 buffers over the stages.
-- Power not recovered, each with its figure in the 1.1 GHz sort window (run r37):
-  the encoder's and tree builder's logic on the shared ingress register (0.39 and
-  0.18 mW), since isolating its 256 bits needs an RTL change after freeze; the APB
-  registers on pclk, clocked while unchanged because synthesis keeps their enables
-  as multiplexers under the crossing bounds (0.22 mW in u_registers); the ungated
-  clock roots (0.41 mW); and power recovery by sizing, which gave 0.1 mW for the
-  setup margin in release 1.1 and was not tried again.
+- The netlist at 833 ps has 60,666 cells by sign-off's count, over the 60,000
+  planned and within its size check's 1.5 times, and it leaves 14 µm² of the frozen
+  core at the floorplan's 53%, which still counts 3,200 expected hold buffers.
+- Power not recovered, with its figure in the 1.1 GHz sort window (run r46): the
+  west data inputs' hold cells (0.237 mW), which the zero minimum input delay against
+  the mean clock arrival needs; the ungated clock roots (0.275 mW); the APB result
+  registers, which stay on pclk as the destinations of a qualified crossing; and
+  power recovery by sizing, which gave 0.1 mW for the setup margin in release 1.1
+  and was not tried again.
 - The power check simulates without delays, so glitch power is not counted.
-- Mutant 103, the tree-too-deep error flag stuck at 0, survives. The flag needs at
+- Mutant 106, the tree-too-deep error flag stuck at 0, survives. The flag needs at
   least 1,835,009 primitives from the ports, far more than a run can stream, and
   sign-off's mutants run on a flat copy that no bench can preset. A bench of its own
   (`make check-depth-limit`) presets level 15 on the RTL and sees the error bit; it is
@@ -223,21 +269,29 @@ records and the documents.
   main bench cannot see it from the ports; only the clock-activity bench (an extra
   bench, which does not count at a release) catches it. With the two survivors, the
   main bench catches 29 of 30 (96.7%) and 19 of 20 in control logic (95%) at the
-  release bars.
+  release bars. A mutant that turns the encoder's or tree builder's isolation off
+  would change no output either; none was drawn, and `make check-isolation` is the
+  check that sees it.
 - Mutant 90 (keys_in_done's reset value inverted) changes no output; sign-off settles
   it by proof within a time limit, and one clean build of release 1.0.1 counted it as
   a survivor (control 90.0%, still above 70%).
-- The DRC deck runs on the windows that sign-off draws (62 of 308). On release 1.2's
-  layout 24 draws reached 252 of the 308 windows, all clean (run r39's record of its
-  draws); the 56 never drawn, about a sixth of the die, 39 of them mostly over SRAMs and
-  12 on its edge, have not been checked by the deck.
+- The DRC deck runs on the windows that sign-off draws (62 of 308). On release 1.3's
+  layout 15 draws reached 231 of the 308 windows, all clean (run r47's record); the 77
+  never drawn, a quarter of the die, 42 of them mostly over SRAMs and 22 on its edge,
+  have not been checked by the deck.
 - The hand-off views' three SPEF files are equal, because the kit has one extraction
   model. The timing models leave out exceptions with -to or -through. The SRAMs have a
   typical view only, so every figure through an SRAM is an estimate.
+- The layout tool times output budgets against the reference register's early arrival
+  and sign-off against its late one (design review row 57), so the layout's output
+  repair does more than sign-off asks. The two tools' hold readings part by up to
+  9.9 ps on long paths, and by at most 3.1 ps at ends under 20 ps, on which the ECO's
+  7 ps margin rests.
 - Known weaknesses: the tree builder runs at about 16 cycles a primitive; the unit
   cannot tell an old fetch-and-add return from a new one after a core reset, so the
   driver's fence is required; the own power check reads the timer's power groups to
-  three digits, so the ratios are good to about half a percent.
+  three digits, so the ratios are good to about half a percent; an isolated input
+  changes once at each pass boundary, which the isolation check's window leaves out.
 
 ## Building and testing
 
@@ -258,15 +312,19 @@ lock,design,bench,mutants,coverage`, the flow through placement with its floorpl
 check (and that check on a bad input), the equivalence of the placed netlist and
 the early sign-off on the placed DEF. `make -k checks` runs the project's own checks
 on the routed design at 909 ps, and `make -k checks GRADE=1200mhz` at 833 ps, into
-build/checks_1200mhz (clock gating, Vt share, reset X, scan shift, power ratios,
-clock tree, latency, scan_en timing, the views with their timing, reset arcs and
-parasitics, and the tree depth limit; the power check also holds the sort window to
-14.96 mW at 1.1 GHz and 16.32 mW at 1.2 GHz), and `make -k checks-faults` shows each
-of them failing on a bad input, with GRADE as well.
+build/checks_1200mhz (clock gating, Vt share, reset X, scan shift, the chains of the
+final layout, power ratios, the encoder's and tree builder's power and input
+isolation, clock tree, latency, scan_en timing, the views with their timing, reset
+arcs and parasitics, and the tree depth limit; the power check also holds the sort
+window to 11.998 mW at 1.1 GHz and 13.09 mW at 1.2 GHz), and `make -k checks-faults`
+shows each of them failing on a bad input, with GRADE as well.
 `make power-breakdown` reports each power window by unit, clock tree level and
 clock gate, and `make stage-power POWER_STAGE=cts` runs the power check on a stage's
 netlist with placement parasitics, to judge a change before routing. `make views-commit`
-renews the committed views from the final layout. `make -j3 drc-seeds DRC_SEEDS="2 3 4"`
+renews the committed views from the final layout. `make hold-repair-report` traces
+each hold cell of the routed layout to its stage and cause, `make hold-cell-table`
+compares the cells that hold repair may use, and `make cell-kinds` counts the routed
+cells and area by kind. `make -j3 drc-seeds DRC_SEEDS="2 3 4"`
 runs sign-off's DRC on other draws of windows, each in a folder of its own, and `make
 drc-windows` counts the windows that the passing draws reached together.
 
