@@ -64,7 +64,7 @@ the places of release 1.1's abstract.
 | clock, both modes, SS to FF, routed | 909 ps; 833 ps | setup +96.8 ps, hold +9.4 ps | setup +20.8 ps, hold +9.4 ps | r48, 9d343ff |
 | static drop per rail | ≤ 3% | VDD 1.092%, VSS 1.161% | VDD 1.097%, VSS 1.165% | r48, 9d343ff |
 | power straps | M8 and M9 | M8 and M9 only | same layout | r48, 9d343ff |
-| DRC, LVS, routing, grid | clean | clean (DRC: 62 windows in sign-off, 231 of 308 with 14 more draws) | clean | r48, 9d343ff; r47, same layout |
+| DRC, LVS, routing, grid | clean | clean (DRC: 62 windows in sign-off, 231 of 308 with 14 more draws) | clean | r48, 9d343ff; r47 (on run r45's build, the same layout byte for byte) |
 | equivalence, crossings, structure | pass | pass | pass | r48, 9d343ff |
 | mutants, all / control | ≥ 85% / ≥ 70% | 96.7% / 95% by the main bench alone, at the release bars | 96.7% / 95%, the same bench | r48, 9d343ff |
 | coverage, lines / branches | ≥ 90% | 99.6% / 97.9% by the main bench alone | same bench | r48, 9d343ff |
