@@ -67,6 +67,9 @@ include tools/equivalence.mk
 include tools/checks.mk
 include tools/views.mk
 include flow/views.mk
+# the metal-only revision: the patched sources, and its stages on the routed base layers
+-include eco/eco.mk
+-include tools/eco.mk
 
 # content stamps
 # A stage runs again when the content of its inputs changes, not their dates. Its stamp holds the hashes of its
