@@ -1491,3 +1491,61 @@ draw at most 0.060 mW.
 
 Every other input of the two units was already still. The sort figures are
 unchanged (6,116 and 11,235 cycles), and the key latency stays at 5 cycles.
+
+Metal-only revisions
+====================
+
+From release 1.4 the base layers (every cell in its place, the fill included) carry
+spare cells (section Spare cells) and an ID revision field driven by tie cells, so
+that a late fix to the function can be made in metal and via masks alone. A
+revision keeps the die, the pins, the clock tree and the hand-off abstract of its
+base layers. Release 1.4.1 is the first revision, on the base layers of release 1.4.
+
+Sources
+-------
+
+The committed RTL, model, testbench and flow stay those of the base layers, so that
+``make`` rebuilds the base database exactly. A revision's change to the RTL, the
+model and the testbench is a set of patches, which make applies to a copy of the
+sources in the revision's build folder. The copy's model writes the revision's
+cases, and the revision has a design description of its own that names the copy.
+
+Patch
+-----
+
+The patched RTL is synthesized with the base's script and settings. Registers keep
+their names, so the equivalence check compares the base and the new netlists
+register by register, and the registers and outputs whose next state differs are
+the targets of the patch. An undecided point stops the flow.
+
+For each target, nets of its new fan-in cone are matched to nets of the routed
+base netlist, first by random simulation and then by proof. The patch is the part
+of the cone above the matched nets, and it is mapped onto the masters of the spare
+cells alone. Each gate of the patch takes the free spare of its master nearest the
+centre of its sources and loads. A revision bit turns over when its net moves from
+one tie of its pair to the other. The base netlist with the patch applied must be
+proved equal to the new synthesized netlist before any wire is drawn.
+
+Layout
+------
+
+The patch is applied to the routed base database as reconnections only. No cell is
+added, removed, moved or resized, and the fill stays. The router would otherwise
+rip up and move neighbouring wires, clock trunks included, so in a scratch session
+every net that the patch does not touch is held as fixed special wiring, the
+changed nets alone are routed on the lowest layers, and their wiring is spliced
+into the base's DEF. Timing of both modes is then read at SS and FF on extracted
+wires. A miss is mended by a spare buffer or by a new route, never by a new or
+resized cell.
+
+Sign-off
+--------
+
+Each grade of the revision has a sign-off configuration of its own, with the
+specification's limits and the base's goals, the new synthesized netlist as the
+reference of the equivalence check, and a frozen table whose start is the rebuilt
+base database. The table keeps the base layers, the pins and their order, the
+outline, the ports and the clock tree, and it lists every mask that the revision
+leaves unchanged (M8 and M9 at least, and the upper signal layers that the patch
+does not reach). The revision's testbench changes only where the function does,
+and its new checks must fail on the base layers' netlist.
