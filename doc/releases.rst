@@ -1,0 +1,219 @@
+========================
+Kookaburra-BVH releases
+========================
+
+A release is one commit of the design, built from a clean checkout with an empty build folder and signed off with
+the release bars (``SIGNOFF_FLAGS=--release``), where nothing may be open and only the main bench counts for
+mutants. The project's own checks and their faults run in the same checkout. Every release below remains signed
+off as the design at its commit.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - Release
+     - Design commit
+     - Sign-off run
+     - Grades
+   * - 1.3
+     - 9d343ff
+     - r48
+     - 1.1 GHz and 1.2 GHz
+   * - 1.2
+     - bfb5fc6
+     - r38
+     - 1.1 GHz and 1.2 GHz
+   * - 1.1
+     - efe8c94
+     - r33
+     - 1.1 GHz
+   * - 1.0.1
+     - 2967610
+     - r26
+     - 1.1 GHz
+   * - 1.0
+     - 5061d23
+     - r24
+     - 1.1 GHz
+
+Release 1.3
+===========
+
+Release 1.3 recovers area and power on the layout of both grades, with the testbench held fixed and the LEF
+unchanged. It is the design at commit 9d343ff, signed off by run r48.
+
+Run r46 first built and signed off the release from commit 22702f3. CI in a fresh clone of a later commit then
+failed the model's check, which holds every .txt file in tests/cases to the model's output, because the unit power
+check's fault case had been committed under such a name. Commit 9d343ff renames that file and changes nothing else
+that a build reads. Run r48 repeated the release there with the same commands, and its final DEF equals run r46's
+byte for byte. Both configurations ended SIGNOFF PASS with the release bars, 30 checks passed and record 30 of 30,
+and ``make -k checks`` and ``make -k checks-faults`` passed at both grades. CI ran the test command with exit 0 in
+559 s.
+
+At 1.1 GHz the sort window's standard cells draw 11.198 mW, 1.200 mW below release 1.2 and 0.800 mW below
+release 1.1, with idle at 4.72% and quarter load at 38.11% of it. At 1.2 GHz they draw 12.198 mW, with idle at
+4.49% and quarter load at 37.94%. Hold repair adds 947 cells over all stages, against 6,951 in release 1.2.
+
+Changes
+-------
+
+- Run r40 traced release 1.2's 6,951 hold cells (553.7 µm², 0.536 mW in the 1.1 GHz sort window) to their causes.
+  The plan of fixes and the RTL change were reviewed (design review, rows 51 to 57).
+- The scan chains are stitched again at the clock tree stage, in the tree's depth-first order, so that a hop's two
+  flops share a leaf. The scan inputs' hold cells went from 5,184 to 18. ``make check-chains`` holds the final
+  chains to the stage's report.
+- Child memories 2 and 3 are clocked 30 ps (SS) ahead of their flops, two cells behind each west data input's port
+  buffer serve its two or three registers, and hold repair mends only the ends that miss its margin. The routing
+  ECO's hold margin is 7 ps, from the gap measured end by end between the layout tool and sign-off, and the ECO
+  also repairs the slew of the test enables' trees, which both modes hold constant (runs r41 to r45).
+- The layout tool reads output budgets 30 to 70 ps worse than sign-off, because it takes the reference register's
+  early arrival as a capture clock and credits pessimism removal, where sign-off takes the late arrival (design
+  review, row 57). Its output repair errs on the safe side, so no port margin was added.
+- One RTL change after freeze, from run r37's power by unit. The encoder's and tree builder's inputs hold still in
+  passes that are not theirs, and each APB-written register has a write clock gate. ``make check-isolation``
+  watches every input of the two units through each pass and fails on a copy with the isolation tied off.
+- The power check holds the sort window to 11.998 mW at 1.1 GHz and 13.09 mW at 1.2 GHz, and ``make
+  check-unit-power`` holds the encoder and tree builder to 0.060 mW each. The timing models are renewed with their
+  ``[[rebuilt]]`` entries, and the integration notes give the power by class and by unit, and the cells by kind,
+  beside release 1.2's.
+
+Contents
+--------
+
+Release 1.3 contains the following. Every sign-off check of both configurations passes on its routed design, each
+power goal among them.
+
+- The RTL of every unit at full size, frozen at commit 7b28bb0 with two reviewed changes after it (commit 216a060
+  and this release's isolation), and the reference model with its generated cases.
+- The testbench with its runs, coverage and mutants, all in CI, and the clock-activity bench. The testbench equals
+  the locked copy.
+- Constraints for func and shift, with the core period as a variable for the two grades. Every layout stage that
+  times or repairs reads both modes at every corner it times, as sign-off does.
+- The flow from synthesis through scan replacement, placement, the clock tree with its gate merge, the SRAM clock
+  hookup and the scan chains in the tree's order, global and detailed routing, the routing ECO on extracted wires
+  and fill, to the GDS merge and the hand-off views, all at 833 ps. The outline and the pin positions are fixed in
+  the settings.
+- A power grid with every supply strap on M8 and M9. The SRAMs reach the M8 straps through stacks along their pins.
+- The hand-off views. The LEF and the functional and shift-mode Liberty at SS, TT and FF are committed in views/
+  and held equal to a fresh build by sign-off, each corner's model written in a session of its own from
+  constraints without a driving cell. Each mode's expanded constraints at both periods, the netlists and the SPEF
+  are written to the build folder, and ``make check-views`` checks them at both grades.
+- The project's own checks: the power target and ratios, the encoder's and tree builder's power and input
+  isolation, clock gating, the Vt share, scan shift and chains, reset X, the clock tree, latency and the scatter
+  loop, scan_en timing, the views and the tree depth limit.
+
+Limits
+------
+
+These limits of release 1.3 are known and not mended.
+
+- Layout may not resize a scan flop or change its flavour. Its clock-to-output (114 to 141 ps for SDFHx1 RVT at
+  SS) is the largest single delay on most paths. The 1.2 GHz grade did not need it (design review, row 38).
+- The netlist at 833 ps has 60,666 cells by sign-off's count, over the 60,000 planned and within the size check's
+  1.5 times. It leaves 14 µm² of the frozen core at the floorplan's 53%, which still counts 3,200 expected hold
+  buffers.
+- Power not recovered in the 1.1 GHz sort window (run r46): the west data inputs' hold cells (0.237 mW), which the
+  zero minimum input delay against the mean clock arrival needs, the ungated clock roots (0.275 mW), and the APB
+  result registers, which stay on pclk as the destinations of a qualified crossing. Power recovery by sizing gave
+  0.1 mW for the setup margin in release 1.1 and was not tried again.
+- The power check simulates without delays, so glitch power is not counted. It reads the timer's power groups to
+  three digits, so the ratios are good to about half a percent.
+- Mutant 106, the tree-too-deep error flag stuck at 0, survives. The flag needs at least 1,835,009 primitives from
+  the ports, far more than a run can stream, and sign-off's mutants run on a flat copy that no bench can preset.
+  ``make check-depth-limit`` presets level 15 on the RTL and sees the error bit, but it is not a sign-off bench.
+- Mutant 18, the scatter index stage's clock gate held open, changes no output, so the main bench cannot see it.
+  Only the clock-activity bench, an extra bench that does not count at a release, catches it. With the two
+  survivors the main bench catches 29 of 30 (96.7%) and 19 of 20 in control logic (95%).
+- A mutant that turns the encoder's or tree builder's isolation off would change no output either. None was drawn,
+  and ``make check-isolation`` is the check that sees it. An isolated input changes once at each pass boundary,
+  which the isolation check's window leaves out.
+- Mutant 90 (keys_in_done's reset value inverted) changes no output. Sign-off settles it by proof within a time
+  limit, and one clean build's sign-off counted it as a survivor (design review, row 30).
+- Sign-off's DRC deck runs on the windows that it draws (62 of 308). On this layout 15 draws reached 231 of the
+  308 windows, all clean (run r47). The 77 never drawn, a quarter of the die, 42 of them mostly over SRAMs and 22
+  on its edge, have not been checked by the deck.
+- The hand-off views' three SPEF files are equal, because the kit has one extraction model. The timing models
+  leave out exceptions with -to or -through. The SRAMs have a typical view only, so every figure through an SRAM
+  is an estimate.
+- The layout tool times output budgets against the reference register's early arrival and sign-off against its
+  late one, so the layout's output repair does more than sign-off asks. The two tools' hold readings differ by up
+  to 9.9 ps on long paths and by at most 3.1 ps at ends under 20 ps, on which the ECO's 7 ps margin rests.
+- The tree builder runs at about 16 cycles a primitive in the bench's slow cases. The unit cannot tell an old
+  fetch-and-add return from a new one after a core reset, so the driver's fence is required.
+
+Release 1.2
+===========
+
+Release 1.2 adds a 1.2 GHz speed grade on the layout that stays signed off at 1.1 GHz. It is the design at commit
+bfb5fc6, signed off at both periods by run r38. The RTL and the testbench are unchanged.
+
+At 1.1 GHz the layout draws 12.398 mW of standard cells in the sort window, 0.40 mW more than release 1.1, and at
+1.2 GHz 13.498 mW. The routing ECO keeps its margins of 5 ps for setup and 15 ps for hold, which run r35 derived
+from the gap between the layout tool and sign-off.
+
+Changes
+-------
+
+- Run r34 timed release 1.1's layout at 833 ps. Sign-off read setup -50.2 ps in the scatter loop and 581
+  endpoints missing by 8.856 ns in all. Every failing class was bound by cell delay, 15 to 23 cells deep, on paths
+  that synthesis and layout had mapped for 909 ps. The plan of fixes was reviewed (design review, rows 37 to 50).
+- Both modes' constraints take the core period from ``CORE_PERIOD`` (909 ps unless set), and the reset and crossing
+  bounds follow it. The configuration signoff/kookaburra_1200mhz.toml signs the same layout off at 833 ps, with
+  goals that hold its period and bounds to 833 ps and its power to 36.07 mW.
+- Synthesis and every layout stage work at 833 ps. The layout then met 833 ps with no retiming, no useful skew and
+  no RTL change (run r35). SLVT rose from 4.49% to 10.41% of the cells.
+- The ports are placed from release 1.1's abstract, so the LEF is unchanged and a top built around it takes either
+  grade (run r36).
+- Each SRAM's clock joins the net of its unit gate's tree whose arrival meets the mean of the gate's flops. The
+  nearest net had clocked two SRAMs 70 ps late and failed check-views (runs r36 and r37).
+- The views add each mode's constraints at 833 ps, and the own checks run at either grade (``GRADE=1200mhz``). The
+  floorplan check compares the needed core area with the frozen core's, and the netlist at 833 ps leaves 39 µm² of
+  it.
+- The timing models are renewed with their ``[[rebuilt]]`` entries, and runs/signoff.csv holds both
+  configurations' figures.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0.1 with the power of the sustained sort recovered in the clock tree, and the testbench
+held fixed. It is the design at commit efe8c94, signed off by run r33. The sort window's standard cells draw
+11.998 mW, against 17.598 mW in release 1.0.1, and the LEF is unchanged.
+
+Changes
+-------
+
+- Run r28 found where the power went. Synthesis shares each enable's registers out among ICGx1 gates of five to
+  eight flops (2,329 gates on 325 enables), the placer scatters each gate's flops, and the tree builder put a
+  BUFx12 behind almost every gate. Those buffers drew 6.65 of the sort window's 17.60 mW.
+- At the clock tree stage the gates of one enable, clock and test enable, compared at their source through buffers
+  and inverter pairs, are merged into one gate at the centre of its flops (335 left). The tree builder clusters the
+  flops behind it by place, with BUFx4 to BUFx12 sized by load. The tree on clk has 1,249 buffers where it had
+  2,563 (runs r29 and r30).
+- Each SRAM's clock hangs on the net of its unit gate's tree that passes nearest its pin, behind a buffer beside
+  it, so the SRAMs stay within the flops' spread of clock arrivals (run r31).
+- The routing ECO reads its extraction back into timing, so its repair and reports see the routed wires (design
+  review, row 31). With its own hold margin of 15 ps the layout tool read func FF hold at 14.4 ps after the ECO,
+  and sign-off 10.6 ps (run r32).
+- The power check holds the sort window to 14.96 mW, and sign-off has a goal on power_mw of 33.06 mW, which is the
+  SRAMs' 18.40 mW and the standard cells 15% below release 1.0.1's 17.25 mW by sign-off. ``make power-breakdown``
+  reports each window by unit, clock tree level and gate, and ``make stage-power`` runs the power check on a stage
+  before routing.
+- The timing models are renewed from the new layout, with their ``[[rebuilt]]`` entries.
+
+Trials that were measured and not kept are in run r29's record: every small gate as a leaf of the tree (clock slew
+up to 358 ps), compact gates as leaves (149 ps), and power recovery by sizing (0.1 mW for the setup margin). The
+review of the plan of fixes is in the design review, rows 32 to 36.
+
+Release 1.0.1
+=============
+
+Release 1.0.1 gives the hand-off views that a partition can read on their own: each mode's expanded constraints,
+shift-mode timing models, no hold arc at the reset ports, and every driver without parasitics listed. It is the
+design at commit 2967610, signed off by run r26. Its layout is that of release 1.0 (run r23, commit 4147640), and
+the clean build's final DEF equals run r25's byte for byte.
+
+Release 1.0
+===========
+
+Release 1.0 is the first release, the design at commit 5061d23, signed off by run r24. It contains the RTL, its
+reference model and the testbench, the constraints of func and shift, the flow from synthesis to the GDS and the
+hand-off views, the sign-off configuration, the run records and the documents.
