@@ -58,8 +58,8 @@ the others.
 1. Read STATUS in every partition and wait for core_ready.
 2. Write the descriptor (N, S, PART, CHUNK, the five bases, the scene minimum
    and SCALE).
-3. Zero table 1 and set each of the 16 level counters to the first free index
-   of the node pool.
+3. Zero table 1 where section Table zeroing asks for it, and set each of the
+   16 level counters to the first free index of the node pool.
 4. Encode. Set up each read engine for the encode stream, write START = 0 in
    every partition, wait until all show done, and fence memory.
 5. Sort. For k = 1 to 8, set up the read engines for pass k, write START = k,
@@ -89,12 +89,34 @@ Table zeroing
 -------------
 
 Each of the three tables must be zero before the pass that adds into it.
-The driver zeroes table 1 before the encode pass. From then on, during pass
-k (k = 0 to 7) partition p zeroes every sector c (0 to 15) of table
-(k+2) mod 3 with c mod P = p, so the P partitions together zero the whole
-table. Empty blocks take their share too. Pass 8 neither adds nor zeroes, so
-after a complete build table 1 still holds the counts added in pass 6, and
-the driver must zero it before every build.
+During pass k (k = 0 to 7) partition p zeroes every sector c (0 to 15) of
+table (k+2) mod 3 with c mod P = p, so the P partitions together zero the
+whole table. Empty blocks take their share too. Table 1, which the encode
+pass adds into, is left to the driver or to pass 8, by revision. The
+revision is the low byte of ID.
+
+.. list-table:: Table 1 between builds
+   :header-rows: 1
+   :widths: 16 12 30 42
+
+   * - ID
+     - Release
+     - Pass 8
+     - The driver zeroes table 1
+   * - 0x4B42_0001
+     - 1.4
+     - adds nothing and zeroes nothing, so table 1 keeps the counts added in pass 6
+     - before every build
+   * - 0x4B42_0002
+     - 1.4.1
+     - zeroes its share of table 1, so a complete build leaves table 1 zero
+     - before the first build after power-up, after an aborted build or a core reset, and before the first build at a new table_base
+
+A build is complete once pass 8 has finished in every partition and the
+fence after it has completed. The tree pass does not touch the tables. A
+build that stops before pass 8 may leave table 1 holding counts, and the driver
+must then zero it as after an aborted build. Where the partitions of a build
+read different revisions, the driver zeroes table 1 before every build.
 
 Counters and chunks
 -------------------

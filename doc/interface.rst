@@ -295,6 +295,12 @@ returns can meet on one address or resource is listed below.
    * - table being zeroed against the other two
      - zero stores of pass k to table (k+2) mod 3, adds of other partitions into (k+1) mod 3, reads of k mod 3
      - different tables within a pass. The zeroed table is next used in pass k+1, after the barrier.
+   * - table 1 in pass 8, revision 0x02
+     - zero stores of pass 8 from all partitions, reads of table 2
+     - distinct addresses, and pass 8 adds nothing. Table 1 is next used by the encode pass of the next build, after the barrier.
+   * - zero stores against key stores of the same pass
+     - a sort pass's zero stores and its key stores on one lane
+     - every zero store leaves the histogram before the pass's first key sector is taken, so on each lane the zero stores come first. Across lanes the order is free.
    * - zero stores of one partition against adds of another
      - a late zero store of pass k and an early add of pass k+1 to the same table
      - separated by the barrier and fence, which the driver places between the passes
@@ -349,7 +355,7 @@ Map
    * - 0x000
      - ID
      - RO
-     - 0x4B42_0001
+     - 0x4B42_0001 in revision 0x01 (release 1.4), 0x4B42_0002 in revision 0x02 (release 1.4.1)
      - identification
    * - 0x004
      - START
@@ -623,6 +629,76 @@ where G[q][c] is the number of keys of block q of the pass that reads the
 table with digit c. Only the first 512 bytes of a table are used. Words
 q ≥ P are 0. The drain of pass k adds into table (k+1) mod 3 at 32·c + 4·q.
 Zeroing of sector c is four STORE64 of 0 at 32·c + 8·m, m = 0 to 3.
+
+Pass k (0 to 7) zeroes table t = (k+2) mod 3. Pass 8 zeroes table t = 1 in
+revision 0x02 and sends no zero store in revision 0x01. A zeroing pass of partition p
+sends exactly the stores to table_base + 1024·t + 32·c + 8·m for every sector
+c (0 to 15) with c mod P = p and m = 0 to 3, each once.
+
+.. list-table:: Zeroed sectors and STORE64s per partition and zeroing pass
+   :header-rows: 1
+   :widths: 10 45 20 25
+
+   * - P
+     - Partitions p
+     - Sectors
+     - STORE64s
+   * - 1
+     - 0
+     - 16
+     - 64
+   * - 2
+     - 0, 1
+     - 8
+     - 32
+   * - 3
+     - 0
+     - 6
+     - 24
+   * - 3
+     - 1, 2
+     - 5
+     - 20
+   * - 4
+     - 0 to 3
+     - 4
+     - 16
+   * - 5
+     - 0
+     - 4
+     - 16
+   * - 5
+     - 1 to 4
+     - 3
+     - 12
+   * - 6
+     - 0 to 3
+     - 3
+     - 12
+   * - 6
+     - 4, 5
+     - 2
+     - 8
+   * - 7
+     - 0, 1
+     - 3
+     - 12
+   * - 7
+     - 2 to 6
+     - 2
+     - 8
+   * - 8
+     - 0 to 7
+     - 2
+     - 8
+
+In the encode pass the zero stores take lanes 2 and 3, and in a sort pass,
+pass 8 included, any lane with room (section Lane assignment). A sort pass
+takes no key sector until its last zero store has left the histogram, and
+pass 8 sends no ADD32. The zero stores of pass 8 therefore go out while the
+16 table sectors stream in. In revision 0x02 pass 8 sends the STORE64s of the
+table above in addition to its key stores, which are the same as in revision
+0x01.
 
 Primitive sector (tree input)
 -----------------------------

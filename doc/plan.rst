@@ -49,7 +49,7 @@ sectors.
      - 2 keys a cycle
    * - 1 to 8, sort
      - 16 table sectors, then ceil(L/4) key sectors
-     - L keys scattered, and in passes 1 to 7 the histogram of the next digit and the zeroing of a table
+     - L keys scattered, in passes 1 to 7 the histogram of the next digit, and the zeroing of a table (in pass 8 too from revision 0x02)
      - 4 keys a cycle
    * - 9, tree
      - L primitive sectors in Morton order
@@ -197,11 +197,19 @@ word at 4·q, so only its first 512 bytes are used. Pass k (encode is k = 0)
 reads table k mod 3 and adds into table (k+1) mod 3. During passes 0 to 7
 each partition also zeroes its share of table (k+2) mod 3, every sector c
 with c mod P = p, as four STORE64 of zero. Nobody reads or adds into that
-table until after the next barrier. Pass 8 neither adds nor zeroes. An empty
-block zeroes its share in every such pass and still takes the 16 table
-sectors of each sort pass, because the other partitions rely on both. The
-driver zeroes table 1 before the encode pass, which adds the digit-0 counts
-into it.
+table until after the next barrier. Pass 8 adds nothing. An empty block
+zeroes its share in every such pass and still takes the 16 table sectors of
+each sort pass, because the other partitions rely on both. The encode pass
+adds the digit-0 counts into table 1, which must then be zero.
+
+Pass 8 zeroes nothing in revision 0x01 (release 1.4), so after a complete
+build table 1 still holds the counts that pass 6 added, and the driver zeroes
+it before every build. In revision 0x02 (release 1.4.1) pass 8 zeroes its
+share of table (8+2) mod 3 = 1 as passes 0 to 7 zero theirs. Pass 8 reads
+table 2, and nothing reads or adds into table 1 from then until the encode
+pass of the next build, so a complete build leaves table 1 zero. The driver
+then zeroes it only where the integration notes ask for it (section Table
+zeroing), and reads the revision from ID.
 
 Tree
 ----
@@ -903,7 +911,12 @@ The tail of about 13 cycles a drained pass is the remainder of the measured
 total, and it agrees with the earlier run at 32 bins (six drained passes,
 83 cycles). Pass 8 has no drain. The zeroing stores of a pass go out while
 the table sectors stream in (see `Lane queues and rr_ready`_), so they add no
-cycles when P is 2 or more.
+cycles when P is 2 or more. A partition then zeroes at most 8 sectors. The
+histogram loads one store on each lane with room in a cycle, so with the lanes
+ready a sector leaves every cycle and the last store leaves the histogram within
+8 cycles, while the 16 table sectors take at least 16. With P = 1 the 16
+sectors take as long as the table read, and the keys can wait a few cycles.
+This holds for pass 8 of revision 0x02 as for passes 0 to 7.
 
 .. list-table:: Sort figures (bench run workload)
    :header-rows: 1
@@ -1491,6 +1504,17 @@ draw at most 0.060 mW.
 
 Every other input of the two units was already still. The sort figures are
 unchanged (6,116 and 11,235 cycles), and the key latency stays at 5 cycles.
+
+Release 1.4.1 makes the third change after the freeze, as the first metal-only
+revision of release 1.4 (section Metal-only revisions). After a complete build
+table 1 still held the counts that pass 6 added, so the driver had to zero it
+before every build. Pass 8 reads table 2, and nothing reads or adds into table 1
+from pass 8 until the encode pass of the next build, so pass 8 can zero its share
+of table 1 as passes 0 to 7 zero theirs (section Tables in memory). In
+u_histogram the ``zeroing`` register is now set at the start of every pass but
+the tree pass, where it was set at passes 0 to 7 only. The store addresses, the
+lanes and the hold on key sectors already follow the pass number and kind, so
+nothing else changes. The revision field of ID turns over from 0x01 to 0x02.
 
 Metal-only revisions
 ====================
