@@ -122,3 +122,7 @@ set route_seed 1
 # filler of its neighbours' threshold flavour, so all three are offered.
 set filler_cells {}
 foreach flavour {R L SL} { lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
+
+# metal-only revision
+# Changed nets are routed on the lowest signal layers, so that every mask from V3 and M4 up stays as it was.
+set eco_signal_layers M2-M3
