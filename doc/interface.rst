@@ -356,7 +356,7 @@ Map
      - ID
      - RO
      - 0x4B42_0001 in revision 0x01 (release 1.4), 0x4B42_0002 in revision 0x02 (release 1.4.1)
-     - identification
+     - [31:16] block code 0x4B42, [15:8] base-layer issue 0x00, [7:0] metal revision
    * - 0x004
      - START
      - WO
@@ -447,6 +447,10 @@ Map
      - RO
      - 0
      - root bounds, FP32, in the order min x, y, z, max x, y, z
+
+ID is a constant. Its metal revision field comes from tie cells that a change
+of metal and via alone can turn over, bit by bit, and its base-layer issue
+changes only with a new set of base layers.
 
 Registers 0x040 to 0x08C form the descriptor. They honour pstrb, and the
 unused bits of PART, CHUNK, SCALE and the _HI registers read 0. START,

@@ -747,6 +747,217 @@ floorplan check in CI holds the placed design to the utilization,
 keep-outs, pin sides, macro orientations, scan chains and routing layers
 stated here. Signals route on M2 to M7.
 
+Spare cells
+-----------
+
+A late fix to the function of a block like this one is small: a term missed in
+the next state of a control register, an enable one cycle early, a flag that
+needs a flop of its own, and a buffer where the fix lengthens a path. The base
+layers therefore carry groups of spare cells that a metal-only revision can wire
+in (section Metal-only revisions). Every register lies within a short wire of a
+group, and each group holds a few gates of each common kind, two buffer
+strengths and two scan flops.
+
+.. list-table:: Cells of one group (RVT)
+   :header-rows: 1
+   :widths: 34 30 12 24
+
+   * - Instance
+     - Master
+     - Count
+     - Inputs
+   * - spare_gNN_nand2_i
+     - NAND2x1
+     - 2
+     - tied low
+   * - spare_gNN_nor2_i
+     - NOR2x1
+     - 2
+     - tied low
+   * - spare_gNN_aoi21_0
+     - AOI21x1
+     - 1
+     - tied low
+   * - spare_gNN_oai21_0
+     - OAI21x1
+     - 1
+     - tied low
+   * - spare_gNN_inv_i
+     - INVx1
+     - 2
+     - tied low
+   * - spare_gNN_bufx2_0
+     - BUFx2
+     - 1
+     - tied low
+   * - spare_gNN_bufx4_0
+     - BUFx4
+     - 1
+     - tied low
+   * - spare_gNN_xor2_0
+     - XOR2x2
+     - 1
+     - tied low
+   * - spare_gNN_sdfh_i
+     - SDFHx1
+     - 2
+     - D tied low, SE on scan_en, SI in a chain
+   * - spare_gNN_icg
+     - ICGx1
+     - 1
+     - CLK on clk, SE on scan_en, ENA on the core reset
+   * - spare_gNN_tielo_0
+     - TIELOx1
+     - 1
+     -
+
+Groups are numbered from g00 in the order in which they are placed, and every
+spare cell is found by the name pattern ``spare_*``. The masters are ones that
+the flow may use, so the *xp* and *x1p* cells are left out. Every gate output is
+left open. A group takes 2.041 µm² in two rows of 3.83 and 3.89 µm.
+
+Reach and grid
+~~~~~~~~~~~~~~
+
+A fix through a spare gate adds a detour from the logic to the group and back.
+No register is more than 20 µm (Manhattan) from a group, so the detour is at
+most 40 µm of wire, 6.9 fF at the platform's 0.173 fF/µm. At SS that adds about
+44 ps to a NAND2x1 (6.4 ps/fF), and where the fix lies on a path with less slack
+the group's BUFx4 drives the wire.
+
+The groups of the grid stand on a staggered grid whose lines meet the core's
+edges, 12 columns 18.73 µm apart and 8 rows 18.51 µm apart, with a point on
+every other column of each row, offset by one column from row to row. Every place in the core then lies
+within 18.73 µm of a point, because the diamonds of that radius around the
+points cover the core. Of the 48 points, 14 fall on an SRAM, its 2 µm halo
+or a pin channel and are dropped, which leaves 34.
+
+Control logic
+~~~~~~~~~~~~~
+
+Most fixes after freeze land in control registers, so the groups are denser
+over those of the scatter engine, the histogram and the lanes. Every register of
+u_scatter, u_histogram or u_lanes of at most 8 bits counts as control (valid
+flags, counts, pointers, modes), found from its flops' instance names. Their
+flops are binned on squares of 20 µm, and each bin takes one group for every 8
+of its control flops, rounded, at the centre of those flops.
+
+.. list-table:: Groups of the layout (run rNN)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Placed by
+     - Groups
+     - Control flops
+     - Area (µm²)
+   * - grid
+     - 34
+     -
+     - 69.4
+   * - u_histogram
+     - 7
+     - 52
+     - 14.3
+   * - u_lanes
+     - 5
+     - 40
+     - 10.2
+   * - u_scatter
+     - 4
+     - 25
+     - 8.2
+   * - all groups and spare_reset
+     - 50
+     -
+     - 102.1
+
+Area
+~~~~
+
+The groups take 102.1 µm², 1.0% of the 10,399.6 µm² of standard cells in
+release 1.3's routed layout (make cell-kinds, run r46). The floorplan had
+expected 3,200 hold buffers (233.3 µm²), and release 1.3 placed 947. It now
+expects 1,600 (116.6 µm²) and keeps a spare budget of 120 µm² beside them, so the
+spares are paid for by hold cells that release 1.3 did not use, and the core
+needed at 53% still fits the frozen core (26,683.4 of 26,705.9 µm², run rNN). The
+spares stage stops if its groups take more than the budget.
+
+Placement
+~~~~~~~~~
+
+The spares stage runs after global placement and before the chains are
+stitched, so that stitching, repair and the clock tree see the spares as they
+will stay. Each group goes to the free place nearest its point, within 10 µm,
+where free means clear of the SRAMs and their halos, the channels, the taps and
+the spares and ties placed before it. Its cells are held there (FIRM), so that
+legalization moves the logic around them. The gates and ties of each group are
+do-not-touch, so no repair resizes or removes them. The flops and the clock gate
+must not be, because the tree builder and the chains' stitching reconnect their
+pins (ODB-0370), and the flow's do-not-use list, which bars every SDF* and ICG*
+cell from repair, keeps them from being resized or swapped to another flavour.
+The stage writes each group's name, point, place and masters beside its
+database (``place/spares.txt``).
+
+.. list-table:: Later stages and the spares
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - How the spares are kept
+   * - detailed placement, repair
+     - FIRM cells are not moved, and gates and ties are do-not-touch
+   * - clock tree
+     - the merge of clock gates by enable and the removal of buffers and
+       inverters without a load pass over ``spare_*``, and the chains are
+       stitched again with the spare flops inside them
+   * - routing, routing ECO, fill
+     - FIRM cells are not moved, and gates and ties are do-not-touch
+
+The routed layout is held to the stage's report by ``make check-spares``:
+every spare is still there with its master and place, every input is on its
+tie, reset or scan net, and every gate output is open.
+
+Scan
+~~~~
+
+Each group's flops are clocked from clk through the group's own clock gate.
+The gate's test enable is scan_en, so in shift the flops lie in the chains like
+any other flop, and the chains grow by 100 flops in all. Its functional enable
+is the core reset, taken from the second stage of the core reset synchronizer
+through one inverter beside it (``spare_reset``). In function the flops
+therefore load their tied data in a core reset and hold 0 after it, and their
+outputs reach only the next flop's scan input. An enable tied low would close
+the gate for good, but the timer propagates the tie's constant through the gate,
+so the flops would be unclocked in the functional mode, and check_setup would
+stop the flow on them and on every scan input behind them. Both stitching steps
+keep a spare flop off the end of a chain, as they keep a synchronizer's first
+stage, so that scan_out is always driven by a flop of the design.
+
+An ECO that uses a spare flop connects its D to the new logic and moves the
+gate's enable from spare_reset to the new enable ORed with spare_reset (the
+group's NOR2 and INV), since every clock gate of the design carries the reset.
+CLK, SE and SI keep their nets, so the flop stays in its chain and full scan is
+kept with the chains' order and length unchanged. The flop gives QN alone, as
+every flop of the design does.
+
+The cost in function is the clock pin of 50 gates on the core clock's tree,
+which switches in every cycle, the tree's buffers that reach them, and the
+leakage of the spares. make power-breakdown gives the spares as a line of their
+own.
+
+Revision ties
+~~~~~~~~~~~~~
+
+The revision field of ID (interface specification, section Map) comes from
+kb_revision, which holds a TIEHIx1 and a TIELOx1 for each bit k
+(``g_bit[k].u_high`` and ``g_bit[k].u_low``) and joins the bit to the one that
+``REVISION`` names. Synthesis keeps both ties, and the bit's net as a net of its
+own, so that the constant does not fold into the read logic. The spares stage
+sets each pair side by side in one row at the free sites nearest the bit's load
+and holds it there (FIRM and do-not-touch). A bit turns over when its net moves
+from one tie's output pin to the other's, 0.162 µm apart, which changes only the
+wire and via at the pins. No cell is added, removed or moved.
+
 Power grid
 ==========
 
