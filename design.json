@@ -12,6 +12,7 @@
     "rtl/kb_fp32_sub_align.sv",
     "rtl/kb_fp32_sub_add.sv",
     "rtl/kb_fp32_sub_round.sv",
+    "rtl/kb_revision.sv",
     "rtl/kb_apb_registers.sv",
     "rtl/kb_core_control.sv",
     "rtl/kb_registers.sv",

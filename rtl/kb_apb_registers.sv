@@ -89,7 +89,14 @@ module kb_apb_registers
   localparam logic [9:0] ADDR_ROOT_MAX_Y    = 10'h036;
   localparam logic [9:0] ADDR_ROOT_MAX_Z    = 10'h037;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B42_0001;
+  // metal revision, from tie cells
+  localparam logic [7:0] REVISION = 8'h01;
+
+  logic [7:0] revision;
+
+  kb_revision #(.VALUE(REVISION)) u_revision (
+    .revision (revision)
+  );
 
   // crossings from the core
   logic ack_sync;
@@ -228,7 +235,7 @@ module kb_apb_registers
   always_comb begin
     read_value = 32'b0;
     case (word)
-      ADDR_ID:          read_value = ID_VALUE;
+      ADDR_ID:          read_value = {16'h4B42, 8'h00, revision};
       ADDR_STATUS:      read_value = status_word;
       ADDR_IRQ_ENABLE:  read_value = {29'b0, irq_enable};
       ADDR_IRQ_STATUS:  read_value = {29'b0, irq_status};

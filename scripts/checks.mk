@@ -253,11 +253,11 @@ check-unit-power-fault:
 DEPTH := $(CHECKS)/depth
 DEPTH_BENCH := tb/kookaburra_tb.sv tb/kookaburra_depth_tb.sv
 
-# depth_files LIST,RTL: the RTL, the SRAM models, the clock gate cell's model, then the bench
+# depth_files LIST,RTL: the RTL, the SRAM models, the clock gate's and tie cells' models, then the bench
 define depth_files
 	@mkdir -p $(dir $(1))
 	printf '%s\n' $(2) $(sort $(wildcard rtl/models/*.sv)) > $(1)
-	printf -- '-v %s\n' $(filter %_SEQ_RVT_TT_220101.v,$(KIT_CELL_MODELS)) >> $(1)
+	printf -- '-v %s\n' $(filter %_SEQ_RVT_TT_220101.v %_SIMPLE_RVT_TT_201020.v,$(KIT_CELL_MODELS)) >> $(1)
 	printf '%s\n' $(DEPTH_BENCH) >> $(1)
 endef
 
@@ -288,11 +288,11 @@ ISOLATION := $(CHECKS)/isolation
 ISOLATION_BENCH := tb/kookaburra_tb.sv tests/isolation_monitor.sv
 ISOLATION_RUN := +test=backpressure
 
-# isolation_files LIST,RTL: the RTL, the SRAM models, the clock gate cell's model, then the bench and the monitor
+# isolation_files LIST,RTL: the RTL, the SRAM models, the clock gate's and tie cells' models, then the bench and the monitor
 define isolation_files
 	@mkdir -p $(dir $(1))
 	printf '%s\n' $(2) $(sort $(wildcard rtl/models/*.sv)) > $(1)
-	printf -- '-v %s\n' $(filter %_SEQ_RVT_TT_220101.v,$(KIT_CELL_MODELS)) >> $(1)
+	printf -- '-v %s\n' $(filter %_SEQ_RVT_TT_220101.v %_SIMPLE_RVT_TT_201020.v,$(KIT_CELL_MODELS)) >> $(1)
 	printf '%s\n' $(ISOLATION_BENCH) >> $(1)
 endef
 

@@ -7,7 +7,9 @@ cd "$root"
 
 build=${BENCH_BUILD:-build/tb/verilator}
 period_ns=0.909
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+# the clock gate's model, and the tie cells' of the revision field
+cells=(-v "$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" -v "$cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
 
 # runs and sources from the design, with the SRAM models
 if [ $# -gt 0 ]; then
@@ -25,7 +27,7 @@ verilator --binary --timing --timescale 1ns/1ps \
   --x-initial unique --x-assign unique \
   -Irtl --top-module kookaburra_tb -o bench --Mdir "$build/obj" -j 4 \
   -CFLAGS -O1 \
-  "${rtl[@]}" -v "$cells" tb/kookaburra_tb.sv > "$build/build.log" 2>&1 || {
+  "${rtl[@]}" "${cells[@]}" tb/kookaburra_tb.sv > "$build/build.log" 2>&1 || {
   grep -m 5 '%Error' "$build/build.log" || tail -5 "$build/build.log"
   echo "bench build failed, see $build/build.log"
   exit 1
