@@ -49,8 +49,11 @@ $(PLACE_DIR)/scan.odb: $(STAMPS)/scan
 $(PLACE_DIR)/global.odb: $(STAMPS)/global
 	$(call run_stage,global,global_place,$(PLACE_DIR)/scan,$(PLACE_DIR)/global)
 
+$(PLACE_DIR)/spares.odb: $(STAMPS)/spares
+	$(call run_stage,spares,spares,$(PLACE_DIR)/global,$(PLACE_DIR)/spares)
+
 $(PLACE_DIR)/stitch.odb: $(STAMPS)/stitch
-	$(call run_stage,stitch,scan_stitch,$(PLACE_DIR)/global,$(PLACE_DIR)/stitch)
+	$(call run_stage,stitch,scan_stitch,$(PLACE_DIR)/spares,$(PLACE_DIR)/stitch)
 
 $(PLACE_DIR)/kookaburra.odb: export REPAIR_HOOK := tools/hooks/place_repair.tcl
 $(PLACE_DIR)/kookaburra.odb: export REPORT_HOOK := tools/hooks/place_reports.tcl

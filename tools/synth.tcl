@@ -54,6 +54,17 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 read_rtl -top $top {*}$sources
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $sdc
 
+# revision ties
+# Both tie cells of each revision bit stay, the unread one too, and the bit's net is not merged into the read logic,
+# so that the metal revision can move the bit from one to the other.
+set revision_ties {}
+set revision_nets {}
+for {set k 0} {$k < 8} {incr k} {
+  lappend revision_ties u_registers.u_apb.u_revision.g_bit\[$k\].u_high u_registers.u_apb.u_revision.g_bit\[$k\].u_low
+  lappend revision_nets u_registers.u_apb.revision\[$k\]
+}
+set_dont_touch [concat $revision_ties $revision_nets]
+
 # High effort lost 335 ps on the first integrated RTL (run r03) and gained 144 ps on the finished one (run r14).
 synthesize -effort high -stages $out_dir/stages
 write_hints $out_dir/hints
