@@ -292,6 +292,19 @@ proc instance_distance {a b} {
   expr {(abs([$box_a xCenter] - [$box_b xCenter]) + abs([$box_a yCenter] - [$box_b yCenter])) / double($dbu)}
 }
 
+# A chain ends neither on a synchronizer's first stage nor on a spare flop. Returns the chain with its last flop
+# swapped for the nearest one before it that may end it.
+proc chain_end {chain clock} {
+  set end [expr {[llength $chain] - 1}]
+  while {$end > 0 && ([first_stage [lindex $chain $end] $clock] || [string match spare_* [[lindex $chain $end] getName]])} {
+    incr end -1
+  }
+  if {$end != [llength $chain] - 1} {
+    set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+  }
+  return $chain
+}
+
 proc report_synchronizers {pairs file} {
   set out [open $file w]
   foreach pair $pairs {

@@ -33,7 +33,7 @@ proc driven_source {net} {
 
 set gate_groups {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set key {}
   foreach pin {ENA CLK SE} { lappend key [driven_source [[$inst findITerm $pin] getNet]] }
   dict lappend gate_groups $key $inst
@@ -295,12 +295,7 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
   set chain [lindex $chains $k]
   set clock [expr {$k == 0 ? "pclk" : "clk"}]
 
-  # the last flop may not be a synchronizer's first stage, so one further back takes its place
-  set end [expr {[llength $chain] - 1}]
-  while {$end > 0 && [first_stage [lindex $chain $end] $clock]} { incr end -1 }
-  if {$end != [llength $chain] - 1} {
-    set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
-  }
+  set chain [chain_end $chain $clock]
 
   set previous [scan_input_net "scan_in\[$k\]"]
   foreach inst $chain {
@@ -331,7 +326,7 @@ set unloaded 0
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} continue
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [regexp {^(clkbuf|spare_)} [$inst getName]]} continue
     set net [[$inst getFirstOutput] getNet]
     if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
       odb::dbInst_destroy $inst

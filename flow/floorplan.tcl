@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 }
 set hold_master [[ord::get_db] findMaster $hold_buffer_master]
 set hold_area [expr {$hold_buffer_count * [$hold_master getWidth] * [$hold_master getHeight] / double($dbu * $dbu)}]
-set placed_area [expr {$cell_area * (1.0 + $scan_growth) + $hold_area + $macro_area}]
+set placed_area [expr {$cell_area * (1.0 + $scan_growth) + $hold_area + $spare_area_budget + $macro_area}]
 set core_area [expr {$placed_area / $target_utilization}]
 set core_width [expr {sqrt($core_area * $aspect_ratio)}]
 set sized_rows [expr {int(ceil($core_width / $aspect_ratio / $row_height / 8.0)) * 8}]
@@ -39,6 +39,7 @@ set rows $core_rows
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "scan_growth %.2f" $scan_growth]
 puts $report [format "hold_buffers %d area_um2 %.1f" $hold_buffer_count $hold_area]
+puts $report [format "spare_area_um2 %.1f" $spare_area_budget]
 puts $report [format "macro_area_um2 %.1f macros %d" $macro_area [llength $macros]]
 puts $report [format "placed_area_um2 %.1f target_utilization %.2f core_area_um2 %.1f" $placed_area $target_utilization $core_area]
 puts $report [format "sized core %d sites x %d rows, frozen core %d sites x %d rows" $sized_sites $sized_rows $sites $rows]

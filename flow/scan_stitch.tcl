@@ -70,12 +70,7 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
     continue
   }
 
-  # the last flop may not be a synchronizer's first stage, so one further back takes its place
-  set end [expr {[llength $chain] - 1}]
-  while {$end > 0 && [first_stage [lindex $chain $end] $clock]} { incr end -1 }
-  if {$end != [llength $chain] - 1} {
-    set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
-  }
+  set chain [chain_end $chain $clock]
 
   set previous [port_net "scan_in\[$k\]"]
   foreach inst $chain {

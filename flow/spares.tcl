@@ -1,0 +1,326 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_db $::env(STAGE_IN).odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set site [expr {round($site_width * $dbu)}]
+set row_step [expr {round($row_height * $dbu)}]
+
+proc um {value} {
+  global dbu
+  expr {round($value * $dbu)}
+}
+
+# places already taken
+# Macros with their halo, fixed cells such as taps, and the channels' soft blockages, which the SRAM inputs' hold
+# buffers are to find free.
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    set halo [um $macro_halo]
+    lappend taken [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  } elseif {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlaps {x0 y0 x1 y1 boxes} {
+  foreach box $boxes {
+    lassign $box a b c d
+    if {$x0 < $c && $a < $x1 && $y0 < $d && $b < $y1} { return 1 }
+  }
+  return 0
+}
+
+# row pieces by their lower edge
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+
+proc row_piece {x y width} {
+  global rows
+  if {![dict exists $rows $y]} { return "" }
+  foreach piece [dict get $rows $y] {
+    lassign $piece low high orient
+    if {$x >= $low && $x + $width <= $high} { return $orient }
+  }
+  return ""
+}
+
+# free place nearest a point for cells in stacked rows
+# widths holds the width of each row's run of cells, from the lowest row up. Returns x, y and each row's orientation,
+# or nothing if no place lies within reach of the point.
+proc free_place {target_x target_y widths reach} {
+  global rows taken site row_step
+  set height [expr {[llength $widths] * $row_step}]
+  set width [tcl::mathfunc::max {*}$widths]
+  set near {}
+  foreach box $taken {
+    lassign $box a b c d
+    if {$c > $target_x - $reach - $width && $a < $target_x + $reach + $width &&
+        $d > $target_y - $reach - $height && $b < $target_y + $reach + $height} { lappend near $box }
+  }
+  set ys [lsort -integer [dict keys $rows]]
+  set candidates {}
+  foreach y $ys {
+    if {abs($y - $target_y) <= $reach} { lappend candidates [list [expr {abs($y - $target_y)}] $y] }
+  }
+  set best ""
+  set best_cost 0
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate dy y
+    if {$best ne "" && $dy >= $best_cost} break
+    set low_x [lindex [lindex [dict get $rows $y] 0] 0]
+    set start [expr {$low_x + (($target_x - $low_x) / $site) * $site}]
+    for {set step 0} {$step * $site <= $reach} {incr step} {
+      if {$best ne "" && $dy + $step * $site >= $best_cost} break
+      foreach x [lsort -unique [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]]] {
+        set orients {}
+        set row_y $y
+        foreach row_width $widths {
+          set orient [row_piece $x $row_y $row_width]
+          if {$orient eq ""} break
+          lappend orients $orient
+          incr row_y $row_step
+        }
+        if {[llength $orients] != [llength $widths]} continue
+        if {[overlaps $x $y [expr {$x + $width}] [expr {$y + $height}] $near]} continue
+        set best [list $x $y $orients]
+        set best_cost [expr {$dy + abs($x - $target_x)}]
+        break
+      }
+      if {$best ne "" && [lindex $best 1] == $y} break
+    }
+  }
+  return $best
+}
+
+# lay a list of instances out in stacked rows from a free place, and hold them there
+proc put_rows {place row_lists} {
+  global taken row_step
+  lassign $place x y orients
+  set top $y
+  foreach insts $row_lists orient $orients {
+    set cursor $x
+    foreach inst $insts {
+      $inst setOrient $orient
+      $inst setLocation $cursor $top
+      $inst setPlacementStatus FIRM
+      incr cursor [[$inst getMaster] getWidth]
+    }
+    lappend taken [list $x $top $cursor [expr {$top + $row_step}]]
+    incr top $row_step
+  }
+}
+
+proc master {name} {
+  set found [[ord::get_db] findMaster $name]
+  if {$found eq "NULL"} { error "no master $name" }
+  return $found
+}
+
+# revision ties
+# Each bit's two ties stand side by side in one row, at the free sites nearest the bit's loads, so that moving the
+# bit from one tie to the other is a change of a short wire and its vias.
+set revision_report {}
+for {set k 0} {$k < 8} {incr k} {
+  set high [$block findInst "u_registers.u_apb.u_revision.g_bit\[$k\].u_high"]
+  set low [$block findInst "u_registers.u_apb.u_revision.g_bit\[$k\].u_low"]
+  if {$high eq "NULL" || $low eq "NULL"} { error "revision bit $k lacks a tie cell" }
+  set x 0.0
+  set y 0.0
+  set loads 0
+  foreach tie [list $high $low] {
+    set net [[$tie getFirstOutput] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $tie} continue
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr loads
+    }
+  }
+  if {$loads == 0} { error "revision bit $k drives nothing" }
+  set width [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
+  set place [free_place [expr {round($x / $loads)}] [expr {round($y / $loads)}] [list $width] [um 10]]
+  if {$place eq ""} { error "no free sites within 10 um of revision bit $k's loads" }
+  put_rows $place [list [list $high $low]]
+  foreach tie [list $high $low] { $tie setDoNotTouch 1 }
+  lappend revision_report [format "revision bit %d at %.3f %.3f, loads %d" $k \
+    [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}] $loads]
+}
+
+# grid points
+# A staggered grid whose lines meet the core's edges: no place in the core is further than spare_reach from a point
+# (Manhattan). Points that fall on a macro, its halo or a channel are left out.
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_width [expr {[$core xMax] - $core_x0}]
+set core_height [expr {[$core yMax] - $core_y0}]
+set columns [expr {int(ceil($core_width / double([um $spare_reach])))}]
+set lines [expr {int(ceil($core_height / double([um $spare_reach])))}]
+set targets {}
+for {set j 0} {$j <= $lines} {incr j} {
+  for {set i [expr {$j % 2}]} {$i <= $columns} {incr i 2} {
+    set x [expr {$core_x0 + round($i * $core_width / double($columns))}]
+    set y [expr {$core_y0 + round($j * $core_height / double($lines))}]
+    if {[overlaps $x $y [expr {$x + 1}] [expr {$y + 1}] $taken]} continue
+    lappend targets [list grid $x $y]
+  }
+}
+
+# control registers of the units
+# A register of at most spare_control_bits bits (valid flags, counts, pointers, modes) counts as control. Their flops
+# are binned on squares of spare_reach, and each bin takes one further group for every spare_control_flops of them,
+# rounded, at the flops' centre.
+set bins {}
+set registers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  set unit [lindex [split $name .] 0]
+  if {$unit ni $spare_units} continue
+  regsub {\$.*$} $name "" register
+  regsub {\[[0-9]+\]$} $register "" register
+  dict lappend registers $register $inst
+}
+dict for {register flops} $registers {
+  if {[llength $flops] > $spare_control_bits} continue
+  set unit [lindex [split $register .] 0]
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set key [list $unit [expr {($x - $core_x0) / [um $spare_reach]}] [expr {($y - $core_y0) / [um $spare_reach]}]]
+    dict lappend bins $key [list $x $y]
+  }
+}
+set control_report {}
+dict for {key points} [lsort -stride 2 -index 0 [lsort -stride 2 $bins]] {
+  set count [llength $points]
+  set groups [expr {($count + $spare_control_flops / 2) / $spare_control_flops}]
+  set x [expr {round([tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 0 }]] / double($count))}]
+  set y [expr {round([tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 1 }]] / double($count))}]
+  lappend control_report [format "control %s bin %d %d: %d flops at %.1f %.1f, %d groups" [lindex $key 0] \
+    [lindex $key 1] [lindex $key 2] $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $groups]
+  for {set g 0} {$g < $groups} {incr g} { lappend targets [list [lindex $key 0] $x $y] }
+}
+
+# core reset for the groups' clock gates
+# A gate whose enable is tied low leaves its flops unclocked in the functional mode, and check_setup then fails on
+# them and on every scan input after them. The enable takes the core reset instead, inverted from its synchronizer's
+# second stage by one cell beside it, so that the flops are timed in both modes, load their tied data in a core reset
+# and hold it after. In test mode the gates are open by scan_en.
+set reset_stage ""
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset.sync* [$inst getName]]} { set reset_stage $inst }
+}
+if {$reset_stage eq ""} { error "no second stage of the core reset synchronizer" }
+set reset_inverter [odb::dbInst_create $block [master $spare_reset_master] spare_reset]
+lassign [$reset_stage getLocation] x y
+set place [free_place $x $y [list [[$reset_inverter getMaster] getWidth]] [um 10]]
+if {$place eq ""} { error "no free sites within 10 um of [$reset_stage getName]" }
+put_rows $place [list [list $reset_inverter]]
+[$reset_inverter findITerm A] connect [[$reset_stage findITerm QN] getNet]
+set reset_net [odb::dbNet_create $block spare_reset]
+[$reset_inverter findITerm Y] connect $reset_net
+
+# groups
+# Each group holds the gates of spare_gates with their inputs on one tie, and spare_flops scan flops, data tied too,
+# behind a clock gate of their own whose test enable is scan_en, so that they shift in their chains. Outputs stay
+# open. Flops and clock gate are left free of do-not-touch, which would stop the clock tree builder and the chains'
+# stitching (ODB-0370).
+proc spare_inst {group kind index master_name} {
+  global block
+  set name [format "spare_g%02d_%s" $group $kind]
+  if {$index ne ""} { append name _$index }
+  odb::dbInst_create $block [master $master_name] $name
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set report [open $::env(STAGE_OUT).txt w]
+set group 0
+set spare_area 0
+foreach target $targets {
+  lassign $target source target_x target_y
+  set gates {}
+  dict for {kind entry} $spare_gates {
+    lassign $entry master_name count
+    for {set i 0} {$i < $count} {incr i} { lappend gates [spare_inst $group $kind $i $master_name] }
+  }
+  set flops {}
+  for {set i 0} {$i < $spare_flops} {incr i} { lappend flops [spare_inst $group sdfh $i $spare_flop_master] }
+  set clock_gate [spare_inst $group icg "" $spare_clock_gate]
+  set input_tie [spare_inst $group tielo 0 $spare_tie_low]
+
+  set lower [concat $flops [list $clock_gate]]
+  set upper [concat [list $input_tie] $gates]
+  set widths {}
+  foreach insts [list $lower $upper] {
+    lappend widths [tcl::mathop::+ {*}[lmap inst $insts { [$inst getMaster] getWidth }]]
+  }
+  set place [free_place $target_x $target_y $widths [um [expr {$spare_reach / 2.0}]]]
+  if {$place eq ""} {
+    foreach inst [concat $lower $upper] { odb::dbInst_destroy $inst }
+    puts $report [format "skipped %s point %.1f %.1f: no free place within %.1f um" $source \
+      [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] [expr {$spare_reach / 2.0}]]
+    continue
+  }
+  put_rows $place [list $lower $upper]
+
+  set prefix [format "spare_g%02d" $group]
+  set input_net [odb::dbNet_create $block ${prefix}_tie]
+  set gated_net [odb::dbNet_create $block ${prefix}_clock]
+  [$input_tie findITerm L] connect $input_net
+  foreach gate $gates {
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $input_net }
+    }
+    $gate setDoNotTouch 1
+  }
+  $input_tie setDoNotTouch 1
+  [$clock_gate findITerm CLK] connect $clock_net
+  [$clock_gate findITerm ENA] connect $reset_net
+  [$clock_gate findITerm SE] connect $scan_enable
+  [$clock_gate findITerm GCLK] connect $gated_net
+  foreach flop $flops {
+    [$flop findITerm D] connect $input_net
+    [$flop findITerm CLK] connect $gated_net
+    [$flop findITerm SE] connect $scan_enable
+  }
+
+  set area 0
+  set masters {}
+  foreach inst [concat $lower $upper] {
+    set cell [$inst getMaster]
+    set area [expr {$area + [$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
+    dict incr masters [$cell getName]
+  }
+  set spare_area [expr {$spare_area + $area}]
+  puts $report [format "%s %s at %.3f %.3f for %.1f %.1f, %.3f um2: %s" $prefix $source \
+    [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}] \
+    [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] $area \
+    [join [lmap {name count} $masters { list $count $name }] ", "]]
+  incr group
+}
+foreach line $control_report { puts $report $line }
+foreach line $revision_report { puts $report $line }
+puts $report [format "groups %d area %.1f um2 budget %.1f um2" $group $spare_area $spare_area_budget]
+close $report
+if {$spare_area > $spare_area_budget} {
+  error [format "spare cells take %.1f um2, over the floorplan's budget of %.1f um2" $spare_area $spare_area_budget]
+}
+
+global_connect
+save_stage
