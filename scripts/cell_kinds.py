@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Cells and area of a routed layout by kind: logic, flops, clock tree, hold repair, other repair, taps and fill.
+"""Cells and area of a routed layout by kind: logic, flops, clock tree, hold repair, other repair, spares, taps and
+fill.
 
 usage: cell_kinds.py --def LAYOUT.def --lef CELLS.lef ... [--lef MACRO.lef ...]
 
 Synthesis names its cells _N_ or by the RTL's hierarchy (u_...), and the layout tool names what it adds by the step
 that added it: clkbuf and sram_clock for the clock tree, hold and west_hold for hold repair, and other prefixes for
-its other repairs (port buffers, rebuffering, remapped logic). Clock gates count with the clock tree, and the SRAMs
-apart.
+its other repairs (port buffers, rebuffering, remapped logic). The spares stage names its cells spare_*, flops and
+clock gates among them. Other clock gates count with the clock tree, and the SRAMs apart.
 """
 
 import argparse
@@ -14,10 +15,12 @@ import collections
 import re
 import sys
 
-KINDS = ("logic", "flops", "clock tree", "hold repair", "other repair", "taps and fill", "SRAMs")
+KINDS = ("logic", "flops", "clock tree", "hold repair", "other repair", "spares", "taps and fill", "SRAMs")
 
 
 def kind_of(name, master):
+    if name.startswith("spare_"):
+        return "spares"
     if master.startswith("fakeram"):
         return "SRAMs"
     if master.startswith(("TAPCELL", "FILLER", "DECAP")):

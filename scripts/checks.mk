@@ -14,33 +14,33 @@ CHECK_SUFFIX := $(if $(GRADE),_$(GRADE))
 CHECK_PERIOD := $(if $(GRADE),$(GRADE_PERIOD),$(MAIN_PERIOD))
 export CORE_PERIOD := $(CHECK_PERIOD)
 CHECK_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CHECK_PERIOD) / 1000 }')
-CHECKS := build/checks$(CHECK_SUFFIX)
+CHECKS := $(BUILD)/checks$(CHECK_SUFFIX)
 CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # designs under check
 # The latest stage that exists is taken, so the checks follow the flow as it advances. The routed netlist is the
 # logical one of the hand-off views (make views), without fillers and taps.
-CHECK_NETLIST ?= $(firstword $(wildcard build/views/kookaburra.v) build/synth/kookaburra.v)
-CHECK_LAYOUT ?= $(firstword $(wildcard build/final/kookaburra.def build/place/kookaburra.def) $(CHECK_NETLIST))
-SCAN_DEF ?= $(firstword $(wildcard build/final/kookaburra.def) build/place/kookaburra.def)
-SCAN_REPORT ?= build/cts/kookaburra.stitch.txt
+CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/views/kookaburra.v) $(BUILD)/synth/kookaburra.v)
+CHECK_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/kookaburra.def $(BUILD)/place/kookaburra.def) $(CHECK_NETLIST))
+SCAN_DEF ?= $(firstword $(wildcard $(BUILD)/final/kookaburra.def) $(BUILD)/place/kookaburra.def)
+SCAN_REPORT ?= $(BUILD)/cts/kookaburra.stitch.txt
 POWER_NETLIST ?= $(CHECK_NETLIST)
-POWER_SPEF ?= $(wildcard build/final/kookaburra.spef)
-TIMING_DESIGN ?= $(firstword $(wildcard build/final/kookaburra.def build/route/eco.def build/cts/kookaburra.def) build/place/kookaburra.def)
+POWER_SPEF ?= $(wildcard $(BUILD)/final/kookaburra.spef)
+TIMING_DESIGN ?= $(firstword $(wildcard $(BUILD)/final/kookaburra.def $(BUILD)/route/eco.def $(BUILD)/cts/kookaburra.def) $(BUILD)/place/kookaburra.def)
 TIMING_SPEF ?= $(POWER_SPEF)
 
 .PHONY: checks checks-faults check-clock-gates check-vt check-reset-x check-scan check-power check-clock-tree \
   check-latency latency-report check-views check-scan-enable check-depth-limit check-clock-gates-fault check-vt-fault \
   check-reset-x-fault check-scan-fault check-power-fault check-clock-tree-fault check-latency-fault check-views-fault \
   check-scan-enable-fault check-depth-limit-fault check-isolation check-isolation-fault check-chains check-chains-fault \
-  check-unit-power check-unit-power-fault
+  check-unit-power check-unit-power-fault check-spares check-spares-fault
 
 checks: check-clock-gates check-vt check-reset-x check-scan check-chains check-power check-clock-tree check-latency \
-  check-views check-scan-enable check-depth-limit check-isolation check-unit-power
+  check-views check-scan-enable check-depth-limit check-isolation check-unit-power check-spares
 
 checks-faults: check-clock-gates-fault check-vt-fault check-reset-x-fault check-scan-fault check-chains-fault check-power-fault \
   check-clock-tree-fault check-latency-fault check-views-fault check-scan-enable-fault check-depth-limit-fault \
-  check-isolation-fault check-unit-power-fault
+  check-isolation-fault check-unit-power-fault check-spares-fault
 
 # cell models
 # The kit gives Verilog models for RVT alone. The LVT and SLVT twins behave the same, so renamed copies serve.
@@ -155,7 +155,7 @@ check-chains: $(SCAN_DEF) $(SCAN_REPORT)
 
 # The chains as placement stitched them, which the clock tree stage replaces, must fail against its report.
 check-chains-fault: $(SCAN_REPORT)
-	if $(MAKE) --no-print-directory check-chains SCAN_DEF=build/place/kookaburra.def CHECKS=$(CHECKS)/chains_fault \
+	if $(MAKE) --no-print-directory check-chains SCAN_DEF=$(BUILD)/place/kookaburra.def CHECKS=$(CHECKS)/chains_fault \
 	  > $(CHECKS)/chains_fault.log 2>&1; then \
 	  echo "the chain check passed the chains of placement against the clock tree stage's report"; exit 1; fi
 	grep -E '^[<>] ' $(CHECKS)/chains_fault.log | head -4
@@ -366,7 +366,7 @@ latency-report: $(TIMING_DESIGN)
 check-latency: latency-report
 
 # The placed layout before the clock tree has no tree to measure.
-CLOCK_TREE_FAULT_DEF ?= build/place/kookaburra.def
+CLOCK_TREE_FAULT_DEF ?= $(BUILD)/place/kookaburra.def
 check-clock-tree-fault: $(CLOCK_TREE_FAULT_DEF)
 	@mkdir -p $(CHECKS)/timing_fault
 	if CHECK_DEF=$< timeout 900 $(LAYOUT) scripts/clock_tree_report.tcl > $(CHECKS)/timing_fault/clock_tree.log 2>&1; then \
@@ -407,39 +407,39 @@ check-scan-enable-fault: $(TIMING_DESIGN)
 VIEWS_MODES := func shift
 VIEWS_TIMING_CORNERS := ss ff
 VIEWS_TIMING := $(CHECKS)/views_timing
-VIEWS_FINAL_TIMING := build/views/final_timing$(CHECK_SUFFIX).txt
-VIEWS_CHECKED := build/views/kookaburra.lef $(foreach corner,ss tt ff,build/views/kookaburra_$(corner).lib \
-  build/views/kookaburra_shift_$(corner).lib) $(foreach mode,$(VIEWS_MODES),build/views/kookaburra_$(mode)$(CHECK_SUFFIX).sdc)
+VIEWS_FINAL_TIMING := $(BUILD)/views/final_timing$(CHECK_SUFFIX).txt
+VIEWS_CHECKED := $(BUILD)/views/kookaburra.lef $(foreach corner,ss tt ff,$(BUILD)/views/kookaburra_$(corner).lib \
+  $(BUILD)/views/kookaburra_shift_$(corner).lib) $(foreach mode,$(VIEWS_MODES),$(BUILD)/views/kookaburra_$(mode)$(CHECK_SUFFIX).sdc)
 VIEWS_TIMING_LOGS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),$(VIEWS_TIMING)/$(mode)_$(corner).log))
-views_models := $(foreach corner,ss tt ff,--lib $(corner)=build/views/kookaburra_$(corner).lib \
-  --lib shift:$(corner)=build/views/kookaburra_shift_$(corner).lib)
+views_models := $(foreach corner,ss tt ff,--lib $(corner)=$(BUILD)/views/kookaburra_$(corner).lib \
+  --lib shift:$(corner)=$(BUILD)/views/kookaburra_shift_$(corner).lib)
 views_timing_logs := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),\
   --timing $(mode):$(corner)=$(VIEWS_TIMING)/$(mode)_$(corner).log))
-check_views = python3 scripts/check_views.py --def build/final/kookaburra.def --settings flow/settings.tcl \
+check_views = python3 scripts/check_views.py --def $(BUILD)/final/kookaburra.def --settings flow/settings.tcl \
   --config signoff/kookaburra$(CHECK_SUFFIX).toml --kit $(PLATFORM_DIR) --final-timing $(VIEWS_FINAL_TIMING) \
   $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=constraints/kookaburra_$(mode).sdc)
 # drivers that each corner session of the views left without parasitics
-VIEWS_ANNOTATION := $(foreach corner,ss tt ff,build/views/unannotated_$(corner).txt)
-views_handoff = $(foreach mode,$(VIEWS_MODES),--handoff $(mode)=build/views/kookaburra_$(mode)$(CHECK_SUFFIX).sdc)
+VIEWS_ANNOTATION := $(foreach corner,ss tt ff,$(BUILD)/views/unannotated_$(corner).txt)
+views_handoff = $(foreach mode,$(VIEWS_MODES),--handoff $(mode)=$(BUILD)/views/kookaburra_$(mode)$(CHECK_SUFFIX).sdc)
 
 # views_timing SDC,CORNER,LOG: one mode's hand-off constraints at one corner, in a session of its own
 define views_timing
 	@mkdir -p $(dir $(3))
-	VIEWS_STEP=timing VIEWS_DIR=build/views VIEWS_CORNER=$(2) VIEWS_SDC=$(1) timeout 900 $(LAYOUT) flow/views.tcl > $(3) 2>&1 \
+	VIEWS_STEP=timing VIEWS_DIR=$(BUILD)/views VIEWS_CORNER=$(2) VIEWS_SDC=$(1) timeout 900 $(LAYOUT) flow/views.tcl > $(3) 2>&1 \
 	  || { tail -5 $(3); exit 1; }
 	$(call unmatched_constraints,$(3))
 endef
 
 define views_timing_rule
-$(VIEWS_TIMING)/$(1)_$(2).log: build/views/kookaburra_$(1)$(CHECK_SUFFIX).sdc build/views/kookaburra.v build/views/kookaburra_$(2).spef \
+$(VIEWS_TIMING)/$(1)_$(2).log: $(BUILD)/views/kookaburra_$(1)$(CHECK_SUFFIX).sdc $(BUILD)/views/kookaburra.v $(BUILD)/views/kookaburra_$(2).spef \
   flow/views.tcl
 	$$(call views_timing,$$<,$(2),$$@)
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),$(eval $(call views_timing_rule,$(mode),$(corner)))))
 
-check-views: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) $(VIEWS_ANNOTATION) build/final/kookaburra.def $(VIEWS_FINAL_TIMING)
+check-views: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) $(VIEWS_ANNOTATION) $(BUILD)/final/kookaburra.def $(VIEWS_FINAL_TIMING)
 	@mkdir -p $(CHECKS)
-	$(check_views) --lef build/views/kookaburra.lef $(views_models) $(views_handoff) $(views_timing_logs) > $(CHECKS)/views.txt; \
+	$(check_views) --lef $(BUILD)/views/kookaburra.lef $(views_models) $(views_handoff) $(views_timing_logs) > $(CHECKS)/views.txt; \
 	  code=$$?; cat $(CHECKS)/views.txt; exit $$code
 	python3 scripts/check_annotation.py $(VIEWS_ANNOTATION) > $(CHECKS)/annotation.txt; \
 	  code=$$?; cat $(CHECKS)/annotation.txt; exit $$code
@@ -451,63 +451,86 @@ check-views: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) $(VIEWS_ANNOTATION) build/fin
 # grade's own period less 9 ps.
 VIEWS_FAULT := $(CHECKS)/views_fault
 views_fault_check = $(check_views) $(views_models) $(views_handoff) $(views_timing_logs)
-check-views-fault: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) build/views/kookaburra_tt.spef build/final/kookaburra.def \
+check-views-fault: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) $(BUILD)/views/kookaburra_tt.spef $(BUILD)/final/kookaburra.def \
   $(VIEWS_FINAL_TIMING)
 	@mkdir -p $(VIEWS_FAULT)
-	sed '/^  PIN rr_valid$$/,/^  END rr_valid$$/s/RECT  0 \([0-9.]*\) 0.084 /RECT  1 \1 1.084 /' build/views/kookaburra.lef \
+	sed '/^  PIN rr_valid$$/,/^  END rr_valid$$/s/RECT  0 \([0-9.]*\) 0.084 /RECT  1 \1 1.084 /' $(BUILD)/views/kookaburra.lef \
 	  > $(VIEWS_FAULT)/moved_pin.lef
-	test $$(diff build/views/kookaburra.lef $(VIEWS_FAULT)/moved_pin.lef | grep -c '^>') -eq 1
+	test $$(diff $(BUILD)/views/kookaburra.lef $(VIEWS_FAULT)/moved_pin.lef | grep -c '^>') -eq 1
 	if $(views_fault_check) --lef $(VIEWS_FAULT)/moved_pin.lef > $(VIEWS_FAULT)/moved_pin.log; then \
 	  echo "the views check passed a pin off its edge"; exit 1; fi
 	grep -E '^  rr_valid at .* off the west edge in the LEF' $(VIEWS_FAULT)/moved_pin.log
 	awk '/^    pin\("st2_ready"\) \{$$/ { skip = 1 } !skip { print } skip && /^    \}$$/ { skip = 0 }' \
-	  build/views/kookaburra_ss.lib > $(VIEWS_FAULT)/no_port_ss.lib
+	  $(BUILD)/views/kookaburra_ss.lib > $(VIEWS_FAULT)/no_port_ss.lib
 	! grep -q 'pin("st2_ready")' $(VIEWS_FAULT)/no_port_ss.lib
-	if $(views_fault_check) --lef build/views/kookaburra.lef --lib ss=$(VIEWS_FAULT)/no_port_ss.lib \
+	if $(views_fault_check) --lef $(BUILD)/views/kookaburra.lef --lib ss=$(VIEWS_FAULT)/no_port_ss.lib \
 	  > $(VIEWS_FAULT)/no_port.log; then echo "the views check passed a model without a port"; exit 1; fi
 	grep -E '^FAIL func ss: [0-9]+ of [0-9]+ ports in the model, missing st2_ready' $(VIEWS_FAULT)/no_port.log
 	awk '/^    pin\("rst_n"\) \{$$/ { port = 1 } port && /^      timing\(\) \{$$/ { size = 0; grab = 1 } \
 	  grab { arc[++size] = $$0 } { print } \
 	  grab && /^      \}$$/ { grab = 0; if (port) { for (i = 1; i <= size; i++) { line = arc[i]; sub(/setup_rising/, "hold_rising", line); print line } } port = 0 }' \
-	  build/views/kookaburra_ss.lib > $(VIEWS_FAULT)/reset_hold_ss.lib
-	test $$(grep -c 'timing_type : hold_rising' $(VIEWS_FAULT)/reset_hold_ss.lib) -eq $$(( $$(grep -c 'timing_type : hold_rising' build/views/kookaburra_ss.lib) + 1 ))
-	if $(views_fault_check) --lef build/views/kookaburra.lef --lib ss=$(VIEWS_FAULT)/reset_hold_ss.lib \
+	  $(BUILD)/views/kookaburra_ss.lib > $(VIEWS_FAULT)/reset_hold_ss.lib
+	test $$(grep -c 'timing_type : hold_rising' $(VIEWS_FAULT)/reset_hold_ss.lib) -eq $$(( $$(grep -c 'timing_type : hold_rising' $(BUILD)/views/kookaburra_ss.lib) + 1 ))
+	if $(views_fault_check) --lef $(BUILD)/views/kookaburra.lef --lib ss=$(VIEWS_FAULT)/reset_hold_ss.lib \
 	  > $(VIEWS_FAULT)/reset_hold.log; then echo "the views check passed a model with a hold arc on rst_n"; exit 1; fi
 	grep -E '^FAIL func ss: rst_n setup .* 1 hold arcs' $(VIEWS_FAULT)/reset_hold.log
 	awk '/^    pin\("scan_out\[3\]"\) \{$$/ { port = 1 } port && /^      timing\(\) \{$$/ { skip = 1 } !skip { print } \
-	  skip && /^      \}$$/ { skip = 0 } /^    \}$$/ { port = 0 }' build/views/kookaburra_shift_ss.lib > $(VIEWS_FAULT)/no_scan_out_ss.lib
-	test $$(diff build/views/kookaburra_shift_ss.lib $(VIEWS_FAULT)/no_scan_out_ss.lib | grep -c 'related_pin : "clk"') -ge 1
-	if $(views_fault_check) --lef build/views/kookaburra.lef --lib shift:ss=$(VIEWS_FAULT)/no_scan_out_ss.lib \
+	  skip && /^      \}$$/ { skip = 0 } /^    \}$$/ { port = 0 }' $(BUILD)/views/kookaburra_shift_ss.lib > $(VIEWS_FAULT)/no_scan_out_ss.lib
+	test $$(diff $(BUILD)/views/kookaburra_shift_ss.lib $(VIEWS_FAULT)/no_scan_out_ss.lib | grep -c 'related_pin : "clk"') -ge 1
+	if $(views_fault_check) --lef $(BUILD)/views/kookaburra.lef --lib shift:ss=$(VIEWS_FAULT)/no_scan_out_ss.lib \
 	  > $(VIEWS_FAULT)/no_scan_out.log; then echo "the views check passed a shift model without a scan_out arc"; exit 1; fi
 	grep -E '^FAIL shift ss: scan_in and scan_out .* faults at scan_out\[3\]' $(VIEWS_FAULT)/no_scan_out.log
 	sed 's/^create_clock -name clk -period $(CHECK_PERIOD).0000 /create_clock -name clk -period $(shell echo $$(($(CHECK_PERIOD) - 9))).0000 /' \
-	  build/views/kookaburra_func$(CHECK_SUFFIX).sdc > $(VIEWS_FAULT)/fast_func.sdc
-	test $$(diff build/views/kookaburra_func$(CHECK_SUFFIX).sdc $(VIEWS_FAULT)/fast_func.sdc | grep -c '^>') -eq 1
+	  $(BUILD)/views/kookaburra_func$(CHECK_SUFFIX).sdc > $(VIEWS_FAULT)/fast_func.sdc
+	test $$(diff $(BUILD)/views/kookaburra_func$(CHECK_SUFFIX).sdc $(VIEWS_FAULT)/fast_func.sdc | grep -c '^>') -eq 1
 	$(call views_timing,$(VIEWS_FAULT)/fast_func.sdc,ss,$(VIEWS_FAULT)/fast_func_ss.log)
-	if $(views_fault_check) --lef build/views/kookaburra.lef --timing func:ss=$(VIEWS_FAULT)/fast_func_ss.log \
+	if $(views_fault_check) --lef $(BUILD)/views/kookaburra.lef --timing func:ss=$(VIEWS_FAULT)/fast_func_ss.log \
 	  > $(VIEWS_FAULT)/fast_func.log; then echo "the views check passed constraints with another clock period"; exit 1; fi
 	grep -E '^FAIL func SS setup: final stage' $(VIEWS_FAULT)/fast_func.log
-	{ echo 'source /opt/signoff/sdc.tcl'; cat build/views/kookaburra_func$(CHECK_SUFFIX).sdc; } > $(VIEWS_FAULT)/sourcing_func.sdc
-	if $(views_fault_check) --lef build/views/kookaburra.lef --handoff func=$(VIEWS_FAULT)/sourcing_func.sdc \
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(BUILD)/views/kookaburra_func$(CHECK_SUFFIX).sdc; } > $(VIEWS_FAULT)/sourcing_func.sdc
+	if $(views_fault_check) --lef $(BUILD)/views/kookaburra.lef --handoff func=$(VIEWS_FAULT)/sourcing_func.sdc \
 	  > $(VIEWS_FAULT)/sourcing.log; then echo "the views check passed constraints that source a file"; exit 1; fi
 	grep -E '^FAIL func: .* sources no file and names no path, has source /opt/signoff/sdc.tcl' $(VIEWS_FAULT)/sourcing.log
-	sed '0,/^# libraries: /s//# libraries: \/opt\/orfs\/flow\/platforms\/asap7\/lib\/NLDM\//' build/views/kookaburra_shift$(CHECK_SUFFIX).sdc \
+	sed '0,/^# libraries: /s//# libraries: \/opt\/orfs\/flow\/platforms\/asap7\/lib\/NLDM\//' $(BUILD)/views/kookaburra_shift$(CHECK_SUFFIX).sdc \
 	  > $(VIEWS_FAULT)/path_shift.sdc
-	test $$(diff build/views/kookaburra_shift$(CHECK_SUFFIX).sdc $(VIEWS_FAULT)/path_shift.sdc | grep -c '^>') -eq 1
-	if $(views_fault_check) --lef build/views/kookaburra.lef --handoff shift=$(VIEWS_FAULT)/path_shift.sdc \
+	test $$(diff $(BUILD)/views/kookaburra_shift$(CHECK_SUFFIX).sdc $(VIEWS_FAULT)/path_shift.sdc | grep -c '^>') -eq 1
+	if $(views_fault_check) --lef $(BUILD)/views/kookaburra.lef --handoff shift=$(VIEWS_FAULT)/path_shift.sdc \
 	  > $(VIEWS_FAULT)/path.log; then echo "the views check passed constraints that name a path"; exit 1; fi
 	grep -E '^FAIL shift: .* names no path, has /opt/orfs/' $(VIEWS_FAULT)/path.log
 # A copy of the typical parasitics without the first net's, read back on the final layout, leaves that net's driver
 # without parasitics. The annotation check must name the net.
 	awk '$$1 == "*D_NET" { skip = ($$2 == "*1") } !skip { print } $$1 == "*END" { skip = 0 }' \
-	  build/views/kookaburra_tt.spef > $(VIEWS_FAULT)/one_net_less.spef
+	  $(BUILD)/views/kookaburra_tt.spef > $(VIEWS_FAULT)/one_net_less.spef
 	test $$(grep -c '^\*D_NET' $(VIEWS_FAULT)/one_net_less.spef) -eq \
-	  $$(( $$(grep -c '^\*D_NET' build/views/kookaburra_tt.spef) - 1 ))
-	CHECK_DEF=build/final/kookaburra.def CHECK_SPEF=$(VIEWS_FAULT)/one_net_less.spef CHECK_CORNER=TT \
+	  $$(( $$(grep -c '^\*D_NET' $(BUILD)/views/kookaburra_tt.spef) - 1 ))
+	CHECK_DEF=$(BUILD)/final/kookaburra.def CHECK_SPEF=$(VIEWS_FAULT)/one_net_less.spef CHECK_CORNER=TT \
 	  ANNOTATION_LIST=$(VIEWS_FAULT)/unannotated.txt timeout 900 $(LAYOUT) scripts/check_annotation.tcl \
 	  > $(VIEWS_FAULT)/annotation_list.log 2>&1 || { tail -5 $(VIEWS_FAULT)/annotation_list.log; exit 1; }
 	if python3 scripts/check_annotation.py $(VIEWS_FAULT)/unannotated.txt > $(VIEWS_FAULT)/annotation.log; then \
 	  echo "the annotation check passed parasitics without a net"; exit 1; fi
 	grep -E '^(MISS|FAIL)' $(VIEWS_FAULT)/annotation.log
-	net=$$(awk '$$1 == "*1" { print $$2; exit }' build/views/kookaburra_tt.spef); \
+	net=$$(awk '$$1 == "*1" { print $$2; exit }' $(BUILD)/views/kookaburra_tt.spef); \
 	  grep -q "^MISS unannotated .* drives net $$net with [1-9][0-9]* loads and a wire$$" $(VIEWS_FAULT)/annotation.log
+
+# spare cells and revision ties of the routed layout against the spares stage
+SPARES_PLACED ?= $(BUILD)/place/spares.def
+SPARES_LAYOUT ?= $(BUILD)/final/kookaburra.def
+
+check-spares: $(SPARES_PLACED) $(SPARES_LAYOUT)
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_spares.py --placed $(SPARES_PLACED) --layout $(SPARES_LAYOUT) > $(CHECKS)/spares.txt; \
+	  code=$$?; grep -v '^MISS' $(CHECKS)/spares.txt; grep -m 10 '^MISS' $(CHECKS)/spares.txt; exit $$code
+
+# A copy of the routed layout with one spare NAND2 resized and one input of another moved off its tie must fail on
+# both.
+SPARES_FAULT := $(CHECKS)/spares_fault
+check-spares-fault: $(SPARES_PLACED) $(SPARES_LAYOUT)
+	@mkdir -p $(SPARES_FAULT)
+	sed -e 's/^\( *- spare_g00_nand2_0 \)NAND2x1_ASAP7_75t_R /\1NAND2x2_ASAP7_75t_R /' \
+	  -e 's/ ( spare_g01_nor2_0 A )//' $(SPARES_LAYOUT) > $(SPARES_FAULT)/kookaburra.def
+	test $$(diff $(SPARES_LAYOUT) $(SPARES_FAULT)/kookaburra.def | grep -c '^>') -eq 2
+	if python3 scripts/check_spares.py --placed $(SPARES_PLACED) --layout $(SPARES_FAULT)/kookaburra.def \
+	  > $(SPARES_FAULT)/spares.txt; then echo "the spare check passed a resized spare and an untied input"; exit 1; fi
+	grep '^MISS' $(SPARES_FAULT)/spares.txt
+	grep -q '^MISS spare_g00_nand2_0 master NAND2x2_ASAP7_75t_R, was NAND2x1_ASAP7_75t_R' $(SPARES_FAULT)/spares.txt
+	grep -q '^MISS spare_g01_nor2_0 A is on None' $(SPARES_FAULT)/spares.txt

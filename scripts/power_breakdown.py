@@ -5,6 +5,7 @@ usage: power_breakdown.py --def LAYOUT.def --vcd WINDOW.vcd --instances POWER.js
                           [--gates-out GATES.tsv]
 
 The clock network is traced from the clk and pclk ports through buffers and clock gates to the flops and SRAMs.
+The spare cells (spare_*) count as a unit of their own, and their leakage is given on a line of its own.
 A gate is open in a cycle when its output rises; a flop is clocked without a change of data when its clock rises
 and its output stays. The instance powers come from the timer's report_power -instances in JSON, on the same
 netlist and activity.
@@ -129,6 +130,8 @@ def trace_clock(design, toggles):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spares"
     for unit in UNITS:
         if name.startswith(unit + "."):
             return unit
@@ -154,8 +157,14 @@ def main():
         return 2
 
     power = {}
+    leakage = {}
     for entry in report:
         power[entry["name"]] = 1e3 * entry["total"]
+        if entry["name"].startswith("spare_"):
+            if "leakage" not in entry:
+                print("ERROR %s has no leakage in %s" % (entry["name"], arguments.instances))
+                return 2
+            leakage[entry["name"]] = 1e3 * entry["leakage"]
     if not power:
         print("ERROR no instance in %s" % arguments.instances)
         return 2
@@ -198,7 +207,9 @@ def main():
     queue = collections.deque()
     for name, master in design.cells.items():
         record = records.get(name)
-        if record is not None and record["kind"] in ("buffer", "gate"):
+        if name.startswith("spare_"):
+            owners[name] = "spares"
+        elif record is not None and record["kind"] in ("buffer", "gate"):
             owners[name] = owner(name)
         elif record is not None or master.startswith(("SDF", "DFF", "fakeram")):
             owners[name] = unit_of(name)
@@ -240,6 +251,13 @@ def main():
     print("window %d core cycles, %.3f mW in all (standard cells %.3f mW, SRAMs %.3f mW)"
           % (cycles, total, total - sum(parts["sram"] for parts in by_unit.values()),
              sum(parts["sram"] for parts in by_unit.values())))
+    spares = [name for name in design.cells if name.startswith("spare_")]
+    missing = [name for name in spares if name not in power]
+    if missing:
+        print("ERROR %d spare cells have no power, %s first" % (len(missing), missing[0]))
+        return 2
+    print("spare cells %d: leakage %.4f mW, in all %.4f mW" % (len(spares), sum(leakage.values()),
+                                                            sum(power[name] for name in spares)))
     print()
     print("%-20s %10s %10s %10s %10s %10s" % ("power by unit, mW", "clock", "flops", "logic", "cells", "SRAMs"))
     for unit in sorted(by_unit, key=lambda key: -sum(by_unit[key].values())):

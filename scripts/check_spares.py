@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+"""Holds the spare cells and revision ties of a later layout to those of the spares stage.
+
+usage: check_spares.py --placed SPARES.def --layout FINAL.def
+
+Every spare (spare_*) and revision tie of the spares stage must still be there with its master, place and
+orientation, held (FIRM in the database, which a DEF writes as FIXED). Each gate's inputs and each flop's data input stay on the group's tie, a flop's clock on
+its group's clock gate and its scan enable on scan_en, the gate's enable on spare_reset, and every gate output stays
+open. The inputs are those that the spares stage connected. Buffers that repair put on scan_en, clk or spare_reset are followed back to their source. Each revision bit's
+two ties abut in one row. Prints a MISS line for each fault and exits 1 if there is one.
+"""
+
+import argparse
+import re
+import sys
+
+from netlist_reader import NetlistError, read_def
+
+OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L"}
+REVISION = re.compile(r"^u_registers\.u_apb\.u_revision\.g_bit\[(\d)\]\.u_(high|low)$")
+# TIEHIx1 and TIELOx1 are 0.162 um wide, at 1,000 DEF units to the um
+TIE_WIDTH = 162
+SPARE = re.compile(r"^spare_g(\d+)_([a-z0-9]+?)(?:_(\d+))?$")
+
+
+def placements(path):
+    """Master, place, orientation and status of every spare and revision tie in a DEF."""
+    found = {}
+    inside = False
+    statement = []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "COMPONENTS":
+            inside = True
+            continue
+        if inside and words[:2] == ["END", "COMPONENTS"]:
+            break
+        if not inside:
+            continue
+        statement += words
+        if statement[-1] != ";":
+            continue
+        if statement[0] == "-":
+            name = statement[1].replace("\\", "")
+            if name.startswith("spare_") or REVISION.match(name):
+                status = place = orient = None
+                for index, word in enumerate(statement):
+                    if word in ("PLACED", "FIXED", "COVER") and statement[index + 1] == "(":
+                        status = word
+                        place = (int(statement[index + 2]), int(statement[index + 3]))
+                        orient = statement[index + 5]
+                found[name] = {"master": statement[2], "status": status, "place": place, "orient": orient}
+        statement = []
+    return found
+
+
+def source(design, net, through=("BUF", "INV")):
+    """The port or driving cell of a net, through the buffers and inverters that repair inserted, with a ! for an
+    odd count of inverters."""
+    inverted = False
+    for _ in range(64):
+        if net is None:
+            return None
+        for port, port_net in design.port_nets.items():
+            if port_net == net and design.ports.get(port) == "input":
+                return "!" + port if inverted else port
+        drivers = [(cell, pin) for cell, pin in design.members.get(net, []) if pin in OUTPUT_PINS]
+        if len(drivers) != 1:
+            return None
+        cell, _ = drivers[0]
+        master = design.cells[cell]
+        if not master.startswith(through) or cell.startswith("spare_"):
+            return "!" + cell if inverted else cell
+        inverted ^= master.startswith("INV")
+        net = design.net(cell, "A")
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--layout", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        placed = placements(arguments.placed)
+        final = placements(arguments.layout)
+        design = read_def(arguments.layout)
+        placed_design = read_def(arguments.placed)
+    except (OSError, NetlistError, IndexError, ValueError) as error:
+        print("ERROR %s" % error)
+        return 2
+    if not placed:
+        print("ERROR no spare cell in %s" % arguments.placed)
+        return 2
+
+    misses = []
+    for name, cell in sorted(placed.items()):
+        now = final.get(name)
+        if now is None:
+            misses.append("%s is gone" % name)
+            continue
+        for key in ("master", "place", "orient"):
+            if now[key] != cell[key]:
+                misses.append("%s %s %s, was %s" % (name, key, now[key], cell[key]))
+        if now["status"] != "FIXED":
+            misses.append("%s is %s, not held" % (name, now["status"]))
+    for name in sorted(set(final) - set(placed)):
+        misses.append("%s was not placed by the spares stage" % name)
+
+    groups = {}
+    for name in placed:
+        match = SPARE.match(name)
+        if match:
+            groups.setdefault(match.group(1), []).append((name, match.group(2)))
+    for group, members in sorted(groups.items()):
+        tie = design.net("spare_g%s_tielo_0" % group, "L")
+        clock = design.net("spare_g%s_icg" % group, "GCLK")
+        if tie is None or clock is None:
+            misses.append("group g%s has no tie net or no gated clock" % group)
+            continue
+        for name, kind in members:
+            if name not in design.cells:
+                continue
+            pins = design.pins.get(name, {})
+            if kind == "sdfh":
+                wanted = {"D": tie, "CLK": clock}
+                if source(design, pins.get("SE")) != "scan_en":
+                    misses.append("%s SE is not on scan_en" % name)
+                if pins.get("SI") is None:
+                    misses.append("%s SI is open" % name)
+            elif kind == "icg":
+                wanted = {}
+                if source(design, pins.get("SE")) != "scan_en":
+                    misses.append("%s SE is not on scan_en" % name)
+                if source(design, pins.get("ENA")) != "spare_reset":
+                    misses.append("%s ENA is not on spare_reset" % name)
+                if source(design, pins.get("CLK"), ("BUF",)) != "clk":
+                    misses.append("%s CLK is not on clk" % name)
+            elif kind == "tielo":
+                wanted = {}
+            else:
+                wanted = {pin: tie for pin in placed_design.pins.get(name, {}) if pin not in OUTPUT_PINS}
+                for pin in OUTPUT_PINS & set(pins):
+                    misses.append("%s output %s is on net %s" % (name, pin, pins[pin]))
+                if not wanted:
+                    misses.append("%s has no input on a net" % name)
+            for pin, net in sorted(wanted.items()):
+                if pins.get(pin) != net:
+                    misses.append("%s %s is on %s, not %s" % (name, pin, pins.get(pin), net))
+
+    ties = {}
+    for name, cell in final.items():
+        match = REVISION.match(name)
+        if match:
+            ties.setdefault(int(match.group(1)), {})[match.group(2)] = cell
+    for bit in range(8):
+        pair = ties.get(bit, {})
+        if set(pair) != {"high", "low"}:
+            misses.append("revision bit %d has ties %s" % (bit, sorted(pair)))
+            continue
+        high, low = pair["high"]["place"], pair["low"]["place"]
+        if high is None or low is None or high[1] != low[1] or abs(high[0] - low[0]) != TIE_WIDTH:
+            misses.append("revision bit %d ties at %s and %s do not abut in one row" % (bit, high, low))
+
+    spares = sum(1 for name in final if name.startswith("spare_"))
+    print("FIGURE spare_cells %d" % spares)
+    print("FIGURE spare_groups %d" % len(groups))
+    for miss in misses:
+        print("MISS %s" % miss)
+    print("%s spares: %d cells in %d groups, %d revision ties, %d misses" % (
+        "FAIL" if misses else "PASS", spares, len(groups), sum(len(pair) for pair in ties.values()), len(misses)))
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
