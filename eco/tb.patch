@@ -28,7 +28,15 @@
    longint key_count = 0;
  
    logic [63:0] store_expect[logic [43:0]];
-@@ -355,6 +360,30 @@
+@@ -250,6 +255,7 @@
+   real window_to_time = -1.0;
+   int latency_max = 0;
+   int lane_last_sector[4] = '{4{-1}};
++  bit lane_key_stored[4] = '{4{1'b0}};
+   int requests_seen = 0;
+ 
+   // executed passes
+@@ -355,6 +361,30 @@
      end
    endfunction
  
@@ -59,7 +67,7 @@
    function automatic void check_request(int lane, logic [111:0] request);
      logic [3:0] op = request[111:108];
      logic [43:0] address = request[107:64];
-@@ -370,6 +399,7 @@
+@@ -370,6 +400,7 @@
        return;
      end
      last_request_edge = cycle;
@@ -67,7 +75,18 @@
      case (op)
        OP_STORE64: begin
          if (!store_expect.exists(address)) begin
-@@ -830,6 +860,8 @@
+@@ -385,6 +416,10 @@
+           end
+           check_lane(lane, address, data);
+         end
++        if (pass_kind == 1 && !table_address(address)) lane_key_stored[lane] = 1'b1;
++        else if (pass_kind == 1 && lane_key_stored[lane]) begin
++          mismatch($sformatf("pass %0d: zero store at %h on lane %0d after a key store on that lane", pass_number, address, lane));
++        end
+       end
+       OP_ADD32: begin
+         if (address[1:0] != 2'b00 || data[63:32] != 32'h0) begin
+@@ -830,6 +865,8 @@
      int k = pass_k[pass];
      logic [63:0] key;
      int expected_sectors;
@@ -76,7 +95,7 @@
  
      pass_number = k;
      pass_kind = (k == 0) ? 0 : (k <= SORT_PASSES) ? 1 : 2;
-@@ -839,6 +871,7 @@
+@@ -839,6 +876,7 @@
      key_base = descriptor_base(REG_KEY_BASE);
      out_base = (k % 2 == 1) ? descriptor_base(REG_ALT_BASE) : descriptor_base(REG_KEY_BASE);
      node_base = descriptor_base(REG_NODE_BASE);
@@ -84,7 +103,7 @@
  
      expected_sectors = (pass_kind == 0) ? int'((block_length + 1) / 2)
                       : (pass_kind == 1) ? TABLE_SECTORS + int'((block_length + 3) / 4) : int'(block_length);
-@@ -871,6 +904,25 @@
+@@ -871,6 +909,25 @@
          default: mismatch($sformatf("case has an expected request with opcode %0h", item.op));
        endcase
      end
@@ -110,7 +129,15 @@
      if (pass_kind == 1) begin
        for (int s = TABLE_SECTORS; s < pass_sector_count[pass]; s++) begin
          for (int slot = 0; slot < 4; slot++) begin
-@@ -1149,7 +1201,10 @@
+@@ -892,6 +949,7 @@
+     first_ready_edge = -1;
+     last_request_edge = -1;
+     lane_last_sector = '{4{-1}};
++    lane_key_stored = '{4{1'b0}};
+     first_key_cycle = -1;
+     last_key_cycle = -1;
+     window_from_time = -1.0;
+@@ -1149,7 +1207,10 @@
      case (step.kind)
        "D": write_descriptor(step.address[11:0], step.data[31:0]);
        "C": memory[step.address] = step.data;
@@ -122,7 +149,7 @@
        default: ;
      endcase
    endtask
-@@ -1452,7 +1507,7 @@
+@@ -1452,7 +1513,7 @@
        sectors.push_back('0);
        pass_sector_count[pass]++;
      end
@@ -131,7 +158,7 @@
        for (int c = 0; c < TABLE_SECTORS; c++) begin
          if (c % count == p) begin
            for (int m = 0; m < 4; m++) begin
-@@ -1621,7 +1676,7 @@
+@@ -1621,7 +1682,7 @@
      write_descriptor(REG_IRQ_ENABLE, 32'h0);
      pass_control(sort_pass, 1'b0, 1'b1);
  
@@ -140,7 +167,7 @@
      run_pass(last_pass);
      write_descriptor(REG_CHUNK, 32'd2);
      run_pass(tree_pass);
-@@ -1668,6 +1723,7 @@
+@@ -1668,6 +1729,7 @@
      void'($value$plusargs("cases=%s", case_folder));
      verbose = $test$plusargs("verbose");
      register_checks = test_name == "apb" || test_name == "reset_apb";
@@ -148,7 +175,7 @@
      void'($value$plusargs("seed=%d", seed));
      random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
  
-@@ -1737,10 +1793,16 @@
+@@ -1737,10 +1799,16 @@
          run_tree_figures();
        end
        "fp_special": run_case();
