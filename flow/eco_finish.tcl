@@ -1,7 +1,39 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# The spliced DEF becomes the revision's database. Reading and writing DEF leaves it unchanged byte for byte.
-read_lefs
-read_def $::env(STAGE_IN).def
+# The changed nets' wiring goes into the patched database, not into one read from the spliced DEF, because the
+# abstract of a database read from DEF gains the supply pins that release 1.1's abstract lacks.
+read_db $::env(STAGE_IN).odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# wiring lines of scripts/eco_splice.py
+set encoder [odb::dbWireEncoder]
+set open 0
+set in [open $::env(ECO_WIRING)]
+foreach line [split [string trim [read $in]] \n] {
+  set words [lrange $line 1 end]
+  switch [lindex $line 0] {
+    net {
+      if {$open} { $encoder end }
+      set open 0
+      set net [$block findNet [lindex $words 0]]
+      if {$net eq "NULL" || [$net getWire] ne "NULL"} { error "[lindex $words 0] is no changed net of the patched layout" }
+    }
+    path {
+      if {!$open} {
+        $encoder begin [odb::dbWire_create $net]
+        set open 1
+      }
+      $encoder newPath [$tech findLayer [lindex $words 0]] ROUTED
+    }
+    point { $encoder addPoint {*}$words }
+    via { $encoder addTechVia [$tech findVia [lindex $words 0]] }
+    rect { $encoder addRect {*}$words }
+    default { error "unknown wiring line: $line" }
+  }
+}
+if {$open} { $encoder end }
+close $in
+
 run_hook CHECK_HOOK
 save_stage

@@ -12,7 +12,7 @@ close $in
 # held nets
 # On a routed database the router moves neighbours and clock trunks even when their wires are FIXED or dont_touch.
 # Every net but the changed ones is therefore made special, with its shapes as special wires, which the router takes
-# as they stand. Only the changed nets' wiring leaves this session. Read from the .odb, the session crashes.
+# as they stand. Only the changed nets' wiring leaves this session.
 proc hold_net {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
