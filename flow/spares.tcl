@@ -232,7 +232,8 @@ set place [free_place $x $y [list [[$reset_inverter getMaster] getWidth]] [um 10
 if {$place eq ""} { error "no free sites within 10 um of [$reset_stage getName]" }
 put_rows $place [list [list $reset_inverter]]
 [$reset_inverter findITerm A] connect [[$reset_stage findITerm QN] getNet]
-set reset_net [odb::dbNet_create $block spare_reset]
+# the net's name differs from its driver's, because a Verilog netlist can't give a cell and a net one name
+set reset_net [odb::dbNet_create $block spare_core_reset]
 [$reset_inverter findITerm Y] connect $reset_net
 
 # groups
