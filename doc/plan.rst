@@ -1127,7 +1127,12 @@ histogram loads one store on each lane with room in a cycle, so with the lanes
 ready a sector leaves every cycle and the last store leaves the histogram within
 8 cycles, while the 16 table sectors take at least 16. With P = 1 the 16
 sectors take as long as the table read, and the keys can wait a few cycles.
-This holds for pass 8 of revision 0x02 as for passes 0 to 7.
+This holds for pass 8 of revision 0x02 as for passes 0 to 7. In simulation the
+workload run gives 6,116 and 11,235 cycles in both revisions. Builds of 2,048
+and 4,096 keys a partition, made as the workload's are, also take the same
+cycles in both at P = 2 (5,564 and 10,684) and at P = 3 (5,655 and 10,777).
+At P = 1 revision 0x02 takes 2 cycles more a build (5,485 and 10,605 against
+5,483 and 10,603). These figures are from run rNN.
 
 .. list-table:: Sort figures (bench run workload)
    :header-rows: 1
@@ -1744,6 +1749,16 @@ The committed RTL, model, testbench and flow stay those of the base layers, so t
 model and the testbench is a set of patches, which make applies to a copy of the
 sources in the revision's build folder. The copy's model writes the revision's
 cases, and the revision has a design description of its own that names the copy.
+
+``make eco-cases`` lays out rtl, model, tests and tb in ``build/eco/src`` as in the
+repository, applies every patch in ``eco/`` with no fuzz, and writes the revision's
+cases over the base ones in ``build/eco/src/tests/cases``. ``make eco-test-model``
+then runs the patched model's own tests and case check there. The revision's design
+description (``eco/design.json``) names the copy's RTL, model and testbench, and
+passes ``+cases=build/eco/src/tests/cases`` to every bench run, because the bench
+runs from the repository's root. In the revision's workload case the driver zeroes
+table 1 before the first build only, and the model's check of every table that a
+sort pass reads holds the later builds to the keys' counts.
 
 Patch
 -----
