@@ -4,9 +4,14 @@ read_libraries
 read_db $::env(STAGE_IN).odb
 set block [ord::get_db_block]
 
+# Spares and revision ties are dont_touch, and so refuse a reconnection. The flag is lifted on each cell and net
+# that the patch touches and set again at the end.
+set touched {}
+
 proc find_pin {inst_name pin_name} {
   set inst [[ord::get_db_block] findInst $inst_name]
   if {$inst eq "NULL"} { error "the patch names no instance $inst_name" }
+  lift_dont_touch $inst
   set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL"} { error "the patch names no pin $pin_name on $inst_name" }
   return $iterm
@@ -16,7 +21,15 @@ proc signal_net {name} {
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} { error "the patch names no net $name" }
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { error "the patch rewires the supply net $name" }
+  lift_dont_touch $net
   return $net
+}
+
+proc lift_dont_touch {object} {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend ::touched $object
+  }
 }
 
 # the patch lines of scripts/eco_patch.py, in their order
@@ -47,7 +60,7 @@ foreach line [split [string trim [read $in]] \n] {
       if {[$iterm getNet] ne "NULL"} { error "$inst/$pin is still on [[$iterm getNet] getName], so it must be disconnected first" }
       set net [signal_net $name]
       $iterm connect $net
-      dict set changed $name 1
+      dict set changed [$net getName] 1
       dict unset opened $inst/$pin
     }
     spare {
@@ -70,5 +83,6 @@ foreach name [lsort [dict keys $changed]] {
   puts $out [format "%s %d" $name [llength [$net getITerms]]]
 }
 close $out
+foreach object $touched { $object setDoNotTouch 1 }
 
 save_stage

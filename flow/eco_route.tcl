@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 set changed {}
 set in [open $::env(STAGE_IN).nets]
-foreach line [split [string trim [read $in]] \n] { dict set changed [lindex $line 0] 1 }
+foreach line [split [string trim [read $in]] \n] { dict set changed [lindex [split $line " "] 0] 1 }
 close $in
 
 # held nets

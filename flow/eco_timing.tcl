@@ -15,7 +15,7 @@ set out [open $report a]
 puts $out "\npatched paths"
 set in [open $::env(ECO_NETS)]
 foreach line [split [string trim [read $in]] \n] {
-  set net [$block findNet [lindex $line 0]]
+  set net [$block findNet [lindex [split $line " "] 0]]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
