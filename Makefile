@@ -67,9 +67,11 @@ include tools/equivalence.mk
 include tools/checks.mk
 include tools/views.mk
 include flow/views.mk
-# the metal-only revision: the patched sources, and its stages on the routed base layers
+# the metal-only revision: the patched sources, its logic patch, and its stages on the routed base layers
 -include eco/eco.mk
 -include tools/eco.mk
+-include eco/logic.mk
+-include tools/eco_logic.mk
 
 # content stamps
 # A stage runs again when the content of its inputs changes, not their dates. Its stamp holds the hashes of its
