@@ -2,14 +2,18 @@
 
 ECO_DIR ?= $(BUILD)/eco
 ECO_BASE ?= $(FINAL_DIR)/kookaburra
+# free spares listed as instance, master, x and y, for a base laid out without any
+ECO_SPARES ?=
 ECO_HOLD := scan_en=0 test_mode=0
 ECO_LOGIC := eco/logic.py scripts/netlist_reader.py
 ECO_LOGIC_ARGS = --base $(ECO_BASE).def --new $(ECO_DIR)/synth/kookaburra.v --liberty $(EQUIVALENCE_LIBERTY) \
   --hold $(ECO_HOLD) --remove-port scan_out
 
-.PHONY: eco-diff
+.PHONY: eco-diff eco-patch
 
 eco-diff: $(ECO_DIR)/diff/points.tsv
+
+eco-patch: $(ECO_DIR)/patch.json
 
 $(FINAL_DIR)/kookaburra.def: $(FINAL_DIR)/kookaburra.odb ;
 
@@ -19,3 +23,9 @@ $(ECO_DIR)/diff/points.tsv: $(ECO_BASE).def $(ECO_DIR)/synth/kookaburra.v eco/di
 	  || { cat $(ECO_DIR)/diff/diff.log; exit 1; }
 	mv $@.new $@
 	cat $(ECO_DIR)/diff/diff.log
+
+$(ECO_DIR)/patch.json: $(ECO_DIR)/diff/points.tsv eco/find_patch.py eco/diff_points.py $(ECO_LOGIC) $(ECO_SPARES)
+	python3 eco/find_patch.py $(ECO_LOGIC_ARGS) $(if $(ECO_SPARES),--spares $(ECO_SPARES)) --work $(ECO_DIR)/patch_work \
+	  --out $@.new --report $(ECO_DIR)/patch.md > $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; exit 1; }
+	mv $@.new $@
+	cat $(ECO_DIR)/patch.log
