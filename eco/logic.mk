@@ -2,6 +2,7 @@
 
 ECO_DIR ?= $(BUILD)/eco
 ECO_BASE ?= $(FINAL_DIR)/kookaburra
+ECO_NETLIST_DIR := $(ECO_DIR)/netlist
 # free spares listed as instance, master, x and y, for a base laid out without any
 ECO_SPARES ?=
 ECO_HOLD := scan_en=0 test_mode=0
@@ -29,3 +30,15 @@ $(ECO_DIR)/patch.json: $(ECO_DIR)/diff/points.tsv eco/find_patch.py eco/diff_poi
 	  --out $@.new --report $(ECO_DIR)/patch.md > $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; exit 1; }
 	mv $@.new $@
 	cat $(ECO_DIR)/patch.log
+
+# the base netlist with the patch, for the proof; spares that the patch leaves unused are taken off, since they feed
+# only scan inputs and the proof pairs every register
+ECO_APPLY = --liberty $(EQUIVALENCE_LIBERTY) $(if $(ECO_SPARES),--spares $(ECO_SPARES)) --drop-spares 'spare_*'
+
+$(ECO_NETLIST_DIR)/patched.v: $(ECO_NETLIST_DIR)/base.v $(ECO_DIR)/patch.json eco/apply_patch.py $(ECO_LOGIC)
+	python3 eco/apply_patch.py $(ECO_NETLIST_DIR)/base.v $(ECO_DIR)/patch.json $@ $(ECO_APPLY)
+
+$(ECO_DIR)/proof_fault/patched.v: $(ECO_NETLIST_DIR)/base.v $(ECO_DIR)/patch.json eco/wrong_patch.py eco/apply_patch.py
+	@mkdir -p $(ECO_DIR)/proof_fault
+	python3 eco/wrong_patch.py $(ECO_DIR)/patch.json $(ECO_DIR)/proof_fault/patch.json
+	python3 eco/apply_patch.py $(ECO_NETLIST_DIR)/base.v $(ECO_DIR)/proof_fault/patch.json $@ $(ECO_APPLY)
