@@ -34,7 +34,15 @@ proc lift_dont_touch {object} {
 
 # the patch lines of scripts/eco_patch.py, in their order
 set changed {}
+set original {}
 set opened {}
+
+# pins of each net before the patch first touches it
+proc first_touch {net} {
+  if {![dict exists $::original [$net getName]]} {
+    dict set ::original [$net getName] [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  }
+}
 set in [open $::env(ECO_PATCH)]
 foreach line [split [string trim [read $in]] \n] {
   switch [lindex $line 0] {
@@ -44,6 +52,7 @@ foreach line [split [string trim [read $in]] \n] {
       set net [$iterm getNet]
       if {$net eq "NULL"} { error "$inst/$pin is not connected" }
       signal_net [$net getName]
+      first_touch $net
       dict set changed [$net getName] 1
       $iterm disconnect
       if {[$iterm isInputSignal]} { dict set opened $inst/$pin 1 }
@@ -59,6 +68,7 @@ foreach line [split [string trim [read $in]] \n] {
       set iterm [find_pin $inst $pin]
       if {[$iterm getNet] ne "NULL"} { error "$inst/$pin is still on [[$iterm getNet] getName], so it must be disconnected first" }
       set net [signal_net $name]
+      first_touch $net
       $iterm connect $net
       dict set changed [$net getName] 1
       dict unset opened $inst/$pin
@@ -73,14 +83,23 @@ foreach line [split [string trim [read $in]] \n] {
 close $in
 if {[dict size $opened]} { error "inputs left open by the patch: [dict keys $opened]" }
 
-# Each changed net loses its wire and is routed again from nothing.
+# A changed net that only gains pins keeps its wire and gets a branch to them, so that its wiring on the upper
+# layers stays. Every other changed net loses its wire and is routed again from nothing.
 set out [open $::env(STAGE_OUT).nets w]
 foreach name [lsort [dict keys $changed]] {
   set net [$block findNet $name]
   set wire [$net getWire]
+  set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  set before [expr {[dict exists $original $name] ? [dict get $original $name] : {}}]
+  set kept [expr {[llength $before] > 0 && [llength [lmap pin $before { expr {$pin in $pins ? [continue] : $pin} }]] == 0}]
+  set gained [lmap pin $pins { expr {$pin in $before ? [continue] : $pin} }]
+  if {$wire ne "NULL" && $kept && [llength $gained]} {
+    puts $out [join [concat $name [llength $pins] branch {*}$gained] " "]
+    continue
+  }
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   $net clearGuides
-  puts $out [format "%s %d" $name [llength [$net getITerms]]]
+  puts $out [format "%s %d route" $name [llength [$net getITerms]]]
 }
 close $out
 foreach object $touched { $object setDoNotTouch 1 }

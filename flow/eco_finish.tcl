@@ -17,7 +17,9 @@ foreach line [split [string trim [read $in]] \n] {
       if {$open} { $encoder end }
       set open 0
       set net [$block findNet [lindex $words 0]]
-      if {$net eq "NULL" || [$net getWire] ne "NULL"} { error "[lindex $words 0] is no changed net of the patched layout" }
+      if {$net eq "NULL"} { error "[lindex $words 0] is no net of the patched layout" }
+      # a net with a branch keeps its wiring, which comes back with the branch
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     path {
       if {!$open} {

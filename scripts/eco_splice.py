@@ -10,6 +10,18 @@ import def_nets
 POINT = re.compile(r"\( (\S+) (\S+)(?: (\d+))? \)")
 
 
+def inside(statement, anchor):
+    """A branch's wire that lies along the piece of the net on which its pin was drawn only doubles that piece."""
+    match = re.fullmatch(r"\s*NEW (\S+) \( (\d+) (\d+) \) \( (\S+) (\S+) \)\s*", statement)
+    if not match or match.group(1) != anchor[0]:
+        return False
+    x1, y1 = int(match.group(2)), int(match.group(3))
+    x2 = x1 if match.group(4) == "*" else int(match.group(4))
+    y2 = y1 if match.group(5) == "*" else int(match.group(5))
+    layer, left, bottom, right, top = anchor
+    return all(left <= x <= right for x in (x1, x2)) and all(bottom <= y <= top for y in (y1, y2))
+
+
 def wiring(name, entry):
     """The net's routing as Tcl list lines for the layout tool's wire encoder: path, point, via and rect."""
     lines = [f"net {{{name}}}"]
@@ -52,10 +64,20 @@ def main():
     parser.add_argument("--nets", required=True, help="changed nets, one a line, name first")
     parser.add_argument("--out", required=True)
     parser.add_argument("--wiring", required=True, help="the changed nets' routing for the layout tool")
+    parser.add_argument("--branches", required=True,
+                        help="nets that keep their wiring, each with the temporary net that routed its new pins")
     args = parser.parse_args()
 
     with open(args.nets) as handle:
         changed = [line.split()[0] for line in handle if line.strip()]
+    branches = {}
+    anchors = {}
+    with open(args.branches) as handle:
+        for line in handle:
+            if line.strip():
+                name, branch, layer, *box = line.split()
+                branches[name] = branch
+                anchors[name] = (layer, *map(int, box))
     head, entries, tail = def_nets.split(args.patched)
     routed = dict(def_nets.split(args.routed)[1])
 
@@ -65,7 +87,20 @@ def main():
     if missing:
         sys.exit(f"{args.routed} lacks the changed nets {missing}")
     for name, entry in entries:
-        if name in changed:
+        if name in branches:
+            branch = routed[branches[name]]
+            pins = [pin for pin in def_nets.terminals(branch) if pin[0] != "PIN"]
+            if not pins or not set(pins) <= set(def_nets.terminals(entry)) or "+ ROUTED" not in branch:
+                sys.exit(f"{name}: the branch {branches[name]} is not routed to pins of the net")
+            if "+ ROUTED" not in entry:
+                sys.exit(f"{name}: kept no wiring for its branch")
+            statements = ("NEW " + branch.split("+ ROUTED ", 1)[1].rstrip().rstrip(";").rstrip()).split("\n")
+            kept = [statement.strip() for statement in statements if not inside(statement, anchors[name])]
+            new = entry.rstrip()[:-1].rstrip() + "".join("\n      " + statement for statement in kept) + " ;\n"
+            print(f"net {name} branch {branches[name]} to {len(pins)} pins, layers {' '.join(sorted(def_nets.layers(branch)))}")
+            entry = new
+            encoded += wiring(name, new)
+        elif name in changed:
             new = routed[name]
             if def_nets.terminals(new) != def_nets.terminals(entry):
                 sys.exit(f"{name}: the router's session has other pins than the patched layout")
