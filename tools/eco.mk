@@ -43,7 +43,8 @@ $(ECO_DIR)/spliced.def $(ECO_DIR)/wiring.tcl &: $(ECO_DIR)/patched.def $(ECO_DIR
 	grep -h 'DRT-0199' $(ECO_DIR)/routed.log | tail -1
 	@test ! -s $(ECO_DIR)/routed.drc.rpt || { echo "$(ECO_DIR)/routed.drc.rpt: the router left violations"; exit 1; }
 	python3 scripts/eco_splice.py --patched $(ECO_DIR)/patched.def --routed $(ECO_DIR)/routed.def \
-	  --nets $(ECO_DIR)/patched.nets --out $(ECO_DIR)/spliced.def.new --wiring $(ECO_DIR)/wiring.tcl
+	  --nets $(ECO_DIR)/patched.nets --branches $(ECO_DIR)/routed.branches --out $(ECO_DIR)/spliced.def.new \
+	  --wiring $(ECO_DIR)/wiring.tcl
 	mv $(ECO_DIR)/spliced.def.new $(ECO_DIR)/spliced.def
 
 # The revision's database is the patched one with the spliced wiring, checked for opens and rule violations over the
