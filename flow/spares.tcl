@@ -248,7 +248,58 @@ proc spare_inst {group kind index master_name} {
   odb::dbInst_create $block [master $master_name] $name
 }
 
+# clock of each group
+# The unit gates (u_encode_gate, u_scatter_gate and the like) sit next to the root of clk. A group's clock gate takes the gated clock of the unit whose
+# flops are most numerous within spare_reach of the group, so that it and the tree to it are still while that unit
+# is idle, as every register of the unit is. On clk itself, the 50 gates and the tree that reaches them drew about
+# 0.4 mW in every power window, idle included. A group with no unit's flop near it takes clk.
 set clock_net [[$block findBTerm clk] getNet]
+
+proc unit_gate {flop} {
+  global clock_net
+  set net [[$flop findITerm CLK] getNet]
+  set gate ""
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {$net eq $clock_net} { return $gate }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {[regexp {^u_[a-z]+_gate\.u_icg$} [$driver getName]]} { set gate $driver }
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$driver getFirstInput] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set gated_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set gate [unit_gate $inst]
+  if {$gate eq ""} continue
+  lassign [$inst getLocation] x y
+  lappend gated_flops [list $x $y $gate]
+}
+
+proc group_clock {x y} {
+  global gated_flops clock_net spare_reach
+  set counts {}
+  set reach [um $spare_reach]
+  foreach flop $gated_flops {
+    lassign $flop flop_x flop_y gate
+    if {abs($flop_x - $x) + abs($flop_y - $y) <= $reach} { dict incr counts $gate }
+  }
+  if {![dict size $counts]} { return [list $clock_net clk] }
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  return [list [[$best findITerm GCLK] getNet] [$best getName]]
+}
 set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $::env(STAGE_OUT).txt w]
 set group 0
@@ -291,7 +342,8 @@ foreach target $targets {
     $gate setDoNotTouch 1
   }
   $input_tie setDoNotTouch 1
-  [$clock_gate findITerm CLK] connect $clock_net
+  lassign [group_clock [lindex $place 0] [lindex $place 1]] group_clock_net clock_name
+  [$clock_gate findITerm CLK] connect $group_clock_net
   [$clock_gate findITerm ENA] connect $reset_net
   [$clock_gate findITerm SE] connect $scan_enable
   [$clock_gate findITerm GCLK] connect $gated_net
@@ -309,9 +361,9 @@ foreach target $targets {
     dict incr masters [$cell getName]
   }
   set spare_area [expr {$spare_area + $area}]
-  puts $report [format "%s %s at %.3f %.3f for %.1f %.1f, %.3f um2: %s" $prefix $source \
+  puts $report [format "%s %s at %.3f %.3f for %.1f %.1f, clock %s, %.3f um2: %s" $prefix $source \
     [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}] \
-    [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] $area \
+    [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] $clock_name $area \
     [join [lmap {name count} $masters { list $count $name }] ", "]]
   incr group
 }

@@ -5,8 +5,8 @@ usage: check_spares.py --placed SPARES.def --layout FINAL.def
 
 Every spare (spare_*) and revision tie of the spares stage must still be there with its master, place and
 orientation, held (FIRM in the database, which a DEF writes as FIXED). Each gate's inputs and each flop's data input stay on the group's tie, a flop's clock on
-its group's clock gate and its scan enable on scan_en, the gate's enable on spare_reset, and every gate output stays
-open. The inputs are those that the spares stage connected. Buffers that repair put on scan_en, clk or spare_reset are followed back to their source. Each revision bit's
+its group's clock gate and its scan enable on scan_en, the gate's enable on spare_reset and its clock on the clock
+that the spares stage gave it, and every gate output stays open. The inputs are those that the spares stage connected. Buffers that repair put on scan_en, clk or spare_reset are followed back to their source. Each revision bit's
 two ties abut in one row. Prints a MISS line for each fault and exits 1 if there is one.
 """
 
@@ -137,8 +137,9 @@ def main():
                     misses.append("%s SE is not on scan_en" % name)
                 if source(design, pins.get("ENA")) != "spare_reset":
                     misses.append("%s ENA is not on spare_reset" % name)
-                if source(design, pins.get("CLK"), ("BUF",)) != "clk":
-                    misses.append("%s CLK is not on clk" % name)
+                clock_source = source(placed_design, placed_design.net(name, "CLK"), ("BUF",))
+                if clock_source is None or source(design, pins.get("CLK"), ("BUF",)) != clock_source:
+                    misses.append("%s CLK is no longer on %s" % (name, clock_source))
             elif kind == "tielo":
                 wanted = {}
             else:
