@@ -1,0 +1,152 @@
+# The 1.2 GHz speed grade: the same layout and limits as signoff/kookaburra_eco.toml, with clk at 833 ps in both modes'
+# constraints (and so the reset and crossing bounds), the workload's clock at 833 ps, and the power goal scaled to it.
+include = "signoff/kookaburra.limits.toml"
+design = "eco/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/synth/kookaburra.v"
+def = "build/eco/final/kookaburra.def"
+gds = "build/eco/final/kookaburra.gds"
+
+# The metal-only revision against the base layers of release 1.4 as make rebuilds them. The changed nets are routed
+# on M2 and M3, with M1 and V1 for pin access, so every mask from V3 up stays as it was.
+[frozen]
+start = "build/final/kookaburra.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.4.1 changes only the wiring of the nets that its patch reconnects, on spare cells and the revision ties of release 1.4's base layers"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kookaburra_func.sdc"]
+vars = { CORE_PERIOD = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kookaburra_shift.sdc"]
+vars = { CORE_PERIOD = "833" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after floorplan and placement"
+
+[power]
+mode = "func"
+workload = "test=workload +period_ns=0.833"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+# feed points written by scripts/bump_sites.py from build/floorplan/grid.def
+sources.VDD = [["M9", 5.320, 16.960], ["M9", 5.320, 66.960], ["M9", 5.320, 116.960], ["M9", 53.320, 16.960], ["M9", 53.320, 66.960], ["M9", 53.320, 116.960], ["M9", 106.120, 16.960], ["M9", 106.120, 66.960], ["M9", 106.120, 116.960], ["M9", 154.120, 16.960], ["M9", 154.120, 66.960], ["M9", 154.120, 116.960], ["M9", 206.920, 16.960], ["M9", 206.920, 66.960], ["M9", 206.920, 116.960]]
+sources.VSS = [["M9", 31.960, 16.960], ["M9", 31.960, 66.960], ["M9", 31.960, 116.960], ["M9", 79.960, 16.960], ["M9", 79.960, 66.960], ["M9", 79.960, 116.960], ["M9", 127.960, 16.960], ["M9", 127.960, 66.960], ["M9", 127.960, 116.960], ["M9", 180.760, 16.960], ["M9", 180.760, 66.960], ["M9", 180.760, 116.960]]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk and is read only by the two-flop core reset synchronizer, whose output core_rst resets the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.meta"]
+modes = ["func"]
+reason = "presetn is asynchronous to pclk and is read only by the two-flop APB reset synchronizer, whose output apb_rst resets the pclk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_apb.req"]
+to = ["u_registers.u_core.u_sync.meta"]
+reason = "start request of the four-phase handshake, a level held until the core acknowledges, taken into clk by two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_core.ack"]
+to = ["u_registers.u_apb.u_sync.meta"]
+reason = "acknowledge of the four-phase handshake, a level held until the request falls, taken into pclk by two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_core.core_ready", "u_registers.u_core.core_active"]
+to = ["u_registers.u_apb.u_sync.meta"]
+reason = "core status levels, each read on its own as a status bit and a start check, taken into pclk by two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_apb.pass_q", "u_registers.u_apb.n_q", "u_registers.u_apb.s_q", "u_registers.u_apb.p_q", "u_registers.u_apb.pcount_q", "u_registers.u_apb.chunk_q", "u_registers.u_apb.key_base_q", "u_registers.u_apb.alt_base_q", "u_registers.u_apb.table_base_q", "u_registers.u_apb.node_base_q", "u_registers.u_apb.counter_base_q", "u_registers.u_apb.min_x_q", "u_registers.u_apb.min_y_q", "u_registers.u_apb.min_z_q", "u_registers.u_apb.scale_q"]
+to = ["u_registers.u_core.pass_number", "u_registers.u_core.desc_*"]
+reason = "the descriptor is held in pclk registers, which refuse writes while busy, from before the request rises until the acknowledge returns, and the core captures it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_core.result_error", "u_registers.u_core.result_root_valid", "u_registers.u_core.result_root_ref", "u_registers.u_core.result_root_bounds", "u_registers.u_core.result_stray"]
+to = ["u_registers.u_apb.error", "u_registers.u_apb.irq_status", "u_registers.u_apb.root_valid", "u_registers.u_apb.root_ref", "u_registers.u_apb.root_bounds", "u_registers.u_apb.stray"]
+reason = "the results are written a cycle before the acknowledge rises and held until the next pass ends, and the pclk side takes them only on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words and byte lanes are chosen by pstrb, so the byte offset of paddr is not decoded"
+
+[[extra_bench]]
+top = "kookaburra_gating_tb"
+files = ["tb/kookaburra_tb.sv", "tb/kookaburra_gating_tb.sv"]
+plusargs = ["+test=quarter"]
+
+[[rebuilt]]
+committed = "views/kookaburra.lef"
+built = "build/eco/views/kookaburra.lef"
+
+[[rebuilt]]
+committed = "views/kookaburra_ss.lib"
+built = "build/eco/views/kookaburra_ss.lib"
+
+[[rebuilt]]
+committed = "views/kookaburra_tt.lib"
+built = "build/eco/views/kookaburra_tt.lib"
+
+[[rebuilt]]
+committed = "views/kookaburra_ff.lib"
+built = "build/eco/views/kookaburra_ff.lib"
+
+[[rebuilt]]
+committed = "views/kookaburra_shift_ss.lib"
+built = "build/eco/views/kookaburra_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/kookaburra_shift_tt.lib"
+built = "build/eco/views/kookaburra_shift_tt.lib"
+
+[[rebuilt]]
+committed = "views/kookaburra_shift_ff.lib"
+built = "build/eco/views/kookaburra_shift_ff.lib"
+
+# The locked limits bound the clock and the crossing bounds at 909 ps at most, so these goals hold the grade to its own
+# 833 ps: a run whose constraints missed CORE_PERIOD fails here.
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
+[[goal]]
+figure = "max_delays_ns"
+max = 0.833
+
+# The 1.2 GHz grade's power goal is the 1.1 GHz goal scaled to its clock: 33.06 mW x 909 / 833.
+[[goal]]
+figure = "power_mw"
+max = 36.07
