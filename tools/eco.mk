@@ -4,8 +4,10 @@
 ECO_DIR := $(BUILD)/eco
 ECO_BASE ?= $(FINAL_DIR)/kookaburra
 ECO_PATCH ?= $(ECO_DIR)/patch.json
-# a later patch of spare buffers for timing repair, applied after ECO_PATCH
-ECO_REPAIR ?=
+# Timing repair by spares, applied after ECO_PATCH. eco/repair.json moves the patch's AOI21 from spare_g20 to
+# spare_g38 beside the flop, which the patch's own choice missed by 46 ps at SS; it fails to apply if the patch no
+# longer uses spare_g20_aoi21_0.
+ECO_REPAIR ?= $(wildcard eco/repair.json)
 ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_LOG = $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
