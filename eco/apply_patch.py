@@ -39,7 +39,6 @@ def main():
     parser.add_argument("patch")
     parser.add_argument("out")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--spares", help="spares listed as instance, master, x and y, added first with inputs tied low")
     parser.add_argument("--drop-spares", metavar="PATTERN",
                         help="take off the spares that the patch leaves unused, where they feed only scan inputs")
     parser.add_argument("--scan-pins", nargs="*", default=["SI"])
@@ -78,18 +77,6 @@ def main():
             instances[plain_name(match.group(2))] = {"master": match.group(1), "pins": pins, "index": index}
 
     try:
-        if args.spares:
-            with open(args.spares) as handle:
-                listed = {words[0]: words[1] for words in (line.split() for line in handle)
-                          if words and not words[0].startswith("#")}
-            for name in patch["spares_used"]:
-                if name in instances:
-                    raise PatchError("listed spare %s is already a cell" % name)
-                if name not in listed:
-                    raise PatchError("spare %s is not listed" % name)
-                instances[name] = {"master": listed[name], "pins": {pin: "1'b0" for pin in cells[listed[name]].inputs},
-                                   "index": None}
-
         opened = set()
         for item in patch["disconnect"]:
             cell = instances.get(item["inst"])
@@ -127,8 +114,7 @@ def main():
             for name in dropped:
                 library = cells[instances[name]["master"]]
                 opened.update(net for pin, net in instances[name]["pins"].items() if pin in library.outputs)
-                if instances[name]["index"] is not None:
-                    statements[instances[name]["index"]] = ""
+                statements[instances[name]["index"]] = ""
                 del instances[name]
 
             # the scan inputs that they drove are held low, since the proof refuses a net without a driver
@@ -147,11 +133,10 @@ def main():
         return "\n %s %s (%s)" % (cell["master"], verilog_name(name, vectors), connections)
 
     for name, cell in instances.items():
-        if cell.get("changed") and cell["index"] is not None:
+        if cell.get("changed"):
             statements[cell["index"]] = instance_text(name, cell)
     wires = ["\n wire %s" % verilog_name(name, vectors) for name in patch["new_nets"]]
-    added = [instance_text(name, cell) for name, cell in instances.items() if cell["index"] is None]
-    statements = statements[: declared + 1] + wires + statements[declared + 1 : -1] + added + statements[-1:]
+    statements = statements[: declared + 1] + wires + statements[declared + 1 :]
     statements = [statement for statement in statements if statement != ""]
 
     with open(args.out, "w") as handle:

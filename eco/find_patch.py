@@ -69,20 +69,9 @@ class Spare:
         self.ties = ties
 
 
-def read_spares(design, cells, listed, pattern):
-    """Free spares: from a list (instance master x y, in DEF units) for a base without any, else the base's own."""
+def read_spares(design, cells, pattern):
+    """The base's spare gates whose outputs drive nothing."""
     spares = []
-    if listed:
-        with open(listed) as handle:
-            for line in handle:
-                words = line.split()
-                if not words or words[0].startswith("#"):
-                    continue
-                name, master, x, y = words[:4]
-                if name in design.cells:
-                    raise logic.LogicError("listed spare %s is a cell of the base" % name)
-                spares.append(Spare(name, master, (int(x), int(y)), {pin: "<tie>" for pin in cells[master].inputs}))
-        return spares
     for name, master in sorted(design.cells.items()):
         if not fnmatch.fnmatchcase(name, pattern) or master not in cells:
             continue
@@ -518,7 +507,6 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[])
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--spare-pattern", default="spare_*")
-    parser.add_argument("--spares", help="free spares listed as instance, master, x and y, for a base without any")
     parser.add_argument("--net-prefix", default="eco_net")
     parser.add_argument("--depth", type=int, default=8, help="levels of fan-in searched for candidate nets")
     parser.add_argument("--local", type=int, default=400, help="nets driven nearest the register that are also tried")
@@ -557,7 +545,7 @@ def main():
         if any(not name.startswith("reg:") for name in changed):
             raise logic.LogicError("changed points that are not registers: %s" % ", ".join(changed))
 
-        spares = read_spares(base_design, cells, args.spares, args.spare_pattern)
+        spares = read_spares(base_design, cells, args.spare_pattern)
         kinds = spare_kinds(spares, cells)
         genlib = os.path.join(work_dir, "spares.genlib")
         with open(genlib, "w") as handle:

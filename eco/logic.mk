@@ -3,8 +3,6 @@
 ECO_DIR ?= $(BUILD)/eco
 ECO_BASE ?= $(FINAL_DIR)/kookaburra
 ECO_NETLIST_DIR := $(ECO_DIR)/netlist
-# free spares listed as instance, master, x and y, for a base laid out without any
-ECO_SPARES ?=
 ECO_HOLD := scan_en=0 test_mode=0
 ECO_LOGIC := eco/logic.py scripts/netlist_reader.py
 ECO_LOGIC_ARGS = --base $(ECO_BASE).def --new $(ECO_DIR)/synth/kookaburra.v --liberty $(EQUIVALENCE_LIBERTY) \
@@ -25,15 +23,15 @@ $(ECO_DIR)/diff/points.tsv: $(ECO_BASE).def $(ECO_DIR)/synth/kookaburra.v eco/di
 	mv $@.new $@
 	cat $(ECO_DIR)/diff/diff.log
 
-$(ECO_DIR)/patch.json: $(ECO_DIR)/diff/points.tsv eco/find_patch.py eco/diff_points.py $(ECO_LOGIC) $(ECO_SPARES)
-	python3 eco/find_patch.py $(ECO_LOGIC_ARGS) $(if $(ECO_SPARES),--spares $(ECO_SPARES)) --work $(ECO_DIR)/patch_work \
+$(ECO_DIR)/patch.json: $(ECO_DIR)/diff/points.tsv eco/find_patch.py eco/diff_points.py $(ECO_LOGIC)
+	python3 eco/find_patch.py $(ECO_LOGIC_ARGS) --work $(ECO_DIR)/patch_work \
 	  --out $@.new --report $(ECO_DIR)/patch.md > $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; exit 1; }
 	mv $@.new $@
 	cat $(ECO_DIR)/patch.log
 
 # the base netlist with the patch, for the proof; spares that the patch leaves unused are taken off, since they feed
 # only scan inputs and the proof pairs every register
-ECO_APPLY = --liberty $(EQUIVALENCE_LIBERTY) $(if $(ECO_SPARES),--spares $(ECO_SPARES)) --drop-spares 'spare_*'
+ECO_APPLY = --liberty $(EQUIVALENCE_LIBERTY) --drop-spares 'spare_*'
 
 $(ECO_NETLIST_DIR)/patched.v: $(ECO_NETLIST_DIR)/base.v $(ECO_DIR)/patch.json eco/apply_patch.py $(ECO_LOGIC)
 	python3 eco/apply_patch.py $(ECO_NETLIST_DIR)/base.v $(ECO_DIR)/patch.json $@ $(ECO_APPLY)
