@@ -83,8 +83,9 @@ foreach line [split [string trim [read $in]] \n] {
 close $in
 if {[dict size $opened]} { error "inputs left open by the patch: [dict keys $opened]" }
 
-# A changed net that only gains pins keeps its wire and gets a branch to them, so that its wiring on the upper
-# layers stays. Every other changed net loses its wire and is routed again from nothing.
+# A net that ends with the pins it had keeps its wire. A changed net that only gains pins keeps its wire too and gets
+# a branch to them, so that its wiring on the upper layers stays. Every other changed net loses its wire and is
+# routed again from nothing.
 set out [open $::env(STAGE_OUT).nets w]
 foreach name [lsort [dict keys $changed]] {
   set net [$block findNet $name]
@@ -93,6 +94,7 @@ foreach name [lsort [dict keys $changed]] {
   set before [expr {[dict exists $original $name] ? [dict get $original $name] : {}}]
   set kept [expr {[llength $before] > 0 && [llength [lmap pin $before { expr {$pin in $pins ? [continue] : $pin} }]] == 0}]
   set gained [lmap pin $pins { expr {$pin in $before ? [continue] : $pin} }]
+  if {$wire ne "NULL" && $kept && [llength $gained] == 0 && [llength $pins] == [llength $before]} continue
   if {$wire ne "NULL" && $kept && [llength $gained]} {
     puts $out [join [concat $name [llength $pins] branch {*}$gained] " "]
     continue
