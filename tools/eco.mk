@@ -1,5 +1,5 @@
 # metal-only revision on the release's routed layout
-# Development on another layout: make eco-layout ECO_BASE=path/kookaburra ECO_PATCH=tests/cases/eco_tie_move.json
+# on another layout: make eco-layout ECO_BASE=path/kookaburra ECO_PATCH=tests/cases/eco_revision_02.json ECO_REPAIR=
 
 ECO_DIR := $(BUILD)/eco
 ECO_BASE ?= $(FINAL_DIR)/kookaburra
