@@ -45,9 +45,8 @@ proc hold_net {net {skip {}} {ends {}}} {
 # branches
 # A net that only gains pins keeps its wiring, so the new pins go to a temporary net whose other end is a block pin
 # drawn on one of the net's own wire pieces on the routing layers, the one nearest to them that no other piece
-# touches in its middle. The pin takes the middle of the piece, and the piece's ends stay held four spacings away from it, beyond the
-# reach of the end-of-line rules.
-# The branch's wiring is added to the net's own when it is spliced.
+# touches in its middle. The pin stops six spacings short of the piece's ends, and the ends stay held four spacings
+# away from it, beyond the reach of the end-of-line rules. The branch's wiring joins the net's own in the splice.
 proc anchor {net pins} {
   global tech eco_signal_layers
   lassign [split $eco_signal_layers -] low high
@@ -118,14 +117,14 @@ dict for {name pins} $branches {
   foreach {inst_name pin_name} $pins { lappend iterms [[$block findInst $inst_name] findITerm $pin_name] }
   lassign [anchor $net $iterms] piece pin
   if {$piece eq ""} { error "$name has no wire piece on $eco_signal_layers for a branch" }
-  # the piece's ends stay held, a spacing clear of the pin, for the vias that land on them
+  # the piece's ends, under the vias that land on them
   lassign $piece layer_name a b c d
   lassign $pin x1 y1 x2 y2
-  set spacing [expr {4 * [[$tech findLayer $layer_name] getSpacing]}]
+  set clearance [expr {4 * [[$tech findLayer $layer_name] getSpacing]}]
   if {$c - $a > $d - $b} {
-    set ends [list [list $a $b [expr {$x1 - $spacing}] $d] [list [expr {$x2 + $spacing}] $b $c $d]]
+    set ends [list [list $a $b [expr {$x1 - $clearance}] $d] [list [expr {$x2 + $clearance}] $b $c $d]]
   } else {
-    set ends [list [list $a $b $c [expr {$y1 - $spacing}]] [list $a [expr {$y2 + $spacing}] $c $d]]
+    set ends [list [list $a $b $c [expr {$y1 - $clearance}]] [list $a [expr {$y2 + $clearance}] $c $d]]
   }
   set branch [odb::dbNet_create $block eco_branch_$index]
   foreach iterm $iterms {
