@@ -1,16 +1,20 @@
 #!/usr/bin/env python3
 """Holds the spare cells and revision ties of a later layout to those of the spares stage.
 
-usage: check_spares.py --placed SPARES.def --layout FINAL.def
+usage: check_spares.py --placed SPARES.def --layout FINAL.def [--patch PATCH.json ...]
 
 Every spare (spare_*) and revision tie of the spares stage must still be there with its master, place and
 orientation, held (FIRM in the database, which a DEF writes as FIXED). Each gate's inputs and each flop's data input stay on the group's tie, a flop's clock on
 its group's clock gate and its scan enable on scan_en, the gate's enable on spare_reset and its clock on the clock
 that the spares stage gave it, and every gate output stays open. The inputs are those that the spares stage connected. Buffers that repair put on scan_en, clk or spare_reset are followed back to their source. Each revision bit's
 two ties abut in one row. Prints a MISS line for each fault and exits 1 if there is one.
+
+On a metal-only revision, each pin that the patches (applied in the order given) rewire must be on the net that the
+last of them gives it, or open where it was disconnected, and every other pin stays as above.
 """
 
 import argparse
+import json
 import re
 import sys
 
@@ -78,10 +82,24 @@ def source(design, net, through=("BUF", "INV")):
     return None
 
 
+def patched_pins(paths):
+    """The net that the patches leave on each pin of a spare that they rewire, None where a pin stays open."""
+    pins = {}
+    for path in paths:
+        with open(path) as handle:
+            patch = json.load(handle)
+        for item in patch.get("disconnect", []):
+            pins[(item["inst"], item["pin"])] = None
+        for item in patch.get("connect", []):
+            pins[(item["inst"], item["pin"])] = item["net"]
+    return {key: net for key, net in pins.items() if key[0].startswith("spare_")}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--placed", required=True)
     parser.add_argument("--layout", required=True)
+    parser.add_argument("--patch", action="append", default=[])
     arguments = parser.parse_args()
 
     try:
@@ -89,7 +107,8 @@ def main():
         final = placements(arguments.layout)
         design = read_def(arguments.layout)
         placed_design = read_def(arguments.placed)
-    except (OSError, NetlistError, IndexError, ValueError) as error:
+        patched = patched_pins(arguments.patch)
+    except (OSError, NetlistError, IndexError, ValueError, KeyError) as error:
         print("ERROR %s" % error)
         return 2
     if not placed:
@@ -125,6 +144,7 @@ def main():
             if name not in design.cells:
                 continue
             pins = design.pins.get(name, {})
+            rewired = {pin: net for (cell, pin), net in patched.items() if cell == name}
             if kind == "sdfh":
                 wanted = {"D": tie, "CLK": clock}
                 if source(design, pins.get("SE")) != "scan_en":
@@ -135,7 +155,7 @@ def main():
                 wanted = {}
                 if source(design, pins.get("SE")) != "scan_en":
                     misses.append("%s SE is not on scan_en" % name)
-                if source(design, pins.get("ENA")) != "spare_reset":
+                if "ENA" not in rewired and source(design, pins.get("ENA")) != "spare_reset":
                     misses.append("%s ENA is not on spare_reset" % name)
                 clock_source = source(placed_design, placed_design.net(name, "CLK"), ("BUF",))
                 if clock_source is None or source(design, pins.get("CLK"), ("BUF",)) != clock_source:
@@ -144,10 +164,11 @@ def main():
                 wanted = {}
             else:
                 wanted = {pin: tie for pin in placed_design.pins.get(name, {}) if pin not in OUTPUT_PINS}
-                for pin in OUTPUT_PINS & set(pins):
+                for pin in OUTPUT_PINS & set(pins) - set(rewired):
                     misses.append("%s output %s is on net %s" % (name, pin, pins[pin]))
                 if not wanted:
                     misses.append("%s has no input on a net" % name)
+            wanted.update(rewired)
             for pin, net in sorted(wanted.items()):
                 if pins.get(pin) != net:
                     misses.append("%s %s is on %s, not %s" % (name, pin, pins.get(pin), net))
@@ -166,8 +187,13 @@ def main():
         if high is None or low is None or high[1] != low[1] or abs(high[0] - low[0]) != TIE_WIDTH:
             misses.append("revision bit %d ties at %s and %s do not abut in one row" % (bit, high, low))
 
+    unknown = sorted({cell for cell, _ in patched} - set(placed))
+    for name in unknown:
+        misses.append("%s is rewired by a patch but is no spare of the spares stage" % name)
+
     spares = sum(1 for name in final if name.startswith("spare_"))
     print("FIGURE spare_cells %d" % spares)
+    print("FIGURE spare_pins_patched %d" % len(patched))
     print("FIGURE spare_groups %d" % len(groups))
     for miss in misses:
         print("MISS %s" % miss)

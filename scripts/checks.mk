@@ -15,7 +15,16 @@ CHECK_PERIOD := $(if $(GRADE),$(GRADE_PERIOD),$(MAIN_PERIOD))
 export CORE_PERIOD := $(CHECK_PERIOD)
 CHECK_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CHECK_PERIOD) / 1000 }')
 CHECKS := $(BUILD)/checks$(CHECK_SUFFIX)
-CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# sources under check
+# The RTL, the benches and the bench's cases are taken from the working tree, or from the folder that CHECK_SOURCES
+# names, which holds a copy of the same tree (the metal-only revision's patched copy, say).
+CHECK_SOURCES ?=
+check_sources = $(addprefix $(if $(CHECK_SOURCES),$(CHECK_SOURCES)/),$(1))
+CHECK_RTL_FILES := $(call check_sources,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+CHECK_RTL_DIR := $(call check_sources,rtl)
+CHECK_RTL_MODELS = $(sort $(wildcard $(CHECK_RTL_DIR)/models/*.sv))
+CHECK_CASES := $(call check_sources,tests/cases)
 
 # designs under check
 # The latest stage that exists is taken, so the checks follow the flow as it advances. The routed netlist is the
@@ -60,7 +69,7 @@ $(CHECKS)/cells/SL/%.v: $(CELL_MODEL_DIR)/%.v
 define simulation_files
 	@mkdir -p $(dir $(1))
 	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }
-	printf '%s\n' $(2) $(sort $(wildcard rtl/models/*.sv)) > $(1)
+	printf '%s\n' $(2) $(CHECK_RTL_MODELS) > $(1)
 	printf -- '-v %s\n' $(KIT_CELL_MODELS) $(FLAVOUR_CELL_MODELS) >> $(1)
 	printf '%s\n' $(3) >> $(1)
 endef
@@ -81,8 +90,10 @@ check-vt-fault:
 	! python3 scripts/vt_share.py tests/cases/netlist_few_gates.v
 
 # four-state reset
-check-reset-x: $(CHECK_NETLIST) tests/reset_xcheck_tb.sv $(FLAVOUR_CELL_MODELS)
-	$(call simulation_files,$(CHECKS)/reset_x/files.f,$(CHECK_NETLIST),tests/reset_xcheck_tb.sv)
+RESET_BENCH := $(call check_sources,tests/reset_xcheck_tb.sv)
+
+check-reset-x: $(CHECK_NETLIST) $(RESET_BENCH) $(FLAVOUR_CELL_MODELS)
+	$(call simulation_files,$(CHECKS)/reset_x/files.f,$(CHECK_NETLIST),$(RESET_BENCH))
 	$(call check_simulate,$(CHECKS)/reset_x/files.f,reset_xcheck_tb) > $(CHECKS)/reset_x/run.log 2>&1; \
 	  code=$$?; \
 	  grep -E '^(UNKNOWN|FIGURE|RESET XCHECK)' $(CHECKS)/reset_x/run.log; \
@@ -91,14 +102,14 @@ check-reset-x: $(CHECK_NETLIST) tests/reset_xcheck_tb.sv $(FLAVOUR_CELL_MODELS)
 # The IRQ_ENABLE and IRQ_STATUS registers of a copy of the RTL keep their value through reset, so irq stays
 # unknown after it. The check must find that in the synthesized copy.
 RESET_FAULT := $(CHECKS)/reset_x_fault
-check-reset-x-fault: tests/reset_xcheck_tb.sv $(FLAVOUR_CELL_MODELS)
+check-reset-x-fault: $(RESET_BENCH) $(FLAVOUR_CELL_MODELS)
 	@mkdir -p $(RESET_FAULT)
 	sed -e 's/irq_enable <= 3.b0;/irq_enable <= irq_enable;/' -e 's/irq_status <= 3.b0;/irq_status <= irq_status;/' \
-	  rtl/kb_apb_registers.sv > $(RESET_FAULT)/kb_apb_registers.sv
-	test $$(diff rtl/kb_apb_registers.sv $(RESET_FAULT)/kb_apb_registers.sv | grep -c '^>') -eq 2
-	$(call check_synthesize,$(RESET_FAULT)/kookaburra.v,$(filter-out rtl/kb_apb_registers.sv,$(CHECK_RTL_FILES)) \
+	  $(CHECK_RTL_DIR)/kb_apb_registers.sv > $(RESET_FAULT)/kb_apb_registers.sv
+	test $$(diff $(CHECK_RTL_DIR)/kb_apb_registers.sv $(RESET_FAULT)/kb_apb_registers.sv | grep -c '^>') -eq 2
+	$(call check_synthesize,$(RESET_FAULT)/kookaburra.v,$(filter-out $(CHECK_RTL_DIR)/kb_apb_registers.sv,$(CHECK_RTL_FILES)) \
 	  $(RESET_FAULT)/kb_apb_registers.sv) > $(RESET_FAULT)/synth.log 2>&1 || { tail -5 $(RESET_FAULT)/synth.log; exit 1; }
-	$(call simulation_files,$(RESET_FAULT)/files.f,$(RESET_FAULT)/kookaburra.v,tests/reset_xcheck_tb.sv)
+	$(call simulation_files,$(RESET_FAULT)/files.f,$(RESET_FAULT)/kookaburra.v,$(RESET_BENCH))
 	if $(call check_simulate,$(RESET_FAULT)/files.f,reset_xcheck_tb) > $(RESET_FAULT)/run.log 2>&1; then \
 	  echo "the reset check passed a netlist whose irq registers have no reset"; exit 1; fi
 	grep -E '^(UNKNOWN|RESET XCHECK)' $(RESET_FAULT)/run.log
@@ -106,6 +117,7 @@ check-reset-x-fault: tests/reset_xcheck_tb.sv $(FLAVOUR_CELL_MODELS)
 
 # scan shift through every chain
 # The chains' lengths come from the clock tree stage's stitching report, and the netlist is written from the final layout.
+SCAN_BENCH := $(call check_sources,tests/scan_shift_tb.sv)
 scan_lengths = $$(awk '$$1 == "chain" { printf "+chain%s_length=%s ", $$2, $$4 }' $(SCAN_REPORT))
 
 $(CHECKS)/scan/kookaburra.v: $(SCAN_DEF) scripts/def_netlist.tcl
@@ -113,8 +125,8 @@ $(CHECKS)/scan/kookaburra.v: $(SCAN_DEF) scripts/def_netlist.tcl
 	CHECK_DEF=$(SCAN_DEF) CHECK_NETLIST=$@ timeout 900 $(LAYOUT) scripts/def_netlist.tcl > $(CHECKS)/scan/netlist.log 2>&1 \
 	  || { tail -5 $(CHECKS)/scan/netlist.log; exit 1; }
 
-check-scan: $(CHECKS)/scan/kookaburra.v $(SCAN_REPORT) tests/scan_shift_tb.sv $(FLAVOUR_CELL_MODELS)
-	$(call simulation_files,$(CHECKS)/scan/files.f,$(CHECKS)/scan/kookaburra.v,tests/scan_shift_tb.sv)
+check-scan: $(CHECKS)/scan/kookaburra.v $(SCAN_REPORT) $(SCAN_BENCH) $(FLAVOUR_CELL_MODELS)
+	$(call simulation_files,$(CHECKS)/scan/files.f,$(CHECKS)/scan/kookaburra.v,$(SCAN_BENCH))
 	$(call check_simulate,$(CHECKS)/scan/files.f,scan_shift_tb) $(scan_lengths) > $(CHECKS)/scan/run.log 2>&1; \
 	  code=$$?; \
 	  grep -E '^(chain|FIGURE|SCAN SHIFT)' $(CHECKS)/scan/run.log; \
@@ -123,12 +135,12 @@ check-scan: $(CHECKS)/scan/kookaburra.v $(SCAN_REPORT) tests/scan_shift_tb.sv $(
 # Chain 3 of a copy of the stitched netlist starts from scan_in[4], as a crossed stitch would. The pin that
 # reads scan_in[3] is the chain's first scan input, or the port buffer before it.
 SCAN_FAULT := $(CHECKS)/scan_fault
-check-scan-fault: $(CHECKS)/scan/kookaburra.v $(SCAN_REPORT) tests/scan_shift_tb.sv $(FLAVOUR_CELL_MODELS)
+check-scan-fault: $(CHECKS)/scan/kookaburra.v $(SCAN_REPORT) $(SCAN_BENCH) $(FLAVOUR_CELL_MODELS)
 	@mkdir -p $(SCAN_FAULT)
 	test $$(grep -c '(scan_in\[3\])' $(CHECKS)/scan/kookaburra.v) -eq 1
 	sed 's/(scan_in\[3\])/(scan_in[4])/' $(CHECKS)/scan/kookaburra.v > $(SCAN_FAULT)/kookaburra.v
 	test $$(grep -c '(scan_in\[3\])' $(SCAN_FAULT)/kookaburra.v) -eq 0
-	$(call simulation_files,$(SCAN_FAULT)/files.f,$(SCAN_FAULT)/kookaburra.v,tests/scan_shift_tb.sv)
+	$(call simulation_files,$(SCAN_FAULT)/files.f,$(SCAN_FAULT)/kookaburra.v,$(SCAN_BENCH))
 	if $(call check_simulate,$(SCAN_FAULT)/files.f,scan_shift_tb) $(scan_lengths) > $(SCAN_FAULT)/run.log 2>&1; then \
 	  echo "the scan check passed a netlist with a crossed chain"; exit 1; fi
 	grep -E '^(chain|SCAN SHIFT)' $(SCAN_FAULT)/run.log
@@ -155,6 +167,7 @@ check-chains: $(SCAN_DEF) $(SCAN_REPORT)
 
 # The chains as placement stitched them, which the clock tree stage replaces, must fail against its report.
 check-chains-fault: $(SCAN_REPORT)
+	@mkdir -p $(CHECKS)
 	if $(MAKE) --no-print-directory check-chains SCAN_DEF=$(BUILD)/place/kookaburra.def CHECKS=$(CHECKS)/chains_fault \
 	  > $(CHECKS)/chains_fault.log 2>&1; then \
 	  echo "the chain check passed the chains of placement against the clock tree stage's report"; exit 1; fi
@@ -165,7 +178,7 @@ check-chains-fault: $(SCAN_REPORT)
 # Each run goes twice: in full, where the bench must pass and gives its window, then again up to the window's end
 # with the activity of the window written out.
 POWER := $(CHECKS)/power
-POWER_BENCH := tb/kookaburra_tb.sv tests/power_window.sv
+POWER_BENCH := $(call check_sources,tb/kookaburra_tb.sv tests/power_window.sv)
 power_window_prefix_workload := power
 power_window_prefix_idle := idle
 power_window_prefix_quarter := quarter
@@ -174,14 +187,14 @@ power_window_prefix_quarter := quarter
 $(POWER)/files.f: $(POWER_NETLIST) $(POWER_BENCH) $(FLAVOUR_CELL_MODELS)
 	$(call simulation_files,$@,$(POWER_NETLIST),$(POWER_BENCH))
 
-$(POWER)/%.run.log: $(POWER)/files.f $(wildcard tests/cases/*.txt)
-	$(call check_simulate,$<,kookaburra_tb power_window) +test=$* +period_ns=$(CHECK_PERIOD_NS) > $@.new 2>&1 \
+$(POWER)/%.run.log: $(POWER)/files.f $(wildcard $(CHECK_CASES)/*.txt)
+	$(call check_simulate,$<,kookaburra_tb power_window) +test=$* +cases=$(CHECK_CASES) +period_ns=$(CHECK_PERIOD_NS) > $@.new 2>&1 \
 	  || { tail -5 $@.new; exit 1; }
 	mv $@.new $@
 
 $(POWER)/%.vcd: $(POWER)/%.run.log
 	window=$$(python3 scripts/power_ratio.py window $< $(power_window_prefix_$*)) || exit 1; \
-	$(call check_simulate,$(POWER)/files.f,kookaburra_tb power_window) +test=$* +period_ns=$(CHECK_PERIOD_NS) $$window \
+	$(call check_simulate,$(POWER)/files.f,kookaburra_tb power_window) +test=$* +cases=$(CHECK_CASES) +period_ns=$(CHECK_PERIOD_NS) $$window \
 	  +activity_file=$@.new \
 	  > $(POWER)/$*.window.log 2>&1 || { tail -5 $(POWER)/$*.window.log; exit 1; }
 	grep -q '^activity from' $(POWER)/$*.window.log
@@ -251,17 +264,17 @@ check-unit-power-fault:
 # No bench run can stream the 1,835,009 primitives that reach the limit, and sign-off's mutants run on a flattened
 # copy of the design, whose state no bench can preset. A bench of its own presets level 15 on the RTL instead.
 DEPTH := $(CHECKS)/depth
-DEPTH_BENCH := tb/kookaburra_tb.sv tb/kookaburra_depth_tb.sv
+DEPTH_BENCH := $(call check_sources,tb/kookaburra_tb.sv tb/kookaburra_depth_tb.sv)
 
 # depth_files LIST,RTL: the RTL, the SRAM models, the clock gate's and tie cells' models, then the bench
 define depth_files
 	@mkdir -p $(dir $(1))
-	printf '%s\n' $(2) $(sort $(wildcard rtl/models/*.sv)) > $(1)
+	printf '%s\n' $(2) $(CHECK_RTL_MODELS) > $(1)
 	printf -- '-v %s\n' $(filter %_SEQ_RVT_TT_220101.v %_SIMPLE_RVT_TT_201020.v,$(KIT_CELL_MODELS)) >> $(1)
 	printf '%s\n' $(DEPTH_BENCH) >> $(1)
 endef
 
-check-depth-limit: $(CHECK_RTL_FILES) $(DEPTH_BENCH) $(wildcard rtl/models/*.sv)
+check-depth-limit: $(CHECK_RTL_FILES) $(DEPTH_BENCH) $(CHECK_RTL_MODELS)
 	$(call depth_files,$(DEPTH)/files.f,$(CHECK_RTL_FILES))
 	$(call check_simulate,$(DEPTH)/files.f,kookaburra_depth_tb) +test=tree_limit > $(DEPTH)/run.log 2>&1; \
 	  code=$$?; \
@@ -270,11 +283,11 @@ check-depth-limit: $(CHECK_RTL_FILES) $(DEPTH_BENCH) $(wildcard rtl/models/*.sv)
 
 # A copy of the tree builder whose error flag is never set must fail the run on the status register.
 DEPTH_FAULT := $(CHECKS)/depth_fault
-check-depth-limit-fault: $(CHECK_RTL_FILES) $(DEPTH_BENCH) $(wildcard rtl/models/*.sv)
+check-depth-limit-fault: $(CHECK_RTL_FILES) $(DEPTH_BENCH) $(CHECK_RTL_MODELS)
 	@mkdir -p $(DEPTH_FAULT)
-	sed "s/tree_error <= 1'b1;/tree_error <= 1'b0;/" rtl/kb_tree.sv > $(DEPTH_FAULT)/kb_tree.sv
-	test $$(diff rtl/kb_tree.sv $(DEPTH_FAULT)/kb_tree.sv | grep -c '^>') -eq 1
-	$(call depth_files,$(DEPTH_FAULT)/files.f,$(patsubst rtl/kb_tree.sv,$(DEPTH_FAULT)/kb_tree.sv,$(CHECK_RTL_FILES)))
+	sed "s/tree_error <= 1'b1;/tree_error <= 1'b0;/" $(CHECK_RTL_DIR)/kb_tree.sv > $(DEPTH_FAULT)/kb_tree.sv
+	test $$(diff $(CHECK_RTL_DIR)/kb_tree.sv $(DEPTH_FAULT)/kb_tree.sv | grep -c '^>') -eq 1
+	$(call depth_files,$(DEPTH_FAULT)/files.f,$(patsubst $(CHECK_RTL_DIR)/kb_tree.sv,$(DEPTH_FAULT)/kb_tree.sv,$(CHECK_RTL_FILES)))
 	if $(call check_simulate,$(DEPTH_FAULT)/files.f,kookaburra_depth_tb) +test=tree_limit > $(DEPTH_FAULT)/run.log 2>&1; then \
 	  echo "the depth check passed a tree builder that never flags the limit"; exit 1; fi
 	grep -E '^(MISMATCH|BENCH)' $(DEPTH_FAULT)/run.log
@@ -285,13 +298,13 @@ check-depth-limit-fault: $(CHECK_RTL_FILES) $(DEPTH_BENCH) $(wildcard rtl/models
 # monitor names the ports that it watches, and they must be exactly the inputs in the two modules' headers. The
 # backpressure run streams a whole build (encode, eight sorts, tree) with lane stalls, gaps and noise in unused bits.
 ISOLATION := $(CHECKS)/isolation
-ISOLATION_BENCH := tb/kookaburra_tb.sv tests/isolation_monitor.sv
-ISOLATION_RUN := +test=backpressure
+ISOLATION_BENCH := $(call check_sources,tb/kookaburra_tb.sv tests/isolation_monitor.sv)
+ISOLATION_RUN := +test=backpressure +cases=$(CHECK_CASES)
 
 # isolation_files LIST,RTL: the RTL, the SRAM models, the clock gate's and tie cells' models, then the bench and the monitor
 define isolation_files
 	@mkdir -p $(dir $(1))
-	printf '%s\n' $(2) $(sort $(wildcard rtl/models/*.sv)) > $(1)
+	printf '%s\n' $(2) $(CHECK_RTL_MODELS) > $(1)
 	printf -- '-v %s\n' $(filter %_SEQ_RVT_TT_220101.v %_SIMPLE_RVT_TT_201020.v,$(KIT_CELL_MODELS)) >> $(1)
 	printf '%s\n' $(ISOLATION_BENCH) >> $(1)
 endef
@@ -300,9 +313,9 @@ endef
 unit_inputs = awk '/^\);/ { exit } $$1 == "input" { sub(/,$$/, "", $$NF); if ($$NF != "clk" && $$NF != "rst") \
   print "$(2)." $$NF }' $(1)
 
-check-isolation: $(CHECK_RTL_FILES) $(ISOLATION_BENCH) $(wildcard rtl/models/*.sv)
+check-isolation: $(CHECK_RTL_FILES) $(ISOLATION_BENCH) $(CHECK_RTL_MODELS)
 	$(call isolation_files,$(ISOLATION)/files.f,$(CHECK_RTL_FILES))
-	{ $(call unit_inputs,rtl/kb_encode.sv,u_encode); $(call unit_inputs,rtl/kb_tree.sv,u_tree); } | sort > $(ISOLATION)/inputs.txt
+	{ $(call unit_inputs,$(CHECK_RTL_DIR)/kb_encode.sv,u_encode); $(call unit_inputs,$(CHECK_RTL_DIR)/kb_tree.sv,u_tree); } | sort > $(ISOLATION)/inputs.txt
 	$(call check_simulate,$(ISOLATION)/files.f,kookaburra_tb isolation_monitor) $(ISOLATION_RUN) > $(ISOLATION)/run.log 2>&1; \
 	  code=$$?; \
 	  grep -E '^(passes|cycles|port|FIGURE isolation|ISOLATION|BENCH)' $(ISOLATION)/run.log; \
@@ -318,7 +331,7 @@ isolation_enable_files = $(shell grep -lE '$(isolation_enable_line)' $(CHECK_RTL
 isolation_fault_rtl = $(foreach file,$(CHECK_RTL_FILES),$(if $(filter $(file),$(isolation_enable_files)),\
   $(ISOLATION_FAULT)/$(notdir $(file)),$(file)))
 
-check-isolation-fault: $(CHECK_RTL_FILES) $(ISOLATION_BENCH) $(wildcard rtl/models/*.sv)
+check-isolation-fault: $(CHECK_RTL_FILES) $(ISOLATION_BENCH) $(CHECK_RTL_MODELS)
 	@mkdir -p $(ISOLATION_FAULT)
 	rm -f $(ISOLATION_FAULT)/*.sv
 	changed=0; \
@@ -404,42 +417,45 @@ check-scan-enable-fault: $(TIMING_DESIGN)
 # hand-off views against the final layout, the constraints of each mode and the final stage's timing
 # Each mode's hand-off constraints are read at SS and FF into a session of their own with the hand-off netlist, the
 # corner's parasitics and the kit's libraries alone, and must give the final stage's worst setup and hold.
+CHECK_VIEWS ?= $(BUILD)/views
+VIEWS_LAYOUT ?= $(BUILD)/final/kookaburra.def
+CHECK_CONFIG ?= signoff/kookaburra$(CHECK_SUFFIX).toml
 VIEWS_MODES := func shift
 VIEWS_TIMING_CORNERS := ss ff
 VIEWS_TIMING := $(CHECKS)/views_timing
-VIEWS_FINAL_TIMING := $(BUILD)/views/final_timing$(CHECK_SUFFIX).txt
-VIEWS_CHECKED := $(BUILD)/views/kookaburra.lef $(foreach corner,ss tt ff,$(BUILD)/views/kookaburra_$(corner).lib \
-  $(BUILD)/views/kookaburra_shift_$(corner).lib) $(foreach mode,$(VIEWS_MODES),$(BUILD)/views/kookaburra_$(mode)$(CHECK_SUFFIX).sdc)
+VIEWS_FINAL_TIMING := $(CHECK_VIEWS)/final_timing$(CHECK_SUFFIX).txt
+VIEWS_CHECKED := $(CHECK_VIEWS)/kookaburra.lef $(foreach corner,ss tt ff,$(CHECK_VIEWS)/kookaburra_$(corner).lib \
+  $(CHECK_VIEWS)/kookaburra_shift_$(corner).lib) $(foreach mode,$(VIEWS_MODES),$(CHECK_VIEWS)/kookaburra_$(mode)$(CHECK_SUFFIX).sdc)
 VIEWS_TIMING_LOGS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),$(VIEWS_TIMING)/$(mode)_$(corner).log))
-views_models := $(foreach corner,ss tt ff,--lib $(corner)=$(BUILD)/views/kookaburra_$(corner).lib \
-  --lib shift:$(corner)=$(BUILD)/views/kookaburra_shift_$(corner).lib)
+views_models := $(foreach corner,ss tt ff,--lib $(corner)=$(CHECK_VIEWS)/kookaburra_$(corner).lib \
+  --lib shift:$(corner)=$(CHECK_VIEWS)/kookaburra_shift_$(corner).lib)
 views_timing_logs := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),\
   --timing $(mode):$(corner)=$(VIEWS_TIMING)/$(mode)_$(corner).log))
-check_views = python3 scripts/check_views.py --def $(BUILD)/final/kookaburra.def --settings flow/settings.tcl \
-  --config signoff/kookaburra$(CHECK_SUFFIX).toml --kit $(PLATFORM_DIR) --final-timing $(VIEWS_FINAL_TIMING) \
+check_views = python3 scripts/check_views.py --def $(VIEWS_LAYOUT) --settings flow/settings.tcl \
+  --config $(CHECK_CONFIG) --kit $(PLATFORM_DIR) --final-timing $(VIEWS_FINAL_TIMING) \
   $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=constraints/kookaburra_$(mode).sdc)
 # drivers that each corner session of the views left without parasitics
-VIEWS_ANNOTATION := $(foreach corner,ss tt ff,$(BUILD)/views/unannotated_$(corner).txt)
-views_handoff = $(foreach mode,$(VIEWS_MODES),--handoff $(mode)=$(BUILD)/views/kookaburra_$(mode)$(CHECK_SUFFIX).sdc)
+VIEWS_ANNOTATION := $(foreach corner,ss tt ff,$(CHECK_VIEWS)/unannotated_$(corner).txt)
+views_handoff = $(foreach mode,$(VIEWS_MODES),--handoff $(mode)=$(CHECK_VIEWS)/kookaburra_$(mode)$(CHECK_SUFFIX).sdc)
 
 # views_timing SDC,CORNER,LOG: one mode's hand-off constraints at one corner, in a session of its own
 define views_timing
 	@mkdir -p $(dir $(3))
-	VIEWS_STEP=timing VIEWS_DIR=$(BUILD)/views VIEWS_CORNER=$(2) VIEWS_SDC=$(1) timeout 900 $(LAYOUT) flow/views.tcl > $(3) 2>&1 \
+	VIEWS_STEP=timing VIEWS_DIR=$(CHECK_VIEWS) VIEWS_CORNER=$(2) VIEWS_SDC=$(1) timeout 900 $(LAYOUT) flow/views.tcl > $(3) 2>&1 \
 	  || { tail -5 $(3); exit 1; }
 	$(call unmatched_constraints,$(3))
 endef
 
 define views_timing_rule
-$(VIEWS_TIMING)/$(1)_$(2).log: $(BUILD)/views/kookaburra_$(1)$(CHECK_SUFFIX).sdc $(BUILD)/views/kookaburra.v $(BUILD)/views/kookaburra_$(2).spef \
+$(VIEWS_TIMING)/$(1)_$(2).log: $(CHECK_VIEWS)/kookaburra_$(1)$(CHECK_SUFFIX).sdc $(CHECK_VIEWS)/kookaburra.v $(CHECK_VIEWS)/kookaburra_$(2).spef \
   flow/views.tcl
 	$$(call views_timing,$$<,$(2),$$@)
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),$(eval $(call views_timing_rule,$(mode),$(corner)))))
 
-check-views: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) $(VIEWS_ANNOTATION) $(BUILD)/final/kookaburra.def $(VIEWS_FINAL_TIMING)
+check-views: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) $(VIEWS_ANNOTATION) $(VIEWS_LAYOUT) $(VIEWS_FINAL_TIMING)
 	@mkdir -p $(CHECKS)
-	$(check_views) --lef $(BUILD)/views/kookaburra.lef $(views_models) $(views_handoff) $(views_timing_logs) > $(CHECKS)/views.txt; \
+	$(check_views) --lef $(CHECK_VIEWS)/kookaburra.lef $(views_models) $(views_handoff) $(views_timing_logs) > $(CHECKS)/views.txt; \
 	  code=$$?; cat $(CHECKS)/views.txt; exit $$code
 	python3 scripts/check_annotation.py $(VIEWS_ANNOTATION) > $(CHECKS)/annotation.txt; \
 	  code=$$?; cat $(CHECKS)/annotation.txt; exit $$code
@@ -451,86 +467,93 @@ check-views: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) $(VIEWS_ANNOTATION) $(BUILD)/
 # grade's own period less 9 ps.
 VIEWS_FAULT := $(CHECKS)/views_fault
 views_fault_check = $(check_views) $(views_models) $(views_handoff) $(views_timing_logs)
-check-views-fault: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) $(BUILD)/views/kookaburra_tt.spef $(BUILD)/final/kookaburra.def \
+check-views-fault: $(VIEWS_CHECKED) $(VIEWS_TIMING_LOGS) $(CHECK_VIEWS)/kookaburra_tt.spef $(VIEWS_LAYOUT) \
   $(VIEWS_FINAL_TIMING)
 	@mkdir -p $(VIEWS_FAULT)
-	sed '/^  PIN rr_valid$$/,/^  END rr_valid$$/s/RECT  0 \([0-9.]*\) 0.084 /RECT  1 \1 1.084 /' $(BUILD)/views/kookaburra.lef \
+	sed '/^  PIN rr_valid$$/,/^  END rr_valid$$/s/RECT  0 \([0-9.]*\) 0.084 /RECT  1 \1 1.084 /' $(CHECK_VIEWS)/kookaburra.lef \
 	  > $(VIEWS_FAULT)/moved_pin.lef
-	test $$(diff $(BUILD)/views/kookaburra.lef $(VIEWS_FAULT)/moved_pin.lef | grep -c '^>') -eq 1
+	test $$(diff $(CHECK_VIEWS)/kookaburra.lef $(VIEWS_FAULT)/moved_pin.lef | grep -c '^>') -eq 1
 	if $(views_fault_check) --lef $(VIEWS_FAULT)/moved_pin.lef > $(VIEWS_FAULT)/moved_pin.log; then \
 	  echo "the views check passed a pin off its edge"; exit 1; fi
 	grep -E '^  rr_valid at .* off the west edge in the LEF' $(VIEWS_FAULT)/moved_pin.log
 	awk '/^    pin\("st2_ready"\) \{$$/ { skip = 1 } !skip { print } skip && /^    \}$$/ { skip = 0 }' \
-	  $(BUILD)/views/kookaburra_ss.lib > $(VIEWS_FAULT)/no_port_ss.lib
+	  $(CHECK_VIEWS)/kookaburra_ss.lib > $(VIEWS_FAULT)/no_port_ss.lib
 	! grep -q 'pin("st2_ready")' $(VIEWS_FAULT)/no_port_ss.lib
-	if $(views_fault_check) --lef $(BUILD)/views/kookaburra.lef --lib ss=$(VIEWS_FAULT)/no_port_ss.lib \
+	if $(views_fault_check) --lef $(CHECK_VIEWS)/kookaburra.lef --lib ss=$(VIEWS_FAULT)/no_port_ss.lib \
 	  > $(VIEWS_FAULT)/no_port.log; then echo "the views check passed a model without a port"; exit 1; fi
 	grep -E '^FAIL func ss: [0-9]+ of [0-9]+ ports in the model, missing st2_ready' $(VIEWS_FAULT)/no_port.log
 	awk '/^    pin\("rst_n"\) \{$$/ { port = 1 } port && /^      timing\(\) \{$$/ { size = 0; grab = 1 } \
 	  grab { arc[++size] = $$0 } { print } \
 	  grab && /^      \}$$/ { grab = 0; if (port) { for (i = 1; i <= size; i++) { line = arc[i]; sub(/setup_rising/, "hold_rising", line); print line } } port = 0 }' \
-	  $(BUILD)/views/kookaburra_ss.lib > $(VIEWS_FAULT)/reset_hold_ss.lib
-	test $$(grep -c 'timing_type : hold_rising' $(VIEWS_FAULT)/reset_hold_ss.lib) -eq $$(( $$(grep -c 'timing_type : hold_rising' $(BUILD)/views/kookaburra_ss.lib) + 1 ))
-	if $(views_fault_check) --lef $(BUILD)/views/kookaburra.lef --lib ss=$(VIEWS_FAULT)/reset_hold_ss.lib \
+	  $(CHECK_VIEWS)/kookaburra_ss.lib > $(VIEWS_FAULT)/reset_hold_ss.lib
+	test $$(grep -c 'timing_type : hold_rising' $(VIEWS_FAULT)/reset_hold_ss.lib) -eq $$(( $$(grep -c 'timing_type : hold_rising' $(CHECK_VIEWS)/kookaburra_ss.lib) + 1 ))
+	if $(views_fault_check) --lef $(CHECK_VIEWS)/kookaburra.lef --lib ss=$(VIEWS_FAULT)/reset_hold_ss.lib \
 	  > $(VIEWS_FAULT)/reset_hold.log; then echo "the views check passed a model with a hold arc on rst_n"; exit 1; fi
 	grep -E '^FAIL func ss: rst_n setup .* 1 hold arcs' $(VIEWS_FAULT)/reset_hold.log
 	awk '/^    pin\("scan_out\[3\]"\) \{$$/ { port = 1 } port && /^      timing\(\) \{$$/ { skip = 1 } !skip { print } \
-	  skip && /^      \}$$/ { skip = 0 } /^    \}$$/ { port = 0 }' $(BUILD)/views/kookaburra_shift_ss.lib > $(VIEWS_FAULT)/no_scan_out_ss.lib
-	test $$(diff $(BUILD)/views/kookaburra_shift_ss.lib $(VIEWS_FAULT)/no_scan_out_ss.lib | grep -c 'related_pin : "clk"') -ge 1
-	if $(views_fault_check) --lef $(BUILD)/views/kookaburra.lef --lib shift:ss=$(VIEWS_FAULT)/no_scan_out_ss.lib \
+	  skip && /^      \}$$/ { skip = 0 } /^    \}$$/ { port = 0 }' $(CHECK_VIEWS)/kookaburra_shift_ss.lib > $(VIEWS_FAULT)/no_scan_out_ss.lib
+	test $$(diff $(CHECK_VIEWS)/kookaburra_shift_ss.lib $(VIEWS_FAULT)/no_scan_out_ss.lib | grep -c 'related_pin : "clk"') -ge 1
+	if $(views_fault_check) --lef $(CHECK_VIEWS)/kookaburra.lef --lib shift:ss=$(VIEWS_FAULT)/no_scan_out_ss.lib \
 	  > $(VIEWS_FAULT)/no_scan_out.log; then echo "the views check passed a shift model without a scan_out arc"; exit 1; fi
 	grep -E '^FAIL shift ss: scan_in and scan_out .* faults at scan_out\[3\]' $(VIEWS_FAULT)/no_scan_out.log
 	sed 's/^create_clock -name clk -period $(CHECK_PERIOD).0000 /create_clock -name clk -period $(shell echo $$(($(CHECK_PERIOD) - 9))).0000 /' \
-	  $(BUILD)/views/kookaburra_func$(CHECK_SUFFIX).sdc > $(VIEWS_FAULT)/fast_func.sdc
-	test $$(diff $(BUILD)/views/kookaburra_func$(CHECK_SUFFIX).sdc $(VIEWS_FAULT)/fast_func.sdc | grep -c '^>') -eq 1
+	  $(CHECK_VIEWS)/kookaburra_func$(CHECK_SUFFIX).sdc > $(VIEWS_FAULT)/fast_func.sdc
+	test $$(diff $(CHECK_VIEWS)/kookaburra_func$(CHECK_SUFFIX).sdc $(VIEWS_FAULT)/fast_func.sdc | grep -c '^>') -eq 1
 	$(call views_timing,$(VIEWS_FAULT)/fast_func.sdc,ss,$(VIEWS_FAULT)/fast_func_ss.log)
-	if $(views_fault_check) --lef $(BUILD)/views/kookaburra.lef --timing func:ss=$(VIEWS_FAULT)/fast_func_ss.log \
+	if $(views_fault_check) --lef $(CHECK_VIEWS)/kookaburra.lef --timing func:ss=$(VIEWS_FAULT)/fast_func_ss.log \
 	  > $(VIEWS_FAULT)/fast_func.log; then echo "the views check passed constraints with another clock period"; exit 1; fi
 	grep -E '^FAIL func SS setup: final stage' $(VIEWS_FAULT)/fast_func.log
-	{ echo 'source /opt/signoff/sdc.tcl'; cat $(BUILD)/views/kookaburra_func$(CHECK_SUFFIX).sdc; } > $(VIEWS_FAULT)/sourcing_func.sdc
-	if $(views_fault_check) --lef $(BUILD)/views/kookaburra.lef --handoff func=$(VIEWS_FAULT)/sourcing_func.sdc \
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(CHECK_VIEWS)/kookaburra_func$(CHECK_SUFFIX).sdc; } > $(VIEWS_FAULT)/sourcing_func.sdc
+	if $(views_fault_check) --lef $(CHECK_VIEWS)/kookaburra.lef --handoff func=$(VIEWS_FAULT)/sourcing_func.sdc \
 	  > $(VIEWS_FAULT)/sourcing.log; then echo "the views check passed constraints that source a file"; exit 1; fi
 	grep -E '^FAIL func: .* sources no file and names no path, has source /opt/signoff/sdc.tcl' $(VIEWS_FAULT)/sourcing.log
-	sed '0,/^# libraries: /s//# libraries: \/opt\/orfs\/flow\/platforms\/asap7\/lib\/NLDM\//' $(BUILD)/views/kookaburra_shift$(CHECK_SUFFIX).sdc \
+	sed '0,/^# libraries: /s//# libraries: \/opt\/orfs\/flow\/platforms\/asap7\/lib\/NLDM\//' $(CHECK_VIEWS)/kookaburra_shift$(CHECK_SUFFIX).sdc \
 	  > $(VIEWS_FAULT)/path_shift.sdc
-	test $$(diff $(BUILD)/views/kookaburra_shift$(CHECK_SUFFIX).sdc $(VIEWS_FAULT)/path_shift.sdc | grep -c '^>') -eq 1
-	if $(views_fault_check) --lef $(BUILD)/views/kookaburra.lef --handoff shift=$(VIEWS_FAULT)/path_shift.sdc \
+	test $$(diff $(CHECK_VIEWS)/kookaburra_shift$(CHECK_SUFFIX).sdc $(VIEWS_FAULT)/path_shift.sdc | grep -c '^>') -eq 1
+	if $(views_fault_check) --lef $(CHECK_VIEWS)/kookaburra.lef --handoff shift=$(VIEWS_FAULT)/path_shift.sdc \
 	  > $(VIEWS_FAULT)/path.log; then echo "the views check passed constraints that name a path"; exit 1; fi
 	grep -E '^FAIL shift: .* names no path, has /opt/orfs/' $(VIEWS_FAULT)/path.log
 # A copy of the typical parasitics without the first net's, read back on the final layout, leaves that net's driver
 # without parasitics. The annotation check must name the net.
 	awk '$$1 == "*D_NET" { skip = ($$2 == "*1") } !skip { print } $$1 == "*END" { skip = 0 }' \
-	  $(BUILD)/views/kookaburra_tt.spef > $(VIEWS_FAULT)/one_net_less.spef
+	  $(CHECK_VIEWS)/kookaburra_tt.spef > $(VIEWS_FAULT)/one_net_less.spef
 	test $$(grep -c '^\*D_NET' $(VIEWS_FAULT)/one_net_less.spef) -eq \
-	  $$(( $$(grep -c '^\*D_NET' $(BUILD)/views/kookaburra_tt.spef) - 1 ))
-	CHECK_DEF=$(BUILD)/final/kookaburra.def CHECK_SPEF=$(VIEWS_FAULT)/one_net_less.spef CHECK_CORNER=TT \
+	  $$(( $$(grep -c '^\*D_NET' $(CHECK_VIEWS)/kookaburra_tt.spef) - 1 ))
+	CHECK_DEF=$(VIEWS_LAYOUT) CHECK_SPEF=$(VIEWS_FAULT)/one_net_less.spef CHECK_CORNER=TT \
 	  ANNOTATION_LIST=$(VIEWS_FAULT)/unannotated.txt timeout 900 $(LAYOUT) scripts/check_annotation.tcl \
 	  > $(VIEWS_FAULT)/annotation_list.log 2>&1 || { tail -5 $(VIEWS_FAULT)/annotation_list.log; exit 1; }
 	if python3 scripts/check_annotation.py $(VIEWS_FAULT)/unannotated.txt > $(VIEWS_FAULT)/annotation.log; then \
 	  echo "the annotation check passed parasitics without a net"; exit 1; fi
 	grep -E '^(MISS|FAIL)' $(VIEWS_FAULT)/annotation.log
-	net=$$(awk '$$1 == "*1" { print $$2; exit }' $(BUILD)/views/kookaburra_tt.spef); \
+	net=$$(awk '$$1 == "*1" { print $$2; exit }' $(CHECK_VIEWS)/kookaburra_tt.spef); \
 	  grep -q "^MISS unannotated .* drives net $$net with [1-9][0-9]* loads and a wire$$" $(VIEWS_FAULT)/annotation.log
 
 # spare cells and revision ties of the routed layout against the spares stage
 SPARES_PLACED ?= $(BUILD)/place/spares.def
 SPARES_LAYOUT ?= $(BUILD)/final/kookaburra.def
+# metal-only patches applied to the layout, in order, whose wiring of the spares the check expects
+SPARES_PATCHES ?=
+spares_check = python3 scripts/check_spares.py --placed $(strip $(SPARES_PLACED) $(addprefix --patch ,$(SPARES_PATCHES)))
 
-check-spares: $(SPARES_PLACED) $(SPARES_LAYOUT)
+check-spares: $(SPARES_PLACED) $(SPARES_LAYOUT) $(SPARES_PATCHES)
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_spares.py --placed $(SPARES_PLACED) --layout $(SPARES_LAYOUT) > $(CHECKS)/spares.txt; \
+	$(spares_check) --layout $(SPARES_LAYOUT) > $(CHECKS)/spares.txt; \
 	  code=$$?; grep -v '^MISS' $(CHECKS)/spares.txt; grep -m 10 '^MISS' $(CHECKS)/spares.txt; exit $$code
 
 # A copy of the routed layout with one spare NAND2 resized and one input of another moved off its tie must fail on
 # both.
 SPARES_FAULT := $(CHECKS)/spares_fault
-check-spares-fault: $(SPARES_PLACED) $(SPARES_LAYOUT)
+check-spares-fault: $(SPARES_PLACED) $(SPARES_LAYOUT) $(SPARES_PATCHES)
 	@mkdir -p $(SPARES_FAULT)
 	sed -e 's/^\( *- spare_g00_nand2_0 \)NAND2x1_ASAP7_75t_R /\1NAND2x2_ASAP7_75t_R /' \
 	  -e 's/ ( spare_g01_nor2_0 A )//' $(SPARES_LAYOUT) > $(SPARES_FAULT)/kookaburra.def
 	test $$(diff $(SPARES_LAYOUT) $(SPARES_FAULT)/kookaburra.def | grep -c '^>') -eq 2
-	if python3 scripts/check_spares.py --placed $(SPARES_PLACED) --layout $(SPARES_FAULT)/kookaburra.def \
+	if $(spares_check) --layout $(SPARES_FAULT)/kookaburra.def \
 	  > $(SPARES_FAULT)/spares.txt; then echo "the spare check passed a resized spare and an untied input"; exit 1; fi
 	grep '^MISS' $(SPARES_FAULT)/spares.txt
 	grep -q '^MISS spare_g00_nand2_0 master NAND2x2_ASAP7_75t_R, was NAND2x1_ASAP7_75t_R' $(SPARES_FAULT)/spares.txt
 	grep -q '^MISS spare_g01_nor2_0 A is on None' $(SPARES_FAULT)/spares.txt
+# A patched layout checked without its patches must fail on the spares that they wire.
+	$(if $(SPARES_PATCHES),if python3 scripts/check_spares.py --placed $(SPARES_PLACED) --layout $(SPARES_LAYOUT) \
+	  > $(SPARES_FAULT)/unpatched.txt; then echo "the spare check passed the patched spares without the patch"; exit 1; fi)
+	$(if $(SPARES_PATCHES),grep -m 4 '^MISS' $(SPARES_FAULT)/unpatched.txt)
