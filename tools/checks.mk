@@ -18,7 +18,7 @@ CHECK_SYNTH_LIBS = \
   $(CHECK_LIB_DIR)/fakeram7_64x256.lib
 check_synthesize = gatesyn --top kookaburra $(foreach lib,$(CHECK_SYNTH_LIBS),--lib $(lib)) --threads 4 \
   --clock-gating --clock-gate ICGx1_ASAP7_75t_R --same-polarity --dont-use 'DFFHQx4*' \
-  -o $(1) $(2) -y rtl +libext+.sv
+  -o $(1) $(2) -y $(CHECK_RTL_DIR) +libext+.sv
 
 # the layout tool runs the OpenROAD scripts of the timing checks and writes the stitched netlist
 LAYOUT ?= laypnr -exit
