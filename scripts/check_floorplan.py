@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets.
 
-usage: check_floorplan.py PLACED.def flow/settings.tcl
-Exits 1 and lists every miss.
+usage: check_floorplan.py PLACED.def flow/settings.tcl [CHAINS.txt]
+Exits 1 and lists every miss. With a third argument, the flops of each scan chain are written there in scan order,
+one line each with the chain's number.
 """
 
 import bisect
@@ -149,9 +150,10 @@ def overlap(a, b):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
-    def_path, settings_path = sys.argv[1:]
+    def_path, settings_path = sys.argv[1:3]
+    order = []
     settings = read_settings(settings_path)
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     lefs = [os.path.join(platform, "lef", name) for name in os.listdir(os.path.join(platform, "lef"))
@@ -398,6 +400,10 @@ def main():
         if chain:
             check.expect(not first_stage(chain[-1]), f"chain {k} ends on {chain[-1]}, a synchronizer's first stage")
         print(f"chain {k}: {len(chain)} flops, clocks {dict(clocks)}")
+        order += [f"{k} {flop}" for flop in chain]
+    if len(sys.argv) == 4:
+        with open(sys.argv[3], "w") as handle:
+            handle.write("".join(line + "\n" for line in order))
     missing = scan_flops - stitched
     check.expect(not missing, f"{len(missing)} scan flops are in no chain (such as {sorted(missing)[:1]})")
     pclk_flops = {flop for flop in scan_flops if clock_root(pins_of[flop].get("CLK")) == "pclk"}

@@ -42,14 +42,14 @@ TIMING_SPEF ?= $(POWER_SPEF)
   check-latency latency-report check-views check-scan-enable check-depth-limit check-clock-gates-fault check-vt-fault \
   check-reset-x-fault check-scan-fault check-power-fault check-clock-tree-fault check-latency-fault check-views-fault \
   check-scan-enable-fault check-depth-limit-fault check-isolation check-isolation-fault check-chains check-chains-fault \
-  check-unit-power check-unit-power-fault check-spares check-spares-fault
+  check-unit-power check-unit-power-fault check-spares check-spares-fault check-chain-order-fault
 
 checks: check-clock-gates check-vt check-reset-x check-scan check-chains check-power check-clock-tree check-latency \
   check-views check-scan-enable check-depth-limit check-isolation check-unit-power check-spares
 
 checks-faults: check-clock-gates-fault check-vt-fault check-reset-x-fault check-scan-fault check-chains-fault check-power-fault \
   check-clock-tree-fault check-latency-fault check-views-fault check-scan-enable-fault check-depth-limit-fault \
-  check-isolation-fault check-unit-power-fault check-spares-fault
+  check-isolation-fault check-unit-power-fault check-spares-fault $(if $(CHAINS_BASE),check-chain-order-fault)
 
 # cell models
 # The kit gives Verilog models for RVT alone. The LVT and SLVT twins behave the same, so renamed copies serve.
@@ -153,7 +153,7 @@ check-scan-fault: $(CHECKS)/scan/kookaburra.v $(SCAN_REPORT) $(SCAN_BENCH) $(FLA
 # chain_walk DEF,FOLDER: 0 when the walk finds no miss and matches the report
 define chain_walk
 	mkdir -p $(2)
-	python3 scripts/check_floorplan.py $(1) flow/settings.tcl > $(2)/floorplan.log || true
+	python3 scripts/check_floorplan.py $(1) flow/settings.tcl $(2)/order.txt > $(2)/floorplan.log || true
 	awk '$$1 == "chain" { print $$2, $$4 }' $(SCAN_REPORT) > $(2)/report.txt
 	sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' $(2)/floorplan.log > $(2)/walked.txt
 	cat $(2)/walked.txt
@@ -162,8 +162,19 @@ define chain_walk
 	diff $(2)/report.txt $(2)/walked.txt
 endef
 
-check-chains: $(SCAN_DEF) $(SCAN_REPORT)
+# A metal-only revision names its base's layout in CHAINS_BASE, whose chains its own must equal flop by flop.
+CHAINS_BASE ?=
+
+check-chains: $(SCAN_DEF) $(SCAN_REPORT) $(CHAINS_BASE)
 	$(call chain_walk,$(SCAN_DEF),$(CHECKS)/chains)
+	$(if $(CHAINS_BASE),$(call chain_order,$(CHAINS_BASE),$(CHECKS)/chains))
+
+# chain_order DEF,FOLDER: the chains walked in FOLDER against those of another layout
+chain_order = python3 scripts/check_floorplan.py $(1) flow/settings.tcl $(2)/base_order.txt > $(2)/base_floorplan.log; \
+  test -s $(2)/base_order.txt || { echo "no chain walked in $(1)"; exit 1; }; \
+  diff $(2)/base_order.txt $(2)/order.txt > $(2)/order.diff || { head -4 $(2)/order.diff; \
+  echo "the chains differ from those of $(1)"; exit 1; }; \
+  echo "chains equal to those of $(1) flop by flop, $$(wc -l < $(2)/order.txt) flops"
 
 # The chains as placement stitched them, which the clock tree stage replaces, must fail against its report.
 check-chains-fault: $(SCAN_REPORT)
@@ -173,6 +184,21 @@ check-chains-fault: $(SCAN_REPORT)
 	  echo "the chain check passed the chains of placement against the clock tree stage's report"; exit 1; fi
 	grep -E '^[<>] ' $(CHECKS)/chains_fault.log | head -4
 	grep -q '^[<>] ' $(CHECKS)/chains_fault.log
+
+# A copy of the layout with the names of two spare flops swapped holds chains of the report's lengths, in another order
+# than its base's.
+CHAINS_ORDER_FAULT := $(CHECKS)/chains_order_fault
+check-chain-order-fault: $(SCAN_DEF) $(SCAN_REPORT) $(CHAINS_BASE)
+	@mkdir -p $(CHAINS_ORDER_FAULT)
+	sed -e 's/\bspare_g00_sdfh_0\b/spare_swapped/g' -e 's/\bspare_g01_sdfh_0\b/spare_g00_sdfh_0/g' \
+	  -e 's/\bspare_swapped\b/spare_g01_sdfh_0/g' $(SCAN_DEF) > $(CHAINS_ORDER_FAULT)/kookaburra.def
+	test $$(diff $(SCAN_DEF) $(CHAINS_ORDER_FAULT)/kookaburra.def | grep -c '^>') -ge 4
+	if $(MAKE) --no-print-directory check-chains SCAN_DEF=$(CHAINS_ORDER_FAULT)/kookaburra.def CHECKS=$(CHAINS_ORDER_FAULT) \
+	  > $(CHAINS_ORDER_FAULT)/run.log 2>&1; then \
+	  echo "the chain check passed chains in another order than its base's"; exit 1; fi
+	! grep -E '^[<>] [0-9]+ [0-9]+$$' $(CHAINS_ORDER_FAULT)/run.log
+	grep -E '^[<>] [0-9]+ [^ ]+$$' $(CHAINS_ORDER_FAULT)/run.log | head -4
+	grep '^the chains differ from those of' $(CHAINS_ORDER_FAULT)/run.log
 
 # power at the typical corner
 # Each run goes twice: in full, where the bench must pass and gives its window, then again up to the window's end
