@@ -87,18 +87,6 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# spare clock gates off the tree
-# The tree builder gave almost every spare group's clock gate a leaf buffer of its own, 45 buffers that drew 0.141 mW
-# at quarter load (run rNN). Each is taken off its clock here and joined to the nearest net of that clock's tree
-# afterwards.
-set spare_clocks {}
-foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
-  set pin [$inst findITerm CLK]
-  dict set spare_clocks [$inst getName] [$pin getNet]
-  $pin disconnect
-}
-
 # tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -no_inverters
@@ -201,26 +189,6 @@ dict for {net names} $sram_nets {
   }
   insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap name $names { get_pins $name/clk }] \
     -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
-}
-
-# spare clock gates on the tree, each at the nearest pin of its clock's nets
-dict for {name net} $spare_clocks {
-  set pin [[$block findInst $name] findITerm CLK]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach candidate [gate_tree_nets $net] {
-    foreach iterm [$candidate getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} continue
-      lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $candidate
-        set best_distance $distance
-      }
-    }
-  }
-  $pin connect $best
 }
 
 # scan chains again, in the order of the clock tree
