@@ -805,7 +805,7 @@ strengths and two scan flops.
    * - spare_gNN_icg
      - ICGx1
      - 1
-     - CLK on clk, SE on scan_en, ENA on the core reset
+     - CLK on a unit's gated clock, SE on scan_en, ENA on the core reset
    * - spare_gNN_tielo_0
      - TIELOx1
      - 1
@@ -920,30 +920,85 @@ tie, reset or scan net, and every gate output is open.
 Scan
 ~~~~
 
-Each group's flops are clocked from clk through the group's own clock gate.
-The gate's test enable is scan_en, so in shift the flops lie in the chains like
-any other flop, and the chains grow by 100 flops in all. Its functional enable
-is the core reset, taken from the second stage of the core reset synchronizer
-through one inverter beside it (``spare_reset``). In function the flops
-therefore load their tied data in a core reset and hold 0 after it, and their
-outputs reach only the next flop's scan input. An enable tied low would close
-the gate for good, but the timer propagates the tie's constant through the gate,
-so the flops would be unclocked in the functional mode, and check_setup would
-stop the flow on them and on every scan input behind them. Both stitching steps
-keep a spare flop off the end of a chain, as they keep a synchronizer's first
-stage, so that scan_out is always driven by a flop of the design.
+Each group's flops are clocked through the group's own clock gate. The gate's
+test enable is scan_en, so in shift the flops lie in the chains like any other
+flop, and the chains grow by 100 flops in all. Its functional enable is the core
+reset, taken from the second stage of the core reset synchronizer through one
+inverter beside it (``spare_reset``, driving ``spare_core_reset``). In function
+the flops therefore load their tied data in a core reset and hold 0 after it,
+and their outputs reach only the next flop's scan input. An enable tied low
+would close the gate for good, but the timer propagates the tie's constant
+through the gate, so the flops would be unclocked in the functional mode, and
+check_setup would stop the flow on them and on every scan input behind them.
+Both stitching steps keep a spare flop off the end of a chain, as they keep a
+synchronizer's first stage, so that scan_out is always driven by a flop of the
+design.
+
+The gate's clock is the gated clock of the unit gate (u_encode_gate,
+u_scatter_gate, u_histogram_gate, u_tree_gate or u_lanes_gate) with the most
+flops within 20 µm of the group, and clk itself where no unit's flop is that
+near. The spares and the tree that reaches them then switch only while that
+unit works, as its own registers do.
+
+.. list-table:: Groups by clock (run rNN)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Clock
+     - Groups
+   * - u_lanes_gate
+     - 17
+   * - u_scatter_gate
+     - 12
+   * - u_histogram_gate
+     - 8
+   * - u_tree_gate
+     - 7
+   * - u_encode_gate
+     - 6
 
 An ECO that uses a spare flop connects its D to the new logic and moves the
-gate's enable from spare_reset to the new enable ORed with spare_reset (the
-group's NOR2 and INV), since every clock gate of the design carries the reset.
-CLK, SE and SI keep their nets, so the flop stays in its chain and full scan is
-kept with the chains' order and length unchanged. The flop gives QN alone, as
-every flop of the design does.
+gate's enable from spare_core_reset to the new enable ORed with
+spare_core_reset (the group's NOR2 and INV), since every clock gate of the
+design carries the reset. CLK, SE and SI keep their nets, so the flop stays in
+its chain and full scan is kept with the chains' order and length unchanged.
+The flop loads only while its unit's gate is open, which suits a fix inside that
+unit. The groups over ingress and the core side of the registers, which run on
+the free clock, take the clock of a neighbouring unit, so a fix there that needs
+a new flop must use one whose unit is busy whenever the flop has to load. The
+flop gives QN alone, as every flop of the design does.
 
-The cost in function is the clock pin of 50 gates on the core clock's tree,
-which switches in every cycle, the tree's buffers that reach them, and the
-leakage of the spares. make power-breakdown gives the spares as a line of their
-own.
+The cost in function is the clock of the spare gates while their units work,
+the leaf buffer that the tree builder gives almost every spare gate (45 buffers,
+0.141 mW at quarter load), and the leakage of the spares, 0.1 µW. make
+power-breakdown gives the spares as a line of their own.
+
+.. list-table:: Cost of the spares at 1.1 GHz (make check-power, run rNN)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Spare gates clocked from
+     - Sort window (mW)
+     - Idle / sort
+     - Quarter / sort
+   * - no spares (release 1.3)
+     - 11.198
+     - 4.72%
+     - 38.11%
+   * - clk
+     - 11.598
+     - 8.00%
+     - 40.33%
+   * - unit gates
+     - 11.498
+     - 5.55%
+     - 40.16%
+
+Quarter load stays 0.16 points over its limit of 40%, which is open. Joining the
+spare gates to existing nets of their unit's tree once it is built, in place of
+the leaf buffers, brought quarter load to 39.55%, but then the spare flops were
+clocked up to 140 ps early or 90 ps late, and the hand-off models' port hold
+fell below zero.
 
 Revision ties
 ~~~~~~~~~~~~~
