@@ -112,6 +112,7 @@ check, the equivalence of the placed netlist and the early sign-off.
 | `make signoff`, `make signoff-1200mhz` | whole sign-off at 1.1 or 1.2 GHz |
 | `make -k checks` | own checks at 909 ps, or 833 ps with `GRADE=1200mhz` |
 | `make -k checks-faults` | each own check failing on a bad input |
+| `make -k eco-checks`, `make -k eco-checks-faults` | the same on the metal-only revision, into build/eco/checks |
 | `make power-breakdown` | power by unit, clock tree level and gate |
 | `make stage-power POWER_STAGE=cts` | power check before routing |
 | `make views-commit` | committed views renewed |
