@@ -1854,3 +1854,28 @@ outline, the ports and the clock tree, and it lists every mask that the revision
 leaves unchanged (M8 and M9 at least, and the upper signal layers that the patch
 does not reach). The revision's testbench changes only where the function does,
 and its new checks must fail on the base layers' netlist.
+
+Checks
+------
+
+``make -k eco-checks`` and ``make -k eco-checks-faults`` run the project's own
+checks and their faults on the revision, into ``build/eco/checks``, and with
+``GRADE=1200mhz`` into ``build/eco/checks_1200mhz``. Each check reads the
+revision's routed layout, hand-off views and parasitics, and the RTL, testbench
+and cases of the patched copy, because the base's testbench fails on the revision's
+function. The limits are those of the base.
+
+The proof of the patch holds scan_en at 0 and takes the unused spares off, so it
+can't see a scan input or scan enable that a patch moved. The scan shift
+simulation therefore runs through every chain of the revision's routed netlist, and
+the chains walked in its layout must have the lengths of the base's stitching
+report and the base's order, flop by flop. The spare check holds the scan enable of
+every spare flop on scan_en, expects each pin that the patch and its repair rewire
+on the net that they give it, and every other pin of a spare as the spares stage
+left it.
+
+The faults of the chain walk and of the clock tree read the base's placed layout,
+whose chains and missing tree the revision can't change, and the fault inputs in
+``tests/cases`` are the base's. Two faults are the revision's own. Its layout with
+the names of two spare flops swapped must fail the chain order, and its layout
+checked without the patches must fail the spare check.
