@@ -47,7 +47,7 @@ reason = "scan flops and chains are added after floorplan and placement"
 
 [power]
 mode = "func"
-workload = "test=workload +period_ns=0.833"
+workload = "test=workload,cases=cases +period_ns=0.833"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 # feed points written by scripts/bump_sites.py from build/floorplan/grid.def
@@ -105,8 +105,8 @@ reason = "registers are 32-bit words and byte lanes are chosen by pstrb, so the 
 
 [[extra_bench]]
 top = "kookaburra_gating_tb"
-files = ["tb/kookaburra_tb.sv", "tb/kookaburra_gating_tb.sv"]
-plusargs = ["+test=quarter"]
+files = ["build/eco/src/tb/kookaburra_tb.sv", "tb/kookaburra_gating_tb.sv"]
+plusargs = ["+test=quarter +cases=build/eco/src/tests/cases"]
 
 [[rebuilt]]
 committed = "views/kookaburra.lef"
