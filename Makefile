@@ -187,9 +187,11 @@ drc-windows:
 	    '$$1 == "SIZE" { print $$2 "," $$4; exit }' $(PLATFORM_DIR)/lef/$(macro).lef)) $$folders
 
 # continuous integration
-# the test command: model and cases, the bench with mutants in sign-off, the flow to placement with its checks,
-# the equivalence of the placed netlist, and the constraints and taps on the placed layout
-ci: test-model bench-signoff place check-floorplan check-floorplan-fault equivalence early-signoff
+# the test command: model and cases, the bench with mutants in sign-off for the base layers and for the metal-only
+# revision, the flow to placement with its checks, the equivalence of the placed netlist, and the constraints and
+# taps on the placed layout
+ci: test-model eco-test-model bench-signoff eco-bench-signoff place check-floorplan check-floorplan-fault equivalence \
+  early-signoff
 
 test-model:
 	python3 tests/test_model.py
@@ -197,6 +199,9 @@ test-model:
 
 bench-signoff:
 	signoff run signoff/kookaburra.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci
+
+eco-bench-signoff: eco-cases
+	signoff run signoff/kookaburra_eco.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_eco
 
 early-signoff: $(PLACE_DIR)/kookaburra.odb
 	signoff run signoff/kookaburra.toml --early $(PLACE_DIR)/kookaburra.def --out $(BUILD)/signoff/early
