@@ -22,6 +22,12 @@ def inside(statement, anchor):
     return all(left <= x <= right for x in (x1, x2)) and all(bottom <= y <= top for y in (y1, y2))
 
 
+def unterminated(entry):
+    if not entry.endswith(" ;\n"):
+        raise ValueError(f"a net entry that does not end in ' ;': {entry[-40:]!r}")
+    return entry[:-3]
+
+
 def wiring(name, entry):
     """The net's routing as Tcl list lines for the layout tool's wire encoder: path, point, via and rect."""
     lines = [f"net {{{name}}}"]
@@ -94,9 +100,11 @@ def main():
                 sys.exit(f"{name}: the branch {branches[name]} is not routed to pins of the net")
             if "+ ROUTED" not in entry:
                 sys.exit(f"{name}: kept no wiring for its branch")
-            statements = ("NEW " + branch.split("+ ROUTED ", 1)[1].rstrip().rstrip(";").rstrip()).split("\n")
-            kept = [statement.strip() for statement in statements if not inside(statement, anchors[name])]
-            new = entry.rstrip()[:-1].rstrip() + "".join("\n      " + statement for statement in kept) + " ;\n"
+            # The writer leaves a space after each RECT ( ... ), and the finish stage's DEF must match this one byte
+            # for byte, so only the indent and the closing " ;" are taken off.
+            statements = ("NEW " + unterminated(branch).split("+ ROUTED ", 1)[1]).split("\n")
+            kept = [statement.lstrip() for statement in statements if not inside(statement, anchors[name])]
+            new = unterminated(entry) + "".join("\n      " + statement for statement in kept) + " ;\n"
             print(f"net {name} branch {branches[name]} to {len(pins)} pins, layers {' '.join(sorted(def_nets.layers(branch)))}")
             entry = new
             encoded += wiring(name, new)
