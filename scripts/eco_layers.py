@@ -5,6 +5,7 @@ import argparse
 import collections
 import re
 import sys
+import tomllib
 
 import def_nets
 
@@ -27,7 +28,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True)
     parser.add_argument("--eco", required=True)
+    parser.add_argument("--frozen", nargs="*", default=[], help="sign-off configurations whose [frozen] layers must not change")
+    parser.add_argument("--layer", nargs="*", default=[], help="further layers that must not change")
     args = parser.parse_args()
+
+    frozen = {layer: "the command line" for layer in args.layer}
+    for path in args.frozen:
+        with open(path, "rb") as handle:
+            layers = tomllib.load(handle).get("frozen", {}).get("layers")
+        if not layers:
+            sys.exit(f"{path}: no [frozen] layers")
+        unknown = sorted(set(layers) - set(LAYERS))
+        if unknown:
+            sys.exit(f"{path}: unknown frozen layers {unknown}")
+        for layer in layers:
+            frozen.setdefault(layer, path)
 
     base_head, base_entries, base_tail = def_nets.split(args.base)
     eco_head, eco_entries, eco_tail = def_nets.split(args.eco)
@@ -58,7 +73,12 @@ def main():
 
     print("changed layers: " + (" ".join(layer for layer in LAYERS if layer in changed_layers) or "none"))
     print("unchanged layers: " + " ".join(layer for layer in LAYERS if layer not in changed_layers))
-    if outside:
+    broken = [layer for layer in LAYERS if layer in frozen and layer in changed_layers]
+    for layer in broken:
+        print(f"frozen layer changed: {layer} ({frozen[layer]})")
+    if frozen and not broken:
+        print("frozen layers unchanged: " + " ".join(layer for layer in LAYERS if layer in frozen))
+    if outside or broken:
         sys.exit(1)
 
 
