@@ -266,6 +266,52 @@ for {set k 0} {$k < $parts} {incr k} {
   lappend chains [neighbour_order [lrange $clk_flops $first $last]]
 }
 
+# spare flops in front of their nearest flop
+# Walked with the tree, the spare flops behind a region gate follow one another across the region, and a spare flop
+# that a fix uses keeps driving its scan wire. Each is taken out and put in front of the nearest flop of the design
+# on clk, whose scan input is then all that its output reaches. The first flop of a chain is passed over, so that no
+# spare flop takes a scan input from its port.
+set spare_flops {}
+set design_chains {}
+foreach chain $chains {
+  set kept {}
+  foreach inst $chain {
+    if {[string match spare_* [$inst getName]]} { lappend spare_flops $inst } else { lappend kept $inst }
+  }
+  lappend design_chains $kept
+}
+set candidates {}
+for {set k 1} {$k < $scan_chain_count} {incr k} {
+  foreach inst [lrange [lindex $design_chains $k] 1 end] {
+    lassign [$inst getLocation] x y
+    lappend candidates [list $x $y $inst]
+  }
+}
+set anchors {}
+foreach spare $spare_flops {
+  lassign [$spare getLocation] spare_x spare_y
+  set best ""
+  set best_distance 0
+  foreach candidate $candidates {
+    lassign $candidate x y inst
+    set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict lappend anchors $best $spare
+}
+set chains {}
+foreach chain $design_chains {
+  set merged {}
+  foreach inst $chain {
+    if {[dict exists $anchors $inst]} { lappend merged {*}[dict get $anchors $inst] }
+    lappend merged $inst
+  }
+  lappend chains $merged
+}
+
 # the net behind a port's buffer, or the port's own
 proc scan_input_net {name} {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
@@ -291,6 +337,7 @@ foreach inst [concat {*}$chains] {
 }
 set report [open $::env(STAGE_OUT).stitch.txt w]
 set scan_nets 0
+set spare_hops {}
 for {set k 0} {$k < $scan_chain_count} {incr k} {
   set chain [lindex $chains $k]
   set clock [expr {$k == 0 ? "pclk" : "clk"}]
@@ -298,7 +345,15 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
   set chain [chain_end $chain $clock]
 
   set previous [scan_input_net "scan_in\[$k\]"]
+  set last ""
   foreach inst $chain {
+    if {$last ne "" && [string match spare_* [$last getName]]} {
+      lassign [$last getLocation] last_x last_y
+      lassign [$inst getLocation] x y
+      lappend spare_hops [list [expr {(abs($x - $last_x) + abs($y - $last_y)) / double([$block getDefUnits])}] \
+        [$last getName]]
+    }
+    set last $inst
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
     if {[$output getNet] eq "NULL"} {
@@ -317,6 +372,15 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
   [$driver findITerm A] connect $previous
   puts $report "chain $k $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
 }
+
+# scan wire on the spare flops' outputs
+set long_hops 0
+foreach hop $spare_hops {
+  if {[lindex $hop 0] > $spare_reach} { incr long_hops }
+}
+set longest [lindex [lsort -real -index 0 -decreasing $spare_hops] 0]
+puts $report [format "spare flop hops %d, %d over %.1f um, longest %.1f um from %s" [llength $spare_hops] \
+  $long_hops $spare_reach {*}$longest]
 close $report
 foreach inst $untouched { $inst setDoNotTouch 1 }
 

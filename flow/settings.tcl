@@ -29,7 +29,7 @@ set core_rows 480
 set target_utilization 0.53
 set aspect_ratio 1.6
 set scan_growth 0.10
-set hold_buffer_count 1600
+set hold_buffer_count 1350
 set hold_buffer_master BUFx2_ASAP7_75t_R
 set core_margin 2.16
 set macro_halo 2.0
@@ -41,19 +41,21 @@ set tree_group_left 0.08
 set histogram_centre 0.72
 
 # spare cells
-# The floorplan keeps spare_area_budget beside the expected hold buffers, which release 1.3 left at 947 of 3,200, and
-# the spares stage stops if its groups take more.
-set spare_area_budget 120
+# The floorplan keeps spare_area_budget beside the expected hold buffers, and the spares stage stops if its cells
+# take more. Every flop is to lie within spare_reach of a group.
+set spare_area_budget 138
 set spare_reach 20.0
-set spare_units {u_scatter u_histogram u_lanes}
+set spare_tolerance 2.0
+set spare_settle 1.0
+set spare_units {u_scatter u_histogram u_lanes u_tree u_ingress}
 set spare_control_bits 8
-set spare_control_flops 8
+set spare_control_flops 16
 set spare_gates {
   nand2 {NAND2x1_ASAP7_75t_R 2}
-  nor2 {NOR2x1_ASAP7_75t_R 2}
+  nor2 {NOR2x1_ASAP7_75t_R 3}
   aoi21 {AOI21x1_ASAP7_75t_R 1}
   oai21 {OAI21x1_ASAP7_75t_R 1}
-  inv {INVx1_ASAP7_75t_R 2}
+  inv {INVx1_ASAP7_75t_R 3}
   bufx2 {BUFx2_ASAP7_75t_R 1}
   bufx4 {BUFx4_ASAP7_75t_R 1}
   xor2 {XOR2x2_ASAP7_75t_R 1}
@@ -62,6 +64,7 @@ set spare_flops 2
 set spare_flop_master SDFHx1_ASAP7_75t_R
 set spare_clock_gate ICGx1_ASAP7_75t_R
 set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_reset_master INVx2_ASAP7_75t_R
 
 # pins

@@ -15,14 +15,15 @@ proc um {value} {
 }
 
 # places already taken
-# Macros with their halo, fixed cells such as taps, and the channels' soft blockages, which the SRAM inputs' hold
-# buffers are to find free.
+# Macros with their halo and the channels' soft blockages close a grid point. Fixed cells such as taps and row-end
+# caps only close the sites they stand on, so a group is placed around them.
+set blocked {}
 set taken {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
     set halo [um $macro_halo]
-    lappend taken [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   } elseif {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -30,8 +31,9 @@ foreach inst [$block getInsts] {
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set taken [concat $taken $blocked]
 
 proc overlaps {x0 y0 x1 y1 boxes} {
   foreach box $boxes {
@@ -163,20 +165,39 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # grid points
-# A staggered grid whose lines meet the core's edges: no place in the core is further than spare_reach from a point
-# (Manhattan). Points that fall on a macro, its halo or a channel are left out.
+# Points stand on a staggered grid whose lines meet the core's edges. With columns a apart and lines b apart, every
+# place in the core lies within (a + b) / 2 of a point (Manhattan), and a group lands within spare_tolerance of its
+# point. The pitch is the one with the fewest points that keeps both, with spare_settle for legalization, inside
+# spare_reach. Points on a macro, its halo or a channel are left out.
 set core_x0 [$core xMin]
 set core_y0 [$core yMin]
 set core_width [expr {[$core xMax] - $core_x0}]
 set core_height [expr {[$core yMax] - $core_y0}]
-set columns [expr {int(ceil($core_width / double([um $spare_reach])))}]
-set lines [expr {int(ceil($core_height / double([um $spare_reach])))}]
+set radius_limit [expr {$spare_reach - $spare_tolerance - $spare_settle}]
+set best_points 0
+for {set columns 2} {$columns <= 40} {incr columns} {
+  set pitch_x [expr {$core_width / double($dbu) / $columns}]
+  set pitch_y [expr {2 * $radius_limit - $pitch_x}]
+  if {$pitch_y <= 0} continue
+  set lines [expr {int(ceil($core_height / double($dbu) / $pitch_y))}]
+  set points [expr {(($lines + 2) / 2) * ($columns / 2 + 1) + (($lines + 1) / 2) * (($columns + 1) / 2)}]
+  if {!$best_points || $points < $best_points} {
+    set best_points $points
+    set grid [list $columns $lines]
+  }
+}
+lassign $grid columns lines
+set grid_radius [expr {($core_width / double($columns) + $core_height / double($lines)) / 2.0 / $dbu}]
 set targets {}
+set dropped 0
 for {set j 0} {$j <= $lines} {incr j} {
   for {set i [expr {$j % 2}]} {$i <= $columns} {incr i 2} {
     set x [expr {$core_x0 + round($i * $core_width / double($columns))}]
     set y [expr {$core_y0 + round($j * $core_height / double($lines))}]
-    if {[overlaps $x $y [expr {$x + 1}] [expr {$y + 1}] $taken]} continue
+    if {[overlaps $x $y [expr {$x + 1}] [expr {$y + 1}] $blocked]} {
+      incr dropped
+      continue
+    }
     lappend targets [list grid $x $y]
   }
 }
@@ -187,8 +208,10 @@ for {set j 0} {$j <= $lines} {incr j} {
 # rounded, at the flops' centre.
 set bins {}
 set registers {}
+set design_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lappend design_flops $inst
   set name [string map {\\ ""} [$inst getName]]
   set unit [lindex [split $name .] 0]
   if {$unit ni $spare_units} continue
@@ -216,7 +239,7 @@ dict for {key points} [lsort -stride 2 -index 0 [lsort -stride 2 $bins]] {
   for {set g 0} {$g < $groups} {incr g} { lappend targets [list [lindex $key 0] $x $y] }
 }
 
-# core reset for the groups' clock gates
+# core reset for the spare clock gates
 # A gate whose enable is tied low leaves its flops unclocked in the functional mode, and check_setup then fails on
 # them and on every scan input after them. The enable takes the core reset instead, inverted from its synchronizer's
 # second stage by one cell beside it, so that the flops are timed in both modes, load their tied data in a core reset
@@ -236,23 +259,11 @@ put_rows $place [list [list $reset_inverter]]
 set reset_net [odb::dbNet_create $block spare_core_reset]
 [$reset_inverter findITerm Y] connect $reset_net
 
-# groups
-# Each group holds the gates of spare_gates with their inputs on one tie, and spare_flops scan flops, data tied too,
-# behind a clock gate of their own whose test enable is scan_en, so that they shift in their chains. Outputs stay
-# open. Flops and clock gate are left free of do-not-touch, which would stop the clock tree builder and the chains'
-# stitching (ODB-0370).
-proc spare_inst {group kind index master_name} {
-  global block
-  set name [format "spare_g%02d_%s" $group $kind]
-  if {$index ne ""} { append name _$index }
-  odb::dbInst_create $block [master $master_name] $name
-}
-
-# clock of each group
-# The unit gates (u_encode_gate, u_scatter_gate and the like) sit next to the root of clk. A group's clock gate takes the gated clock of the unit whose
-# flops are most numerous within spare_reach of the group, so that it and the tree to it are still while that unit
-# is idle, as every register of the unit is. On clk itself, the 50 gates and the tree that reaches them drew about
-# 0.4 mW in every power window, idle included. A group with no unit's flop near it takes clk.
+# clock of each region
+# The unit gates (u_encode_gate, u_scatter_gate and the like) sit next to the root of clk. A group belongs to the
+# region of the unit whose flops are most numerous within spare_reach of it, and each region has one spare clock
+# gate behind that unit's gate, so that the spare gate and the wire to it are still while the unit is idle. A group
+# with no unit's flop near it joins the unit of the nearest one.
 set clock_net [[$block findBTerm clk] getNet]
 
 proc unit_gate {flop} {
@@ -280,32 +291,54 @@ proc unit_gate {flop} {
 }
 
 set gated_flops {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+foreach inst $design_flops {
   set gate [unit_gate $inst]
   if {$gate eq ""} continue
   lassign [$inst getLocation] x y
   lappend gated_flops [list $x $y $gate]
 }
 
-proc group_clock {x y} {
-  global gated_flops clock_net spare_reach
+proc group_region {x y} {
+  global gated_flops spare_reach
   set counts {}
   set reach [um $spare_reach]
   foreach flop $gated_flops {
     lassign $flop flop_x flop_y gate
     if {abs($flop_x - $x) + abs($flop_y - $y) <= $reach} { dict incr counts $gate }
   }
-  if {![dict size $counts]} { return [list $clock_net clk] }
-  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-  return [list [[$best findITerm GCLK] getNet] [$best getName]]
+  if {![dict size $counts]} {
+    set nearest ""
+    foreach flop $gated_flops {
+      lassign $flop flop_x flop_y gate
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $gate] }
+    }
+    return [[lindex $nearest 1] getName]
+  }
+  return [[lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0] getName]
 }
+
+# groups
+# Each group holds the gates of spare_gates with their inputs on its low tie, a high tie for a gate input that a fix
+# must hold at 1, and spare_flops scan flops with data on the low tie and scan enable on scan_en. Outputs stay open.
+# Flops are left free of do-not-touch, which would stop the clock tree builder and the chains' stitching (ODB-0370).
+proc spare_inst {group kind index master_name} {
+  global block
+  set name [format "spare_g%02d_%s" $group $kind]
+  if {$index ne ""} { append name _$index }
+  odb::dbInst_create $block [master $master_name] $name
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $::env(STAGE_OUT).txt w]
 set group 0
 set spare_area 0
-foreach target $targets {
-  lassign $target source target_x target_y
+set group_boxes {}
+set regions {}
+
+proc place_group {source target_x target_y reach} {
+  global block dbu report group spare_area group_boxes regions spare_gates spare_flops spare_flop_master
+  global spare_tie_low spare_tie_high scan_enable
   set gates {}
   dict for {kind entry} $spare_gates {
     lassign $entry master_name count
@@ -313,45 +346,54 @@ foreach target $targets {
   }
   set flops {}
   for {set i 0} {$i < $spare_flops} {incr i} { lappend flops [spare_inst $group sdfh $i $spare_flop_master] }
-  set clock_gate [spare_inst $group icg "" $spare_clock_gate]
-  set input_tie [spare_inst $group tielo 0 $spare_tie_low]
+  set low_tie [spare_inst $group tielo 0 $spare_tie_low]
+  set high_tie [spare_inst $group tiehi 0 $spare_tie_high]
 
-  set lower [concat $flops [list $clock_gate]]
-  set upper [concat [list $input_tie] $gates]
+  set lower [concat $flops [list $high_tie] [lrange $gates 0 1]]
+  set upper [concat [list $low_tie] [lrange $gates 2 end]]
   set widths {}
   foreach insts [list $lower $upper] {
     lappend widths [tcl::mathop::+ {*}[lmap inst $insts { [$inst getMaster] getWidth }]]
   }
-  set place [free_place $target_x $target_y $widths [um [expr {$spare_reach / 2.0}]]]
+  set place [free_place [expr {$target_x - [lindex $widths 1] / 2}] $target_y $widths $reach]
   if {$place eq ""} {
     foreach inst [concat $lower $upper] { odb::dbInst_destroy $inst }
     puts $report [format "skipped %s point %.1f %.1f: no free place within %.1f um" $source \
-      [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] [expr {$spare_reach / 2.0}]]
-    continue
+      [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] [expr {$reach / double($dbu)}]]
+    return 0
   }
   put_rows $place [list $lower $upper]
 
   set prefix [format "spare_g%02d" $group]
   set input_net [odb::dbNet_create $block ${prefix}_tie]
-  set gated_net [odb::dbNet_create $block ${prefix}_clock]
-  [$input_tie findITerm L] connect $input_net
+  [$low_tie findITerm L] connect $input_net
   foreach gate $gates {
     foreach iterm [$gate getITerms] {
       if {[$iterm isInputSignal]} { $iterm connect $input_net }
     }
     $gate setDoNotTouch 1
   }
-  $input_tie setDoNotTouch 1
-  lassign [group_clock [lindex $place 0] [lindex $place 1]] group_clock_net clock_name
-  [$clock_gate findITerm CLK] connect $group_clock_net
-  [$clock_gate findITerm ENA] connect $reset_net
-  [$clock_gate findITerm SE] connect $scan_enable
-  [$clock_gate findITerm GCLK] connect $gated_net
+  $low_tie setDoNotTouch 1
+  $high_tie setDoNotTouch 1
   foreach flop $flops {
     [$flop findITerm D] connect $input_net
-    [$flop findITerm CLK] connect $gated_net
     [$flop findITerm SE] connect $scan_enable
   }
+
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach inst [concat $lower $upper] {
+    lassign [$inst getLocation] x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  lappend group_boxes [list $x0 $y0 $x1 $y1]
+  set region [group_region [lindex $place 0] [lindex $place 1]]
+  dict lappend regions $region {*}$flops
 
   set area 0
   set masters {}
@@ -361,14 +403,122 @@ foreach target $targets {
     dict incr masters [$cell getName]
   }
   set spare_area [expr {$spare_area + $area}]
-  puts $report [format "%s %s at %.3f %.3f for %.1f %.1f, clock %s, %.3f um2: %s" $prefix $source \
+  puts $report [format "%s %s at %.3f %.3f for %.1f %.1f, region %s, %.3f um2: %s" $prefix $source \
     [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}] \
-    [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] $clock_name $area \
+    [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] $region $area \
     [join [lmap {name count} $masters { list $count $name }] ", "]]
   incr group
+  return 1
 }
+
+proc box_distance {x y box} {
+  lassign $box x0 y0 x1 y1
+  expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}
+}
+
+foreach target $targets {
+  lassign $target source target_x target_y
+  place_group $source $target_x $target_y [um $spare_tolerance]
+}
+
+# flops out of reach
+# Dropped points leave holes in the grid. The flop furthest from every group gets a group at the centre of the
+# uncovered flops within half the reach of it, until every flop lies within spare_reach less spare_settle.
+# Global placement leaves some flops over a macro, so a flop inside a closed box counts at its nearest edge, where
+# legalization will put it.
+proc legal_place {x y} {
+  global blocked
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] move x y
+  }
+  list $x $y
+}
+
+set flop_places {}
+foreach inst $design_flops {
+  lassign [legal_place {*}[$inst getLocation]] x y
+  set distance 1e12
+  foreach box $group_boxes { set distance [expr {min($distance, [box_distance $x $y $box])}] }
+  lappend flop_places [list $x $y $distance [$inst getName]]
+}
+set limit [um [expr {$spare_reach - $spare_settle}]]
+for {set fill 0} {$fill < 100} {incr fill} {
+  set worst [lindex [lsort -real -index 2 -decreasing $flop_places] 0]
+  lassign $worst worst_x worst_y worst_distance
+  if {$worst_distance <= $limit} break
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach flop $flop_places {
+    lassign $flop flop_x flop_y distance
+    if {$distance > $limit && abs($flop_x - $worst_x) + abs($flop_y - $worst_y) <= $limit / 2} {
+      set x [expr {$x + $flop_x}]
+      set y [expr {$y + $flop_y}]
+      incr count
+    }
+  }
+  set target_x [expr {round($x / $count)}]
+  set target_y [expr {round($y / $count)}]
+  # near a macro or channel the flop itself may have no free place close by, so the search widens
+  set placed [place_group fill $target_x $target_y [um $spare_tolerance]]
+  foreach reach {2 4 6 8} {
+    if {$placed} break
+    set placed [place_group fill $worst_x $worst_y [um $reach]]
+  }
+  if {!$placed} { error [format "no free place for a group within 8 um of flop %s" [lindex $worst 3]] }
+  set box [lindex $group_boxes end]
+  set flop_places [lmap flop $flop_places {
+    lassign $flop x y distance name
+    list $x $y [expr {min($distance, [box_distance $x $y $box])}] $name
+  }]
+}
+set worst [lindex [lsort -real -index 2 -decreasing $flop_places] 0]
+if {[lindex $worst 2] > $limit} { error "flop [lindex $worst 3] is still out of reach of every group" }
+
+# spare clock gates, one for each region
+# Each takes the gated clock of its unit at the centre of its flops, and the tree builder builds the tree behind
+# it. That tree switches only in a core reset and in shift, so the cost in function is one clock pin a region.
+set region_report {}
+dict for {region flops} $regions {
+  set gate [$block findInst $region]
+  set unit_net [[$gate findITerm GCLK] getNet]
+  regexp {^u_([a-z]+)_gate} $region -> unit
+  set name spare_${unit}_icg
+  set clock_gate [odb::dbInst_create $block [master $spare_clock_gate] $name]
+  set x 0.0
+  set y 0.0
+  foreach flop $flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set x [expr {$x + $flop_x / double([llength $flops])}]
+    set y [expr {$y + $flop_y / double([llength $flops])}]
+  }
+  set place [free_place [expr {round($x)}] [expr {round($y)}] [list [[$clock_gate getMaster] getWidth]] [um 10]]
+  if {$place eq ""} { error "no free sites within 10 um of the centre of the spare flops of $region" }
+  put_rows $place [list [list $clock_gate]]
+  set gated_net [odb::dbNet_create $block [string map {_icg _clock} $name]]
+  [$clock_gate findITerm CLK] connect $unit_net
+  [$clock_gate findITerm ENA] connect $reset_net
+  [$clock_gate findITerm SE] connect $scan_enable
+  [$clock_gate findITerm GCLK] connect $gated_net
+  foreach flop $flops { [$flop findITerm CLK] connect $gated_net }
+  set cell [$clock_gate getMaster]
+  set spare_area [expr {$spare_area + [$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
+  lappend region_report [format "region %s: %s at %.3f %.3f, %d spare flops" $region $name \
+    [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}] [llength $flops]]
+}
+
+foreach line $region_report { puts $report $line }
 foreach line $control_report { puts $report $line }
 foreach line $revision_report { puts $report $line }
+puts $report [format "grid %d columns %.3f um apart, %d lines %.3f um apart, radius %.3f um, %d points dropped" \
+  $columns [expr {$core_width / double($columns) / $dbu}] $lines [expr {$core_height / double($lines) / $dbu}] \
+  $grid_radius $dropped]
+puts $report [format "worst flop %s at %.3f um from a group" [string map {\\ ""} [lindex $worst 3]] \
+  [expr {[lindex $worst 2] / double($dbu)}]]
 puts $report [format "groups %d area %.1f um2 budget %.1f um2" $group $spare_area $spare_area_budget]
 close $report
 if {$spare_area > $spare_area_budget} {
