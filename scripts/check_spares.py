@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 """Holds the spare cells and revision ties of a later layout to those of the spares stage.
 
-usage: check_spares.py --placed SPARES.def --layout FINAL.def [--patch PATCH.json ...]
+usage: check_spares.py --placed SPARES.def --layout FINAL.def [--reach UM] [--patch PATCH.json ...]
 
 Every spare (spare_*) and revision tie of the spares stage must still be there with its master, place and
-orientation, held (FIRM in the database, which a DEF writes as FIXED). Each gate's inputs and each flop's data input stay on the group's tie, a flop's clock on
-its group's clock gate and its scan enable on scan_en, the gate's enable on spare_reset and its clock on the clock
-that the spares stage gave it, and every gate output stays open. The inputs are those that the spares stage connected. Buffers that repair put on scan_en, clk or spare_reset are followed back to their source. Each revision bit's
-two ties abut in one row. Prints a MISS line for each fault and exits 1 if there is one.
+orientation, held (FIRM in the database, which a DEF writes as FIXED). Each gate's inputs and each flop's data input
+stay on the group's low tie, every gate and tie output stays open, a flop's scan enable is on scan_en and its clock
+comes from the region's spare clock gate that the spares stage gave it, through the tree's buffers. Each region gate
+has its enable on spare_reset, its test enable on scan_en and its clock on the unit clock that the spares stage gave
+it. Buffers that repair put on scan_en, clk or spare_reset are followed back to their source. Each revision bit's
+two ties abut in one row. With --reach, every flop of the layout must lie within UM (Manhattan, from its origin to
+the box of its nearest group's origins). Prints a MISS line for each fault and exits 1 if there is one.
 
 On a metal-only revision, each pin that the patches (applied in the order given) rewire must be on the net that the
 last of them gives it, or open where it was disconnected, and every other pin stays as above.
@@ -25,10 +28,13 @@ REVISION = re.compile(r"^u_registers\.u_apb\.u_revision\.g_bit\[(\d)\]\.u_(high|
 # TIEHIx1 and TIELOx1 are 0.162 um wide, at 1,000 DEF units to the um
 TIE_WIDTH = 162
 SPARE = re.compile(r"^spare_g(\d+)_([a-z0-9]+?)(?:_(\d+))?$")
+REGION_GATE = re.compile(r"^spare_[a-z]+_icg$")
+FLOP = ("SDF", "DFF")
 
 
-def placements(path):
-    """Master, place, orientation and status of every spare and revision tie in a DEF."""
+def placements(path, flops=None):
+    """Master, place, orientation and status of every spare and revision tie in a DEF, and the origin of every
+    other flop into flops."""
     found = {}
     inside = False
     statement = []
@@ -56,6 +62,10 @@ def placements(path):
                         place = (int(statement[index + 2]), int(statement[index + 3]))
                         orient = statement[index + 5]
                 found[name] = {"master": statement[2], "status": status, "place": place, "orient": orient}
+            elif flops is not None and statement[2].startswith(FLOP):
+                for index, word in enumerate(statement):
+                    if word in ("PLACED", "FIXED") and statement[index + 1] == "(":
+                        flops[name] = (int(statement[index + 2]), int(statement[index + 3]))
         statement = []
     return found
 
@@ -82,6 +92,24 @@ def source(design, net, through=("BUF", "INV")):
     return None
 
 
+def reach(groups, final, flops):
+    """Distance in DEF units from each flop to its nearest and second nearest group, with the nearest's name."""
+    boxes = {}
+    for group, members in groups.items():
+        places = [final[name]["place"] for name, _ in members if final.get(name, {}).get("place")]
+        if places:
+            boxes[group] = (min(x for x, _ in places), min(y for _, y in places),
+                            max(x for x, _ in places), max(y for _, y in places))
+    distances = {}
+    for name, (x, y) in flops.items():
+        nearest = []
+        for group, (x0, y0, x1, y1) in boxes.items():
+            nearest.append((max(x0 - x, 0, x - x1) + max(y0 - y, 0, y - y1), group))
+        nearest.sort()
+        distances[name] = (nearest[0], nearest[1] if len(nearest) > 1 else (float("inf"), None))
+    return distances
+
+
 def patched_pins(paths):
     """The net that the patches leave on each pin of a spare that they rewire, None where a pin stays open."""
     pins = {}
@@ -99,12 +127,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--placed", required=True)
     parser.add_argument("--layout", required=True)
+    parser.add_argument("--reach", type=float)
     parser.add_argument("--patch", action="append", default=[])
     arguments = parser.parse_args()
 
     try:
         placed = placements(arguments.placed)
-        final = placements(arguments.layout)
+        flops = {}
+        final = placements(arguments.layout, flops)
         design = read_def(arguments.layout)
         placed_design = read_def(arguments.placed)
         patched = patched_pins(arguments.patch)
@@ -134,11 +164,23 @@ def main():
         match = SPARE.match(name)
         if match:
             groups.setdefault(match.group(1), []).append((name, match.group(2)))
+    region_gates = sorted(name for name in placed if REGION_GATE.match(name))
+    if not region_gates:
+        misses.append("the spares stage placed no region clock gate")
+    for name in region_gates:
+        pins = design.pins.get(name, {})
+        rewired = {pin: net for (cell, pin), net in patched.items() if cell == name}
+        if source(design, pins.get("SE")) != "scan_en":
+            misses.append("%s SE is not on scan_en" % name)
+        if "ENA" not in rewired and source(design, pins.get("ENA")) != "spare_reset":
+            misses.append("%s ENA is not on spare_reset" % name)
+        clock_source = source(placed_design, placed_design.net(name, "CLK"), ("BUF",))
+        if clock_source is None or source(design, pins.get("CLK"), ("BUF",)) != clock_source:
+            misses.append("%s CLK is no longer on %s" % (name, clock_source))
     for group, members in sorted(groups.items()):
         tie = design.net("spare_g%s_tielo_0" % group, "L")
-        clock = design.net("spare_g%s_icg" % group, "GCLK")
-        if tie is None or clock is None:
-            misses.append("group g%s has no tie net or no gated clock" % group)
+        if tie is None:
+            misses.append("group g%s has no tie net" % group)
             continue
         for name, kind in members:
             if name not in design.cells:
@@ -146,22 +188,18 @@ def main():
             pins = design.pins.get(name, {})
             rewired = {pin: net for (cell, pin), net in patched.items() if cell == name}
             if kind == "sdfh":
-                wanted = {"D": tie, "CLK": clock}
+                wanted = {"D": tie}
                 if source(design, pins.get("SE")) != "scan_en":
                     misses.append("%s SE is not on scan_en" % name)
                 if pins.get("SI") is None:
                     misses.append("%s SI is open" % name)
-            elif kind == "icg":
+                gate = source(placed_design, placed_design.net(name, "CLK"), ("BUF",))
+                if gate not in region_gates or source(design, pins.get("CLK"), ("BUF",)) != gate:
+                    misses.append("%s CLK does not come from %s" % (name, gate))
+            elif kind in ("tielo", "tiehi"):
                 wanted = {}
-                if source(design, pins.get("SE")) != "scan_en":
-                    misses.append("%s SE is not on scan_en" % name)
-                if "ENA" not in rewired and source(design, pins.get("ENA")) != "spare_reset":
-                    misses.append("%s ENA is not on spare_reset" % name)
-                clock_source = source(placed_design, placed_design.net(name, "CLK"), ("BUF",))
-                if clock_source is None or source(design, pins.get("CLK"), ("BUF",)) != clock_source:
-                    misses.append("%s CLK is no longer on %s" % (name, clock_source))
-            elif kind == "tielo":
-                wanted = {}
+                if kind == "tiehi" and "H" not in rewired and pins.get("H") is not None:
+                    misses.append("%s output H is on net %s" % (name, pins["H"]))
             else:
                 wanted = {pin: tie for pin in placed_design.pins.get(name, {}) if pin not in OUTPUT_PINS}
                 for pin in OUTPUT_PINS & set(pins) - set(rewired):
@@ -172,6 +210,28 @@ def main():
             for pin, net in sorted(wanted.items()):
                 if pins.get(pin) != net:
                     misses.append("%s %s is on %s, not %s" % (name, pin, pins.get(pin), net))
+
+    if arguments.reach is not None:
+        if not flops:
+            misses.append("no flop in %s" % arguments.layout)
+        else:
+            distances = reach(groups, final, flops)
+            bound = arguments.reach * 1000
+            for name, ((distance, group), _) in sorted(distances.items()):
+                if distance > bound:
+                    misses.append("flop %s lies %.1f um from group g%s, over %.1f um" % (
+                        name, distance / 1000, group, arguments.reach))
+            worst = max(distances, key=lambda name: distances[name][0][0])
+            print("FIGURE spare_reach_worst_um %.1f" % (distances[worst][0][0] / 1000))
+            print("worst flop %s at %.1f um from group g%s" % (worst, distances[worst][0][0] / 1000,
+                                                                distances[worst][0][1]))
+            # the group whose loss leaves a flop furthest out, for the fault case
+            loss = {}
+            for (_, group), (second, _) in distances.values():
+                loss[group] = max(loss.get(group, 0), second)
+            weakest = max(loss, key=loss.get)
+            print("weakest group g%s: without it a flop would lie %.1f um from a group" % (
+                weakest, loss[weakest] / 1000))
 
     ties = {}
     for name, cell in final.items():

@@ -559,7 +559,9 @@ SPARES_PLACED ?= $(BUILD)/place/spares.def
 SPARES_LAYOUT ?= $(BUILD)/final/kookaburra.def
 # metal-only patches applied to the layout, in order, whose wiring of the spares the check expects
 SPARES_PATCHES ?=
-spares_check = python3 scripts/check_spares.py --placed $(strip $(SPARES_PLACED) $(addprefix --patch ,$(SPARES_PATCHES)))
+SPARE_REACH := $(shell awk '$$1 == "set" && $$2 == "spare_reach" { print $$3 }' flow/settings.tcl)
+spares_check = python3 scripts/check_spares.py --placed $(strip $(SPARES_PLACED) --reach $(SPARE_REACH) \
+  $(addprefix --patch ,$(SPARES_PATCHES)))
 
 check-spares: $(SPARES_PLACED) $(SPARES_LAYOUT) $(SPARES_PATCHES)
 	@mkdir -p $(CHECKS)
@@ -569,7 +571,7 @@ check-spares: $(SPARES_PLACED) $(SPARES_LAYOUT) $(SPARES_PATCHES)
 # A copy of the routed layout with one spare NAND2 resized and one input of another moved off its tie must fail on
 # both.
 SPARES_FAULT := $(CHECKS)/spares_fault
-check-spares-fault: $(SPARES_PLACED) $(SPARES_LAYOUT) $(SPARES_PATCHES)
+check-spares-fault: $(SPARES_PLACED) $(SPARES_LAYOUT) $(SPARES_PATCHES) check-spares
 	@mkdir -p $(SPARES_FAULT)
 	sed -e 's/^\( *- spare_g00_nand2_0 \)NAND2x1_ASAP7_75t_R /\1NAND2x2_ASAP7_75t_R /' \
 	  -e 's/ ( spare_g01_nor2_0 A )//' $(SPARES_LAYOUT) > $(SPARES_FAULT)/kookaburra.def
@@ -579,6 +581,12 @@ check-spares-fault: $(SPARES_PLACED) $(SPARES_LAYOUT) $(SPARES_PATCHES)
 	grep '^MISS' $(SPARES_FAULT)/spares.txt
 	grep -q '^MISS spare_g00_nand2_0 master NAND2x2_ASAP7_75t_R, was NAND2x1_ASAP7_75t_R' $(SPARES_FAULT)/spares.txt
 	grep -q '^MISS spare_g01_nor2_0 A is on None' $(SPARES_FAULT)/spares.txt
+# A copy without the group whose loss leaves a flop furthest out must fail on that flop's reach.
+	group=$$(sed -n 's/^weakest group g\([0-9]*\):.*/\1/p' $(CHECKS)/spares.txt); test -n "$$group"; \
+	  grep -v "^ *- spare_g$${group}_" $(SPARES_LAYOUT) > $(SPARES_FAULT)/no_group.def; \
+	  if $(spares_check) --layout $(SPARES_FAULT)/no_group.def > $(SPARES_FAULT)/no_group.txt; then \
+	    echo "the spare check passed a layout without group g$$group"; exit 1; fi; \
+	  grep -m 3 "^MISS flop .* over $(SPARE_REACH) um" $(SPARES_FAULT)/no_group.txt
 # A patched layout checked without its patches must fail on the spares that they wire.
 	$(if $(SPARES_PATCHES),if python3 scripts/check_spares.py --placed $(SPARES_PLACED) --layout $(SPARES_LAYOUT) \
 	  > $(SPARES_FAULT)/unpatched.txt; then echo "the spare check passed the patched spares without the patch"; exit 1; fi)
