@@ -12,8 +12,13 @@ import time
 
 import diff_points
 import logic
+import spare_timing
 
 WIDTH = 8192
+
+# Logic depth stands in for an input's arrival, which the netlist alone can't give. Added wire only breaks ties.
+LEVEL_PS = 20.0
+WIRE_PS_PER_UM = 0.05
 
 
 # tie cells
@@ -430,19 +435,36 @@ def build_mapped(aig, base, gates, output, signals):
 
 # spares by place
 
-def extent(points):
-    xs = [p[0] for p in points]
-    ys = [p[1] for p in points]
-    return (max(xs) - min(xs)) + (max(ys) - min(ys)) if points else 0
+def logic_levels(model, nets):
+    """Cells between each net and the registers, inputs and macros that start its cone."""
+    level = {}
+    for net in nets:
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in level:
+                stack.pop()
+                continue
+            inputs = model.fanin(current)
+            missing = [n for n in inputs if n not in level]
+            if missing:
+                stack.extend(missing)
+                continue
+            level[current] = 1 + max((level[n] for n in inputs), default=-1)
+            stack.pop()
+    return {net: level[net] for net in nets}
 
 
-def assign_spares(base, patch, kinds, taken):
-    """Each gate on a free spare of its function, for the least added wire (half perimeter) over the nets it touches.
+def assign_spares(base, patch, kinds, taken, levels):
+    """Each gate on a free spare of its function, for the earliest estimated arrival at the register.
 
-    The gates are first put nearest their loads and sources, from the register outwards, and then moved one at a
-    time to the spare that shortens the wiring most, until none moves.
+    An input's arrival is its logic depth in the base plus its delay through the patch (spare_timing), so the gate that
+    the deepest input passes through is drawn to the line from that input's source to the register. Added wire breaks
+    ties. The gates are first put nearest their loads and sources, from the register outwards, and then moved one at a
+    time to the spare that lowers the cost most, until none moves.
     """
     design = base.design
+    scale = 1.0 / design.units
     home = design.places[patch["instance"]]
     kind_of = {members[0].master: key for key, members in kinds.items()}
     gates = patch["gates"]
@@ -450,16 +472,20 @@ def assign_spares(base, patch, kinds, taken):
     existing = {}
     for name, net in signals.items():
         existing[name] = [design.places[cell] for cell, _ in design.members.get(net, []) if cell in design.places]
+    if not gates:
+        return {}, 0.0, {}
+    model = spare_timing.Patch(
+        gates, {name: [(x * scale, y * scale) for x, y in points] for name, points in existing.items()},
+        {"y": [(home[0] * scale, home[1] * scale)]})
+
+    def estimate(chosen):
+        places = {index: (spare.place[0] * scale, spare.place[1] * scale) for index, spare in chosen.items()}
+        arrivals = {name: LEVEL_PS * levels[signals[name]] + delay for name, delay in model.delays(places).items()}
+        return arrivals, model.wire(places)
 
     def cost(chosen):
-        pins = {name: list(points) for name, points in existing.items()}
-        pins.setdefault("y", []).append(home)
-        for index, (master, inputs, signal) in enumerate(gates):
-            place = chosen[index].place
-            pins.setdefault(signal, []).append(place)
-            for source in inputs.values():
-                pins.setdefault(source, []).append(place)
-        return sum(extent(points) - extent(existing.get(name, [])) for name, points in pins.items())
+        arrivals, wire = estimate(chosen)
+        return max(arrivals.values(), default=0.0) + WIRE_PS_PER_UM * wire
 
     loads = {}
     for index, (master, inputs, signal) in enumerate(gates):
@@ -489,14 +515,15 @@ def assign_spares(base, patch, kinds, taken):
                     continue
                 trial = dict(chosen)
                 trial[index] = spare
-                if cost(trial) < best:
+                if cost(trial) < best - 1e-6:
                     used.discard(chosen[index].name)
                     used.add(spare.name)
                     chosen, best, moved = trial, cost(trial), True
         if not moved:
             break
     taken.update(spare.name for spare in chosen.values())
-    return chosen, cost(chosen) / design.units
+    arrivals, wire = estimate(chosen)
+    return chosen, wire, {signals[name]: arrival for name, arrival in arrivals.items()}
 
 
 def main():
@@ -576,7 +603,8 @@ def main():
     taken = set()
     lines = []
     for patch in patches:
-        chosen, wire = assign_spares(base, patch, kinds, taken)
+        levels = logic_levels(base, patch["support"])
+        chosen, wire, arrivals = assign_spares(base, patch, kinds, taken, levels)
         signals = {"x%d" % i: net for i, net in enumerate(patch["support"])}
         for index, (master, pins, signal) in enumerate(patch["gates"]):
             if signal != "y":
@@ -611,6 +639,8 @@ def main():
         log.append("%s at (%.2f, %.2f): %s from %s to %s over %d gates, %.1f um of added wire; support %s" % (
             patch["register"], home[0] / base_design.units, home[1] / base_design.units, patch["pin"], patch["old_net"],
             data_net, len(patch["gates"]), wire, ", ".join(patch["support"])))
+        for net, arrival in sorted(arrivals.items(), key=lambda item: -item[1]):
+            log.append("  %s: depth %d, estimated arrival %.0f ps at SS" % (net, levels[net], arrival))
 
     with open(args.out, "w") as handle:
         json.dump(result, handle, indent=2)
