@@ -1,17 +1,18 @@
 # metal-only revision on the release's routed layout
-# on another layout: make eco-layout ECO_BASE=path/kookaburra ECO_PATCH=tests/cases/eco_revision_02.json ECO_REPAIR=
+# on another layout: make eco-layout ECO_BASE=path/kookaburra ECO_PATCH=tests/cases/eco_revision_02.json
 
 ECO_DIR := $(BUILD)/eco
 ECO_BASE ?= $(FINAL_DIR)/kookaburra
 ECO_PATCH ?= $(ECO_DIR)/patch.json
-# Timing repair by spares, applied after ECO_PATCH. eco/repair.json moves the patch's AOI21 from spare_g20 to
-# spare_g38 beside the flop, which the patch's own choice missed by 46 ps at SS; it fails to apply if the patch no
-# longer uses spare_g20_aoi21_0.
-ECO_REPAIR ?= $(wildcard eco/repair.json)
+# Timing repair by spares, applied after ECO_PATCH. It is derived from the failing paths only when the layout of
+# ECO_PATCH alone misses, and the layout is then built again with it (see final.timing.txt).
+ECO_REPAIR ?=
+ECO_REPAIR_FILE := $(ECO_DIR)/repair.json
+ECO_FROZEN := signoff/kookaburra_eco.toml signoff/kookaburra_eco_1200mhz.toml
 ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_LOG = $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
-.PHONY: eco-layout eco-apply eco-route eco-timing eco-views eco-layers eco-check-fault eco-timing-fault
+.PHONY: eco-layout eco-apply eco-route eco-timing eco-views eco-layers eco-check-fault eco-timing-fault eco-layers-fault
 
 eco-layout: eco-timing eco-layers eco-views
 
@@ -21,6 +22,7 @@ eco-route: $(ECO_FINAL_DIR)/kookaburra.odb
 
 $(ECO_DIR)/patch.tcl: $(ECO_PATCH) $(ECO_REPAIR) scripts/eco_patch.py
 	@mkdir -p $(ECO_DIR)
+	$(if $(ECO_REPAIR),,rm -f $(ECO_REPAIR_FILE))
 	python3 scripts/eco_patch.py $(ECO_PATCH) $(ECO_REPAIR) > $@.new && mv $@.new $@
 
 # patch applied, changed nets without wires
@@ -60,14 +62,19 @@ $(ECO_FINAL_DIR)/kookaburra.odb $(ECO_FINAL_DIR)/kookaburra.def &: $(ECO_DIR)/sp
 	@test ! -s $(ECO_FINAL_DIR)/kookaburra.drc.rpt || { echo "$(ECO_FINAL_DIR)/kookaburra.drc.rpt: rule violations"; exit 1; }
 	cmp $(ECO_DIR)/spliced.def $(ECO_FINAL_DIR)/kookaburra.def
 
-# Timing repair is by spares and metal alone (ECO_REPAIR), so a miss in any scene stops the revision here.
+# Timing repair is by spares and metal alone. A first miss derives a repair from the failing paths and builds the layout
+# again with it, and a miss with the repair in place stops the revision here.
 $(ECO_DIR)/final.timing.txt: $(ECO_FINAL_DIR)/kookaburra.odb flow/eco_timing.tcl $(FLOW_FILES) $(SDC_FUNC) $(SDC_SHIFT)
 	$(call ECO_LOG,STAGE_IN=$(ECO_FINAL_DIR)/kookaburra TIMING_REPORT=$@.new ECO_NETS=$(ECO_DIR)/patched.nets \
 	  $(LAYOUT) flow/eco_timing.tcl,$(ECO_DIR)/final.timing.log)
 	$(call unmatched_constraints,$(ECO_DIR)/final.timing.log)
 	head -8 $@.new
-	awk '$(eco_timing_misses)' $@.new
-	mv $@.new $@
+	if awk '$(eco_timing_misses)' $@.new; then mv $@.new $@; \
+	elif test -z "$(ECO_REPAIR)"; then \
+	  python3 eco/find_repair.py --base $(ECO_BASE).def --liberty $(EQUIVALENCE_LIBERTY) --patch $(ECO_PATCH) \
+	    --timing $@.new --out $(ECO_REPAIR_FILE) && rm -f $(ECO_DIR)/patch.tcl && \
+	  $(MAKE) --no-print-directory ECO_REPAIR=$(ECO_REPAIR_FILE) $@ $(ECO_DIR)/patched.timing.txt; \
+	else exit 1; fi
 
 # worst slack of a scene, or a changed net's load in a scene, below zero
 eco_timing_misses = /^(func|shift)_(ss|ff) (setup|hold) -/ || /^[^ ]+ [^ ]+ (func|shift)_(ss|ff) setup .* hold / && \
@@ -75,12 +82,13 @@ eco_timing_misses = /^(func|shift)_(ss|ff) (setup|hold) -/ || /^[^ ]+ [^ ]+ (fun
 
 eco-timing: $(ECO_DIR)/final.timing.txt $(ECO_DIR)/patched.timing.txt
 
-# the nets and layers that the revision changed against its base
-eco-layers: $(ECO_FINAL_DIR)/kookaburra.odb scripts/eco_layers.py scripts/def_nets.py
-	python3 scripts/eco_layers.py --base $(ECO_BASE).def --eco $(ECO_FINAL_DIR)/kookaburra.def | tee $(ECO_DIR)/layers.txt
+# the nets and layers that the revision changed against its base; a changed layer that sign-off holds frozen stops it
+eco-layers: $(ECO_DIR)/final.timing.txt scripts/eco_layers.py scripts/def_nets.py $(ECO_FROZEN)
+	python3 scripts/eco_layers.py --base $(ECO_BASE).def --eco $(ECO_FINAL_DIR)/kookaburra.def --frozen $(ECO_FROZEN) \
+	  > $(ECO_DIR)/layers.txt; status=$$?; cat $(ECO_DIR)/layers.txt; exit $$status
 
 # hand-off views and GDS of the revision; its abstract must equal release 1.1's in views/
-eco-views: $(ECO_FINAL_DIR)/kookaburra.odb
+eco-views: $(ECO_DIR)/final.timing.txt
 	$(MAKE) -o $(ECO_BASE).odb VIEWS_FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_DIR)/views views gds
 	cmp views/kookaburra.lef $(ECO_DIR)/views/kookaburra.lef
 
@@ -102,3 +110,10 @@ eco-timing-fault: $(ECO_DIR)/final.timing.txt
 	awk '/^patched paths/ { print; print "net1 u_cell/A func_ff setup 120.0 hold -0.4"; next } { print }' $< \
 	  > $(ECO_DIR)/fault/path_miss.txt
 	if awk '$(eco_timing_misses)' $(ECO_DIR)/fault/path_miss.txt; then echo "the timing stop passed a hold miss"; exit 1; fi
+
+# The layer comparison must refuse a frozen layer that changed, here M2, which every patch wires.
+eco-layers-fault: $(ECO_DIR)/final.timing.txt
+	@mkdir -p $(ECO_DIR)/fault
+	if python3 scripts/eco_layers.py --base $(ECO_BASE).def --eco $(ECO_FINAL_DIR)/kookaburra.def --frozen $(ECO_FROZEN) \
+	  --layer M2 > $(ECO_DIR)/fault/layers.txt; then echo "the layer comparison passed a change of M2"; exit 1; fi
+	grep -h '^frozen layer changed' $(ECO_DIR)/fault/layers.txt
