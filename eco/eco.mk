@@ -41,14 +41,14 @@ eco-test-model: $(ECO_DIR)/cases.txt
 # Every check reads the revision's routed layout, netlist, parasitics and views, and the RTL, benches and cases of the
 # copy. The chains must keep the lengths of the base's stitching report and the base's order, flop by flop, because
 # the patch's proof holds scan_en at 0 and can't see a scan input moved. The spare check expects the wiring that the
-# patch and its repair give the spares. The faults of the chain walk and the clock tree still read the base's placed
-# layout, whose chains and missing tree the revision cannot change.
+# patch gives the spares, and its timing repair where the layout needed one. The faults of the chain walk and the clock
+# tree still read the base's placed layout, whose chains and missing tree the revision cannot change.
 ECO_CHECKS = $(ECO_DIR)/checks$(CHECK_SUFFIX)
 eco_check_variables = CHECKS=$(ECO_CHECKS) CHECK_SOURCES=$(ECO_SRC) \
   CHECK_CONFIG=signoff/kookaburra_eco$(CHECK_SUFFIX).toml CHECK_NETLIST=$(ECO_DIR)/views/kookaburra.v \
   CHECK_LAYOUT=$(ECO_FINAL_DIR)/kookaburra.def SCAN_DEF=$(ECO_FINAL_DIR)/kookaburra.def CHAINS_BASE=$(ECO_BASE).def \
   TIMING_DESIGN=$(ECO_FINAL_DIR)/kookaburra.def POWER_SPEF=$(ECO_FINAL_DIR)/kookaburra.spef \
-  SPARES_LAYOUT=$(ECO_FINAL_DIR)/kookaburra.def SPARES_PATCHES="$(ECO_PATCH) $(ECO_REPAIR)" \
+  SPARES_LAYOUT=$(ECO_FINAL_DIR)/kookaburra.def SPARES_PATCHES="$(ECO_PATCH) $$(ls $(ECO_REPAIR_FILE) 2>/dev/null)" \
   CHECK_VIEWS=$(ECO_DIR)/views VIEWS_LAYOUT=$(ECO_FINAL_DIR)/kookaburra.def VIEWS_DIR=$(ECO_DIR)/views \
   VIEWS_FINAL_DIR=$(ECO_FINAL_DIR)
 
