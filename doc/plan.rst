@@ -754,9 +754,9 @@ A late fix to the function of a block like this one is small: a term missed in
 the next state of a control register, an enable one cycle early, a flag that
 needs a flop of its own, and a buffer where the fix lengthens a path. The base
 layers therefore carry groups of spare cells that a metal-only revision can wire
-in (section Metal-only revisions). Every register lies within a short wire of a
-group, and each group holds a few gates of each common kind, two buffer
-strengths and two scan flops.
+in (section Metal-only revisions). Every flop lies within 20 µm of a group, and
+each group holds a few gates of each common kind, two buffer strengths, two scan
+flops and a tie of each polarity.
 
 .. list-table:: Cells of one group (RVT)
    :header-rows: 1
@@ -772,7 +772,7 @@ strengths and two scan flops.
      - tied low
    * - spare_gNN_nor2_i
      - NOR2x1
-     - 2
+     - 3
      - tied low
    * - spare_gNN_aoi21_0
      - AOI21x1
@@ -784,7 +784,7 @@ strengths and two scan flops.
      - tied low
    * - spare_gNN_inv_i
      - INVx1
-     - 2
+     - 3
      - tied low
    * - spare_gNN_bufx2_0
      - BUFx2
@@ -801,48 +801,89 @@ strengths and two scan flops.
    * - spare_gNN_sdfh_i
      - SDFHx1
      - 2
-     - D tied low, SE on scan_en, SI in a chain
-   * - spare_gNN_icg
-     - ICGx1
-     - 1
-     - CLK on a unit's gated clock, SE on scan_en, ENA on the core reset
+     - D tied low, SE on scan_en, SI in a chain, CLK from the region's spare
+       clock gate
    * - spare_gNN_tielo_0
      - TIELOx1
+     - 1
+     -
+   * - spare_gNN_tiehi_0
+     - TIEHIx1
      - 1
      -
 
 Groups are numbered from g00 in the order in which they are placed, and every
 spare cell is found by the name pattern ``spare_*``. The masters are ones that
-the flow may use, so the *xp* and *x1p* cells are left out. Every gate output is
-left open. A group takes 2.041 µm² in two rows of 3.83 and 3.89 µm.
+the flow may use, so the *xp* and *x1p* cells are left out. Every gate and tie
+output is left open. A group takes 1.954 µm² in two rows of 3.51 and 3.73 µm.
+
+The mix is sized for a control register that needs one more bit with reset and
+enable, such as a fifth bit of u_tree's close_count. That fix takes four
+NOR-type gates, three inverters, a NAND2 and an XOR2. A group gives three
+NOR2, and the AOI21 and OAI21 become NOR2 when one input is moved to the high
+tie, so five are at hand.
 
 Reach and grid
 ~~~~~~~~~~~~~~
 
 A fix through a spare gate adds a detour from the logic to the group and back.
-No register is more than 20 µm (Manhattan) from a group, so the detour is at
-most 40 µm of wire, 6.9 fF at the platform's 0.173 fF/µm. At SS that adds about
+No flop is more than 20 µm (Manhattan) from a group, so the detour is at most
+40 µm of wire, 6.9 fF at the platform's 0.173 fF/µm. At SS that adds about
 44 ps to a NAND2x1 (6.4 ps/fF), and where the fix lies on a path with less slack
-the group's BUFx4 drives the wire.
+the group's BUFx4 drives the wire. The distance is taken from a flop's origin
+to the box of its group's cell origins.
 
 The groups of the grid stand on a staggered grid whose lines meet the core's
-edges, 12 columns 18.73 µm apart and 8 rows 18.51 µm apart, with a point on
-every other column of each row, offset by one column from row to row. Every place in the core then lies
-within 18.73 µm of a point, because the diamonds of that radius around the
-points cover the core. Of the 48 points, 14 fall on an SRAM, its 2 µm halo
-or a pin channel and are dropped, which leaves 34.
+edges, with a point on every other column of each line, offset by one column
+from line to line. With columns a apart and lines b apart, every place in the
+core lies within (a + b) / 2 of a point. A group goes to the free place nearest
+its point within 2 µm, and legalization may move a flop by up to 1 µm, so the
+radius is held to 20 − 2 − 1 = 17 µm. Of the pitches that keep it, the stage
+takes the one with the fewest points.
+
+.. list-table:: Grid of the layout (run r49)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - columns, pitch
+     - 12, 17.17 µm
+   * - lines, pitch
+     - 8, 16.20 µm
+   * - radius (a + b) / 2
+     - 16.69 µm
+   * - points
+     - 59
+   * - dropped on an SRAM, its 2 µm halo or a channel
+     - 14
+   * - without a free place within 2 µm
+     - 1
+   * - groups of the grid
+     - 44
+
+A point is dropped only where it falls on a macro, its halo or a channel. Taps
+and row-end caps close only the sites they stand on, and a group is placed
+around them. The dropped points leave holes beside the SRAMs, so after the grid
+and control groups the stage takes the flop furthest from every group and puts
+a group at the centre of the flops still out of reach within 9.5 µm of it, until
+every flop lies within 19 µm at global placement. A flop that global placement
+left over an SRAM counts at the SRAM's nearest edge. Four groups were added so
+in run r49, and the furthest flop of the routed layout
+(u_tree.node_bounds[115]) lies 17.4 µm from a group.
 
 Control logic
 ~~~~~~~~~~~~~
 
 Most fixes after freeze land in control registers, so the groups are denser
-over those of the scatter engine, the histogram and the lanes. Every register of
-u_scatter, u_histogram or u_lanes of at most 8 bits counts as control (valid
-flags, counts, pointers, modes), found from its flops' instance names. Their
-flops are binned on squares of 20 µm, and each bin takes one group for every 8
-of its control flops, rounded, at the centre of those flops.
+over those of the units. Every register of u_scatter, u_histogram, u_lanes,
+u_tree or u_ingress of at most 8 bits counts as control (valid flags, counts,
+pointers, modes), found from its flops' instance names. Their flops are binned
+on squares of 20 µm, and each bin takes one group for every 16 of its control
+flops, rounded, at the centre of those flops. The table is taken from the
+stage's report (``place/spares.txt``).
 
-.. list-table:: Groups of the layout (run rNN)
+.. list-table:: Groups of the layout (run r49)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -851,52 +892,100 @@ of its control flops, rounded, at the centre of those flops.
      - Control flops
      - Area (µm²)
    * - grid
-     - 34
+     - 44
      -
-     - 69.4
-   * - u_histogram
-     - 7
-     - 52
-     - 14.3
-   * - u_lanes
-     - 5
-     - 40
-     - 10.2
-   * - u_scatter
+     - 86.0
+   * - flops out of reach
      - 4
-     - 25
-     - 8.2
-   * - all groups and spare_reset
-     - 50
      -
-     - 102.1
+     - 7.8
+   * - u_tree
+     - 11
+     - 182
+     - 21.5
+   * - u_histogram
+     - 3
+     - 63
+     - 5.9
+   * - u_lanes
+     - 3
+     - 40
+     - 5.9
+   * - u_ingress
+     - 2
+     - 42
+     - 3.9
+   * - u_scatter
+     - 2
+     - 29
+     - 3.9
+   * - all groups
+     - 69
+     - 356
+     - 134.8
 
 Area
 ~~~~
 
-The groups take 102.1 µm², 1.0% of the 10,399.6 µm² of standard cells in
-release 1.3's routed layout (make cell-kinds, run r46). The floorplan had
-expected 3,200 hold buffers (233.3 µm²), and release 1.3 placed 947. It now
-expects 1,600 (116.6 µm²) and keeps a spare budget of 120 µm² beside them, so the
-spares are paid for by hold cells that release 1.3 did not use, and the core
-needed at 53% still fits the frozen core (26,683.4 of 26,705.9 µm², run rNN). The
-spares stage stops if its groups take more than the budget.
+The spares take 136.2 µm² (the 69 groups, five region clock gates and
+spare_reset), 1.3% of the 10,551.1 µm² of standard cells in run r49 (make
+cell-kinds). The floorplan had expected 3,200 hold buffers (233.3 µm²), and
+release 1.3 placed 947. It now expects 1,350 (98.4 µm²) and keeps a spare
+budget of 138 µm² beside them, and run r49 places 1,302 hold cells. The spares
+are therefore paid for by hold cells that release 1.3 did not use, and the core
+needed at 53% still fits the frozen core (26,683.0 of 26,705.9 µm², run r49). The spares stage stops if the spares take
+more than the budget.
+
+.. list-table:: Spare cells by kind (run r49)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Kind
+     - Cells
+     - Area (µm²)
+   * - SDFHx1
+     - 138
+     - 50.3
+   * - NAND2x1, NOR2x1, AOI21x1, OAI21x1
+     - 483
+     - 46.3
+   * - INVx1
+     - 207
+     - 9.1
+   * - BUFx2, BUFx4
+     - 138
+     - 12.1
+   * - XOR2x2
+     - 69
+     - 11.1
+   * - TIELOx1, TIEHIx1
+     - 138
+     - 6.0
+   * - ICGx1 (region gates)
+     - 5
+     - 1.3
+   * - INVx2 (spare_reset)
+     - 1
+     - 0.1
+   * - all
+     - 1,179
+     - 136.2
 
 Placement
 ~~~~~~~~~
 
 The spares stage runs after global placement and before the chains are
 stitched, so that stitching, repair and the clock tree see the spares as they
-will stay. Each group goes to the free place nearest its point, within 10 µm,
-where free means clear of the SRAMs and their halos, the channels, the taps and
+will stay. Each group goes to the free place nearest its point, where free
+means clear of the SRAMs and their halos, the channels, the taps and caps and
 the spares and ties placed before it. Its cells are held there (FIRM), so that
 legalization moves the logic around them. The gates and ties of each group are
-do-not-touch, so no repair resizes or removes them. The flops and the clock gate
-must not be, because the tree builder and the chains' stitching reconnect their
-pins (ODB-0370), and the flow's do-not-use list, which bars every SDF* and ICG*
-cell from repair, keeps them from being resized or swapped to another flavour.
-The stage writes each group's name, point, place and masters beside its
-database (``place/spares.txt``).
+do-not-touch, so no repair resizes or removes them. The flops and the clock
+gates must not be, because the tree builder and the chains' stitching reconnect
+their pins (ODB-0370), and the flow's do-not-use list, which bars every SDF* and
+ICG* cell from repair, keeps them from being resized or swapped to another
+flavour. The stage writes each group's name, point, place, region and masters
+beside its database (``place/spares.txt``).
 
 .. list-table:: Later stages and the spares
    :header-rows: 1
@@ -915,90 +1004,112 @@ database (``place/spares.txt``).
 
 The routed layout is held to the stage's report by ``make check-spares``:
 every spare is still there with its master and place, every input is on its
-tie, reset or scan net, and every gate output is open.
+tie, reset or scan net, every gate and tie output is open, every spare flop is
+clocked from its region gate, and every flop of the layout lies within 20 µm of
+a group. Its fault case removes the group whose loss leaves a flop furthest out
+(41.6 µm in run r49) and must fail on that flop.
 
-Scan
-~~~~
+Clock and scan
+~~~~~~~~~~~~~~
 
-Each group's flops are clocked through the group's own clock gate. The gate's
-test enable is scan_en, so in shift the flops lie in the chains like any other
-flop, and the chains grow by 100 flops in all. Its functional enable is the core
-reset, taken from the second stage of the core reset synchronizer through one
-inverter beside it (``spare_reset``, driving ``spare_core_reset``). In function
-the flops therefore load their tied data in a core reset and hold 0 after it,
-and their outputs reach only the next flop's scan input. An enable tied low
-would close the gate for good, but the timer propagates the tie's constant
-through the gate, so the flops would be unclocked in the functional mode, and
-check_setup would stop the flow on them and on every scan input behind them.
-Both stitching steps keep a spare flop off the end of a chain, as they keep a
-synchronizer's first stage, so that scan_out is always driven by a flop of the
-design.
+The core is split into unit regions. A group belongs to the unit (u_encode,
+u_scatter, u_histogram, u_tree or u_lanes) with the most flops within 20 µm of
+it, or to the unit of the nearest flop where none is that near. Each region has
+one spare clock gate (``spare_<unit>_icg``, ICGx1) behind its unit's gate, placed
+at the centre of its spare flops, and every spare flop of the region is clocked
+from it. The tree builder builds the spare flops' tree behind that gate. The
+gate's test enable is scan_en, so in shift the spare flops lie in the chains like
+any other flop. Its functional enable is the core reset, taken from the second
+stage of the core reset synchronizer through one inverter beside it
+(``spare_reset``, driving ``spare_core_reset``). In function the spare flops
+therefore load their tied data in a core reset and hold 0 after it. An enable
+tied low would close the gate for good, but the timer propagates the tie's
+constant through the gate, so the flops would be unclocked in the functional
+mode, and check_setup would stop the flow on them and on every scan input behind
+them.
 
-The gate's clock is the gated clock of the unit gate (u_encode_gate,
-u_scatter_gate, u_histogram_gate, u_tree_gate or u_lanes_gate) with the most
-flops within 20 µm of the group, and clk itself where no unit's flop is that
-near. The spares and the tree that reaches them then switch only while that
-unit works, as its own registers do.
-
-.. list-table:: Groups by clock (run rNN)
+.. list-table:: Regions (run r49)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
-   * - Clock
+   * - Region gate
      - Groups
-   * - u_lanes_gate
-     - 17
-   * - u_scatter_gate
-     - 12
-   * - u_histogram_gate
+     - Spare flops
+   * - spare_tree_icg
+     - 24
+     - 48
+   * - spare_lanes_icg
+     - 15
+     - 30
+   * - spare_scatter_icg
+     - 14
+     - 28
+   * - spare_histogram_icg
      - 8
-   * - u_tree_gate
-     - 7
-   * - u_encode_gate
-     - 6
+     - 16
+   * - spare_encode_icg
+     - 8
+     - 16
+
+The tree behind a region gate switches only in a core reset and in shift, so the
+cost in function is five clock pins on the unit trees, which switch only while
+their units work. With a gate in every group, the tree builder had given 45 of
+the 50 gates a leaf buffer of their own, and quarter load had drawn 40.16% of the
+sort window in the last build before run r49.
+
+After the clock tree, each spare flop is stitched in front of the nearest flop of
+the design on clk, never in front of the first flop of a chain. Its QN then
+reaches only that flop's scan input. In run r49 the 138 spare flops' hops are at
+most 38.8 µm long, and 2 exceed 20 µm. The clock tree stage writes the count and
+the longest hop beside its database (``cts/kookaburra.stitch.txt``). A fix that
+takes a spare flop's QN into the function drives it through the group's BUFx2,
+so that the function's wire and the scan wire each load the flop alone.
 
 An ECO that uses a spare flop connects its D to the new logic and moves the
-gate's enable from spare_core_reset to the new enable ORed with
-spare_core_reset (the group's NOR2 and INV), since every clock gate of the
-design carries the reset. CLK, SE and SI keep their nets, so the flop stays in
-its chain and full scan is kept with the chains' order and length unchanged.
-The flop loads only while its unit's gate is open, which suits a fix inside that
-unit. The groups over ingress and the core side of the registers, which run on
-the free clock, take the clock of a neighbouring unit, so a fix there that needs
-a new flop must use one whose unit is busy whenever the flop has to load. The
-flop gives QN alone, as every flop of the design does.
+region gate's enable from spare_core_reset to the fix's enable ORed with it (a
+NOR2 and an INV of the group). CLK, SE and SI keep their nets, so the flop stays
+in its chain and full scan is kept with the chains' order and length unchanged.
+Every other spare flop of the region then clocks too while that enable is on,
+with its D still tied, so it loads 0 and its function is unchanged. That region's
+spare tree and flops are the cost in function, and the revision's power windows
+give it. A second fix in the same region whose flop needs an enable of its own
+keeps the region's clock and holds the flop through a mux on D built from a
+NAND2 and the OAI21 of a group, with QN fed back:
+D = OAI21(A1 = enable, A2 = QN, B = NAND2(enable, new)). The region gate's
+enable must then be on whenever either flop has to load.
 
-The cost in function is the clock of the spare gates while their units work,
-the leaf buffer that the tree builder gives almost every spare gate (45 buffers,
-0.141 mW at quarter load), and the leakage of the spares, 0.1 µW. make
-power-breakdown gives the spares as a line of their own.
+The groups over ingress and the core side of the registers, which run on the free clock, take the clock of a
+neighbouring unit, so a fix there that needs a new flop must use one whose unit
+is busy whenever the flop has to load. The flop gives QN alone, as every flop of
+the design does.
 
-.. list-table:: Cost of the spares at 1.1 GHz (make check-power, run rNN)
+.. list-table:: Cost of the spares (make check-power)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
-   * - Spare gates clocked from
+   * - Layout
+     - Grade
      - Sort window (mW)
      - Idle / sort
      - Quarter / sort
-   * - no spares (release 1.3)
+   * - release 1.3, no spares (run r48)
+     - 1.1 GHz
      - 11.198
      - 4.72%
      - 38.11%
-   * - clk
-     - 11.598
-     - 8.00%
-     - 40.33%
-   * - unit gates
-     - 11.498
-     - 5.55%
-     - 40.16%
+   * - five region gates (run r49)
+     - 1.1 GHz
+     - 11.298
+     - 5.47%
+     - 38.75%
+   * - five region gates (run r49)
+     - 1.2 GHz
+     - 12.298
+     - 5.27%
+     - 38.69%
 
-Quarter load stays 0.16 points over its limit of 40%, which is open. Joining the
-spare gates to existing nets of their unit's tree once it is built, in place of
-the leaf buffers, brought quarter load to 39.55%, but then the spare flops were
-clocked up to 140 ps early or 90 ps late, and the hand-off models' port hold
-fell below zero.
+The spares draw 0.1 µW of leakage and 1.4 µW in all in the sort window at
+1.1 GHz (make power-breakdown, which gives the spares a line of their own).
 
 Revision ties
 ~~~~~~~~~~~~~
