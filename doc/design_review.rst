@@ -13,7 +13,8 @@ power breakdown and plan of fixes for release 1.1 (run r28), and rows 37 to 50
 are the findings of a review of the 833 ps timing report and plan of fixes for
 the 1.2 GHz grade (run r34), rows 48 to 50 from a second reading of it, and rows 51 to 57 are the
 findings of a review of the hold repair record, the plan of fixes and the RTL change of release 1.3 (run r40)
-and of the search for the port budgets' gap between the tools. Every fix is part of the
+and of the search for the port budgets' gap between the tools, and rows 58 to 62 are the findings of a review
+of the spare plan of release 1.4. Every fix is part of the
 Kookaburra-BVH specification. The runs named are the bench runs of the
 testbench and the run records.
 
@@ -311,3 +312,28 @@ testbench and the run records.
      - medium
      - The layout's repair needs no margin of its own at the outputs, where it errs by 30 ps or more (11 ps at pclk outputs) on the safe side and only pays in cells. The input ports' hold gap, at most 4.7 ps, lies inside the ECO's hold margin of 7 ps.
      - the comparison of the layout tool's and sign-off's port slacks on the release 1.2 layout (run r40); sign-off's slack check at both periods (run r44)
+   * - 58
+     - Reach: 855 flops in 35 registers lay more than the plan's 20 µm from a group (worst 54.2 µm, u_tree.g_plane[2].u_plane.added_mantissa[8]). The spares stage dropped a grid point wherever its test box touched any fixed cell, so four points fell on row-end caps or a tap, and the 10 µm placement tolerance was left out of the covering argument (18.62 + 10 = 28.6 µm).
+     - medium
+     - A point is dropped only on a macro, its halo or a channel, and a group is placed around taps and caps within 2 µm. The pitch keeps the grid's radius (a + b) / 2, the tolerance and 1 µm for legalization inside 20 µm, groups are added at the centre of flops still out of reach, and u_tree and u_ingress count their control registers. The worst flop of run r49 lies 17.4 µm from a group.
+     - make check-spares, which holds every flop of the routed layout within 20 µm of a group, and check-spares-fault, which drops one group (run r49)
+   * - 59
+     - A group could not build a plausible flop fix, such as a fifth bit of u_tree.close_count with reset and enable (4 NOR-type gates, 3 INV, 1 NAND2, 1 XOR2), and had no high tie, so its OAI21 could not stand in as a NOR.
+     - low
+     - Each group has a TIEHI, a third NOR2 and a third INV. With the AOI21 and OAI21 on the high tie it holds five NOR-type gates. The spares take 136.2 µm², paid for by the floorplan's expected hold buffers, which fall from 1,600 to 1,350 (1,302 placed).
+     - make check-spares (tie outputs open) and the floorplan's core check (run r49)
+   * - 60
+     - Spare flops were stitched spare to spare across groups: 32 of 96 QN-to-SI hops exceeded 20 µm (longest 58.5 µm), so a used spare flop's QN carried about 10 fF of scan wire.
+     - low
+     - Each spare flop is stitched in front of its nearest flop of the design, so its QN reaches only that flop's scan input: 2 of 138 hops exceed 20 µm, the longest 38.8 µm. A fix takes a spare flop's QN into the function through the group's BUFx2.
+     - the clock tree stage's stitch report, and sign-off's shift hold (run r49)
+   * - 61
+     - The control-flop table of the specification (u_histogram 52, u_scatter 25) disagreed with the spares stage's report (63, 29).
+     - low
+     - The table is taken from the stage's report of run r49.
+     - place/spares.txt of run r49
+   * - 62
+     - Quarter load drew 40.16% of the sort window, over its limit of 40%. Each of the 50 groups had its own clock gate, and the tree builder gave 45 of them a leaf buffer (0.141 mW at quarter load).
+     - medium
+     - One spare clock gate for each unit region, behind the unit's gate, clocks every spare flop of the region, and the tree behind it switches only in reset and shift. Quarter load draws 38.75% at 1.1 GHz and 38.69% at 1.2 GHz.
+     - make check-power at both grades (run r49)
