@@ -1937,9 +1937,15 @@ the targets of the patch. An undecided point stops the flow.
 For each target, nets of its new fan-in cone are matched to nets of the routed
 base netlist, first by random simulation and then by proof. The patch is the part
 of the cone above the matched nets, and it is mapped onto the masters of the spare
-cells alone. Each gate of the patch takes the free spare of its master nearest the
-centre of its sources and loads. A revision bit turns over when its net moves from
-one tie of its pair to the other. The base netlist with the patch applied must be
+cells alone. Each gate of the patch takes the free spare of its master that gives the
+earliest estimated arrival at the register. The estimate prices each stage at SS by
+its drive strength and the wire and pin load on its output (0.173 fF/µm of wire,
+6.4 ps/fF for an x1 drive), and a net of the base only for the branch to its new
+spare pin. The netlist gives no arrival times, so an input's logic depth stands in
+for its arrival, at 20 ps a level. The gate that the deepest input passes through is
+drawn to the line from that input's source to the register, and added wire only
+breaks ties. A revision bit turns over when its net moves from one tie of its pair
+to the other. The base netlist with the patch applied must be
 proved equal to the new synthesized netlist before any wire is drawn.
 
 Layout
@@ -1951,8 +1957,47 @@ rip up and move neighbouring wires, clock trunks included, so in a scratch sessi
 every net that the patch does not touch is held as fixed special wiring, the
 changed nets alone are routed on the lowest layers, and their wiring is spliced
 into the base's DEF. Timing of both modes is then read at SS and FF on extracted
-wires. A miss is mended by a spare buffer or by a new route, never by a new or
-resized cell.
+wires, and a miss in any scene, or through any load of a changed net, stops the flow.
+
+When the first layout misses, a repair is derived from its failing paths, and the
+layout is built again from the base with the patch and the repair. The repair moves a
+gate of the patch to another free spare of its master, or puts a free spare buffer on
+a net that a gate of the patch drives. Each candidate is ranked by the slack that it
+leaves on every input of the patch, which is the slack measured through the input's
+spare pin less the change of the estimated delay. No cell is added, removed, moved or
+resized. The repair runs once, and a hold miss, a miss on no patched path or a miss
+that remains after the repair stops the flow.
+
+Wiring kept
+~~~~~~~~~~~
+
+The router's session routes on M2 and M3 alone, and what a changed net keeps depends
+on how its pins change.
+
+.. list-table:: Wiring of the nets that a patch touches
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Net
+     - Wiring in the revision
+   * - ends with the pins that it had (a group's tie net when a repair gives a
+       spare back)
+     - kept
+   * - only gains pins
+     - kept, and the new pins are joined to one of its pieces on M2 or M3 by a
+       branch
+   * - loses a pin, or is new
+     - removed, and routed again whole on M2 and M3
+
+A net that loses a pin keeps none of its wiring, so any of it above M3 is removed and
+those layers change. The method keeps the upper layers only where no rerouted net has
+wiring on them, and it does not reroute the changed part of a net alone. On release
+1.4 the rerouted nets are the old data net of ``u_histogram.zeroing``, the nets of the
+revision bits and the tie nets of the groups whose spares the patch takes, and they
+change M1 to M3 only. ``make eco-layers`` compares the revision's DEF with the base's
+and fails if a layer that either sign-off configuration lists as frozen has changed,
+so a patch that breaks this stops before sign-off. Its fault case (``make
+eco-layers-fault``) must fail on M2.
 
 Sign-off
 --------
