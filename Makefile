@@ -25,7 +25,8 @@ GRADE_SUFFIX := _1200mhz
 .PHONY: all synth synth-radix floorplan place cts route final check-floorplan check-floorplan-fault signoff FORCE
 .DELETE_ON_ERROR:
 
-all: final gds views
+# the base layers, then the metal-only revision on them
+all: final gds views eco-layout eco-views
 
 synth: $(SYNTH_DIR)/kookaburra.v
 
@@ -159,6 +160,20 @@ signoff: $(FINAL_DIR)/kookaburra.odb $(FINAL_DIR)/kookaburra.gds views
 signoff-1200mhz: $(FINAL_DIR)/kookaburra.odb $(FINAL_DIR)/kookaburra.gds views
 	signoff run signoff/kookaburra_1200mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kookaburra_1200mhz
 
+# the hand-off views renewed from the metal-only revision's layout, which the revision's configurations hold equal
+.PHONY: eco-views-commit
+eco-views-commit: eco-views
+	cp $(patsubst $(VIEWS_DIR)/%,$(BUILD)/eco/views/%,$(VIEWS_COMMITTED)) $(VIEWS_COMMITTED_DIR)/
+	@cd $(VIEWS_COMMITTED_DIR) && sha256sum $(notdir $(VIEWS_COMMITTED))
+
+# the metal-only revision's sign-off at each grade, on its layout and its copy of the sources
+.PHONY: signoff-eco signoff-eco-1200mhz
+signoff-eco: eco-layout eco-views eco-cases
+	signoff run signoff/kookaburra_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kookaburra_eco
+
+signoff-eco-1200mhz: eco-layout eco-views eco-cases
+	signoff run signoff/kookaburra_eco_1200mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kookaburra_eco_1200mhz
+
 # Sign-off's DRC runs the deck on a draw of the die's windows; other seeds draw others. Each seed's run has a folder
 # of its own (make -j runs several), and drc-windows reports which windows the whole sign-off's draw and the seeds'
 # draws reached together.
@@ -173,17 +188,31 @@ $(BUILD)/signoff/drc_seed%.log: $(FINAL_DIR)/kookaburra.odb $(FINAL_DIR)/kookabu
 	  > $@.new 2>&1; tail -1 $@.new
 	grep '^PASS  drc' $@.new && mv $@.new $@
 
+# the same draws on the metal-only revision's layout (make eco-drc-seeds, then make drc-windows DRC_REVISION=eco)
+.PHONY: eco-drc-seeds
+eco-drc-seeds: $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/eco_drc_seed$(seed).log)
+
+$(BUILD)/signoff/eco_drc_seed%.log: eco-layout eco-views
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/kookaburra_eco.toml --only drc --seed $* -j $(DRC_SEED_JOBS) --out $(BUILD)/signoff/eco_drc_seed$* \
+	  > $@.new 2>&1; tail -1 $@.new
+	grep '^PASS  drc' $@.new && mv $@.new $@
+
 # Only runs whose drc check passed are counted: the whole sign-off's and each seed's with a passing log.
+DRC_REVISION ?=
+DRC_RUN := kookaburra$(if $(DRC_REVISION),_$(DRC_REVISION))
+DRC_SEED_PREFIX := $(if $(DRC_REVISION),$(DRC_REVISION)_)drc_seed
+DRC_DEF := $(if $(DRC_REVISION),$(BUILD)/eco/final/kookaburra.def,$(FINAL_DIR)/kookaburra.def)
 drc-windows:
 	folders=""; \
-	if python3 -c 'import json, sys; sys.exit(json.load(open("$(BUILD)/signoff/kookaburra/report.json"))["checks"]["drc"]["status"] != "pass")' \
-	  2>/dev/null; then folders="$(BUILD)/signoff/kookaburra/drc"; fi; \
-	for log in $(sort $(wildcard $(BUILD)/signoff/drc_seed*.log)); do \
+	if python3 -c 'import json, sys; sys.exit(json.load(open("$(BUILD)/signoff/$(DRC_RUN)/report.json"))["checks"]["drc"]["status"] != "pass")' \
+	  2>/dev/null; then folders="$(BUILD)/signoff/$(DRC_RUN)/drc"; fi; \
+	for log in $(sort $(wildcard $(BUILD)/signoff/$(DRC_SEED_PREFIX)*.log)); do \
 	  grep -q '^PASS  drc' $$log && folders="$$folders $${log%.log}/drc"; \
 	done; \
 	$(VIEWS_PYTHON) scripts/drc_windows.py --die $$(awk '$$1 == "UNITS" { unit = $$4 } \
-	  $$1 == "DIEAREA" { print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' $(FINAL_DIR)/kookaburra.def) \
-	  --def $(FINAL_DIR)/kookaburra.def $(foreach macro,$(VIEWS_MACROS),--macro $(macro)=$$(awk \
+	  $$1 == "DIEAREA" { print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' $(DRC_DEF)) \
+	  --def $(DRC_DEF) $(foreach macro,$(VIEWS_MACROS),--macro $(macro)=$$(awk \
 	    '$$1 == "SIZE" { print $$2 "," $$4; exit }' $(PLATFORM_DIR)/lef/$(macro).lef)) $$folders
 
 # continuous integration
