@@ -50,3 +50,5 @@ r45,sign-off at 909 and 833 ps with --record (ECO repairs the test enables' tree
 r46,release 1.3 (clean checkout) at 909 and 833 ps,20.8,0.0,9.4,none (0 router markers),0 (62 of 308 windows),10400,60666,r46_release.rst
 r47,DRC on 14 more draws of the release 1.3 layout,,,,,0 (231 of 308 windows in 15 draws),,60666,r47_drc_draws.rst
 r48,release 1.3 (clean checkout of 9d343ff) at 909 and 833 ps,20.8,0.0,9.4,none (0 router markers),0 (62 of 308 windows),10400,60666,r48_release.rst
+r49,release 1.4 base layers with spare cells and revision ties (development build at 833 ps),22.6,0.0,8.2,none,,10551,60554,r49_spares.rst
+r50,release 1.4 (clean checkout of 051fe4a) at 909 and 833 ps,32.7,0.0,7.8,none (0 router markers),0 (sign-off's draw),10551,60554,r50_release.rst
