@@ -83,3 +83,31 @@ kookaburra_eco,sort_overhead_cycles,995
 kookaburra_eco,synth_cells,60542
 kookaburra_eco,timed_endpoints,58586
 kookaburra_eco,wire_length_um,531641
+kookaburra_eco_1200mhz,bench_idle_from_ns,596.96
+kookaburra_eco_1200mhz,bench_idle_to_ns,1528.8
+kookaburra_eco_1200mhz,bench_power_from_ns,24717
+kookaburra_eco_1200mhz,bench_power_to_ns,25648.8
+kookaburra_eco_1200mhz,bench_quarter_from_ns,7020.19
+kookaburra_eco_1200mhz,bench_quarter_to_ns,7952.03
+kookaburra_eco_1200mhz,bench_sort_cycles_large,11235
+kookaburra_eco_1200mhz,bench_sort_cycles_small,6116
+kookaburra_eco_1200mhz,bench_sort_keys_large,4096
+kookaburra_eco_1200mhz,bench_sort_keys_small,2048
+kookaburra_eco_1200mhz,bench_sort_latency_max,5
+kookaburra_eco_1200mhz,bench_tree_cycles,4536
+kookaburra_eco_1200mhz,bench_tree_primitives,280
+kookaburra_eco_1200mhz,cell_area_um2,10551.1
+kookaburra_eco_1200mhz,core_area_um2,26594.6
+kookaburra_eco_1200mhz,die_area_um2,28174.6
+kookaburra_eco_1200mhz,excepted_endpoints,2846
+kookaburra_eco_1200mhz,exceptions,18
+kookaburra_eco_1200mhz,hold_slack_ns,0.007792
+kookaburra_eco_1200mhz,max_delays_ns,0.833
+kookaburra_eco_1200mhz,period_ns,0.833
+kookaburra_eco_1200mhz,power_mw,30.4643
+kookaburra_eco_1200mhz,setup_slack_ns,0.032657
+kookaburra_eco_1200mhz,sort_cycles_per_key,2.49951
+kookaburra_eco_1200mhz,sort_overhead_cycles,995
+kookaburra_eco_1200mhz,synth_cells,60542
+kookaburra_eco_1200mhz,timed_endpoints,58586
+kookaburra_eco_1200mhz,wire_length_um,531641
