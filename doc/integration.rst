@@ -85,15 +85,44 @@ the array that all partitions scattered into. The barrier also keeps a
 partition's late zero store of pass k away from another partition's first
 adds of pass k+1 into the same table.
 
+ID and revisions
+----------------
+
+ID (offset 0x000) names the block and its metal revision. The driver reads
+it in every partition before the first build and takes the revision from its
+low byte.
+
+.. list-table:: Fields of ID
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Field
+     - Bits
+     - Value
+   * - block code
+     - [31:16]
+     - 0x4B42
+   * - base-layer issue
+     - [15:8]
+     - 0x00, the base layers of release 1.4 and every metal revision made on them
+   * - metal revision
+     - [7:0]
+     - 0x01 in release 1.4 and every earlier release, 0x02 in release 1.4.1
+
+Releases 1.4 and 1.4.1 share the base layers, the pins and the abstract, so
+a partition built around one takes the other without change, and only the
+driver needs to tell them apart. They differ in pass 8 alone (section Table
+zeroing). A driver that reads a revision it does not know zeroes table 1 before
+every build, as for 0x01, which is safe in either revision.
+
 Table zeroing
 -------------
 
 Each of the three tables must be zero before the pass that adds into it.
 During pass k (k = 0 to 7) partition p zeroes every sector c (0 to 15) of
 table (k+2) mod 3 with c mod P = p, so the P partitions together zero the
-whole table. Empty blocks take their share too. Table 1, which the encode
-pass adds into, is left to the driver or to pass 8, by revision. The
-revision is the low byte of ID.
+whole table. Empty blocks take their share too. Who zeroes table 1, which
+the encode pass adds into, depends on the revision.
 
 .. list-table:: Table 1 between builds
    :header-rows: 1
@@ -883,11 +912,11 @@ grade's clock (``make check-power``, and ``make check-power GRADE=1200mhz``,
 which runs the testbench's clock at 833 ps). The SRAMs' power is what their
 typical views give, so figures that include them are estimates.
 
-.. list-table:: Power of the signed-off layout, mW at TT (run r46)
+.. list-table:: Power of release 1.3 (run r46) and release 1.4 (run r50), mW at TT
    :header-rows: 1
    :widths: 22 10 10 12 14 10 12 10
 
-   * - Grade, run and window
+   * - Release, grade and window
      - Clock network
      - Sequential
      - Combinational
@@ -895,7 +924,7 @@ typical views give, so figures that include them are estimates.
      - Standard cells
      - SRAMs
      - Ratio
-   * - 1.1 GHz, sustained sort, 24,717.0 to 25,648.8 ns
+   * - release 1.3, 1.1 GHz, sustained sort, 24,717.0 to 25,648.8 ns
      - 2.820
      - 4.789
      - 3.450
@@ -903,7 +932,7 @@ typical views give, so figures that include them are estimates.
      - 11.198
      - 0.902
      - 100% (at most 11.998 mW)
-   * - 1.1 GHz, idle, clocks running, no valid input, 597.0 to 1,528.8 ns
+   * - release 1.3, 1.1 GHz, idle, clocks running, no valid input, 597.0 to 1,528.8 ns
      - 0.284
      - 0.129
      - 0.000
@@ -911,7 +940,7 @@ typical views give, so figures that include them are estimates.
      - 0.528
      - 0.902
      - 4.72% (at most 15%)
-   * - 1.1 GHz, quarter load, one valid sector in four, 7,020.2 to 7,952.0 ns
+   * - release 1.3, 1.1 GHz, quarter load, one valid sector in four, 7,020.2 to 7,952.0 ns
      - 1.089
      - 1.602
      - 1.472
@@ -919,7 +948,7 @@ typical views give, so figures that include them are estimates.
      - 4.268
      - 0.902
      - 38.11% (at most 40%)
-   * - 1.2 GHz, sustained sort, 22,855.4 to 23,709.4 ns
+   * - release 1.3, 1.2 GHz, sustained sort, 22,855.4 to 23,709.4 ns
      - 3.070
      - 5.216
      - 3.770
@@ -927,7 +956,7 @@ typical views give, so figures that include them are estimates.
      - 12.198
      - 0.902
      - 100% (at most 13.09 mW)
-   * - 1.2 GHz, idle, 557.9 to 1,412.0 ns
+   * - release 1.3, 1.2 GHz, idle, 557.9 to 1,412.0 ns
      - 0.303
      - 0.134
      - 0.000
@@ -935,7 +964,7 @@ typical views give, so figures that include them are estimates.
      - 0.548
      - 0.902
      - 4.49% (at most 15%)
-   * - 1.2 GHz, quarter load, 6,475.6 to 7,329.6 ns
+   * - release 1.3, 1.2 GHz, quarter load, 6,475.6 to 7,329.6 ns
      - 1.182
      - 1.736
      - 1.610
@@ -943,53 +972,135 @@ typical views give, so figures that include them are estimates.
      - 4.628
      - 0.902
      - 37.94% (at most 40%)
+   * - release 1.4, 1.1 GHz, sustained sort
+     - 2.940
+     - 4.764
+     - 3.470
+     - 0.120
+     - 11.298
+     - 0.902
+     - 100% (at most 11.998 mW)
+   * - release 1.4, 1.1 GHz, idle
+     - 0.361
+     - 0.129
+     - 0.000
+     - 0.129
+     - 0.618
+     - 0.902
+     - 5.47% (at most 15%)
+   * - release 1.4, 1.1 GHz, quarter load
+     - 1.183
+     - 1.598
+     - 1.479
+     - 0.122
+     - 4.378
+     - 0.902
+     - 38.75% (at most 40%)
+   * - release 1.4, 1.2 GHz, sustained sort
+     - 3.210
+     - 5.189
+     - 3.780
+     - 0.120
+     - 12.298
+     - 0.902
+     - 100% (at most 13.09 mW)
+   * - release 1.4, 1.2 GHz, idle
+     - 0.387
+     - 0.134
+     - 0.000
+     - 0.129
+     - 0.648
+     - 0.902
+     - 5.27% (at most 15%)
+   * - release 1.4, 1.2 GHz, quarter load
+     - 1.283
+     - 1.732
+     - 1.613
+     - 0.122
+     - 4.758
+     - 0.902
+     - 38.69% (at most 40%)
 
-.. list-table:: Standard cells of the sort window against release 1.2, mW at TT (runs r37 and r46)
+Release 1.4 runs the same windows as release 1.3. Its leakage holds the
+spares' 0.1 µW, and its standard cells their 1.4 µW in the 1.1 GHz sort
+window and 1.5 µW at 1.2 GHz (make power-breakdown, runs r49 and r50).
+Release 1.4.1 reads the same figures as release 1.4 in every window at both
+grades (make eco-checks, run r51).
+
+.. list-table:: Standard cells of the sort and idle windows by release, mW at TT (runs r37, r46 and r50)
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 22 9 9 9 9 9 9 9 9 9
 
    * - Group
      - 1.1 GHz, release 1.2
      - 1.1 GHz, release 1.3
+     - 1.1 GHz, release 1.4
      - 1.2 GHz, release 1.2
      - 1.2 GHz, release 1.3
+     - 1.2 GHz, release 1.4
      - Idle 1.1 GHz, 1.2
      - Idle 1.1 GHz, 1.3
+     - Idle 1.1 GHz, 1.4
    * - clock network
      - 3.030
      - 2.820
+     - 2.940
      - 3.290
      - 3.070
+     - 3.210
      - 0.416
      - 0.284
+     - 0.361
    * - sequential
      - 5.065
      - 4.789
+     - 4.764
      - 5.510
      - 5.216
+     - 5.189
      - 0.239
+     - 0.129
      - 0.129
    * - combinational
      - 4.190
      - 3.450
+     - 3.470
      - 4.560
      - 3.770
+     - 3.780
+     - 0.000
      - 0.000
      - 0.000
    * - leakage
      - 0.123
      - 0.103
+     - 0.120
      - 0.123
      - 0.103
+     - 0.120
      - 0.134
      - 0.111
+     - 0.129
    * - standard cells
      - 12.398
      - 11.198
+     - 11.298
      - 13.498
      - 12.198
+     - 12.298
      - 0.788
      - 0.528
+     - 0.618
+   * - spare cells, within the rows above
+     - –
+     - –
+     - 0.0014
+     - –
+     - –
+     - 0.0015
+     - –
+     - –
+     - not measured
 
 Release 1.1's layout, built at 909 ps, drew 11.998 mW of standard cells in the
 1.1 GHz sort window (run r32), and release 1.2's layout, built at 833 ps for both
@@ -997,16 +1108,21 @@ grades, 12.398 mW. Release 1.3 draws 11.198 mW on a layout built at 833 ps: the
 encoder's and tree builder's inputs are held still outside their passes (0.494 mW
 less in those two units), the APB-written registers are clocked only by a write
 (0.118 mW less), and 6,004 fewer hold cells draw 0.283 mW less. The combinational
-figure falls most. Release 1.0.1 drew 17.598 mW (runs r23 and r28).
+figure falls most. Release 1.0.1 drew 17.598 mW (runs r23 and r28). Release
+1.4 draws 11.298 mW, 0.100 mW more than release 1.3, and its clock network
+reads 0.120 mW more, with 1,745 clock tree cells against 1,652 (make
+cell-kinds). The spares themselves draw 1.4 µW.
 
-.. list-table:: Standard-cell power by unit, mW at TT (make power-breakdown and make power-breakdown GRADE=1200mhz, runs r37 and r46)
+.. list-table:: Standard-cell power by unit, mW at TT (make power-breakdown and make power-breakdown GRADE=1200mhz, runs r37, r46 and r50)
    :header-rows: 1
-   :widths: 22 10 10 10 10 10 10 10
+   :widths: 20 8 8 8 8 8 8 8 8 8
 
    * - Unit
      - Sort 1.1 GHz, 1.2
      - Sort 1.1 GHz, 1.3
      - Sort 1.2 GHz, 1.3
+     - Sort 1.1 GHz, 1.4
+     - Sort 1.2 GHz, 1.4
      - Quarter 1.1 GHz, 1.3
      - Quarter 1.2 GHz, 1.3
      - Idle 1.1 GHz, 1.3
@@ -1015,6 +1131,8 @@ figure falls most. Release 1.0.1 drew 17.598 mW (runs r23 and r28).
      - 5.534
      - 5.566
      - 6.072
+     - 5.469
+     - 5.966
      - 1.637
      - 1.785
      - 0.017
@@ -1023,6 +1141,8 @@ figure falls most. Release 1.0.1 drew 17.598 mW (runs r23 and r28).
      - 2.788
      - 2.553
      - 2.784
+     - 2.584
+     - 2.817
      - 1.304
      - 1.421
      - 0.022
@@ -1031,6 +1151,8 @@ figure falls most. Release 1.0.1 drew 17.598 mW (runs r23 and r28).
      - 1.480
      - 1.326
      - 1.446
+     - 1.390
+     - 1.516
      - 0.391
      - 0.426
      - 0.039
@@ -1039,6 +1161,8 @@ figure falls most. Release 1.0.1 drew 17.598 mW (runs r23 and r28).
      - 0.879
      - 0.874
      - 0.953
+     - 0.899
+     - 0.980
      - 0.352
      - 0.383
      - 0.015
@@ -1047,6 +1171,8 @@ figure falls most. Release 1.0.1 drew 17.598 mW (runs r23 and r28).
      - 0.183
      - 0.033
      - 0.034
+     - 0.058
+     - 0.061
      - 0.032
      - 0.032
      - 0.029
@@ -1055,6 +1181,8 @@ figure falls most. Release 1.0.1 drew 17.598 mW (runs r23 and r28).
      - 0.388
      - 0.044
      - 0.046
+     - 0.055
+     - 0.058
      - 0.029
      - 0.029
      - 0.025
@@ -1067,10 +1195,14 @@ figure falls most. Release 1.0.1 drew 17.598 mW (runs r23 and r28).
      - 0.099
      - 0.098
      - 0.099
+     - 0.098
+     - 0.099
    * - clock roots (clk and pclk, above every gate)
      - 0.409
      - 0.275
      - 0.294
+     - 0.352 (clk 0.267, pclk 0.085)
+     - 0.377 (clk 0.292, pclk 0.085)
      - 0.275
      - 0.294
      - 0.275
@@ -1079,6 +1211,8 @@ figure falls most. Release 1.0.1 drew 17.598 mW (runs r23 and r28).
      - 0.503
      - 0.380
      - 0.415
+     - 0.373
+     - 0.407
      - 0.108
      - 0.118
      - 0.000
@@ -1087,36 +1221,55 @@ figure falls most. Release 1.0.1 drew 17.598 mW (runs r23 and r28).
      - 0.018
      - 0.018
      - 0.020
+     - 0.021
+     - 0.023
      - 0.039
      - 0.043
      - 0.004
      - 0.005
+   * - spares (the spare cells and the clock buffers behind their region gates)
+     - –
+     - –
+     - –
+     - 0.002
+     - 0.002
+     - –
+     - –
+     - –
+     - –
 
 A unit's figure holds its flops, the logic that feeds them and the clock cells
 behind its gates, each instance as the timer reports it, so the columns add up to
 within 1% of the group totals above. In the sort window u_encode and u_tree draw
 0.044 and 0.033 mW at 1.1 GHz against their limit of 0.060 mW (``make
 check-unit-power``), about what they draw in idle: their inputs hold still outside
-their own passes (the specification, section Operand isolation). u_registers draws
-the same in every window. The west data inputs' hold cells draw 0.237 mW of
-u_ingress's figure in the 1.1 GHz sort window (``make hold-repair-report``). The
-simulation runs without delays, so no figure counts glitches.
+their own passes (the specification, section Operand isolation). In release 1.4
+they draw 0.055 and 0.058 mW. u_registers draws the same in every window. The
+west data inputs' hold cells draw 0.237 mW of u_ingress's figure in the 1.1 GHz
+sort window (``make hold-repair-report``). The simulation runs without delays, so
+no figure counts glitches.
 
-.. list-table:: Cells and area of the routed layout by kind (make cell-kinds, runs r38 and r46)
+.. list-table:: Cells and area of the routed layout by kind (make cell-kinds, runs r38, r46 and r49)
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 12 12 12 12 12 12
 
    * - Kind
      - Cells, release 1.2
      - µm², release 1.2
      - Cells, release 1.3
      - µm², release 1.3
+     - Cells, release 1.4
+     - µm², release 1.4
    * - logic
      - 43,726
      - 4,573.5
      - 43,184
      - 4,520.6
+     - 43,243
+     - 4,524.4
    * - flops
+     - 13,881
+     - 5,060.0
      - 13,881
      - 5,060.0
      - 13,881
@@ -1126,31 +1279,54 @@ simulation runs without delays, so no figure counts glitches.
      - 301.8
      - 1,652
      - 308.8
+     - 1,745
+     - 324.2
    * - hold repair
      - 6,951
      - 553.7
      - 947
      - 73.8
+     - 1,302
+     - 99.6
    * - other repair (port buffers, rebuffering, remapped logic)
      - 4,779
      - 349.0
      - 5,784
      - 436.3
+     - 5,267
+     - 406.8
+   * - spares
+     - –
+     - –
+     - –
+     - –
+     - 1,179
+     - 136.2
    * - standard cells
      - 70,987
      - 10,838.0
      - 65,448
      - 10,399.6
+     - 66,617
+     - 10,551.1
    * - taps and fill
      - 386,394
      - 10,950.6
      - 400,845
      - 11,389.0
+     - 395,288
+     - 11,237.5
    * - SRAMs
      - 7
      - 3,702.9
      - 7
      - 3,702.9
+     - 7
+     - 3,702.9
+
+Release 1.4's standard cells include the spares, and its hold repair counts
+none of them. Run r50 builds the same layout. Release 1.4.1 has the same
+cells, because a metal-only revision adds, removes and moves none (run r51).
 
 Each window is 1,024 core cycles in a steady state (the specification, section
 on power). The ratios count the standard cells alone. The timer rounds each
@@ -1162,3 +1338,209 @@ SRAMs counted at the 2.5 mW each that the requirements give them, reads
 (goal at most 36.07 mW), run r46. 97.41% of the flip-flops are behind clock
 gates, and 8.94% of the standard cells are SLVT (make check-clock-gates and
 check-vt, run r46).
+
+Spare cells
+===========
+
+The base layers of release 1.4 carry 1,179 spare cells in 69 groups and an
+ID revision field driven from tie cells, so that a late fix to the function
+can be made in the metal and via masks alone. The groups, their masters,
+their clocks and their placement are given in the Kookaburra-BVH
+specification, section Spare cells. Every spare's instance name starts with
+``spare_``. The inputs of the spare gates are tied low and their outputs are
+open. The spare flops load their tied data in a core reset and hold 0 after
+it, and in shift they lie in the scan chains like any other flop, so the
+chains hold 14,019 flops, 138 of them spares (make eco-checks, run r51). To
+the partition the spares are ordinary cells of the netlists and the layout.
+
+A metal revision keeps the die, the pins, the abstract and the base layers.
+The partition takes the revision's layout, netlists and timing models in
+place of the previous ones, and its own floorplan and routing stay as they
+are.
+
+Spares left after release 1.4.1
+-------------------------------
+
+Release 1.4.1 takes two gates of group g45, spare_g45_aoi21_0 and
+spare_g45_inv_0, which give u_histogram.zeroing its new data input. Every
+other spare is as the base layers left it.
+
+.. list-table:: Spare cells by master (base layers of run r49, patch of run r51)
+   :header-rows: 1
+   :widths: 16 14 16 10 44
+
+   * - Master
+     - Base layers
+     - Used by release 1.4.1
+     - Left
+     - Use in a fix
+   * - NAND2x1
+     - 138
+     - 0
+     - 138
+     - logic
+   * - NOR2x1
+     - 207
+     - 0
+     - 207
+     - logic
+   * - AOI21x1
+     - 69
+     - 1
+     - 68
+     - logic, or a NOR2 with one input moved to the high tie
+   * - OAI21x1
+     - 69
+     - 0
+     - 69
+     - logic, or a NOR2 with one input moved to the high tie
+   * - INVx1
+     - 207
+     - 1
+     - 206
+     - logic
+   * - XOR2x2
+     - 69
+     - 0
+     - 69
+     - logic
+   * - BUFx2
+     - 69
+     - 0
+     - 69
+     - timing repair, and the buffer behind a used spare flop's QN
+   * - BUFx4
+     - 69
+     - 0
+     - 69
+     - timing repair on a long wire
+   * - SDFHx1
+     - 138
+     - 0
+     - 138
+     - a new register bit, already in a scan chain
+   * - TIEHIx1
+     - 69
+     - 0
+     - 69
+     - the group's high tie
+   * - TIELOx1
+     - 69
+     - 0
+     - 69
+     - holds the group's unused inputs low
+   * - ICGx1
+     - 5
+     - 0
+     - 5
+     - one clock gate for the spare flops of each unit region
+   * - INVx2
+     - 1
+     - 0
+     - 1
+     - spare_reset, the region gates' enable
+   * - all
+     - 1,179
+     - 2
+     - 1,177
+     -
+
+Each group belongs to the unit region whose spare clock gate clocks its
+flops. The places below are those of the groups' cells, in µm from the
+south-west corner of the die.
+
+.. list-table:: Groups by region after release 1.4.1 (run r49)
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - Region gate
+     - Groups
+     - Spare flops
+     - Place
+   * - spare_tree_icg
+     - 24
+     - 48
+     - west and north, x 2 to 138, y 51 to 131
+   * - spare_lanes_icg
+     - 15
+     - 30
+     - east, x 155 to 204, y 35 to 131
+   * - spare_scatter_icg
+     - 14
+     - 28
+     - south-east and centre, x 86 to 204, y 2 to 115
+   * - spare_histogram_icg
+     - 8
+     - 16
+     - south-west, x 2 to 52, y 2 to 51, and g24 at (154.8, 50.8)
+   * - spare_encode_icg
+     - 8
+     - 16
+     - south centre, x 69 to 144, y 2 to 52. Group g45, at (144.3, 51.8), holds the two spares that release 1.4.1 uses.
+
+The groups stand on a staggered grid over the core (g00 to g43), over the
+control registers of u_histogram, u_ingress, u_lanes, u_scatter and u_tree
+(g44 to g64), and beside flops that the grid left out of reach (g65 to
+g68). Every flop of the layout lies within 20 µm of a group, and the
+furthest lies 17.4 µm away (make check-spares, run r49). The spares stage's
+report (build/place/spares.txt) gives the place and region of each group.
+
+The next metal fix
+------------------
+
+A metal fix is built on the routed database of the revision before it, which
+is held frozen in every base layer and in every mask that the fix does not
+need. For the fix after release 1.4.1 that database is release 1.4.1's
+(build/eco/final/kookaburra), named by ``ECO_BASE`` in place of the base
+layers' build/final/kookaburra. Each step below stops at its first failure.
+
+1. Sources. The change to the RTL, the reference model and the testbench is
+   written as patches in eco/ against the committed sources, which stay
+   those of the base layers, so the patches keep release 1.4.1's change as
+   well. ``REVISION`` in kb_apb_registers is counted up by one, to 8'h03.
+   ``make eco-sources``, ``make eco-cases`` and ``make eco-test-model`` copy
+   the sources into the revision's build folder, apply the patches without
+   fuzz, write the revision's cases and run the model's tests.
+2. Patch. ``make eco-synth``, ``make eco-diff`` and ``make eco-patch``
+   synthesize the patched RTL, find the registers whose next state differs
+   from the frozen database's, and map each new cone onto spare gates whose
+   outputs are still open there, so the spares of an earlier revision are
+   not offered again. A revision bit that changes moves to the other tie of
+   its pair (bit 0 from 0x02 to 0x03).
+3. Proof. ``make eco-proof`` proves the frozen netlist with the patch equal
+   to the new synthesis, and ``make eco-proof-fault`` must fail on a patch
+   with one input on another net.
+4. Layout. ``make eco-layout`` applies the patch to the frozen database,
+   routes the changed nets on M2 and M3 and splices their wiring, times both
+   modes at SS and FF, derives a repair by spares when the first layout
+   misses, compares every layer with the frozen DEF (``eco-layers``) and
+   writes the views and the GDS (``eco-views``), whose abstract must equal
+   release 1.1's. ``make eco-check-fault``, ``make eco-timing-fault`` and
+   ``make eco-layers-fault`` must each fail.
+5. Own checks. ``make -k eco-checks`` and ``make -k eco-checks-faults`` run
+   the own checks and their faults at 1.1 GHz, and again with
+   ``GRADE=1200mhz``.
+6. Sign-off. In signoff/kookaburra_eco.toml and
+   signoff/kookaburra_eco_1200mhz.toml the ``[frozen]`` start names the
+   previous revision's final DEF, ``layers`` lists every mask that
+   ``make eco-layers`` reports unchanged, and ``files.synth`` names the new
+   synthesis. Both configurations are signed off with ``--release``
+   (``make signoff-eco`` and ``make signoff-eco-1200mhz``), sign-off's DRC
+   runs on further draws (``make eco-drc-seeds``), and ``make
+   eco-views-commit`` renews the committed views.
+7. Driver. Section Table zeroing and the interface specification's ID row
+   take the new value, 0x4B42_0003.
+
+``make eco-patch`` maps a new next state of a register that the frozen
+netlist already holds. It takes no spare flop and no spare buffer for logic,
+and the proof pairs registers by name, so a fix that needs a new register is
+outside these rules.
+
+The rules have built one revision, release 1.4.1 on the base layers. They
+keep it in build/eco, where the next revision would overwrite the database
+that it starts from, and the spare check of ``make eco-checks`` is given the
+current patch alone, so the two spares that release 1.4.1 rewired would be
+reported as misses. Before the next fix the rules must keep release 1.4.1's
+patches and database apart from the new revision's, so that a clean checkout
+still rebuilds the frozen start, and must give the spare check every
+revision's patch. Neither change has been made.
