@@ -13,8 +13,10 @@ power breakdown and plan of fixes for release 1.1 (run r28), and rows 37 to 50
 are the findings of a review of the 833 ps timing report and plan of fixes for
 the 1.2 GHz grade (run r34), rows 48 to 50 from a second reading of it, and rows 51 to 57 are the
 findings of a review of the hold repair record, the plan of fixes and the RTL change of release 1.3 (run r40)
-and of the search for the port budgets' gap between the tools, and rows 58 to 62 are the findings of a review
-of the spare plan of release 1.4. Every fix is part of the
+and of the search for the port budgets' gap between the tools, and rows 58 to 64 are the findings of one review
+of the spare plan (rows 58 to 62) and the ECO plan (rows 63 and 64) of release 1.4, made before the ECO was built.
+That review found no fault in the revision's function for P from 1 to 8, empty blocks, aborts and resets in pass 8,
+and stores that meet on one address. Every fix is part of the
 Kookaburra-BVH specification. The runs named are the bench runs of the
 testbench and the run records.
 
@@ -337,3 +339,13 @@ testbench and the run records.
      - medium
      - One spare clock gate for each unit region, behind the unit's gate, clocks every spare flop of the region, and the tree behind it switches only in reset and shift. Quarter load draws 38.75% at 1.1 GHz and 38.69% at 1.2 GHz.
      - make check-power at both grades (run r49)
+   * - 63
+     - The ECO plan's apply stage removed the whole wiring of every changed net and routed it again on M2 and M3, while the sign-off configurations held V3 to M9 frozen. A net that only gains a load would lose its wiring above M3. In this patch's cone the net of pass_start runs 122.6 µm on M1 to M7, and others also reach M7.
+     - high
+     - A net whose pins are unchanged keeps its wiring. A net that only gains pins keeps it too, and each new pin is joined by a branch on M2 and M3 to the net's nearest piece on those layers. A net that loses a pin is routed again whole, which the specification states as a limit of the method. make eco-layers compares every layer with the base's DEF and stops when a layer that the sign-off configurations list as frozen has changed.
+     - sign-off's frozen check of the revision's configurations, make eco-layers, and eco-layers-fault, which must fail on M2 (run r51: M1, V1, M2, V2 and M3 changed, V3 to M9 unchanged, frozen 18 of 18 items)
+   * - 64
+     - The patch's equivalence proof holds scan_en and test_mode at 0, takes scan_out off and drops the spares that the patch leaves unused. A patch that miswired the SI or SE of a spare flop that it uses, or the SE of that flop's clock gate, would pass it.
+     - medium
+     - make eco-checks runs the scan shift simulation through every chain of the revision's routed netlist and walks its chains flop by flop against the base's order (CHAINS_BASE). Its fault case swaps the names of two spare flops and must fail the chain order.
+     - make eco-checks and eco-checks-faults at both grades (run r51: the chains equal the base's flop by flop, 14,019 flops)
