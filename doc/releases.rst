@@ -14,6 +14,14 @@ off as the design at its commit.
      - Design commit
      - Sign-off run
      - Grades
+   * - 1.4.1
+     - a4eea5a
+     - r52
+     - 1.1 GHz and 1.2 GHz
+   * - 1.4
+     - 051fe4a
+     - r50
+     - 1.1 GHz and 1.2 GHz
    * - 1.3
      - 9d343ff
      - r48
@@ -34,6 +42,52 @@ off as the design at its commit.
      - 5061d23
      - r24
      - 1.1 GHz
+
+Release 1.4.1
+=============
+
+Release 1.4.1 is the first metal-only revision, made on release 1.4's base layers with no cell added, removed,
+moved or resized. It is the design at commit a4eea5a, signed off by run r52. ID reads 0x4B42_0002.
+
+Pass 8 now zeroes its share of table 1, as passes 0 to 7 zero theirs, so a complete build leaves table 1 zero, and
+the driver zeroes it only before the first build after power-up and after an aborted build or a core reset
+(integration notes, section Table zeroing). The RTL, model and testbench changes are patches in eco/, which make
+applies to a copy of the sources. The testbench changes only where the function does: ID's value, pass 8's zero
+stores, a second build without the driver's zeroing in the mixed run, and the order of zero and key stores on each
+lane. Its new checks fail on release 1.4's RTL and synthesized netlist in 8 of the 12 runs.
+
+The patch was taken from the revision's synthesis against the base by the changed registers' cones (run r51). It
+uses two spares beside u_histogram.zeroing (spare_g45_aoi21_0 and spare_g45_inv_0) and turns revision bits 0 and 1
+over. Ten nets were rerouted on M1 to M3, and every mask from V3 up is unchanged, which sign-off's frozen check
+holds. The timing models were renewed from the revision's layout and the abstract is release 1.1's.
+
+Both configurations ended SIGNOFF PASS with the release bars, 31 checks passed, lock and frozen among them,
+and record 30 of 30, and ``make -k eco-checks`` and ``make -k eco-checks-faults`` passed at both grades (run r52).
+Sign-off's DRC reached 181 of the 308 windows of the revision's layout in six draws, all clean, but not the window
+over the patch gates.
+
+Release 1.4
+===========
+
+Release 1.4 adds spare cells and a metal-programmable ID revision field to the base layers, with the RTL's function
+and the testbench unchanged (empty diff against release 1.3's bench). It is the design at commit 051fe4a, signed off
+by run r50, and its final DEF equals the development build's (run r49) byte for byte.
+
+- 69 groups of spare cells (1,179 cells, 136.2 µm², 1.3% of the standard-cell area) stand on a grid over the core
+  and over the control registers of every unit, so that every flop lies within 20 µm of a group (17.4 µm at
+  worst). Each group holds NAND2, NOR2, AOI21, OAI21, INV, BUFx2, BUFx4, XOR2, two scan flops and both ties. The
+  spare flops sit in the scan chains behind one spare clock gate for each unit region, which opens in a core reset
+  and in shift only (specification, section Spare cells).
+- ID's revision field comes from a pair of tie cells for each bit, held side by side, so that a change of metal
+  turns a bit over (specification, section Revision ties). ID still reads 0x4B42_0001.
+- The plan of the spares and of the metal-only revision was reviewed before the revision was made (design review,
+  rows 58 to 64).
+- The floorplan expects 1,350 hold buffers where it expected 3,200, and the spares are paid from the difference.
+
+Both configurations ended SIGNOFF PASS with the release bars, 29 checks passed and record 30 of 30, and ``make -k
+checks`` and ``make -k checks-faults`` passed at both grades (run r50). At 1.1 GHz the sort window's standard cells
+draw 11.298 mW, 0.100 mW more than release 1.3, with idle at 5.47% and quarter load at 38.75%. At 1.2 GHz they draw
+12.298 mW, with idle at 5.27% and quarter load at 38.69%. Hold repair adds 1,302 cells.
 
 Release 1.3
 ===========

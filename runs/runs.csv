@@ -53,3 +53,4 @@ r48,release 1.3 (clean checkout of 9d343ff) at 909 and 833 ps,20.8,0.0,9.4,none 
 r49,release 1.4 base layers with spare cells and revision ties (development build at 833 ps),22.6,0.0,8.2,none,,10551,60554,r49_spares.rst
 r50,release 1.4 (clean checkout of 051fe4a) at 909 and 833 ps,32.7,0.0,7.8,none (0 router markers),0 (sign-off's draw),10551,60554,r50_release.rst
 r51,metal-only revision on run r49's layout (patch on two spares; M1 to M3 rerouted),22.6,0.0,8.2,none (0 router markers),,10551,60554,r51_revision.rst
+r52,release 1.4.1 (clean checkout of 7458ed6 and a4eea5a) at 909 and 833 ps,32.7,0.0,7.8,none (0 router markers),0 (181 of 308 windows in 6 draws),10551,60542,r52_release.rst
