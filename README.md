@@ -46,43 +46,54 @@ structure (release 1.4's revision ties).
 
 ## Targets and results
 
-Figures are release 1.4.1's (run r52, commit a4eea5a) unless the row says otherwise.
+Each row names the run and the commit of its figures.
 Release 1.4's (run r50) are the same to the digits shown where not given.
 
-| Target | Limit | 1.1 GHz (909 ps) | 1.2 GHz (833 ps) | Run |
+| Target | Limit | 1.1 GHz (909 ps) | 1.2 GHz (833 ps) | Run, commit |
 |---|---|---|---|---|
-| standard-cell power, sort window at TT | ≤ 11.998 mW at 1.1 GHz; ≤ 13.09 mW at 1.2 GHz | 11.298 mW | 12.298 mW | own check, r52 |
-| idle power / sort power | ≤ 15% | 5.47% | 5.27% | own check, r52 |
-| quarter-load power / sort power | ≤ 40% | 38.75% | 38.69% | own check, r52 |
-| u_encode, u_tree in the sort window | ≤ 0.060 mW each at 1.1 GHz | 0.055, 0.058 mW | 0.058, 0.061 mW (≤ 0.065) | own check, r52 |
-| power, sort window at TT, sign-off | ≤ 33.06 mW; ≤ 36.07 mW (goals) | 29.48 mW | 30.46 mW | r52 |
-| hold-repair cells, every stage | ≤ 3,500 | 1,302 | same layout | r49 |
-| clock, both modes, SS to FF, routed | 909 ps; 833 ps | setup +108.7 ps, hold +7.8 ps | setup +32.7 ps, hold +7.8 ps | r52 |
-| static drop per rail | ≤ 3% | VDD 1.087%, VSS 1.158% | VDD 1.092%, VSS 1.162% | r52 |
-| power straps | M8 and M9 | M8 and M9 only | same layout | r52 |
-| DRC, LVS, routing, grid | clean | clean (DRC: 181 of 308 windows in six draws of the revision's layout) | clean | r52 |
-| masks changed by release 1.4.1 | as few as the patch allows, M8 and M9 never | M1, V1, M2, V2, M3 (frozen check: V3 to M9 unchanged) | same | r52 |
-| cells added, removed, moved or resized by release 1.4.1 | none | none (frozen check: base layers) | same | r52 |
-| spare cells | about 1% of cell area, every flop within reach | 1,179 cells in 69 groups, 136.2 µm² (1.3%), every flop within 20 µm; 1,177 left after release 1.4.1 | same | r49, r52 |
-| equivalence, crossings, structure | pass | pass | pass | r52 |
-| mutants, all / control | ≥ 85% / ≥ 70% | 96.7% / 95% by the main bench alone, at the release bars | same bench | r52 |
-| coverage, lines / branches | ≥ 90% | 99.6% / 97.9% by the main bench alone | same bench | r52 |
-| cells | 60,000 planned, ≤ 1.5 times by the size check | 60,554 synthesized (base layers) | same netlist | r50 |
-| die area | ≤ 28,200 µm² | 28,175 µm² | same layout | r52 |
-| sort rate, marginal | ≤ 2.5 cycles/key | 2.4995 | 2.4995 | r52 |
-| sort overhead | ≤ 2,048 cycles | 995 | 995 | r52 |
-| key latency | ≤ 6 cycles | 5 | 5 | own check, r52 |
-| scatter loop in one cycle | met at SS and FF | setup +126.0 ps at SS | setup +50.0 ps at SS | own check, r52 |
-| utilization, routed | 53% at floorplan | 54.0% | same layout | r50 |
-| abstract | release 1.1's | equal | equal | own check and rebuilt, r52 |
-| SLVT share | ≤ 32% | 10.65% | same layout | own check, r52 |
-| clock-gated flip-flops | ≥ 90% | 97.44% | same layout | own check, r52 |
-| scan shift and chains, eight chains | pass, equal to the base's order | pass | pass | own check, r52 |
-| encoder and tree builder inputs outside their passes | no change | none | none | own check, r52 |
-| control outputs unknown after reset | 0 | 0 | 0 | own check, r52 |
+| standard-cell power, sort window at TT | ≤ 11.998 mW at 1.1 GHz; ≤ 13.09 mW at 1.2 GHz | 11.298 mW | 12.298 mW | own check, r52, a4eea5a |
+| idle power / sort power | ≤ 15% | 5.47% | 5.27% | own check, r52, a4eea5a |
+| quarter-load power / sort power | ≤ 40% | 38.75% | 38.69% | own check, r52, a4eea5a |
+| u_encode, u_tree in the sort window | ≤ 0.060 mW each at 1.1 GHz | 0.055, 0.058 mW | 0.058, 0.061 mW (≤ 0.065) | own check, r52, a4eea5a |
+| power, sort window at TT, sign-off | ≤ 33.06 mW; ≤ 36.07 mW (goals) | 29.48 mW | 30.46 mW | r52, a4eea5a |
+| hold-repair cells, every stage | ≤ 3,500 | 1,302 | same layout | r49, 051fe4a |
+| clock, both modes, SS to FF, routed | 909 ps; 833 ps | setup +108.7 ps, hold +7.8 ps | setup +32.7 ps, hold +7.8 ps | r52, a4eea5a |
+| static drop per rail | ≤ 3% | VDD 1.087%, VSS 1.158% | VDD 1.092%, VSS 1.162% | r52, a4eea5a |
+| power straps | M8 and M9 | M8 and M9 only | same layout | r52, a4eea5a |
+| DRC, LVS, routing, grid | clean | clean (DRC: 181 of 308 windows in six draws of the revision's layout) | clean | r52, a4eea5a |
+| masks changed by release 1.4.1 | as few as the patch allows, M8 and M9 never | M1, V1, M2, V2, M3 (frozen check: V3 to M9 unchanged) | same | r52, a4eea5a |
+| cells added, removed, moved or resized by release 1.4.1 | none | none (frozen check: base layers) | same | r52, a4eea5a |
+| spare cells | about 1% of cell area, every flop within reach | 1,179 cells in 69 groups, 136.2 µm² (1.3%), every flop within 20 µm; 1,177 left after release 1.4.1 | same | r49, r52, a4eea5a |
+| equivalence, crossings, structure | pass | pass | pass | r52, a4eea5a |
+| mutants, all / control | ≥ 85% / ≥ 70% | 96.7% / 95% by the main bench alone, at the release bars | same bench | r52, a4eea5a |
+| coverage, lines / branches | ≥ 90% | 99.6% / 97.9% by the main bench alone | same bench | r52, a4eea5a |
+| cells | 60,000 planned, ≤ 1.5 times by the size check | 60,554 synthesized (base layers) | same netlist | r50, 051fe4a |
+| die area | ≤ 28,200 µm² | 28,175 µm² | same layout | r52, a4eea5a |
+| sort rate, marginal | ≤ 2.5 cycles/key | 2.4995 | 2.4995 | r52, a4eea5a |
+| sort overhead | ≤ 2,048 cycles | 995 | 995 | r52, a4eea5a |
+| key latency | ≤ 6 cycles | 5 | 5 | own check, r52, a4eea5a |
+| scatter loop in one cycle | met at SS and FF | setup +126.0 ps at SS | setup +50.0 ps at SS | own check, r52, a4eea5a |
+| utilization, routed | 53% at floorplan | 54.0% | same layout | r50, 051fe4a |
+| abstract | release 1.1's | equal | equal | own check and rebuilt, r52, a4eea5a |
+| SLVT share | ≤ 32% | 10.65% | same layout | own check, r52, a4eea5a |
+| clock-gated flip-flops | ≥ 90% | 97.44% | same layout | own check, r52, a4eea5a |
+| scan shift and chains, eight chains | pass, equal to the base's order | pass | pass | own check, r52, a4eea5a |
+| encoder and tree builder inputs outside their passes | no change | none | none | own check, r52, a4eea5a |
+| control outputs unknown after reset | 0 | 0 | 0 | own check, r52, a4eea5a |
 
 The own check's power is simulated on the routed netlist at TT without delays, so
 it counts no glitches. runs/runs.csv lists every run and its record.
+
+## Closed
+
+- Release 1.4.1 and release 1.4 are signed off at both grades with the release
+  bars, and every own check and its fault passes at both grades (runs r52, r50).
+- Every target in the table above is met at both grades.
+- The spare cells, the revision ties and the metal-only revision flow (patch,
+  proof, held-wire routing, frozen sign-off) rebuild from a clean checkout with
+  `make`, byte for byte for the base layers.
+- The review of the spare and revision plans is closed in the design review,
+  rows 58 to 64.
 
 ## Open
 
