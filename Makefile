@@ -13,7 +13,12 @@ SDC_FUNC := constraints/kookaburra_func.sdc
 SDC_SHIFT := constraints/kookaburra_shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RADIX_FILES := $(patsubst rtl/kb_pkg.sv,$(RADIX_DIR)/kb_pkg.sv,$(RTL_FILES))
-FLOW_FILES := flow/settings.tcl flow/common.tcl flow/pin_positions.tcl
+# a derivative's settings (flow/NAME.tcl), read over the base's, and the files that they read
+FLOW_VARIANT ?=
+FLOW_VARIANT_FILES ?=
+export FLOW_VARIANT
+FLOW_FILES := flow/settings.tcl flow/common.tcl flow/pin_positions.tcl \
+  $(if $(FLOW_VARIANT),$(sort flow/$(FLOW_VARIANT).tcl $(FLOW_VARIANT_FILES)))
 # the layout's core period (flow/settings.tcl), at which synthesis reads the constraints too
 IMPLEMENTATION_PERIOD := $(shell sed -n 's/^set implementation_period \([0-9]*\).*/\1/p' flow/settings.tcl)
 # the speed grades' core periods in ps: the 1.1 GHz grade, signed off by signoff/kookaburra.toml, and the 1.2 GHz
@@ -73,6 +78,8 @@ include flow/views.mk
 -include tools/eco.mk
 -include eco/logic.mk
 -include tools/eco_logic.mk
+# the compact derivative
+-include compact/compact.mk
 
 # content stamps
 # A stage runs again when the content of its inputs changes, not their dates. Its stamp holds the hashes of its

@@ -56,7 +56,7 @@ if {$core_area > $frozen_area} {
 set core_right [expr {$core_margin + $sites * $site_width}]
 set core_top [expr {$core_margin + $rows * $row_height}]
 initialize_floorplan -site $site -core_area [list $core_margin $core_margin $core_right $core_top] \
-  -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]]
+  -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin_top}]]
 
 # The rails on the core's own bottom and top edges are clipped to half their width, too narrow for a via to the grid,
 # so the outermost rows are removed and the rails of the next rows serve as the edges.
@@ -110,16 +110,31 @@ lassign [master_size fakeram7_64x256] bounds_width bounds_height
 
 # tree group in the west half, over the tree builder: two columns of child SRAMs around their channel, then the
 # bounds channel and SRAM
-set tree_width [expr {2 * $child_width + $channel_child + $channel_bounds + $bounds_width}]
+# With child_columns of 4, the child SRAMs stand in one row as two such pairs, a group gap apart.
+set child_pairs [expr {$child_columns / 2}]
+set tree_width [expr {$child_pairs * (2 * $child_width + $channel_child) + ($child_pairs - 1) * $macro_group_gap \
+  + $channel_bounds + $bounds_width}]
 set tree_left [snap [expr {$core_left + $tree_group_left * $core_span}] $site_width]
 set tree_right [expr {$tree_left + $tree_width}]
 set stack_gap 0.96
+set pair_step [expr {2 * $child_width + $channel_child + $macro_group_gap}]
+set child_places {}
 if {[llength $children] == 4} {
-  set column_right [expr {$tree_left + $child_width + $channel_child}]
-  put_macro [lindex $children 0] $tree_left $core_top MY
-  put_macro [lindex $children 1] $column_right $core_top R0
-  put_macro [lindex $children 2] $tree_left [expr {$core_top - $child_height - $stack_gap}] MY
-  put_macro [lindex $children 3] $column_right [expr {$core_top - $child_height - $stack_gap}] R0
+  foreach index {0 1 2 3} {
+    if {$child_columns == 4} {
+      set left [expr {$tree_left + ($index / 2) * $pair_step}]
+      set top $core_top
+    } else {
+      set left $tree_left
+      set top [expr {$index < 2 ? $core_top : $core_top - $child_height - $stack_gap}]
+    }
+    if {$index % 2} {
+      put_macro [lindex $children $index] [expr {$left + $child_width + $channel_child}] $top R0
+    } else {
+      put_macro [lindex $children $index] $left $top MY
+      if {$top == $core_top} { lappend child_places $left $top }
+    }
+  }
 }
 if {[llength $bounds] == 1} {
   put_macro [lindex $bounds 0] [snap [expr {$tree_right - $bounds_width}] $site_width] $core_top R0
@@ -133,9 +148,12 @@ if {[llength $bounds] + [llength $children]} {
   set histogram_left [expr {max($histogram_left, $tree_right + $macro_group_gap)}]
 }
 set histogram_left [snap $histogram_left $site_width]
+# With histogram_edge south, the pair stands on the south edge, its channel opening to the north.
+set histogram_top [expr {$histogram_edge eq "south" ? $core_bottom + $histogram_height : $core_top}]
 if {[llength $histogram] == 2} {
-  put_macro [lindex $histogram 0] $histogram_left $core_top MY
-  put_macro [lindex $histogram 1] [snap [expr {$histogram_left + $histogram_width + $channel_histogram}] $site_width] $core_top R0
+  put_macro [lindex $histogram 0] $histogram_left $histogram_top MY
+  put_macro [lindex $histogram 1] [snap [expr {$histogram_left + $histogram_width + $channel_histogram}] $site_width] \
+    $histogram_top R0
 }
 foreach inst $macros {
   if {![$inst isPlaced]} { error "macro [$inst getName] of [[$inst getMaster] getName] has no place in this floorplan" }
@@ -154,17 +172,17 @@ proc channel {left right bottom top} {
     [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
   $blockage setSoft
 }
-if {[llength $children] == 4} {
-  channel [expr {$tree_left + $child_width}] [expr {$tree_left + $child_width + $channel_child}] \
-    [expr {$core_top - 2 * $child_height - $stack_gap}] $core_top
+foreach {left top} $child_places {
+  set bottom [expr {$child_columns == 4 ? $top - $child_height : $top - 2 * $child_height - $stack_gap}]
+  channel [expr {$left + $child_width}] [expr {$left + $child_width + $channel_child}] $bottom $top
 }
 if {[llength $bounds] == 1} {
-  channel [expr {$tree_left + 2 * $child_width + $channel_child}] [expr {$tree_left + 2 * $child_width + $channel_child + $channel_bounds}] \
-    [expr {$core_top - $bounds_height}] $core_top
+  set channel_left [expr {$tree_left + $child_pairs * (2 * $child_width + $channel_child) + ($child_pairs - 1) * $macro_group_gap}]
+  channel $channel_left [expr {$channel_left + $channel_bounds}] [expr {$core_top - $bounds_height}] $core_top
 }
 if {[llength $histogram] == 2} {
   channel [expr {$histogram_left + $histogram_width}] [expr {$histogram_left + $histogram_width + $channel_histogram}] \
-    [expr {$core_top - $histogram_height}] $core_top
+    [expr {$histogram_top - $histogram_height}] $histogram_top
 }
 
 # rows and taps

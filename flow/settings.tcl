@@ -32,6 +32,7 @@ set scan_growth 0.10
 set hold_buffer_count 1350
 set hold_buffer_master BUFx2_ASAP7_75t_R
 set core_margin 2.16
+set core_margin_top $core_margin
 set macro_halo 2.0
 set channel_histogram 10.8
 set channel_child 14.4
@@ -39,6 +40,8 @@ set channel_bounds 21.6
 set macro_group_gap 4.32
 set tree_group_left 0.08
 set histogram_centre 0.72
+set child_columns 2
+set histogram_edge north
 
 # spare cells
 # The floorplan keeps spare_area_budget beside the expected hold buffers, and the spares stage stops if its cells
@@ -153,3 +156,9 @@ foreach flavour {R L SL} { lappend filler_cells FILLER_ASAP7_75t_$flavour FILLER
 # metal-only revision
 # Changed nets are routed on the lowest signal layers, so that every mask from V3 and M4 up stays as it was.
 set eco_signal_layers M2-M3
+
+# derivative
+# A derivative's own values (flow/NAME.tcl, named by FLOW_VARIANT) are read over these.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $project_root/flow/$::env(FLOW_VARIANT).tcl
+}

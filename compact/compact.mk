@@ -1,0 +1,49 @@
+# compact derivative: release 1.4.1's function on base layers of its own, in the lower outline of flow/compact.tcl
+COMPACT_DIR := $(BUILD)/compact
+COMPACT_SRC := $(COMPACT_DIR)/src
+# a floorplan under trial has settings of its own (flow/NAME.tcl, read after flow/compact.tcl) and a build folder
+COMPACT_VARIANT ?= compact
+COMPACT_BUILD := $(BUILD)/$(COMPACT_VARIANT)
+COMPACT_PATCHES := $(ECO_PATCHES) $(sort $(wildcard compact/*.patch))
+COMPACT_RTL_FILES := $(addprefix $(COMPACT_SRC)/,$(RTL_FILES))
+COMPACT_FINAL_DIR := $(COMPACT_BUILD)/final
+
+.PHONY: compact-sources compact-layout compact-floorplan compact-place compact-groute
+
+compact-sources: $(COMPACT_DIR)/sources.txt
+
+$(STAMPS)/compact_sources: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(ECO_SOURCES) $(COMPACT_PATCHES) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# the revision's patches first, then the derivative's, each exactly
+$(COMPACT_DIR)/sources.txt: $(STAMPS)/compact_sources
+	rm -rf $(COMPACT_SRC)
+	mkdir -p $(COMPACT_SRC)
+	cp --parents $(ECO_SOURCES) $(COMPACT_SRC)
+	for patch in $(COMPACT_PATCHES); do \
+	  patch -p1 -F0 --batch --no-backup-if-mismatch -d $(COMPACT_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	sha256sum $(COMPACT_PATCHES) > $@
+
+# the base's stages in a build folder of the derivative's own, with its settings read over the base's
+compact_make = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) FLOW_VARIANT=$(COMPACT_VARIANT) \
+  RTL_FILES="$(COMPACT_RTL_FILES)" FLOW_VARIANT_FILES="flow/compact.tcl flow/compact_pins.tcl"
+
+compact-layout: $(COMPACT_DIR)/sources.txt flow/compact_pins.tcl
+	$(compact_make) final gds views
+
+compact-floorplan: $(COMPACT_DIR)/sources.txt flow/compact_pins.tcl
+	$(compact_make) floorplan
+
+compact-place: $(COMPACT_DIR)/sources.txt flow/compact_pins.tcl
+	$(compact_make) place
+
+compact-groute: $(COMPACT_DIR)/sources.txt flow/compact_pins.tcl
+	$(compact_make) $(COMPACT_BUILD)/route/global.odb
+
+# west and east pins over the lower core's 408 rows, from the base's pins (generated, committed)
+flow/compact_pins.tcl: flow/pin_positions.tcl scripts/pin_spread.py
+	python3 scripts/pin_spread.py --pins flow/pin_positions.tcl --width 210.384 --bottom 2.16 --scale 0.85 --top 110.0 > $@.new
+	mv $@.new $@
