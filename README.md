@@ -54,7 +54,7 @@ Release 1.4's (run r50) are the same to the digits shown where not given.
 | standard-cell power, sort window at TT | ≤ 11.998 mW at 1.1 GHz; ≤ 13.09 mW at 1.2 GHz | 11.298 mW | 12.298 mW | own check, r52, a4eea5a |
 | idle power / sort power | ≤ 15% | 5.47% | 5.27% | own check, r52, a4eea5a |
 | quarter-load power / sort power | ≤ 40% | 38.75% | 38.69% | own check, r52, a4eea5a |
-| u_encode, u_tree in the sort window | ≤ 0.060 mW each at 1.1 GHz | 0.055, 0.058 mW | 0.058, 0.061 mW (≤ 0.065) | own check, r52, a4eea5a |
+| u_encode, u_tree in the sort window | ≤ 0.060 mW each at 1.1 GHz | 0.055, 0.058 mW | 0.058, 0.061 mW (own bound 0.065: the 1.1 GHz bound scaled by frequency, set by no requirement) | own check, r52, a4eea5a |
 | power, sort window at TT, sign-off | ≤ 33.06 mW; ≤ 36.07 mW (goals) | 29.48 mW | 30.46 mW | r52, a4eea5a |
 | hold-repair cells, every stage | ≤ 3,500 | 1,302 | same layout | r49, 051fe4a |
 | clock, both modes, SS to FF, routed | 909 ps; 833 ps | setup +108.7 ps, hold +7.8 ps | setup +32.7 ps, hold +7.8 ps | r52, a4eea5a |
