@@ -8,7 +8,8 @@ COMPACT_PATCHES := $(ECO_PATCHES) $(sort $(wildcard compact/*.patch))
 COMPACT_RTL_FILES := $(addprefix $(COMPACT_SRC)/,$(RTL_FILES))
 COMPACT_FINAL_DIR := $(COMPACT_BUILD)/final
 
-.PHONY: compact-sources compact-layout compact-floorplan compact-place compact-groute
+.PHONY: compact-sources compact-layout compact-floorplan compact-place compact-groute compact-cases compact-test-model \
+  compact-bench-diff
 
 compact-sources: $(COMPACT_DIR)/sources.txt
 
@@ -26,6 +27,34 @@ $(COMPACT_DIR)/sources.txt: $(STAMPS)/compact_sources
 	  patch -p1 -F0 --batch --no-backup-if-mismatch -d $(COMPACT_SRC) -i $(CURDIR)/$$patch || exit 1; \
 	done
 	sha256sum $(COMPACT_PATCHES) > $@
+
+# the derivative's cases, written by its patched model over the base cases in the copy
+compact-cases: $(COMPACT_DIR)/cases.txt
+
+$(COMPACT_DIR)/cases.txt: $(COMPACT_DIR)/sources.txt
+	cd $(COMPACT_SRC) && python3 tests/gen_cases.py
+	cd $(COMPACT_SRC) && sha256sum tests/cases/*.txt > $(abspath $@).new
+	mv $@.new $@
+
+# The derivative has release 1.4.1's function with another ID, which no case reads, so its model must write the
+# revision's cases byte for byte.
+compact-test-model: $(COMPACT_DIR)/cases.txt $(ECO_DIR)/cases.txt
+	cd $(COMPACT_SRC) && python3 tests/test_model.py
+	cd $(COMPACT_SRC) && python3 tests/gen_cases.py --check
+	cmp $(ECO_DIR)/cases.txt $(COMPACT_DIR)/cases.txt
+
+# the derivative's bench against the revision's, for the release record
+# Only the ID's value may differ, one line in the main bench.
+compact-bench-diff: $(COMPACT_DIR)/bench.diff
+
+$(COMPACT_DIR)/bench.diff: $(COMPACT_DIR)/cases.txt $(ECO_DIR)/cases.txt
+	cd $(BUILD) && diff -ru eco/src/tb compact/src/tb > $(abspath $@).new; test $$? -eq 1
+	cd $(BUILD) && diff -ru -x '*.py' eco/src/tests compact/src/tests >> $(abspath $@).new
+	sed -i -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' $@.new
+	test $$(grep -c '^-[^-]' $@.new) -eq 1 && test $$(grep -c '^+[^+]' $@.new) -eq 1
+	grep -q "^+  localparam logic \[31:0\] ID_VALUE = 32'h4B42_0101;" $@.new
+	mv $@.new $@
+	cat $@
 
 # the base's stages in a build folder of the derivative's own, with its settings read over the base's
 compact_make = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) FLOW_VARIANT=$(COMPACT_VARIANT) \
