@@ -48,25 +48,38 @@ route: $(ROUTE_DIR)/eco.odb
 
 final: $(FINAL_DIR)/kookaburra.odb
 
+# a derivative's settings are read over the base's
+floorplan_check = python3 scripts/check_floorplan.py $(1) flow/settings.tcl $(if $(FLOW_VARIANT),--settings flow/$(FLOW_VARIANT).tcl)
+
 check-floorplan: $(PLACE_DIR)/kookaburra.odb
-	python3 scripts/check_floorplan.py $(PLACE_DIR)/kookaburra.def flow/settings.tcl
+	$(call floorplan_check,$(PLACE_DIR)/kookaburra.def)
 
 # A copy of the placed layout whose first M8 strap, across the whole core, lies on M7 instead, and one whose core
-# reset synchronizer has its second stage moved 40 um east.
+# reset synchronizer has its second stage moved 40 um east. A derivative's layout is also copied with its die 18.9 um
+# taller, the base's height, which its own outline must refuse.
 FLOORPLAN_FAULT := $(BUILD)/checks/floorplan_fault
 check-floorplan-fault: $(PLACE_DIR)/kookaburra.odb
 	@mkdir -p $(FLOORPLAN_FAULT)
 	sed '0,/NEW M8 \([0-9]*\) + SHAPE STRIPE/s//NEW M7 \1 + SHAPE STRIPE/' $(PLACE_DIR)/kookaburra.def > $(FLOORPLAN_FAULT)/m7_strap.def
 	test $$(cmp -l $(PLACE_DIR)/kookaburra.def $(FLOORPLAN_FAULT)/m7_strap.def | wc -l) -eq 1
-	if python3 scripts/check_floorplan.py $(FLOORPLAN_FAULT)/m7_strap.def flow/settings.tcl > $(FLOORPLAN_FAULT)/m7_strap.log; then \
+	if $(call floorplan_check,$(FLOORPLAN_FAULT)/m7_strap.def) > $(FLOORPLAN_FAULT)/m7_strap.log; then \
 	  echo "the floorplan check passed an M7 strap across the core"; exit 1; fi
 	grep '^MISS grid straps lie on' $(FLOORPLAN_FAULT)/m7_strap.log
 	awk '$$1 == "-" && $$2 == "u_core_reset.sync$$_DFF_P_" { $$7 = $$7 + 40000 } { print }' $(PLACE_DIR)/kookaburra.def \
 	  > $(FLOORPLAN_FAULT)/far_synchronizer.def
 	test $$(diff $(PLACE_DIR)/kookaburra.def $(FLOORPLAN_FAULT)/far_synchronizer.def | grep -c '^>') -eq 1
-	if python3 scripts/check_floorplan.py $(FLOORPLAN_FAULT)/far_synchronizer.def flow/settings.tcl > $(FLOORPLAN_FAULT)/far_synchronizer.log; then \
+	if $(call floorplan_check,$(FLOORPLAN_FAULT)/far_synchronizer.def) > $(FLOORPLAN_FAULT)/far_synchronizer.log; then \
 	  echo "the floorplan check passed a synchronizer whose stages lie 40 um apart"; exit 1; fi
 	grep '^MISS synchronizer stages of u_core_reset.meta' $(FLOORPLAN_FAULT)/far_synchronizer.log
+	$(if $(FLOW_VARIANT),$(call floorplan_tall_die,$(PLACE_DIR)/kookaburra.def))
+
+define floorplan_tall_die
+	awk '$$1 == "DIEAREA" { $$8 = $$8 + 18900 } { print }' $(1) > $(FLOORPLAN_FAULT)/tall_die.def
+	test $$(diff $(1) $(FLOORPLAN_FAULT)/tall_die.def | grep -c '^>') -eq 1
+	if $(call floorplan_check,$(FLOORPLAN_FAULT)/tall_die.def) > $(FLOORPLAN_FAULT)/tall_die.log; then \
+	  echo "the floorplan check passed a die taller than the outline of flow/$(FLOW_VARIANT).tcl"; exit 1; fi
+	grep '^MISS die is .*, not the frozen' $(FLOORPLAN_FAULT)/tall_die.log
+endef
 
 include tools/flow.mk
 include tools/equivalence.mk

@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets.
 
-usage: check_floorplan.py PLACED.def flow/settings.tcl [CHAINS.txt]
+usage: check_floorplan.py PLACED.def flow/settings.tcl [CHAINS.txt] [--settings flow/NAME.tcl ...]
 Exits 1 and lists every miss. With a third argument, the flops of each scan chain are written there in scan order,
-one line each with the chain's number.
+one line each with the chain's number. A derivative's settings are read over the base's in the order given, and
+its outline, target utilization and macro edges are taken from them.
 """
 
+import argparse
 import bisect
 import collections
 import os
 import re
 import sys
+import tkinter
 
 TARGET_UTILIZATION = 0.53
 ASPECT = (1.5, 1.7)
@@ -30,16 +33,29 @@ SITE_WIDTH_UM = 0.054
 ROW_HEIGHT_UM = 0.27
 
 
-def read_settings(path):
-    settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(.*)$", line)
-        if match:
-            value = match.group(2).strip()
-            if value.startswith("{") and value.endswith("}"):
-                value = value[1:-1].split()
-            settings[match.group(1)] = value
-    return settings
+SETTING_NAMES = ("target_utilization", "aspect_ratio", "signal_layers", "scan_chain_count", "tap_distance",
+                 "macro_halo", "core_sites", "core_rows", "core_margin", "core_margin_top", "child_columns",
+                 "histogram_edge")
+SETTING_LISTS = ("grid_layers",)
+OUTLINE_NAMES = ("core_sites", "core_rows", "core_margin", "core_margin_top")
+
+
+# The files are sourced in order by Tcl, as the flow reads them, and the values are taken after each. FLOW_VARIANT is
+# cleared first, so that only the files named are read.
+def read_settings(paths, platform):
+    tcl = tkinter.Tcl()
+    tcl.eval("unset -nocomplain ::env(FLOW_VARIANT)")
+    tcl.eval("if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) {%s} }" % platform)
+    readings = []
+    for path in paths:
+        tcl.eval("source {%s}" % os.path.abspath(path))
+        settings = {}
+        for name in SETTING_NAMES + SETTING_LISTS:
+            if tcl.eval("info exists %s" % name) == "1":
+                value = tcl.eval("set %s" % name)
+                settings[name] = list(tcl.splitlist(value)) if name in SETTING_LISTS else value
+        readings.append(settings)
+    return readings
 
 
 def read_lef_sizes(paths):
@@ -150,12 +166,17 @@ def overlap(a, b):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit(__doc__)
-    def_path, settings_path = sys.argv[1:3]
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("def_path")
+    parser.add_argument("settings_path")
+    parser.add_argument("chains_path", nargs="?")
+    parser.add_argument("--settings", action="append", default=[], dest="variants")
+    args = parser.parse_intermixed_args()
+    def_path = args.def_path
     order = []
-    settings = read_settings(settings_path)
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+    readings = read_settings([args.settings_path] + args.variants, platform)
+    base, settings = readings[0], readings[-1]
     lefs = [os.path.join(platform, "lef", name) for name in os.listdir(os.path.join(platform, "lef"))
             if name.startswith("asap7sc7p5t_28_") or name.split(".")[0] in MACROS]
     sizes, pin_sides = read_lef_sizes(lefs)
@@ -163,8 +184,16 @@ def main():
     check = Checker()
 
     # settings
-    check.expect(float(settings.get("target_utilization", 0)) == TARGET_UTILIZATION,
-                 f"target_utilization is {settings.get('target_utilization')}, not {TARGET_UTILIZATION}")
+    # The base's target utilization is the specification's. A derivative's slot sets its own, which bounds its
+    # utilization below.
+    check.expect(float(base.get("target_utilization", 0)) == TARGET_UTILIZATION,
+                 f"target_utilization is {base.get('target_utilization')}, not {TARGET_UTILIZATION}")
+    target = float(settings.get("target_utilization", 0))
+    outline_changed = any(settings.get(name) != base.get(name) for name in OUTLINE_NAMES)
+    if args.variants:
+        print(f"settings of {' '.join(args.variants)} read over {args.settings_path}: target utilization {target}, "
+              f"core {settings.get('core_sites')} sites x {settings.get('core_rows')} rows, "
+              f"margin {settings.get('core_margin')} um, top margin {settings.get('core_margin_top')} um")
     check.expect(ASPECT[0] <= float(settings.get("aspect_ratio", 0)) <= ASPECT[1], "aspect_ratio is not about 1.6")
     low, _, high = settings.get("signal_layers", "").partition("-")
     check.expect(low in LAYER_ORDER and high == "M7", f"signal layers {settings.get('signal_layers')} do not end at M7")
@@ -175,17 +204,25 @@ def main():
     check.expect(halo > 0, "no macro halo is set")
 
     # die and core
+    # A derivative whose settings change the outline is held to that outline exactly, which its slot fixes, and not
+    # to the base's aspect ratio.
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    check.expect(width > height and ASPECT[0] <= width / height <= ASPECT[1],
-                 f"die is {width:.1f} x {height:.1f} um, not about 1.6:1 with the long side east-west")
+    if outline_changed:
+        check.expect(width > height, f"die is {width:.1f} x {height:.1f} um, without the long side east-west")
+        print(f"die aspect {width / height:.2f}, set by the derivative's outline")
+    else:
+        check.expect(width > height and ASPECT[0] <= width / height <= ASPECT[1],
+                     f"die is {width:.1f} x {height:.1f} um, not about 1.6:1 with the long side east-west")
     rows = design["rows"]
     core = (min(r[1] for r in rows), min(r[2] for r in rows),
             max(r[1] + r[4] * r[5] for r in rows), max(r[2] for r in rows) + 0.27)
     margin = float(settings.get("core_margin", 0))
-    core_top = die[3] - margin
+    margin_top = float(settings.get("core_margin_top", margin))
+    core_top = die[3] - margin_top
+    core_bottom = die[1] + margin
     frozen = (2 * margin + int(settings.get("core_sites", 0)) * SITE_WIDTH_UM,
-              2 * margin + int(settings.get("core_rows", 0)) * ROW_HEIGHT_UM)
+              margin + margin_top + int(settings.get("core_rows", 0)) * ROW_HEIGHT_UM)
     check.expect(abs(width - frozen[0]) < 0.001 and abs(height - frozen[1]) < 0.001,
                  f"die is {width:.3f} x {height:.3f} um, not the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
 
@@ -206,8 +243,10 @@ def main():
         second = name.replace(".meta", ".sync", 1)
         if not check.expect(second in design["components"], f"synchronizer stage {name} has no second stage {second}"):
             continue
-        first_box = box(location, sizes[master])
         second_master, second_location = design["components"][second]
+        if not check.expect(location and second_location, f"synchronizer {name} is not placed"):
+            continue
+        first_box = box(location, sizes[master])
         second_box = box(second_location, sizes[second_master])
         distance = (abs((first_box[0] + first_box[2]) - (second_box[0] + second_box[2])) / 2 +
                     abs((first_box[1] + first_box[3]) - (second_box[1] + second_box[3])) / 2)
@@ -229,10 +268,19 @@ def main():
         this = boxes[name]
         orient = location[2]
         check.expect(orient in ("N", "FN"), f"macro {name} is turned {orient}, so its pins leave their vertical edge")
-        above = [other for other in boxes.values() if other is not this and other[0] < this[2] and this[0] < other[2]
-                 and other[1] >= this[3] - 1e-6]
-        flush = abs(this[3] - core_top) < 0.05 or any(other[1] - this[3] <= 1.0 for other in above)
-        check.expect(flush, f"macro {name} is not flush with the north edge, nor stacked under a macro that is")
+        # The histogram pair stands on the edge that histogram_edge names. The child SRAMs stand in one row with
+        # child_columns of 4, and may be stacked two high otherwise.
+        edge = settings.get("histogram_edge", "north") if master == "fakeram7_256x32" else "north"
+        stacked = master == "fakeram7_128x64" and int(settings.get("child_columns", 2)) != 4
+        if edge == "south":
+            check.expect(abs(this[1] - core_bottom) < 0.05, f"macro {name} is not flush with the south edge")
+        elif stacked:
+            above = [other for other in boxes.values() if other is not this and other[0] < this[2] and this[0] < other[2]
+                     and other[1] >= this[3] - 1e-6]
+            flush = abs(this[3] - core_top) < 0.05 or any(other[1] - this[3] <= 1.0 for other in above)
+            check.expect(flush, f"macro {name} is not flush with the north edge, nor stacked under a macro that is")
+        else:
+            check.expect(abs(this[3] - core_top) < 0.05, f"macro {name} is not flush with the north edge")
         side = pin_sides[master] if orient == "N" else {"west": "east", "east": "west"}[pin_sides[master]]
         if side == "west":
             edges = [other[2] for other in boxes.values() if other[2] <= this[0] and other[1] < this[3] and this[1] < other[3]]
@@ -256,10 +304,10 @@ def main():
     # utilization
     cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, _, b in cells)
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())
-    core_area = (core_top - (die[1] + margin)) * (die[2] - die[0] - 2 * margin)
+    core_area = (core_top - core_bottom) * (die[2] - die[0] - 2 * margin)
     utilization = (cell_area + macro_area) / core_area
-    check.expect(utilization <= TARGET_UTILIZATION + UTILIZATION_ABOVE_TARGET,
-                 f"utilization {utilization:.3f} is over {TARGET_UTILIZATION + UTILIZATION_ABOVE_TARGET:.2f}")
+    check.expect(utilization <= target + UTILIZATION_ABOVE_TARGET,
+                 f"utilization {utilization:.3f} is over {target + UTILIZATION_ABOVE_TARGET:.2f}")
 
     # taps
     taps = collections.defaultdict(list)
@@ -401,8 +449,8 @@ def main():
             check.expect(not first_stage(chain[-1]), f"chain {k} ends on {chain[-1]}, a synchronizer's first stage")
         print(f"chain {k}: {len(chain)} flops, clocks {dict(clocks)}")
         order += [f"{k} {flop}" for flop in chain]
-    if len(sys.argv) == 4:
-        with open(sys.argv[3], "w") as handle:
+    if args.chains_path:
+        with open(args.chains_path, "w") as handle:
             handle.write("".join(line + "\n" for line in order))
     missing = scan_flops - stitched
     check.expect(not missing, f"{len(missing)} scan flops are in no chain (such as {sorted(missing)[:1]})")

@@ -4,6 +4,7 @@ import bisect
 import fnmatch
 import glob
 import gzip
+import os
 import re
 import sys
 import tkinter
@@ -33,9 +34,12 @@ def rect_text(rect):
 
 # layout settings
 
-def read_settings(path):
+# A derivative's settings are read over the base's in the order given, and only the files named.
+def read_settings(paths):
     tcl = tkinter.Tcl()
-    tcl.eval("source {%s}" % path)
+    tcl.eval("unset -nocomplain ::env(FLOW_VARIANT)")
+    for path in paths:
+        tcl.eval("source {%s}" % os.path.abspath(path))
     settings = {name: tcl.eval("set %s" % name) for name in ("pin_layer_horizontal", "pin_layer_vertical", "signal_layers")}
     for name in ("west_ports", "east_ports", "grid_layers", "macro_masters", "asynchronous_ports"):
         settings[name] = tcl.splitlist(tcl.eval("set %s" % name))
@@ -951,7 +955,7 @@ def main():
     parser.add_argument("--handoff", action="append", default=[], metavar="MODE=FILE")
     parser.add_argument("--timing", action="append", default=[], metavar="MODE:CORNER=LOG")
     parser.add_argument("--final-timing")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--kit", required=True)
     args = parser.parse_args()

@@ -16,6 +16,13 @@ export CORE_PERIOD := $(CHECK_PERIOD)
 CHECK_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CHECK_PERIOD) / 1000 }')
 CHECKS := $(BUILD)/checks$(CHECK_SUFFIX)
 
+# flow settings
+# A derivative's settings (flow/NAME.tcl, named by FLOW_VARIANT) are read over the base's, by the scripts and here.
+CHECK_SETTINGS := flow/settings.tcl $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT).tcl)
+CHECK_VARIANT_SETTINGS := $(if $(FLOW_VARIANT),--settings flow/$(FLOW_VARIANT).tcl)
+# check_setting NAME: the last value that the settings files set
+check_setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { value = $$3 } END { print value }' $(CHECK_SETTINGS))
+
 # sources under check
 # The RTL, the benches and the bench's cases are taken from the working tree, or from the folder that CHECK_SOURCES
 # names, which holds a copy of the same tree (the metal-only revision's patched copy, say).
@@ -153,12 +160,12 @@ check-scan-fault: $(CHECKS)/scan/kookaburra.v $(SCAN_REPORT) $(SCAN_BENCH) $(FLA
 # chain_walk DEF,FOLDER: 0 when the walk finds no miss and matches the report
 define chain_walk
 	mkdir -p $(2)
-	python3 scripts/check_floorplan.py $(1) flow/settings.tcl $(2)/order.txt > $(2)/floorplan.log || true
+	python3 scripts/check_floorplan.py $(1) flow/settings.tcl $(2)/order.txt $(CHECK_VARIANT_SETTINGS) > $(2)/floorplan.log || true
 	awk '$$1 == "chain" { print $$2, $$4 }' $(SCAN_REPORT) > $(2)/report.txt
 	sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' $(2)/floorplan.log > $(2)/walked.txt
 	cat $(2)/walked.txt
 	! grep -E '^MISS .*(chain|scan flops|pclk flops)' $(2)/floorplan.log
-	test $$(wc -l < $(2)/walked.txt) -eq $(shell sed -n 's/^set scan_chain_count \([0-9]*\).*/\1/p' flow/settings.tcl)
+	test $$(wc -l < $(2)/walked.txt) -eq $(call check_setting,scan_chain_count)
 	diff $(2)/report.txt $(2)/walked.txt
 endef
 
@@ -170,7 +177,8 @@ check-chains: $(SCAN_DEF) $(SCAN_REPORT) $(CHAINS_BASE)
 	$(if $(CHAINS_BASE),$(call chain_order,$(CHAINS_BASE),$(CHECKS)/chains))
 
 # chain_order DEF,FOLDER: the chains walked in FOLDER against those of another layout
-chain_order = python3 scripts/check_floorplan.py $(1) flow/settings.tcl $(2)/base_order.txt > $(2)/base_floorplan.log; \
+chain_order = python3 scripts/check_floorplan.py $(1) flow/settings.tcl $(2)/base_order.txt $(CHECK_VARIANT_SETTINGS) \
+  > $(2)/base_floorplan.log; \
   test -s $(2)/base_order.txt || { echo "no chain walked in $(1)"; exit 1; }; \
   diff $(2)/base_order.txt $(2)/order.txt > $(2)/order.diff || { head -4 $(2)/order.diff; \
   echo "the chains differ from those of $(1)"; exit 1; }; \
@@ -457,7 +465,7 @@ views_models := $(foreach corner,ss tt ff,--lib $(corner)=$(CHECK_VIEWS)/kookabu
   --lib shift:$(corner)=$(CHECK_VIEWS)/kookaburra_shift_$(corner).lib)
 views_timing_logs := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),\
   --timing $(mode):$(corner)=$(VIEWS_TIMING)/$(mode)_$(corner).log))
-check_views = python3 scripts/check_views.py --def $(VIEWS_LAYOUT) --settings flow/settings.tcl \
+check_views = python3 scripts/check_views.py --def $(VIEWS_LAYOUT) $(addprefix --settings ,$(CHECK_SETTINGS)) \
   --config $(CHECK_CONFIG) --kit $(PLATFORM_DIR) --final-timing $(VIEWS_FINAL_TIMING) \
   $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=constraints/kookaburra_$(mode).sdc)
 # drivers that each corner session of the views left without parasitics
@@ -559,7 +567,7 @@ SPARES_PLACED ?= $(BUILD)/place/spares.def
 SPARES_LAYOUT ?= $(BUILD)/final/kookaburra.def
 # metal-only patches applied to the layout, in order, whose wiring of the spares the check expects
 SPARES_PATCHES ?=
-SPARE_REACH := $(shell awk '$$1 == "set" && $$2 == "spare_reach" { print $$3 }' flow/settings.tcl)
+SPARE_REACH := $(call check_setting,spare_reach)
 spares_check = python3 scripts/check_spares.py --placed $(strip $(SPARES_PLACED) --reach $(SPARE_REACH) \
   $(addprefix --patch ,$(SPARES_PATCHES)))
 
