@@ -9,7 +9,8 @@ COMPACT_RTL_FILES := $(addprefix $(COMPACT_SRC)/,$(RTL_FILES))
 COMPACT_FINAL_DIR := $(COMPACT_BUILD)/final
 
 .PHONY: compact-sources compact-layout compact-floorplan compact-place compact-groute compact-cases compact-test-model \
-  compact-bench-diff
+  compact-bench-diff compact-bench-signoff compact-feed-points compact-check-feed-points compact-check-feed-points-fault \
+  compact-views-commit compact-checks compact-checks-faults
 
 compact-sources: $(COMPACT_DIR)/sources.txt
 
@@ -76,3 +77,55 @@ compact-groute: $(COMPACT_DIR)/sources.txt flow/compact_pins.tcl
 flow/compact_pins.tcl: flow/pin_positions.tcl scripts/pin_spread.py
 	python3 scripts/pin_spread.py --pins flow/pin_positions.tcl --width 210.384 --bottom 2.16 --scale 0.85 --top 110.0 > $@.new
 	mv $@.new $@
+
+# the bench with mutants and coverage in sign-off, on the derivative's copy of the sources
+compact-bench-signoff: $(COMPACT_DIR)/cases.txt
+	signoff run signoff/kookaburra_compact.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci_compact
+
+# feed points of the derivative's grid, the lines of [power] in signoff/kookaburra_compact.toml
+compact-feed-points:
+	@test -s $(COMPACT_BUILD)/floorplan/grid.def || { echo "no $(COMPACT_BUILD)/floorplan/grid.def: make compact-floorplan"; exit 1; }
+	python3 scripts/bump_sites.py $(COMPACT_BUILD)/floorplan/grid.def
+
+# The configuration's feed points must be those of the derivative's grid as it now stands. The fault moves one VSS
+# point 0.5 um north in a copy of the configuration.
+COMPACT_FEED_CHECK := $(COMPACT_DIR)/checks/feed_points
+compact_feed_check = grep -E '^sources\.(VDD|VSS) = ' $(1) | diff $(COMPACT_FEED_CHECK)/grid.txt - > $(2) \
+  && echo "feed points of $(1) equal to those of the grid, $$(grep -o '"M9"' $(1) | wc -l) in all"
+
+$(COMPACT_FEED_CHECK)/grid.txt: $(COMPACT_DIR)/floorplan/grid.def scripts/bump_sites.py
+	@mkdir -p $(COMPACT_FEED_CHECK)
+	python3 scripts/bump_sites.py $< | grep -E '^sources\.(VDD|VSS) = ' > $@.new
+	test $$(wc -l < $@.new) -eq 2
+	mv $@.new $@
+
+compact-check-feed-points: $(COMPACT_FEED_CHECK)/grid.txt signoff/kookaburra_compact.toml
+	$(call compact_feed_check,signoff/kookaburra_compact.toml,$(COMPACT_FEED_CHECK)/config.diff) \
+	  || { cat $(COMPACT_FEED_CHECK)/config.diff; exit 1; }
+
+compact-check-feed-points-fault: $(COMPACT_FEED_CHECK)/grid.txt signoff/kookaburra_compact.toml
+	awk '/^sources\.VSS = / { match($$0, /[0-9.]+\]/); $$0 = substr($$0, 1, RSTART - 1) \
+	  sprintf("%.3f", substr($$0, RSTART, RLENGTH - 1) + 0.5) substr($$0, RSTART + RLENGTH - 1) } { print }' \
+	  signoff/kookaburra_compact.toml > $(COMPACT_FEED_CHECK)/moved.toml
+	test $$(diff signoff/kookaburra_compact.toml $(COMPACT_FEED_CHECK)/moved.toml | grep -c '^>') -eq 1
+	if $(call compact_feed_check,$(COMPACT_FEED_CHECK)/moved.toml,$(COMPACT_FEED_CHECK)/moved.diff); then \
+	  echo "the feed point check passed a point off the grid's"; exit 1; fi
+	grep -o '^[<>] sources.VSS = \[\["M9", [0-9.]*, [0-9.]*\]' $(COMPACT_FEED_CHECK)/moved.diff
+
+# the project's own checks on the derivative, at either grade (GRADE=1200mhz)
+# The checks run in the derivative's build folder with its settings, so they read its routed layout, netlist,
+# parasitics and views, and the RTL, benches and cases of its copy. The floorplan check and its faults come with them,
+# and the feed points of its configuration against its grid. No configuration signs the derivative off at 1.2 GHz, so
+# the views check reads the feed points of the 1.1 GHz one at both grades.
+compact-checks: compact-check-feed-points
+compact-checks-faults: compact-check-feed-points-fault
+
+compact-checks compact-checks-faults: compact-%: compact-layout $(COMPACT_DIR)/cases.txt
+	$(compact_make) $* $(if $(filter checks,$*),check-floorplan,check-floorplan-fault) CHECK_SOURCES=$(COMPACT_SRC) \
+	  CHECK_CONFIG=signoff/kookaburra_compact.toml
+
+# committed copies of the derivative's abstract and timing models, renewed from its signed-off layout
+compact-views-commit: compact-layout
+	@mkdir -p views/compact
+	cp $(patsubst $(VIEWS_DIR)/%,$(COMPACT_DIR)/views/%,$(VIEWS_COMMITTED)) views/compact/
+	@cd views/compact && sha256sum $(notdir $(VIEWS_COMMITTED))
