@@ -239,8 +239,9 @@ drc-windows:
 # the test command: model and cases, the bench with mutants in sign-off for the base layers and for the metal-only
 # revision, the flow to placement with its checks, the equivalence of the placed netlist, and the constraints and
 # taps on the placed layout
-ci: test-model eco-test-model bench-signoff eco-bench-signoff place check-floorplan check-floorplan-fault equivalence \
-  early-signoff
+# The compact derivative's model and cases are tested, and its layout is left out for time.
+ci: test-model eco-test-model compact-test-model bench-signoff eco-bench-signoff place check-floorplan \
+  check-floorplan-fault equivalence early-signoff
 
 test-model:
 	python3 tests/test_model.py
