@@ -305,6 +305,19 @@ proc chain_end {chain clock} {
   return $chain
 }
 
+# Synchronizer stages are placed as dont_touch pairs, so a scan input that reached one directly would get no port
+# buffer. A chain that would start on a stage starts on the next other flop instead.
+proc chain_start {chain stages} {
+  set start 0
+  while {$start < [llength $chain] - 1 && [[lindex $chain $start] getName] in $stages} {
+    incr start
+  }
+  if {$start} {
+    set chain [concat [list [lindex $chain $start]] [lreplace $chain $start $start]]
+  }
+  return $chain
+}
+
 proc report_synchronizers {pairs file} {
   set out [open $file w]
   foreach pair $pairs {

@@ -8,4 +8,6 @@ set target_utilization 0.65
 set pin_positions $project_root/flow/compact_pins.tcl
 
 # placement
-set place_density 0.68
+# Placement's density is of cells over the free area, SRAMs and halos left out. The base's cells need 0.52 of its
+# free area and are placed at 0.62. The derivative's need 0.65 of theirs, and 0.75 keeps about the base's ratio.
+set place_density 0.75

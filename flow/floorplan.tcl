@@ -149,11 +149,17 @@ if {[llength $bounds] + [llength $children]} {
 }
 set histogram_left [snap $histogram_left $site_width]
 # With histogram_edge south, the pair stands on the south edge, its channel opening to the north.
-set histogram_top [expr {$histogram_edge eq "south" ? $core_bottom + $histogram_height : $core_top}]
-if {[llength $histogram] == 2} {
+set histogram_right [snap [expr {$histogram_left + $histogram_width + $channel_histogram}] $site_width]
+if {[llength $histogram] == 2 && $histogram_edge eq "south"} {
+  set histogram_top [expr {$core_bottom + $histogram_height}]
+  foreach inst $histogram x [list $histogram_left $histogram_right] orient {MY R0} {
+    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+  }
+} elseif {[llength $histogram] == 2} {
+  set histogram_top $core_top
   put_macro [lindex $histogram 0] $histogram_left $histogram_top MY
-  put_macro [lindex $histogram 1] [snap [expr {$histogram_left + $histogram_width + $channel_histogram}] $site_width] \
-    $histogram_top R0
+  put_macro [lindex $histogram 1] $histogram_right $histogram_top R0
 }
 foreach inst $macros {
   if {![$inst isPlaced]} { error "macro [$inst getName] of [[$inst getMaster] getName] has no place in this floorplan" }

@@ -60,6 +60,11 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
+set stages {}
+foreach pair [synchronizer_pairs] {
+  foreach inst $pair { lappend stages [$inst getName] }
+}
+
 set report [open $::env(STAGE_OUT).txt w]
 set scan_nets 0
 for {set k 0} {$k < $scan_chain_count} {incr k} {
@@ -70,7 +75,7 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
     continue
   }
 
-  set chain [chain_end $chain $clock]
+  set chain [chain_start [chain_end $chain $clock] $stages]
 
   set previous [port_net "scan_in\[$k\]"]
   foreach inst $chain {

@@ -435,7 +435,29 @@ proc legal_place {x y} {
       [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
     lassign [lindex [lsort -integer -index 0 $moves] 0] move x y
   }
+  # next to a stacked macro or a channel that edge lies in another box, so the point steps out from there
+  for {set step 0} {$step <= 800 && [inside_blocked $x $y]} {incr step} {
+    set distance [expr {$step * [um 0.054]}]
+    foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
+      set next_x [expr {$x + $dx * $distance}]
+      set next_y [expr {$y + $dy * $distance}]
+      if {![inside_blocked $next_x $next_y]} {
+        set x $next_x
+        set y $next_y
+        break
+      }
+    }
+  }
   list $x $y
+}
+
+proc inside_blocked {x y} {
+  global blocked
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+  }
+  return 0
 }
 
 set flop_places {}
