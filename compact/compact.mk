@@ -8,7 +8,7 @@ COMPACT_PATCHES := $(ECO_PATCHES) $(sort $(wildcard compact/*.patch))
 COMPACT_RTL_FILES := $(addprefix $(COMPACT_SRC)/,$(RTL_FILES))
 COMPACT_FINAL_DIR := $(COMPACT_BUILD)/final
 
-.PHONY: compact-sources compact-layout compact-floorplan compact-place compact-groute compact-cases compact-test-model \
+.PHONY: compact-sources compact-layout compact-floorplan compact-place compact-groute compact-route compact-cases compact-test-model \
   compact-bench-diff compact-bench-signoff compact-feed-points compact-check-feed-points compact-check-feed-points-fault \
   compact-views-commit compact-checks compact-checks-faults
 
@@ -72,6 +72,9 @@ compact-place: $(COMPACT_DIR)/sources.txt flow/compact_pins.tcl
 
 compact-groute: $(COMPACT_DIR)/sources.txt flow/compact_pins.tcl
 	$(compact_make) $(COMPACT_BUILD)/route/global.odb
+
+compact-route: $(COMPACT_DIR)/sources.txt flow/compact_pins.tcl
+	$(compact_make) $(COMPACT_BUILD)/route/eco.odb
 
 # west and east pins over the lower core's 408 rows, from the base's pins (generated, committed)
 flow/compact_pins.tcl: flow/pin_positions.tcl scripts/pin_spread.py

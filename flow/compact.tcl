@@ -5,7 +5,15 @@
 set core_rows 408
 set core_margin_top 2.70
 set target_utilization 0.65
+# The floorplan's count takes the hold-repair cells of the first routed layout (1,670, run r57).
+set hold_buffer_count 1700
 set pin_positions $project_root/flow/compact_pins.tcl
+
+# SRAMs
+# The histogram pair stands on the south edge below the scatter loop, so that no stretch of the width has SRAMs on
+# both edges. All on the north edge, the lower core's logic band overflowed global routing's adjusted capacity at
+# 1.7 times the edges of this floorplan (runs r55 to r57).
+set histogram_edge south
 
 # placement
 # Placement's density is of cells over the free area, SRAMs and halos left out. The base's cells need 0.52 of its
