@@ -2035,3 +2035,212 @@ whose chains and missing tree the revision can't change, and the fault inputs in
 ``tests/cases`` are the base's. Two faults are the revision's own. Its layout with
 the names of two spare flops swapped must fail the chain order, and its layout
 checked without the patches must fail the spare check.
+
+Compact derivative
+==================
+
+Release 1.5 is a derivative for a partition whose slot for this block is lower. It
+keeps the base's width, 210.384 µm, so that the west-to-east run, the partition's
+channel and the south pins stay where they are, and it is 115.020 µm (426 rows)
+high in place of 133.920 µm. The die is 24,198 µm², 14% less than the base's
+28,175 µm². The derivative has new base layers, so it carries the current
+function, release 1.4.1's (pass 8 zeroes its share of table 1), and ID reads
+base-layer issue 0x01 and metal revision 0x01 (0x4B42_0101). Releases 1.4 and
+1.4.1 are unchanged.
+
+Its sources are the base's with the revision's patches and patches of its own
+(``compact/*.patch``), which set the issue field, return the revision ties to
+0x01, and change the ID that the testbench and the model expect. The layout runs
+the base's stage scripts in a build folder of its own (``build/compact``), with
+the derivative's values in ``flow/compact.tcl`` read over the base's settings. A
+setting that the derivative adds has a default that leaves the base's layout as it
+was, byte for byte.
+
+Outline
+-------
+
+The core keeps the base's 3,816 sites and takes 408 rows (110.16 µm), a multiple
+of eight, so that its top edge and the SRAM pins flush with it lie on the M4 track
+grid. The bottom margin stays 2.16 µm and the top margin takes the two rows left
+over (2.70 µm). The slot sets the shape, so the derivative departs from two of the
+base's floorplan rules: the die is 1.83:1 rather than about 1.6:1, and it starts
+at 62.4% utilization rather than 53%. The floorplan check holds the derivative to
+its slot exactly, and to its own target utilization.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Base
+     - Derivative
+     - Change
+   * - die (µm)
+     - 210.384 × 133.920
+     - 210.384 × 115.020
+     - −14.1%
+   * - core (sites × rows)
+     - 3,816 × 480
+     - 3,816 × 408
+     - −15.0%
+   * - core area (µm²)
+     - 26,706
+     - 22,700
+     - −15.0%
+   * - SRAMs (µm²)
+     - 3,703
+     - 3,703
+     -
+   * - floorplan utilization
+     - 53.0%
+     - 62.4%
+     - +9.4 points
+
+The floorplan's own count is the base's: the synthesized cells (9,270 µm² at
+833 ps) grown by 10% for scan to 10,196 µm², the hold-repair cells, the spare
+budget of 138 µm² and the SRAMs, 14,161 µm² in all, over the core. The hold
+term is the 1,670 cells of the derivative's first routed layout (run r57), taken
+as 1,700. The target utilization is 0.65, so the floorplan stops on a netlist that
+needs more than 594 µm² of further placed area.
+
+Placement's density is of cells over the free area, which leaves the SRAMs, their
+halos and the channels out. The base's cells need 0.52 of its free area and are
+placed at 0.62. The derivative's need 0.65 of theirs, and 0.75 keeps about the
+base's ratio.
+
+SRAMs
+-----
+
+Every SRAM has its pins on one vertical edge, on M4, and stands with its pins
+toward a channel that leads to its logic, as in the base. The channels keep the
+base's widths (10.8 µm for the histogram pair, 14.4 µm for each child pair,
+21.6 µm for the bounds SRAM) and their soft blockages, and the halo stays 2 µm.
+
+In the base, horizontal routing is the bottleneck: all of its global-route
+congestion is horizontal, under the tree group's channels, and 112 gcell edges end
+over the adjusted capacity. The derivative keeps the width and the west-to-east
+data flow but has 15% fewer horizontal tracks. On the north edge, as they stand in
+the base, the bounds SRAM (46.8 µm) and the child SRAMs stacked two high (44.2 µm)
+would take 42% of the height over the tree builder, and the histogram pair (42 µm)
+38% over the scatter loop, which leaves the logic a band 63 µm high in place of
+83 µm. Three floorplans that follow the data flow from the read-return port on the
+west to the request lanes on the east were judged at global route, by the edges
+over the adjusted capacity and the map of where they lie, with the worst setup and
+hold, before any detailed route:
+
+.. list-table:: Floorplans of the derivative at global route, 833 ps
+   :header-rows: 1
+   :widths: 8 44 16 16 16
+
+   * - Name
+     - SRAMs
+     - Edges over capacity
+     - Setup, hold (ps)
+     - Run
+   * - A
+     - as the base: tree group from 8% of the width, children 2 × 2, bounds
+       SRAM, histogram pair centred at 72%, all on the north edge
+     - 2,510
+     - +5.3, +2.6
+     - r55
+   * - B
+     - children in one row of two facing pairs from the west edge, then the
+       bounds SRAM, and the histogram pair east of them at 85%, all on the north
+       edge (``child_columns`` 4)
+     - 3,256
+     - +14.5, +8.2
+     - r56
+   * - C
+     - tree group as in A; histogram pair on the south edge at 72%, its
+       channel opening north (``histogram_edge`` south)
+     - 1,410
+     - +5.4, +6.9
+     - r57
+
+A keeps the base's placement but its congestion spreads along the whole band
+under the SRAMs. B gives the tree builder a taller band, but it stretches the tree
+group over 155 µm (the two child channels 52 µm apart and the bounds channel 87 µm
+from the first) and pushes the bounds SRAM and the histogram pair east, where the
+lanes' band then overflows most. C leaves no stretch of the width with SRAMs on
+both edges and keeps 66 µm above the pair for the scatter loop, and its congestion
+stays under the tree group. C routed without a violation after six passes of the
+detailed router, with +12.4 ps of setup and +7.7 ps of hold after the routing ECO,
+and it is the derivative's floorplan.
+
+The histogram pair on the south edge departs from the base's rule that SRAMs stand
+on the north edge, and the floorplan check takes each macro's edge from the
+settings. The pair spans 134.8 to 166.3 µm with its halos. The APB, scan and test
+pins lie at 104.2 to 116.7 µm and rst_n, presetn, scan_en and test_mode at 122.2 to
+125.4 µm, clear of it.
+
+Pins
+----
+
+South pins keep the base's places. West and east pins keep their order and
+layers (M4) and are spread over the shorter edges: each moves to 2.16 µm plus its
+base height above the core's bottom scaled by 408/480, snapped to an M4 track, and
+is pushed up where it would come nearer than two tracks to the pin below. Most of
+the bus pins stood at that pitch already, so 231 of the 259 west pins and 224 of
+the 456 east pins are pushed, and the west pins then span 26.7 to 57.9 µm and the
+east pins 27.3 to 93.7 µm. ``flow/compact_pins.tcl`` is generated from the base's
+pin file by ``scripts/pin_spread.py``, whose scale and edges are given in the
+make rule, not read from the rows.
+
+Power grid
+----------
+
+The grid is the base's, derived again for the outline by the same script: an
+M8 strap 0.12 µm wide in the middle of every row, VDD and VSS in turn, an M9
+strap of each net every 4.8 µm, 1.12 µm wide, and stacks from the rails and the
+SRAMs' M4 pins. No supply strap lies on any other layer. The feed points are
+written from the derivative's own grid by ``scripts/bump_sites.py``: a VDD column
+at the die's centre every 50 µm and VSS columns half a pitch away, in three rows
+centred on the die (7.51, 57.51 and 107.51 µm), 15 VDD and 12 VSS points as in
+the base. The rows lie 9.45 µm lower against the south edge than the base's rows
+(16.96, 66.96 and 116.96 µm), which the partition's bump plan must follow. Each
+point carries about the base's current over 15% less core, so the current density
+rises by 1.18 and the estimate above from 4.8 to about 5.6 mV of 21 mV. The drop
+must stay within 3% on each rail with each SRAM at 2.5 mW.
+
+Spares, clock tree and scan
+---------------------------
+
+Spare groups are placed by query on the derivative's own placement, as in
+release 1.4: every flop within 20 µm of a group, denser over the control
+registers, one spare clock gate per unit region and the revision ties. Floorplan C
+takes 57 groups (112.7 µm² of the 138 µm² budget) against the base's 69, since the
+denser core brings its flops within reach of fewer groups. A flop that global
+placement leaves over a stacked SRAM steps out of every blocked box before its
+reach is measured, and no scan chain starts on a synchronizer stage, whose
+dont_touch would leave its scan input without a port buffer.
+
+The clock tree, the SRAM clock advance and the scan chains are built by the
+base's scripts and settings. Floorplan C keeps the child SRAMs where they stand
+in the base, 19.4 µm lower, so the advance of 30 ps on children 2 and 3, the
+70 ps SRAM clock delay and two hold cells behind each west data input were kept.
+On C, every SRAM's clock lies within 23.3 ps of its target, and only 7 SRAM inputs
+were under the hold margin before repair (worst −8.3 ps at FF), which took 22
+hold cells.
+
+Budgets and targets
+-------------------
+
+The derivative is built at the base's 833 ps. It is held at 1.1 GHz to release
+1.4.1's targets: a sort window of at most 11.998 mW by the own check, idle at most
+15% and quarter load at most 40% of it, u_encode and u_tree at most 0.060 mW each,
+at most 3,500 hold-repair cells (spares not counted), setup and hold clean at SS and
+FF with OCV and uncertainty, at least 90% of flops gated, SLVT at most 32% of
+cells, key latency at most 6 cycles, the scatter loop in one cycle, every sort goal
+and the 1.1 GHz power goal of the base, signals on M1 to M7, full scan with the
+spare flops, and a die of at most 24,200 µm². The check of its own hand-off views
+runs as for the base. At 1.2 GHz its figures are given, and a configuration of its
+own signs it off only if it closes there.
+
+The base left little margin on some of these (release 1.4.1, run r52): u_tree at
+0.058 and u_encode at 0.055 of 0.060 mW, and quarter load at 38.75% of 40%. Run r53
+traced these and the rise of the base's hold cells (947 to 1,302) to the netlist
+that the revision ties changed, to the spare flops' scan hops behind their own
+clock gates, and to how the unit breakdown charges a shared inverter. Of its
+proposals the derivative takes the hold count in the floorplan (1,700 cells). The
+others are reports or a chain order that would change the base's chains, and none
+changes a figure against its limit.

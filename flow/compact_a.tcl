@@ -1,0 +1,2 @@
+source $project_root/flow/compact.tcl
+set histogram_edge north
