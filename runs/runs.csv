@@ -54,3 +54,8 @@ r49,release 1.4 base layers with spare cells and revision ties (development buil
 r50,release 1.4 (clean checkout of 051fe4a) at 909 and 833 ps,32.7,0.0,7.8,none (0 router markers),0 (sign-off's draw),10551,60554,r50_release.rst
 r51,metal-only revision on run r49's layout (patch on two spares; M1 to M3 rerouted),22.6,0.0,8.2,none (0 router markers),,10551,60554,r51_revision.rst
 r52,release 1.4.1 (clean checkout of 7458ed6 and a4eea5a) at 909 and 833 ps,32.7,0.0,7.8,none (0 router markers),0 (181 of 308 windows in 6 draws),10551,60542,r52_release.rst
+r53,spare-cell figures traced: r48 rebuilt against r49 (power by gate and hold-repair record at 909 ps),,,,,,,,r53_spare_figures.rst
+r54,DRC on further draws of the release 1.4.1 layout (seeds 8 and 13; seeds 7 and 9 to 12 screened),,,,,0 (203 of 308 windows in 8 draws),,60542,r54_drc_draws.rst
+r55,compact derivative floorplan A (all SRAMs north) to global route at 833 ps,5.3,,2.6,2510 edges over adjusted capacity (none over capacity),,,,r55_compact_floorplans.rst
+r56,compact derivative floorplan B (child SRAMs in a row) to global route at 833 ps,14.5,,8.2,3256 edges over adjusted capacity (none over capacity),,,,r55_compact_floorplans.rst
+r57,compact derivative floorplan C (histogram pair south) routed at 833 ps,12.4,0.0,7.7,1410 edges over adjusted capacity (none over capacity),0 router markers,,,r55_compact_floorplans.rst

@@ -55,6 +55,34 @@ kookaburra_1200mhz,sort_overhead_cycles,995
 kookaburra_1200mhz,synth_cells,60666
 kookaburra_1200mhz,timed_endpoints,58300
 kookaburra_1200mhz,wire_length_um,523721
+kookaburra_compact,bench_idle_from_ns,596.96
+kookaburra_compact,bench_idle_to_ns,1528.8
+kookaburra_compact,bench_power_from_ns,24717
+kookaburra_compact,bench_power_to_ns,25648.8
+kookaburra_compact,bench_quarter_from_ns,7020.19
+kookaburra_compact,bench_quarter_to_ns,7952.03
+kookaburra_compact,bench_sort_cycles_large,11235
+kookaburra_compact,bench_sort_cycles_small,6116
+kookaburra_compact,bench_sort_keys_large,4096
+kookaburra_compact,bench_sort_keys_small,2048
+kookaburra_compact,bench_sort_latency_max,5
+kookaburra_compact,bench_tree_cycles,4536
+kookaburra_compact,bench_tree_primitives,280
+kookaburra_compact,cell_area_um2,10609.4
+kookaburra_compact,core_area_um2,22588.7
+kookaburra_compact,die_area_um2,24198.4
+kookaburra_compact,excepted_endpoints,2846
+kookaburra_compact,exceptions,18
+kookaburra_compact,hold_slack_ns,0.006781
+kookaburra_compact,max_delays_ns,0.909
+kookaburra_compact,period_ns,0.909
+kookaburra_compact,power_mw,29.9023
+kookaburra_compact,setup_slack_ns,0.089445
+kookaburra_compact,sort_cycles_per_key,2.49951
+kookaburra_compact,sort_overhead_cycles,995
+kookaburra_compact,synth_cells,60426
+kookaburra_compact,timed_endpoints,58544
+kookaburra_compact,wire_length_um,533991
 kookaburra_eco,bench_idle_from_ns,596.96
 kookaburra_eco,bench_idle_to_ns,1528.8
 kookaburra_eco,bench_power_from_ns,24717
