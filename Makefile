@@ -30,8 +30,8 @@ GRADE_SUFFIX := _1200mhz
 .PHONY: all synth synth-radix floorplan place cts route final check-floorplan check-floorplan-fault signoff FORCE
 .DELETE_ON_ERROR:
 
-# the base layers, then the metal-only revision on them
-all: final gds views eco-layout eco-views
+# the base layers, then the metal-only revision on them, then the compact derivative's own layers
+all: final gds views eco-layout eco-views compact-layout
 
 synth: $(SYNTH_DIR)/kookaburra.v
 
@@ -218,11 +218,12 @@ $(BUILD)/signoff/eco_drc_seed%.log: eco-layout eco-views
 	  > $@.new 2>&1; tail -1 $@.new
 	grep '^PASS  drc' $@.new && mv $@.new $@
 
-# Only runs whose drc check passed are counted: the whole sign-off's and each seed's with a passing log.
+# Only runs whose drc check passed are counted: the whole sign-off's and each seed's with a passing log. DRC_REVISION
+# names the metal-only revision (eco) or the compact derivative (compact).
 DRC_REVISION ?=
 DRC_RUN := kookaburra$(if $(DRC_REVISION),_$(DRC_REVISION))
 DRC_SEED_PREFIX := $(if $(DRC_REVISION),$(DRC_REVISION)_)drc_seed
-DRC_DEF := $(if $(DRC_REVISION),$(BUILD)/eco/final/kookaburra.def,$(FINAL_DIR)/kookaburra.def)
+DRC_DEF := $(if $(DRC_REVISION),$(BUILD)/$(DRC_REVISION)/final/kookaburra.def,$(FINAL_DIR)/kookaburra.def)
 drc-windows:
 	folders=""; \
 	if python3 -c 'import json, sys; sys.exit(json.load(open("$(BUILD)/signoff/$(DRC_RUN)/report.json"))["checks"]["drc"]["status"] != "pass")' \

@@ -132,3 +132,25 @@ compact-views-commit: compact-layout
 	@mkdir -p views/compact
 	cp $(patsubst $(VIEWS_DIR)/%,$(COMPACT_DIR)/views/%,$(VIEWS_COMMITTED)) views/compact/
 	@cd views/compact && sha256sum $(notdir $(VIEWS_COMMITTED))
+
+# the whole sign-off of the derivative at 1.1 GHz
+.PHONY: signoff-compact
+signoff-compact: compact-layout compact-cases
+	signoff run signoff/kookaburra_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kookaburra_compact
+
+# sign-off's DRC on other draws of the derivative's layout (make compact-drc-seeds, then make drc-windows
+# DRC_REVISION=compact)
+.PHONY: compact-drc-seeds
+compact-drc-seeds: $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/compact_drc_seed$(seed).log)
+
+$(BUILD)/signoff/compact_drc_seed%.log: compact-layout
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/kookaburra_compact.toml --only drc --seed $* -j $(DRC_SEED_JOBS) --out $(BUILD)/signoff/compact_drc_seed$* \
+	  > $@.new 2>&1; tail -1 $@.new
+	grep '^PASS  drc' $@.new && mv $@.new $@
+
+
+# the picture of the derivative's routed layout that the README shows
+runs/compact_routed.png: $(COMPACT_FINAL_DIR)/kookaburra.odb
+	PICTURE_DEF=$(COMPACT_FINAL_DIR)/kookaburra.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.18 $(PICTURE) flow/picture.tcl \
+	  > $(COMPACT_FINAL_DIR)/picture_small.log 2>&1 || { tail -20 $(COMPACT_FINAL_DIR)/picture_small.log; exit 1; }
