@@ -16,7 +16,9 @@ findings of a review of the hold repair record, the plan of fixes and the RTL ch
 and of the search for the port budgets' gap between the tools, and rows 58 to 64 are the findings of one review
 of the spare plan (rows 58 to 62) and the ECO plan (rows 63 and 64) of release 1.4, made before the ECO was built.
 That review found no fault in the revision's function for P from 1 to 8, empty blocks, aborts and resets in pass 8,
-and stores that meet on one address. Every fix is part of the
+and stores that meet on one address. Rows 65 to 74 are the findings of one review of the compact derivative's
+plan (release 1.5), made before its first placement. That review found the outline's arithmetic, the pins' order,
+layers and places, and the base's macro and blockage coordinates under the new settings' defaults sound. Every fix is part of the
 Kookaburra-BVH specification. The runs named are the bench runs of the
 testbench and the run records.
 
@@ -349,3 +351,53 @@ testbench and the run records.
      - medium
      - make eco-checks runs the scan shift simulation through every chain of the revision's routed netlist and walks its chains flop by flop against the base's order (CHAINS_BASE). Its fault case swaps the names of two spare flops and must fail the chain order.
      - make eco-checks and eco-checks-faults at both grades (run r51: the chains equal the base's flop by flop, 14,019 flops)
+   * - 65
+     - The floorplan check could not pass the derivative. It read only the base's settings, so it expected a die 133.92 µm tall with equal margins, a core top 0.54 µm too high for the flush test, an aspect of 1.5 to 1.7 (the slot gives 1.83), utilization within 0.59, and every SRAM on the north edge. The plan did not state the slot's departures from the base's aspect and 53% utilization.
+     - high
+     - The check reads the derivative's settings after the base's, holds its die to the slot exactly and its utilization to its own target, and takes each macro's edge from the settings. A fault raises the derivative's die to the base's height. The specification states both departures as set by the slot.
+     - make compact-checks and compact-checks-faults on the routed derivative (run r58)
+   * - 66
+     - Horizontal routing already bound the base (all 109 congestion markers horizontal, 112 edges over the adjusted capacity), and the lower core loses 15% of the horizontal tracks while the west-to-east demand stays. The plan set no acceptance figure for congestion.
+     - medium
+     - Each floorplan was judged at global route by its edges over the adjusted capacity and a map of them in 20 µm tiles, with the worst setup and hold, and only the best was routed. Floorplan C left 1,410 edges against A's 2,510 and B's 3,256, and routed clean.
+     - runs r55 to r57
+   * - 67
+     - The plan raised the placement density to 0.68 from the core's expected utilization, but the density is of cells over the free area. The derivative's cells need 0.65 of it, which left 2.7 points of room where the base had 10.
+     - medium
+     - The density is 0.75, which keeps about the base's ratio of density to need (0.62 to 0.52).
+     - global placement's minimum feasible density in runs r55 to r57 (0.654 in C)
+   * - 68
+     - The SRAM clock advance (children 2 and 3), the SRAM clock delay and the two hold cells behind each west data input were measured on the base's placement, and the derivative moves the SRAMs and the west pins.
+     - medium
+     - Floorplan C keeps the child SRAMs where the base has them, 19.4 µm lower. Its clock tree puts every SRAM within 23.3 ps of its target, and only 7 SRAM inputs were under the hold margin before repair (22 hold cells), so the three values were kept. The west inputs took 1,392 hold cells against the base's 942.
+     - the clock tree stage's SRAM report and the hold-repair report of run r57
+   * - 69
+     - The spare budget had no room for a 70th group (136.2 of 138 µm² used, 1.954 µm² a group), and the plan gave no expected count for the denser core.
+     - low
+     - Each floorplan's count was read from the spares stage: 58, 59 and 57 groups. C takes 112.7 µm², so the budget stands.
+     - place/spares.txt of runs r55 to r57; make check-spares on the derivative (run r58)
+   * - 70
+     - The plan's drop argument kept the base's estimate, though each feed point carries about the same current over 15% less core, and it did not say that the feed rows lie 9.45 µm lower against the south edge than the base's.
+     - medium
+     - The estimate rises with the current density, from 4.8 to about 5.6 mV of 21 mV. The specification and the integration notes give the derivative's feed rows.
+     - sign-off's drop analysis of the derivative (run r58)
+   * - 71
+     - Floorplan B's costs were not named: the tree group stretched over 155 µm, and the bounds SRAM and histogram pair moved east beside 162 of the 456 east pins.
+     - low
+     - The specification names them, and B was rejected at global route for the congestion of the band under them.
+     - run r56
+   * - 72
+     - Floorplan C breaks the base's rule that SRAMs stand on the north edge, and the plan's figures for the south pins near the pair were wrong (the APB, scan and test pins span 104.2 to 116.7 µm, and rst_n, presetn, scan_en and test_mode lie at 122.2 to 125.4 µm). The pair's origin came out 2.1599999999999966 µm before rounding.
+     - low
+     - The specification states the departure and the pins' places, 9.4 µm clear of the pair's halo. A pair on the south edge is placed at the core's bottom edge directly.
+     - the floorplan check on the derivative (run r58), which takes the pair's edge from the settings
+   * - 73
+     - The targets did not show the base's small margins (u_tree 0.058 and u_encode 0.055 of 0.060 mW, quarter load 38.75% of 40%, 1,302 hold cells against 1,350 counted), nor which of run r53's fixes the derivative takes, nor an estimate against the 3,500 hold cells.
+     - medium
+     - The specification gives the margins and takes the hold count of the first routed layout into the floorplan (1,700). Run r53 traced the margins to the netlist changed by the revision ties, to the spare flops' scan hops and to how the breakdown charges shared inverters.
+     - make check-power, check-unit-power and hold-repair-report on the derivative (runs r57 and r58)
+   * - 74
+     - Arithmetic and text: the floorplan's stop point, the cell area before and after scan growth, the pin rule that describes few of the pins, the pin file's typed constants, the targets that left out the sort goals, the power goal and the views check, and the space above the pair after its halo.
+     - low
+     - Each is corrected in the specification's section on the derivative. The pin file's scale and edges stay in its make rule.
+     - reading of the revised section

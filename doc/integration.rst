@@ -104,10 +104,16 @@ low byte.
      - 0x4B42
    * - base-layer issue
      - [15:8]
-     - 0x00, the base layers of release 1.4 and every metal revision made on them
+     - 0x00, the base layers of release 1.4 and every metal revision made on them;
+       0x01, the compact derivative's base layers (release 1.5)
    * - metal revision
      - [7:0]
-     - 0x01 in release 1.4 and every earlier release, 0x02 in release 1.4.1
+     - 0x01 in release 1.4 and every earlier release, 0x02 in release 1.4.1;
+       0x01 in release 1.5
+
+Release 1.5 (ID 0x4B42_0101) has release 1.4.1's function on base layers of its
+own in a lower outline (section Compact derivative). A driver treats issue 0x01
+as it treats revision 0x02 of issue 0x00: pass 8 zeroes its share of table 1.
 
 Releases 1.4 and 1.4.1 share the base layers, the pins and the abstract, so
 a partition built around one takes the other without change, and only the
@@ -1544,3 +1550,127 @@ reported as misses. Before the next fix the rules must keep release 1.4.1's
 patches and database apart from the new revision's, so that a clean checkout
 still rebuilds the frozen start, and must give the spare check every
 revision's patch. Neither change has been made.
+
+Compact derivative
+==================
+
+Release 1.5 is the block for a partition whose slot is lower: 210.384 ×
+115.020 µm in place of 210.384 × 133.920 µm. It has release 1.4.1's function
+and registers, the same ports, ID 0x4B42_0101, and base layers of its own, laid
+out by the same scripts (Kookaburra-BVH specification, section Compact
+derivative). Its hand-off views are in views/compact/ and build/compact/views/,
+written as for the base, and signoff/kookaburra_compact.toml signs it off at
+1.1 GHz.
+
+Outline and pins
+----------------
+
+The die keeps the base's width and its south edge, so the south pins stand
+where they do on the base, on M5, and a partition that runs wires west to east
+across the block keeps its channel. The west and east pins keep their order and
+M4, spread over the shorter edges.
+
+.. list-table:: Outline and pins of the base and the derivative
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Base (releases 1.4, 1.4.1)
+     - Derivative (release 1.5)
+   * - die (µm)
+     - 210.384 × 133.920
+     - 210.384 × 115.020
+   * - core (µm, from the south-west corner)
+     - 2.16 to 208.224 × 2.16 to 131.76
+     - 2.16 to 208.224 × 2.16 to 112.32
+   * - west pins, rr_* (259, M4)
+     - y 31.020 to 63.852
+     - y 26.700 to 57.900
+   * - east pins, st0_* to st3_* (456, M4)
+     - y 31.692 to 109.836
+     - y 27.276 to 93.708
+   * - south pins (108, M5)
+     - x 2.028 to 208.332
+     - the same places
+   * - SRAMs
+     - all seven on the north edge
+     - tree group on the north edge, histogram pair on the south edge at
+       x 136.8 to 164.3 µm
+
+The abstract gives every pin's exact shape. As on the base, the abstract
+obstructs the whole outline on M1 to M9, and the supply pins are the M9 straps,
+one of each rail every 4.8 µm.
+
+Supply
+------
+
+The derivative's feed points lie on the same M9 straps in x as the base's, in
+three rows centred on its die, at y 7.51, 57.51 and 107.51 µm, which is 9.45 µm
+lower against the south edge than the base's rows (16.96, 66.96 and 116.96 µm).
+A partition whose bumps keep the base's rows lands only two rows on the
+derivative. signoff/kookaburra_compact.toml lists the points, and
+``make compact-check-feed-points`` holds them to the derivative's grid.
+
+Spare cells
+-----------
+
+The derivative carries 57 spare groups, 975 cells in 112.7 µm², with the
+masters of release 1.4's groups and its revision ties. Every flop lies within
+20 µm of a group. The denser core brings its flops within reach of fewer groups
+than the base's 69.
+
+.. list-table:: Spare cells of the derivative by master (run r58)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Master
+     - Cells
+     - Use in a fix
+   * - NAND2x1, NOR2x1
+     - 114, 171
+     - logic
+   * - AOI21x1, OAI21x1
+     - 57, 57
+     - logic, or a NOR2 with one input on the high tie
+   * - INVx1, XOR2x2
+     - 171, 57
+     - logic
+   * - BUFx2, BUFx4
+     - 57, 57
+     - a repair buffer or a new drive
+   * - SDFHx1
+     - 114
+     - a new register, in the scan chains
+   * - TIEHIx1, TIELOx1
+     - 57, 57
+     - ties
+   * - ICGx1, one for each unit region
+     - 5
+     - clock of the region's spare flops
+   * - INVx2
+     - 1
+     - the core reset to the spare clock gates' enables
+
+.. list-table:: Spare groups of the derivative by place (run r58)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Placed for
+     - Groups
+     - Spare flops behind the region's gate
+   * - the grid over the core
+     - 37
+     -
+   * - control registers of u_tree, u_histogram, u_lanes, u_scatter, u_ingress
+     - 9, 3, 2, 2, 1
+     -
+   * - flops still out of reach
+     - 3
+     -
+   * - regions u_tree, u_lanes, u_histogram, u_encode, u_scatter
+     - 22, 13, 11, 7, 4
+     - 44, 26, 22, 14, 8
+
+``flow/compact.tcl`` holds the derivative's values, and ``place/spares.txt`` of
+its build lists every group with its place.
+
