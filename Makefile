@@ -183,8 +183,8 @@ signoff-1200mhz: $(FINAL_DIR)/kookaburra.odb $(FINAL_DIR)/kookaburra.gds views
 # the hand-off views renewed from the metal-only revision's layout, which the revision's configurations hold equal
 .PHONY: eco-views-commit
 eco-views-commit: eco-views
-	cp $(patsubst $(VIEWS_DIR)/%,$(BUILD)/eco/views/%,$(VIEWS_COMMITTED)) $(VIEWS_COMMITTED_DIR)/
-	@cd $(VIEWS_COMMITTED_DIR) && sha256sum $(notdir $(VIEWS_COMMITTED))
+	cp $(patsubst $(VIEWS_DIR)/%,$(BUILD)/eco/views/%,$(VIEWS_COMMITTED)) views/
+	@cd views && sha256sum $(notdir $(VIEWS_COMMITTED))
 
 # the metal-only revision's sign-off at each grade, on its layout and its copy of the sources
 .PHONY: signoff-eco signoff-eco-1200mhz
