@@ -355,7 +355,7 @@ testbench and the run records.
      - The floorplan check could not pass the derivative. It read only the base's settings, so it expected a die 133.92 µm tall with equal margins, a core top 0.54 µm too high for the flush test, an aspect of 1.5 to 1.7 (the slot gives 1.83), utilization within 0.59, and every SRAM on the north edge. The plan did not state the slot's departures from the base's aspect and 53% utilization.
      - high
      - The check reads the derivative's settings after the base's, holds its die to the slot exactly and its utilization to its own target, and takes each macro's edge from the settings. A fault raises the derivative's die to the base's height. The specification states both departures as set by the slot.
-     - make compact-checks and compact-checks-faults on the routed derivative (run r58)
+     - make compact-checks on the routed derivative (run r58), and compact-checks with compact-checks-faults from a clean checkout (run r59)
    * - 66
      - Horizontal routing already bound the base (all 109 congestion markers horizontal, 112 edges over the adjusted capacity), and the lower core loses 15% of the horizontal tracks while the west-to-east demand stays. The plan set no acceptance figure for congestion.
      - medium

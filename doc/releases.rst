@@ -14,6 +14,10 @@ off as the design at its commit.
      - Design commit
      - Sign-off run
      - Grades
+   * - 1.5 (compact derivative)
+     - 85f8946
+     - r59
+     - 1.1 GHz
    * - 1.4.1
      - a4eea5a
      - r52
@@ -42,6 +46,26 @@ off as the design at its commit.
      - 5061d23
      - r24
      - 1.1 GHz
+
+Release 1.5
+===========
+
+Release 1.5 is a compact derivative for a lower slot, 210.384 × 115.020 µm (24,198 µm², 14% below the base's
+28,175 µm²), with the base's width, south pins and west and east pin order. It carries release 1.4.1's function on
+base layers of its own, and ID reads 0x4B42_0101 (base-layer issue 0x01, metal revision 0x01). It is the design at
+commit 85f8946, signed off at 1.1 GHz by run r59 from a clean checkout, whose ``make`` also rebuilt release 1.4's
+final DEF and release 1.4.1's byte for byte. Releases 1.4 and 1.4.1 are unchanged and stay signed off.
+
+The derivative runs the base's stage scripts with its own settings (``flow/compact.tcl``), and its sources are the
+base's with the revision's patches and its own (``compact/*.patch``). Its testbench is the revision's with ID's value
+changed, one line. The SRAMs' tree group stands on the north edge as in the base, and the histogram pair on the south
+edge, chosen from three floorplans at global route (runs r55 to r57, specification section Compact derivative). The
+core starts at 62.4% utilization, and the routed layout fills 63.8% of it.
+
+At 1.1 GHz the sort window draws 11.698 mW by the own check (limit 11.998), idle 6.31% and quarter load 38.62% of
+it, u_encode 0.056 and u_tree 0.035 mW, with 1,670 hold-repair cells and 11.82% SLVT. Sign-off reads setup
++89.4 ps and hold +6.8 ps, 29.90 mW in the sort window and a static drop of at most 1.19%. At 833 ps its timing
+also closes (setup +13.4 ps, hold +6.8 ps, 30.92 mW, run r58's probe), but no configuration signs it off at 1.2 GHz.
 
 Release 1.4.1
 =============
