@@ -54,7 +54,10 @@ Release 1.5 is a compact derivative for a lower slot, 210.384 × 115.020 µm (24
 28,175 µm²), with the base's width, south pins and west and east pin order. It carries release 1.4.1's function on
 base layers of its own, and ID reads 0x4B42_0101 (base-layer issue 0x01, metal revision 0x01). It is the design at
 commit 85f8946, signed off at 1.1 GHz by run r59 from a clean checkout, whose ``make`` also rebuilt release 1.4's
-final DEF and release 1.4.1's byte for byte. Releases 1.4 and 1.4.1 are unchanged and stay signed off.
+final DEF and release 1.4.1's byte for byte, and where release 1.4.1 passed sign-off again. Releases 1.4 and 1.4.1
+are unchanged and stay signed off. The base layers' configuration failed its rebuilt check in run r59, because
+views/ has held release 1.4.1's views since a4eea5a. Commit d685a1f gives them their own copy in views/release14,
+and run r60 signed them off again from a clean checkout of it.
 
 The derivative runs the base's stage scripts with its own settings (``flow/compact.tcl``), and its sources are the
 base's with the revision's patches and its own (``compact/*.patch``). Its testbench is the revision's with ID's value

@@ -1,5 +1,5 @@
-r59: release 1.5, the compact derivative, from a clean checkout
-===============================================================
+r59 and r60: release 1.5, the compact derivative, from a clean checkout
+=======================================================================
 
 Commit 85f8946 was cloned into an empty folder with an empty build folder, and ``make`` built release 1.4's base
 layers, release 1.4.1 on them and the compact derivative, with their GDS and hand-off views, in 21 min 55 s. The
@@ -39,8 +39,15 @@ record 30 of 30, with setup +108.7 ps, hold +7.8 ps and 29.48 mW, as in run r52.
 The base's configuration failed only its rebuilt check. Since release 1.4.1, views/ has held the revision's views,
 and the revision's shift model at SS differs from the base's in one arc, so ``make signoff`` has failed that check
 at every commit from a4eea5a on. Commit d685a1f gives the base its own committed views, views/release14, equal to
-commit 051fe4a's, and changes nothing that the derivative's or the revision's build reads. Run r60 rebuilt it from
-a clean checkout of d685a1f.
+commit 051fe4a's, and changes nothing that the derivative's or the revision's build reads. Run r60 cloned d685a1f into
+another empty folder. Its ``make`` took 22 min 6 s and gave the same three final DEFs byte for byte, and
+``make signoff`` with the release bars then passed:
+
+::
+
+    SIGNOFF PASS kookaburra: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  rebuilt      7 of 7 items passed, 8 s
+    PASS  record       30 of 30 items passed, 0 s
 
 Figures of the derivative
 -------------------------
