@@ -149,3 +149,5 @@ Not done
 The derivative's layout was signed off at 1.1 GHz only. Its feed points were analysed only in its own three rows,
 not in the base's two rows that a partition keeping the base's bumps would land on it. The rise of its west-input
 hold cells over the base's (1,392 against 942) was not traced.
+
+The lines of the four whole sign-offs of runs r59 and r60 are in ``r59_release.txt``.

@@ -59,6 +59,6 @@ r54,DRC on further draws of the release 1.4.1 layout (seeds 8 and 13; seeds 7 an
 r55,compact derivative floorplan A (all SRAMs north) to global route at 833 ps,5.3,,2.6,2510 edges over adjusted capacity (none over capacity),,,,r55_compact_floorplans.rst
 r56,compact derivative floorplan B (child SRAMs in a row) to global route at 833 ps,14.5,,8.2,3256 edges over adjusted capacity (none over capacity),,,,r55_compact_floorplans.rst
 r57,compact derivative floorplan C (histogram pair south) routed at 833 ps,12.4,0.0,7.7,1410 edges over adjusted capacity (none over capacity),0 router markers,,,r55_compact_floorplans.rst
-r58,compact derivative development build (floorplan C) signed off at 909 ps with its own checks; 833 ps probe,89.4,0.0,6.8,none (1410 edges over adjusted capacity),0 (sign-off's draw),10609,60426,r55_compact_floorplans.rst
+r58,compact derivative development build (floorplan C) signed off at 909 ps with its own checks; 833 ps probe,89.4,0.0,6.8,none (1410 edges over adjusted capacity),0 (sign-off's draw),10609,60426,r58_compact_signoff.rst
 r59,release 1.5 compact derivative (clean checkout of 85f8946) at 909 ps; release 1.4.1 signed off again; base rebuilt check failed on views,89.4,0.0,6.8,none (0 router markers),0 (111 of 264 windows in 3 draws),10609,60426,r59_release.rst
 r60,release 1.4 base layers signed off again (clean checkout of d685a1f; all three final DEFs byte-equal),108.7,0.0,7.8,none (0 router markers),0 (sign-off's draw),10551,60554,r59_release.rst

@@ -70,14 +70,14 @@ included.
 | quarter-load power / sort power | ≤ 40% | 38.75% | 38.69% | 38.62% | own check, r52, a4eea5a |
 | u_encode, u_tree in the sort window | ≤ 0.060 mW each at 1.1 GHz | 0.055, 0.058 mW | 0.058, 0.061 mW (own bound 0.065: the 1.1 GHz bound scaled by frequency, set by no requirement) | 0.056, 0.035 mW | own check, r52, a4eea5a |
 | power, sort window at TT, sign-off | ≤ 33.06 mW; ≤ 36.07 mW (goals) | 29.48 mW | 30.46 mW | 29.90 mW | r52, a4eea5a |
-| hold-repair cells, every stage | ≤ 3,500 | 1,302 | same layout | 1,670 | r49, 051fe4a |
+| hold-repair cells, every stage | ≤ 3,500 | 1,302 | same layout | 1,670 (r57, the same DEF) | r49, 051fe4a |
 | clock, both modes, SS to FF, routed | 909 ps; 833 ps | setup +108.7 ps, hold +7.8 ps | setup +32.7 ps, hold +7.8 ps | setup +89.4 ps, hold +6.8 ps (at 833 ps: setup +13.4 ps, hold +6.8 ps, 30.92 mW, probe of r58, not signed off) | r52, a4eea5a |
 | static drop per rail | ≤ 3% | VDD 1.087%, VSS 1.158% | VDD 1.092%, VSS 1.162% | VDD 1.104%, VSS 1.194% | r52, a4eea5a |
 | power straps | M8 and M9 | M8 and M9 only | same layout | M8 and M9 only | r52, a4eea5a |
 | DRC, LVS, routing, grid | clean | clean (DRC: 203 of 308 windows in eight draws of the revision's layout, r54) | clean | clean (DRC: 111 of 264 windows in three draws) | r52, a4eea5a |
 | masks changed by release 1.4.1 | as few as the patch allows, M8 and M9 never | M1, V1, M2, V2, M3 (frozen check: V3 to M9 unchanged) | same | new base layers | r52, a4eea5a |
 | cells added, removed, moved or resized by release 1.4.1 | none | none (frozen check: base layers) | same | new base layers | r52, a4eea5a |
-| spare cells | about 1% of cell area, every flop within reach | 1,179 cells in 69 groups, 136.2 µm² (1.3%), every flop within 20 µm; 1,177 left after release 1.4.1 | same | 975 cells in 57 groups, 112.7 µm², every flop within 20 µm | r49, r52, a4eea5a |
+| spare cells | about 1% of cell area, every flop within reach | 1,179 cells in 69 groups, 136.2 µm² (1.3%), every flop within 20 µm; 1,177 left after release 1.4.1 | same | 975 cells in 57 groups, 112.7 µm² (r58, the same DEF), every flop within 20 µm | r49, r52, a4eea5a |
 | equivalence, crossings, structure | pass | pass | pass | pass | r52, a4eea5a |
 | mutants, all / control | ≥ 85% / ≥ 70% | 96.7% / 95% by the main bench alone, at the release bars | same bench | 96.7% / 95% | r52, a4eea5a |
 | coverage, lines / branches | ≥ 90% | 99.6% / 97.9% by the main bench alone | same bench | 99.6% / 97.9% | r52, a4eea5a |
