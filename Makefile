@@ -17,6 +17,9 @@ RADIX_FILES := $(patsubst rtl/kb_pkg.sv,$(RADIX_DIR)/kb_pkg.sv,$(RTL_FILES))
 FLOW_VARIANT ?=
 FLOW_VARIANT_FILES ?=
 export FLOW_VARIANT
+# the SRAMs' masters, of which a derivative may change the child memories'
+CHILD_MASTER ?= fakeram7_128x64
+MACRO_MASTERS = fakeram7_256x32 $(CHILD_MASTER) fakeram7_64x256
 FLOW_FILES := flow/settings.tcl flow/common.tcl flow/pin_positions.tcl \
   $(if $(FLOW_VARIANT),$(sort flow/$(FLOW_VARIANT).tcl $(FLOW_VARIANT_FILES)))
 # the layout's core period (flow/settings.tcl), at which synthesis reads the constraints too
@@ -30,8 +33,9 @@ GRADE_SUFFIX := _1200mhz
 .PHONY: all synth synth-radix floorplan place cts route final check-floorplan check-floorplan-fault signoff FORCE
 .DELETE_ON_ERROR:
 
-# the base layers, then the metal-only revision on them, then the compact derivative's own layers
+# the base layers, then the metal-only revision on them, then the two compact derivatives' own layers
 all: final gds views eco-layout eco-views compact-layout
+	$(MAKE) --no-print-directory compact-layout DERIVATIVE=compact_rf
 
 synth: $(SYNTH_DIR)/kookaburra.v
 
@@ -151,7 +155,7 @@ hold-repair-report: $(ROUTE_DIR)/eco.odb
 cell-kinds: $(FINAL_DIR)/kookaburra.odb
 	python3 scripts/cell_kinds.py --def $(FINAL_DIR)/kookaburra.def \
 	  $(foreach flavour,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-	  $(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeram7_64x256,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach macro,$(MACRO_MASTERS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
 	  > $(BUILD)/cell_kinds.txt.new || { cat $(BUILD)/cell_kinds.txt.new; exit 1; }
 	mv $(BUILD)/cell_kinds.txt.new $(BUILD)/cell_kinds.txt
 	cat $(BUILD)/cell_kinds.txt

@@ -1,10 +1,18 @@
-# compact derivative: release 1.4.1's function on base layers of its own, in the lower outline of flow/compact.tcl
-COMPACT_DIR := $(BUILD)/compact
+# compact derivatives: release 1.4.1's function on base layers of their own, in the lower outline of flow/compact.tcl
+# DERIVATIVE names one: compact (release 1.5) or compact_rf (release 1.6, child memories as register files, whose
+# patches and settings come on top of release 1.5's).
+DERIVATIVE ?= compact
+COMPACT_DIR := $(BUILD)/$(DERIVATIVE)
 COMPACT_SRC := $(COMPACT_DIR)/src
-# a floorplan under trial has settings of its own (flow/NAME.tcl, read after flow/compact.tcl) and a build folder
-COMPACT_VARIANT ?= compact
+COMPACT_CONFIG := signoff/kookaburra_$(DERIVATIVE).toml
+COMPACT_ID := $(if $(filter compact_rf,$(DERIVATIVE)),4B42_0201,4B42_0101)
+# a floorplan under trial has settings of its own (flow/NAME.tcl, read after the derivative's) and a build folder
+COMPACT_VARIANT ?= $(DERIVATIVE)
 COMPACT_BUILD := $(BUILD)/$(COMPACT_VARIANT)
-COMPACT_PATCHES := $(ECO_PATCHES) $(sort $(wildcard compact/*.patch))
+COMPACT_PATCHES := $(ECO_PATCHES) $(sort $(wildcard compact/*.patch)) \
+  $(if $(filter compact_rf,$(DERIVATIVE)),$(sort $(wildcard compact_rf/*.patch)))
+COMPACT_SETTINGS := flow/compact.tcl flow/compact_pins.tcl $(if $(filter compact_rf,$(DERIVATIVE)),flow/compact_rf.tcl)
+COMPACT_CHILD_MASTER := $(if $(filter compact_rf,$(DERIVATIVE)),fakeregfile_128x64,fakeram7_128x64)
 COMPACT_RTL_FILES := $(addprefix $(COMPACT_SRC)/,$(RTL_FILES))
 COMPACT_FINAL_DIR := $(COMPACT_BUILD)/final
 
@@ -49,17 +57,17 @@ compact-test-model: $(COMPACT_DIR)/cases.txt $(ECO_DIR)/cases.txt
 compact-bench-diff: $(COMPACT_DIR)/bench.diff
 
 $(COMPACT_DIR)/bench.diff: $(COMPACT_DIR)/cases.txt $(ECO_DIR)/cases.txt
-	cd $(BUILD) && diff -ru eco/src/tb compact/src/tb > $(abspath $@).new; test $$? -eq 1
-	cd $(BUILD) && diff -ru -x '*.py' eco/src/tests compact/src/tests >> $(abspath $@).new
+	cd $(BUILD) && diff -ru eco/src/tb $(DERIVATIVE)/src/tb > $(abspath $@).new; test $$? -eq 1
+	cd $(BUILD) && diff -ru -x '*.py' eco/src/tests $(DERIVATIVE)/src/tests >> $(abspath $@).new
 	sed -i -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' $@.new
 	test $$(grep -c '^-[^-]' $@.new) -eq 1 && test $$(grep -c '^+[^+]' $@.new) -eq 1
-	grep -q "^+  localparam logic \[31:0\] ID_VALUE = 32'h4B42_0101;" $@.new
+	grep -q "^+  localparam logic \[31:0\] ID_VALUE = 32'h$(COMPACT_ID);" $@.new
 	mv $@.new $@
 	cat $@
 
 # the base's stages in a build folder of the derivative's own, with its settings read over the base's
 compact_make = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) FLOW_VARIANT=$(COMPACT_VARIANT) \
-  RTL_FILES="$(COMPACT_RTL_FILES)" FLOW_VARIANT_FILES="flow/compact.tcl flow/compact_pins.tcl"
+  RTL_FILES="$(COMPACT_RTL_FILES)" FLOW_VARIANT_FILES="$(COMPACT_SETTINGS)" CHILD_MASTER=$(COMPACT_CHILD_MASTER)
 
 compact-layout: $(COMPACT_DIR)/sources.txt flow/compact_pins.tcl
 	$(compact_make) final gds views
@@ -83,9 +91,9 @@ flow/compact_pins.tcl: flow/pin_positions.tcl scripts/pin_spread.py
 
 # the bench with mutants and coverage in sign-off, on the derivative's copy of the sources
 compact-bench-signoff: $(COMPACT_DIR)/cases.txt
-	signoff run signoff/kookaburra_compact.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci_compact
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci_$(DERIVATIVE)
 
-# feed points of the derivative's grid, the lines of [power] in signoff/kookaburra_compact.toml
+# feed points of the derivative's grid, the lines of [power] in its configuration
 compact-feed-points:
 	@test -s $(COMPACT_BUILD)/floorplan/grid.def || { echo "no $(COMPACT_BUILD)/floorplan/grid.def: make compact-floorplan"; exit 1; }
 	python3 scripts/bump_sites.py $(COMPACT_BUILD)/floorplan/grid.def
@@ -102,15 +110,15 @@ $(COMPACT_FEED_CHECK)/grid.txt: $(COMPACT_DIR)/floorplan/grid.def scripts/bump_s
 	test $$(wc -l < $@.new) -eq 2
 	mv $@.new $@
 
-compact-check-feed-points: $(COMPACT_FEED_CHECK)/grid.txt signoff/kookaburra_compact.toml
-	$(call compact_feed_check,signoff/kookaburra_compact.toml,$(COMPACT_FEED_CHECK)/config.diff) \
+compact-check-feed-points: $(COMPACT_FEED_CHECK)/grid.txt $(COMPACT_CONFIG)
+	$(call compact_feed_check,$(COMPACT_CONFIG),$(COMPACT_FEED_CHECK)/config.diff) \
 	  || { cat $(COMPACT_FEED_CHECK)/config.diff; exit 1; }
 
-compact-check-feed-points-fault: $(COMPACT_FEED_CHECK)/grid.txt signoff/kookaburra_compact.toml
+compact-check-feed-points-fault: $(COMPACT_FEED_CHECK)/grid.txt $(COMPACT_CONFIG)
 	awk '/^sources\.VSS = / { match($$0, /[0-9.]+\]/); $$0 = substr($$0, 1, RSTART - 1) \
 	  sprintf("%.3f", substr($$0, RSTART, RLENGTH - 1) + 0.5) substr($$0, RSTART + RLENGTH - 1) } { print }' \
-	  signoff/kookaburra_compact.toml > $(COMPACT_FEED_CHECK)/moved.toml
-	test $$(diff signoff/kookaburra_compact.toml $(COMPACT_FEED_CHECK)/moved.toml | grep -c '^>') -eq 1
+	  $(COMPACT_CONFIG) > $(COMPACT_FEED_CHECK)/moved.toml
+	test $$(diff $(COMPACT_CONFIG) $(COMPACT_FEED_CHECK)/moved.toml | grep -c '^>') -eq 1
 	if $(call compact_feed_check,$(COMPACT_FEED_CHECK)/moved.toml,$(COMPACT_FEED_CHECK)/moved.diff); then \
 	  echo "the feed point check passed a point off the grid's"; exit 1; fi
 	grep -o '^[<>] sources.VSS = \[\["M9", [0-9.]*, [0-9.]*\]' $(COMPACT_FEED_CHECK)/moved.diff
@@ -125,32 +133,42 @@ compact-checks-faults: compact-check-feed-points-fault
 
 compact-checks compact-checks-faults: compact-%: compact-layout $(COMPACT_DIR)/cases.txt
 	$(compact_make) $* $(if $(filter checks,$*),check-floorplan,check-floorplan-fault) CHECK_SOURCES=$(COMPACT_SRC) \
-	  CHECK_CONFIG=signoff/kookaburra_compact.toml
+	  CHECK_CONFIG=$(COMPACT_CONFIG)
 
 # committed copies of the derivative's abstract and timing models, renewed from its signed-off layout
 compact-views-commit: compact-layout
-	@mkdir -p views/compact
-	cp $(patsubst $(VIEWS_DIR)/%,$(COMPACT_DIR)/views/%,$(VIEWS_COMMITTED)) views/compact/
-	@cd views/compact && sha256sum $(notdir $(VIEWS_COMMITTED))
+	@mkdir -p views/$(DERIVATIVE)
+	cp $(patsubst $(VIEWS_DIR)/%,$(COMPACT_DIR)/views/%,$(VIEWS_COMMITTED)) views/$(DERIVATIVE)/
+	@cd views/$(DERIVATIVE) && sha256sum $(notdir $(VIEWS_COMMITTED))
 
 # the whole sign-off of the derivative at 1.1 GHz
-.PHONY: signoff-compact
+.PHONY: signoff-compact signoff-compact-rf
 signoff-compact: compact-layout compact-cases
-	signoff run signoff/kookaburra_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kookaburra_compact
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kookaburra_$(DERIVATIVE)
 
-# sign-off's DRC on other draws of the derivative's layout (make compact-drc-seeds, then make drc-windows
-# DRC_REVISION=compact)
+# sign-off's DRC on other draws of the derivative's layout (make compact-drc-seeds, then make compact-drc-windows)
 .PHONY: compact-drc-seeds
-compact-drc-seeds: $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/compact_drc_seed$(seed).log)
+compact-drc-seeds: $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$(DERIVATIVE)_drc_seed$(seed).log)
 
-$(BUILD)/signoff/compact_drc_seed%.log: compact-layout
+$(BUILD)/signoff/$(DERIVATIVE)_drc_seed%.log: compact-layout
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/kookaburra_compact.toml --only drc --seed $* -j $(DRC_SEED_JOBS) --out $(BUILD)/signoff/compact_drc_seed$* \
+	signoff run $(COMPACT_CONFIG) --only drc --seed $* -j $(DRC_SEED_JOBS) --out $(BUILD)/signoff/$(DERIVATIVE)_drc_seed$* \
 	  > $@.new 2>&1; tail -1 $@.new
 	grep '^PASS  drc' $@.new && mv $@.new $@
 
+.PHONY: compact-drc-windows
+compact-drc-windows:
+	$(MAKE) --no-print-directory drc-windows DRC_REVISION=$(DERIVATIVE) CHILD_MASTER=$(COMPACT_CHILD_MASTER)
+
 
 # the picture of the derivative's routed layout that the README shows
-runs/compact_routed.png: $(COMPACT_FINAL_DIR)/kookaburra.odb
+runs/$(DERIVATIVE)_routed.png: $(COMPACT_FINAL_DIR)/kookaburra.odb
 	PICTURE_DEF=$(COMPACT_FINAL_DIR)/kookaburra.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.18 $(PICTURE) flow/picture.tcl \
 	  > $(COMPACT_FINAL_DIR)/picture_small.log 2>&1 || { tail -20 $(COMPACT_FINAL_DIR)/picture_small.log; exit 1; }
+
+# the register-file derivative's targets, as compact-rf-layout, compact-rf-checks and the like
+compact-rf-%:
+	$(MAKE) --no-print-directory compact-$* DERIVATIVE=compact_rf
+
+signoff-compact-rf:
+	$(MAKE) --no-print-directory signoff-compact DERIVATIVE=compact_rf

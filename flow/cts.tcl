@@ -71,20 +71,27 @@ detailed_placement
 # SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers around
 # them. They are taken off their unit's gated clock here and joined to a leaf of its register tree afterwards.
+# A register file has a clock pin for each port, each behind a gate of its own.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  set gate ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  set found 0
+  foreach pin_name $sram_clock_pins {
+    set pin [$inst findITerm $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    incr found
+    set net [$pin getNet]
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "clock $pin_name of [$inst getName] does not come from a unit clock gate"
+    }
+    dict set sram_clocks [list [$inst getName] $pin_name] [$gate getName]
+    $pin disconnect
   }
-  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
-    error "clock of [$inst getName] does not come from a unit clock gate"
-  }
-  dict set sram_clocks [$inst getName] [$gate getName]
-  $pin disconnect
+  if {!$found} { error "[$inst getName] has none of the clock pins $sram_clock_pins" }
 }
 
 # tree
@@ -136,8 +143,9 @@ proc driver_arrival {net} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set choices {}
-dict for {name gate_name} $sram_clocks {
-  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
+dict for {key gate_name} $sram_clocks {
+  lassign $key name pin_name
+  lassign [[[$block findInst $name] findITerm $pin_name] getAvgXY] found pin_x pin_y
   set gate_net [[[$block findInst $gate_name] findITerm GCLK] getNet]
   set flops [tree_flop_pins $gate_net]
   if {![llength $flops]} { error "no flops behind $gate_name" }
@@ -158,14 +166,20 @@ dict for {name gate_name} $sram_clocks {
   foreach candidate [lsort -real -index 2 $candidates] {
     if {[lindex $candidate 1] <= $closest + 15} break
   }
-  dict set choices $name [concat $candidate $target]
+  dict set choices $key [concat $candidate $target]
+}
+
+# the record keeps the macro's name alone for its one clk pin
+proc sram_pin_label {name pin_name} {
+  expr {$pin_name eq "clk" ? $name : "$name/$pin_name"}
 }
 
 set out [open $::env(STAGE_OUT).srams.txt w]
-dict for {name choice} $choices {
+dict for {key choice} $choices {
+  lassign $key name pin_name
   lassign $choice net error distance target
-  [[$block findInst $name] findITerm clk] connect $net
-  puts $out [format "%s %s %.1f um, %.1f ps from its target of %.1f ps" $name [$net getName] \
+  [[$block findInst $name] findITerm $pin_name] connect $net
+  puts $out [format "%s %s %.1f um, %.1f ps from its target of %.1f ps" [sram_pin_label $name $pin_name] [$net getName] \
     [expr {$distance / double([$block getDefUnits])}] $error $target]
 }
 close $out
@@ -175,19 +189,21 @@ close $out
 # register of the histogram 52 ps after the mean arrival of port registers). A buffer at the centre of the clock
 # pins that share a net takes their load off it.
 set sram_nets {}
-dict for {name gate_name} $sram_clocks {
-  dict lappend sram_nets [[[$block findInst $name] findITerm clk] getNet] $name
+dict for {key gate_name} $sram_clocks {
+  lassign $key name pin_name
+  dict lappend sram_nets [[[$block findInst $name] findITerm $pin_name] getNet] $key
 }
 set dbu [$block getDefUnits]
-dict for {net names} $sram_nets {
+dict for {net keys} $sram_nets {
   set x 0.0
   set y 0.0
-  foreach name $names {
-    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
-    set x [expr {$x + double($pin_x) / $dbu / [llength $names]}]
-    set y [expr {$y + double($pin_y) / $dbu / [llength $names]}]
+  foreach key $keys {
+    lassign $key name pin_name
+    lassign [[[$block findInst $name] findITerm $pin_name] getAvgXY] found pin_x pin_y
+    set x [expr {$x + double($pin_x) / $dbu / [llength $keys]}]
+    set y [expr {$y + double($pin_y) / $dbu / [llength $keys]}]
   }
-  insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap name $names { get_pins $name/clk }] \
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap key $keys { get_pins [join $key /] }] \
     -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
 }
 

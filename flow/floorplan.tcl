@@ -102,10 +102,10 @@ proc master_size {name} {
 }
 
 set histogram [macros_of fakeram7_256x32]
-set children [macros_of fakeram7_128x64]
+set children [macros_of $child_master]
 set bounds [macros_of fakeram7_64x256]
 lassign [master_size fakeram7_256x32] histogram_width histogram_height
-lassign [master_size fakeram7_128x64] child_width child_height
+lassign [master_size $child_master] child_width child_height
 lassign [master_size fakeram7_64x256] bounds_width bounds_height
 
 # tree group in the west half, over the tree builder: two columns of child SRAMs around their channel, then the

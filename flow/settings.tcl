@@ -7,6 +7,9 @@ set site_width 0.054
 set threads 8
 set vt_tags {R L SL}
 set macro_masters {fakeram7_256x32 fakeram7_128x64 fakeram7_64x256}
+# the four child memories' master, and the clock pins of every macro
+set child_master fakeram7_128x64
+set sram_clock_pins {clk rclk wclk}
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 set sdc_func $project_root/constraints/kookaburra_func.sdc
 

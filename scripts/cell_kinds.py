@@ -21,7 +21,7 @@ KINDS = ("logic", "flops", "clock tree", "hold repair", "other repair", "spares"
 def kind_of(name, master):
     if name.startswith("spare_"):
         return "spares"
-    if master.startswith("fakeram"):
+    if master.startswith("fake"):
         return "SRAMs"
     if master.startswith(("TAPCELL", "FILLER", "DECAP")):
         return "taps and fill"

@@ -34,7 +34,7 @@ ROW_HEIGHT_UM = 0.27
 
 
 SETTING_NAMES = ("target_utilization", "aspect_ratio", "signal_layers", "scan_chain_count", "tap_distance",
-                 "macro_halo", "core_sites", "core_rows", "core_margin", "core_margin_top", "child_columns",
+                 "macro_halo", "core_sites", "core_rows", "core_margin", "core_margin_top", "child_columns", "child_master",
                  "histogram_edge")
 SETTING_LISTS = ("grid_layers",)
 OUTLINE_NAMES = ("core_sites", "core_rows", "core_margin", "core_margin_top")
@@ -177,8 +177,11 @@ def main():
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     readings = read_settings([args.settings_path] + args.variants, platform)
     base, settings = readings[0], readings[-1]
+    # a derivative may take another master for the four child memories
+    child_master = settings.get("child_master", "fakeram7_128x64")
+    expected_macros = {child_master if master == "fakeram7_128x64" else master: count for master, count in MACROS.items()}
     lefs = [os.path.join(platform, "lef", name) for name in os.listdir(os.path.join(platform, "lef"))
-            if name.startswith("asap7sc7p5t_28_") or name.split(".")[0] in MACROS]
+            if name.startswith("asap7sc7p5t_28_") or name.split(".")[0] in expected_macros]
     sizes, pin_sides = read_lef_sizes(lefs)
     design = read_def(def_path)
     check = Checker()
@@ -230,7 +233,7 @@ def main():
     macros = {}
     cells = []
     for name, (master, location) in design["components"].items():
-        if master in MACROS:
+        if master in expected_macros:
             macros[name] = (master, location)
         elif location and master in sizes:
             cells.append((name, master, box(location, sizes[master])))
@@ -259,7 +262,7 @@ def main():
                      f"synchronizer stages of {worst[1]} lie {worst[0]:.2f} um apart, over {SYNCHRONIZER_MAX_UM} um")
 
     counts = collections.Counter(master for master, _ in macros.values())
-    check.expect(counts == collections.Counter(MACROS), f"macros are {dict(counts)}, not {MACROS}")
+    check.expect(counts == collections.Counter(expected_macros), f"macros are {dict(counts)}, not {expected_macros}")
     boxes = {name: box(location, sizes[master]) for name, (master, location) in macros.items() if location}
     channels = {}
     for name, (master, location) in macros.items():
@@ -271,7 +274,7 @@ def main():
         # The histogram pair stands on the edge that histogram_edge names. The child SRAMs stand in one row with
         # child_columns of 4, and may be stacked two high otherwise.
         edge = settings.get("histogram_edge", "north") if master == "fakeram7_256x32" else "north"
-        stacked = master == "fakeram7_128x64" and int(settings.get("child_columns", 2)) != 4
+        stacked = master == settings.get("child_master", "fakeram7_128x64") and int(settings.get("child_columns", 2)) != 4
         if edge == "south":
             check.expect(abs(this[1] - core_bottom) < 0.05, f"macro {name} is not flush with the south edge")
         elif stacked:

@@ -25,7 +25,7 @@ foreach clock {clk pclk} {
     set early {}
     set late {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-      set sram [string match fakeram* [get_property [get_property $pin instance] ref_name]]
+      set sram [string match fake* [get_property [get_property $pin instance] ref_name]]
       if {$sram != ($kind eq "sram")} continue
       lappend early [get_property $pin arrival_min_rise]
       lappend late [get_property $pin arrival_max_rise]

@@ -199,7 +199,7 @@ def main():
         print("ERROR %s" % (error or "a report line that could not be read"))
         return 1
     areas = read_areas(arguments.lef)
-    macros = {name for name, master in design.cells.items() if master.startswith("fakeram")}
+    macros = {name for name, master in design.cells.items() if master.startswith("fake")}
 
     # worst miss of each end in each stage's report, over its scenes
     worst = {}
@@ -228,7 +228,7 @@ def main():
     for port, port_net in design.port_nets.items():
         if design.ports[port] == "output":
             output_ports[port_net].append(port)
-    endpoint_masters = ("SDF", "DFF", "DHL", "DLL", "ICG", "fakeram")
+    endpoint_masters = ("SDF", "DFF", "DHL", "DLL", "ICG", "fake")
 
     def loads(cell, depth=0):
         found = []

@@ -11,7 +11,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]] 0]
   }
 }
-foreach macro {fakeram7_256x32 fakeram7_128x64 fakeram7_64x256} {
+foreach macro {fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64 fakeram7_64x256} {
   read_liberty $lib_dir/$macro.lib
 }
 

@@ -118,7 +118,7 @@ def trace_clock(design, toggles):
                     output = design.net(cell, "Y")
                 elif master.startswith(("SDF", "DFF")) and pin == "CLK":
                     kind = "flop"
-                elif master.startswith("fakeram") and pin == "clk":
+                elif master.startswith("fake") and pin in ("clk", "rclk", "wclk"):
                     kind = "sram"
                 else:
                     continue
@@ -211,7 +211,7 @@ def main():
             owners[name] = "spares"
         elif record is not None and record["kind"] in ("buffer", "gate"):
             owners[name] = owner(name)
-        elif record is not None or master.startswith(("SDF", "DFF", "fakeram")):
+        elif record is not None or master.startswith(("SDF", "DFF", "fake")):
             owners[name] = unit_of(name)
             queue.append(name)
     for port, direction in design.ports.items():

@@ -61,8 +61,8 @@ proc classify {path} {
   if {$end_inst ne "" && [string match ICG* [ref_of $end_inst]]} { return "clock gate enable" }
   if {$start_inst eq ""} { return "[port_side $start] input" }
   if {$end_inst eq ""} { return "[port_side $end] output" }
-  if {[string match fakeram* [ref_of $end_inst]]} { return "SRAM input" }
-  if {[string match fakeram* [ref_of $start_inst]]} { return "SRAM output" }
+  if {[string match fake* [ref_of $end_inst]]} { return "SRAM input" }
+  if {[string match fake* [ref_of $start_inst]]} { return "SRAM output" }
   return "unit [unit_of $start_inst] to [unit_of $end_inst]"
 }
 
