@@ -13,9 +13,7 @@ CHECK_SYNTH_LIBS = \
   $(CHECK_LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
   $(CHECK_LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
   $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-  $(CHECK_LIB_DIR)/fakeram7_256x32.lib \
-  $(CHECK_LIB_DIR)/fakeram7_128x64.lib \
-  $(CHECK_LIB_DIR)/fakeram7_64x256.lib
+  $(foreach macro,$(MACRO_MASTERS),$(CHECK_LIB_DIR)/$(macro).lib)
 check_synthesize = gatesyn --top kookaburra $(foreach lib,$(CHECK_SYNTH_LIBS),--lib $(lib)) --threads 4 \
   --clock-gating --clock-gate ICGx1_ASAP7_75t_R --same-polarity --dont-use 'DFFHQx4*' \
   -o $(1) $(2) -y $(CHECK_RTL_DIR) +libext+.sv

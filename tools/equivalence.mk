@@ -6,7 +6,7 @@ EQUIVALENCE_PLACE_DB ?= $(PLACE_DIR)/kookaburra.odb
 
 # slow corner libraries as synthesis reads them, SRAM views last
 EQUIVALENCE_NLDM = $(PLATFORM_DIR)/lib/NLDM
-EQUIVALENCE_MACROS := fakeram7_256x32 fakeram7_128x64 fakeram7_64x256
+EQUIVALENCE_MACROS = $(MACRO_MASTERS)
 EQUIVALENCE_LIBERTY = \
   $(foreach vt,RVT LVT SLVT,$(addprefix $(EQUIVALENCE_NLDM)/asap7sc7p5t_, \
     SIMPLE_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \

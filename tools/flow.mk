@@ -23,7 +23,7 @@ endef
 
 $(SYNTH_DIR)/kookaburra.v: $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
-	CORE_PERIOD=$(IMPLEMENTATION_PERIOD) $(SYNTHESIS) $(SYNTH_SCRIPT) kookaburra $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	CORE_PERIOD=$(IMPLEMENTATION_PERIOD) MACRO_MASTERS="$(MACRO_MASTERS)" $(SYNTHESIS) $(SYNTH_SCRIPT) kookaburra $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|SEQ-011" $(SYNTH_DIR)/synth.log
 

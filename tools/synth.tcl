@@ -3,6 +3,7 @@ lassign $argv top out_dir sdc
 set sources [lrange $argv 3 end]
 set platform $env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
+set macros [expr {[info exists env(MACRO_MASTERS)] ? $env(MACRO_MASTERS) : {fakeram7_256x32 fakeram7_128x64 fakeram7_64x256}}]
 file mkdir $out_dir
 
 set_thread_count 8
@@ -16,7 +17,7 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-foreach macro {fakeram7_256x32 fakeram7_128x64 fakeram7_64x256} {
+foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }
 
@@ -25,7 +26,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-foreach macro {fakeram7_256x32 fakeram7_128x64 fakeram7_64x256} {
+foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 flow_source $platform/setRC.tcl
