@@ -97,6 +97,8 @@ include flow/views.mk
 -include tools/eco_logic.mk
 # the compact derivative
 -include compact/compact.mk
+# the release run over every configuration
+include scripts/release.mk
 
 # content stamps
 # A stage runs again when the content of its inputs changes, not their dates. Its stamp holds the hashes of its
@@ -242,11 +244,11 @@ drc-windows:
 
 # continuous integration
 # the test command: model and cases, the bench with mutants in sign-off for the base layers and for the metal-only
-# revision, the flow to placement with its checks, the equivalence of the placed netlist, and the constraints and
-# taps on the placed layout
+# revision, the flow to placement with its checks, the equivalence of the placed netlist, the constraints and taps
+# on the placed layout, the release record's faults and the README's size
 # The compact derivative's model and cases are tested, and its layout is left out for time.
 ci: test-model eco-test-model compact-test-model bench-signoff eco-bench-signoff place check-floorplan \
-  check-floorplan-fault equivalence early-signoff
+  check-floorplan-fault equivalence early-signoff signoff-release-fault check-readme check-readme-fault
 
 test-model:
 	python3 tests/test_model.py
