@@ -7,6 +7,12 @@ the release bars (``SIGNOFF_FLAGS=--release``), where nothing may be open and on
 mutants. The project's own checks and their faults run in the same checkout. Every release below remains signed
 off as the design at its commit.
 
+A release run from a clean checkout runs ``make signoff-release``. It runs every configuration in signoff/ with the
+release bars, one at a time and each to its end, and writes each one's verdict line, make target, log and time to
+build/signoff/release.txt. The run fails unless every verdict line is SIGNOFF PASS, and a configuration that has no
+make rule in the release run fails it too. A configuration that is no longer meant to pass is removed from signoff/,
+and its reason is given here under the release that removes it.
+
 .. list-table:: Releases
    :header-rows: 1
 
@@ -62,13 +68,26 @@ and run r60 signed them off again from a clean checkout of it.
 The derivative runs the base's stage scripts with its own settings (``flow/compact.tcl``), and its sources are the
 base's with the revision's patches and its own (``compact/*.patch``). Its testbench is the revision's with ID's value
 changed, one line. The SRAMs' tree group stands on the north edge as in the base, and the histogram pair on the south
-edge, chosen from three floorplans at global route (runs r55 to r57, specification section Compact derivative). The
-core starts at 62.4% utilization, and the routed layout fills 63.8% of it.
+edge. Of three floorplans judged at global route, this one left the fewest edges over capacity and routed clean
+(runs r55 to r57, specification section Compact derivative). The core starts at 62.4% utilization, and the routed
+layout fills 63.8% of it.
 
 At 1.1 GHz the sort window draws 11.698 mW by the own check (limit 11.998), idle 6.31% and quarter load 38.62% of
 it, u_encode 0.056 and u_tree 0.035 mW, with 1,670 hold-repair cells and 11.82% SLVT. Sign-off reads setup
 +89.4 ps and hold +6.8 ps, 29.90 mW in the sort window and a static drop of at most 1.19%. At 833 ps its timing
 also closes (setup +13.4 ps, hold +6.8 ps, 30.92 mW, run r58's probe), but no configuration signs it off at 1.2 GHz.
+
+In run r59 the derivative's own checks and their faults passed (``make -k compact-checks`` and
+``make -k compact-checks-faults``), and sign-off's DRC ran clean on its own draw and two more, 111 of its 264
+windows. Run r60 rebuilt all three final DEFs byte for byte from a clean checkout of d685a1f, where ``make signoff``
+of the base layers ended SIGNOFF PASS with the release bars (30 passed, rebuilt and record among them). CI ran the
+test command with exit 0 in 859 s in a fresh clone of commit ef1519d, with an empty HOME. The plan of the derivative
+was reviewed before its first layout (design review, rows 65 to 74).
+
+The RTL of this release is the one frozen at commit 7b28bb0, with three reviewed changes of function after it (commit
+216a060, release 1.3's isolation of the encoder and tree builder, and release 1.4.1's pass 8 zeroing) and two of
+structure (release 1.4's revision ties and the derivative's ID issue field). The README's 1.2 GHz bound of 0.065 mW
+on u_encode and u_tree is the 1.1 GHz bound scaled by frequency, which no requirement sets.
 
 Release 1.4.1
 =============
@@ -91,7 +110,8 @@ holds. The timing models were renewed from the revision's layout and the abstrac
 Both configurations ended SIGNOFF PASS with the release bars, 31 checks passed, lock and frozen among them,
 and record 30 of 30, and ``make -k eco-checks`` and ``make -k eco-checks-faults`` passed at both grades (run r52).
 Sign-off's DRC reached 181 of the 308 windows of the revision's layout in six draws, all clean, but not the window
-over the patch gates.
+over the patch gates. Later draws reached that window and the rerouted wiring north of it, windows (15,5) and
+(15,6), both clean (run r54, seeds 8 and 13). Eight draws have reached 203 of the 308 windows.
 
 Release 1.4
 ===========
@@ -114,7 +134,13 @@ by run r50, and its final DEF equals the development build's (run r49) byte for 
 Both configurations ended SIGNOFF PASS with the release bars, 29 checks passed and record 30 of 30, and ``make -k
 checks`` and ``make -k checks-faults`` passed at both grades (run r50). At 1.1 GHz the sort window's standard cells
 draw 11.298 mW, 0.100 mW more than release 1.3, with idle at 5.47% and quarter load at 38.75%. At 1.2 GHz they draw
-12.298 mW, with idle at 5.27% and quarter load at 38.69%. Hold repair adds 1,302 cells.
+12.298 mW, with idle at 5.27% and quarter load at 38.69%. Hold repair adds 1,302 cells. Its other figures
+(run r50) equal release 1.4.1's to the digits that the README gives. Sign-off's DRC drew its base layers once
+(62 windows, run r50).
+
+Run r53 later traced the rise of these figures over release 1.3's to the netlist that the revision ties changed, to
+the spare flops' scan hops behind their own clock gates (181 hold cells), and to the power breakdown's charging of
+shared inverters to u_tree and u_encode.
 
 Release 1.3
 ===========
