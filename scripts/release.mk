@@ -31,7 +31,8 @@ signoff-release-fault:
 	  --command 'cat tests/cases/release_{name}.log' $(RELEASE_RULE_CONFIGS) \
 	  signoff/kookaburra.limits.toml signoff/kookaburra_spare.toml > $(RELEASE_FAULT)/run.log; then \
 	  echo "the release record passed failed and missing verdicts"; exit 1; fi
-	grep -P '^kookaburra\tmake signoff\t0\t' $(RELEASE_FAULT_RECORD)
+	awk -F '\t' '$$1 == "kookaburra" && $$3 == 0 && $$6 ~ /^SIGNOFF PASS kookaburra:/ { print; found = 1 } \
+	  END { exit !found }' $(RELEASE_FAULT_RECORD)
 	! grep '^MISS kookaburra:' $(RELEASE_FAULT_RECORD)
 	grep '^MISS kookaburra_1200mhz: the verdict line names kookaburra, not kookaburra_1200mhz$$' $(RELEASE_FAULT_RECORD)
 	grep '^MISS kookaburra_eco: SIGNOFF FAIL$$' $(RELEASE_FAULT_RECORD)
