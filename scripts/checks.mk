@@ -343,9 +343,11 @@ define isolation_files
 	printf '%s\n' $(ISOLATION_BENCH) >> $(1)
 endef
 
-# unit_inputs MODULE_FILE,INSTANCE: the module's inputs, clk and rst aside, as the monitor names them
-unit_inputs = awk '/^\);/ { exit } $$1 == "input" { sub(/,$$/, "", $$NF); if ($$NF != "clk" && $$NF != "rst") \
-  print "$(2)." $$NF }' $(1)
+# unit_inputs MODULE_FILE,INSTANCE: the module's inputs, clk, rst and test_enable aside, as the monitor names them
+# test_enable is scan_en, which holds at 0 in the functional mode. The register-file derivative's tree builder takes it
+# for its child memories' port clock gates.
+unit_inputs = awk '/^\);/ { exit } $$1 == "input" { sub(/,$$/, "", $$NF); if ($$NF != "clk" && $$NF != "rst" \
+  && $$NF != "test_enable") print "$(2)." $$NF }' $(1)
 
 check-isolation: $(CHECK_RTL_FILES) $(ISOLATION_BENCH) $(CHECK_RTL_MODELS)
 	$(call isolation_files,$(ISOLATION)/files.f,$(CHECK_RTL_FILES))
