@@ -2244,3 +2244,98 @@ clock gates, and to how the unit breakdown charges a shared inverter. Of its
 proposals the derivative takes the hold count in the floorplan (1,700 cells). The
 others are reports or a chain order that would change the base's chains, and none
 changes a figure against its limit.
+
+Register-file memory
+--------------------
+
+Release 1.6 is a second derivative in release 1.5's slot, whose four child
+memories are the kit's two-port register file fakeregfile_128x64 in place of
+fakeram7_128x64. It keeps release 1.5's function, ports and registers, and its
+new base layers take base-layer issue 0x02, so ID reads 0x4B42_0201. Its sources
+are release 1.5's with the patches in ``compact_rf/`` applied over them, and the
+macros keep the instance names ``u_tree.u_children.g_macro[0..3].u_macro``.
+
+The register file has a read port (rclk, ren_in, raddr_in, rdata_out) and a write
+port (wclk, wen_in, waddr_in, wdata_in, wmask_in) in the kit's LEF and Liberty.
+The kit's behavioural Verilog for it describes a single-port memory with other pin
+names, whose write ORs the data into the stored word, so it does not match the
+views and is not used. The project writes its own model
+(``rtl/models/fakeregfile_128x64.sv``) from the Liberty's pins and timing arcs, as
+it does for the three SRAMs. A rising edge of wclk with wen_in high writes the
+bits of waddr_in's word that wmask_in selects. A rising edge of rclk with ren_in
+high loads rdata_out from raddr_in's word, and rdata_out holds until the next read,
+as in the model of fakeram7_128x64. The Liberty gives the register file the same
+clock-to-output delay (218 ps), setup and hold (50 ps) and leakage as
+fakeram7_128x64, and an area of 275 µm² against 344 µm².
+
+Wrapper
+~~~~~~~
+
+kb_sram_128x256 keeps its single-operation interface and carries one operation a
+cycle on the two ports. A write is enable and write, a read is enable and not
+write, and both ports take the one address.
+
+.. list-table:: Register-file pins in kb_sram_128x256
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins of g_macro[i]
+     - Driven by
+   * - rclk
+     - u_read_gate, open for a read
+   * - ren_in
+     - enable and not write
+   * - raddr_in, waddr_in
+     - address
+   * - rdata_out
+     - read_data, bits 64i to 64i+63
+   * - wclk
+     - u_write_gate, open for a write
+   * - wen_in
+     - enable and write
+   * - wdata_in
+     - write_data, bits 64i to 64i+63
+   * - wmask_in
+     - all ones
+
+A read returns its word after the same edge and with the same delay as the
+single-port macro's, and the word holds until the next read, so every port and
+register sees the same value in every cycle as in release 1.5. The derivative's
+testbench is the revision's with ID's value changed, and it passes on these
+sources (run rNN).
+
+Each port has a clock gate of its own in the wrapper, u_read_gate and
+u_write_gate (kb_clock_gate), behind the tree builder's unit gate. A gate opens
+only for an access of its port, and its test enable is scan_en, which kb_tree
+takes as a test_enable input for them. The Liberty charges 1.345 pJ for every
+edge at rclk and at wclk, the same as at fakeram7_128x64's one clk. One gate
+shared by both ports would toggle both clock pins of each macro on every access,
+21.5 pJ an access for the four macros against 10.8 pJ with a gate for each port.
+Release 1.5's macros took the tree builder's clock in every cycle of the tree
+pass. The tree builder makes no memory access in the sort passes or in idle, so
+the gates do not move the sort, idle or quarter-load figures.
+
+The synchronized reset is not ORed into these two enables, unlike every other
+gate's (section Clock gating). The gates clock no flip-flop and the macros have no
+reset, so a reset gains nothing from opening them.
+
+Two ports on one edge
+~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty has no timing arc or constraint between rclk and wclk. rdata_out is
+timed from rclk alone, the write pins are constrained to wclk alone, and nothing
+relates a write to the read data. Its memory() group states only a RAM of 7
+address bits and 64-bit words, read at raddr_in and written at waddr_in on wclk.
+The views therefore give no outcome for a read and a write of one word on one
+edge, neither the word read nor whether the write completes, and the kit's
+single-port Verilog cannot say either.
+
+The wrapper never presents such an edge, because both port enables come from one
+operation and exclude each other. In scan shift, scan_en opens both gates in every
+cycle, but ren_in and wen_in still exclude each other, and the memories' contents
+are not part of the scan test. The wrapper holds a simulation assertion
+(no_collision) that fails on any cycle in which a read and a write of one address
+are both enabled. ``make compact-rf-collision`` runs a bench of the wrapper alone,
+which writes and reads back every word with the assertion silent and then forces a
+read into the write of address 37, where the assertion must fire. Run without the
+force, the target fails.
