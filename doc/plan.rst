@@ -2250,16 +2250,16 @@ Register-file memory
 
 Release 1.6 is a second derivative in release 1.5's slot, whose four child
 memories are the kit's two-port register file fakeregfile_128x64 in place of
-fakeram7_128x64. It keeps release 1.5's function, ports and registers, and its
-new base layers take base-layer issue 0x02, so ID reads 0x4B42_0201. Its sources
+fakeram7_128x64. It keeps release 1.5's function, ports and registers. Its new
+base layers take base-layer issue 0x02, and ID reads 0x4B42_0201. Its sources
 are release 1.5's with the patches in ``compact_rf/`` applied over them, and the
 macros keep the instance names ``u_tree.u_children.g_macro[0..3].u_macro``.
 
 The register file has a read port (rclk, ren_in, raddr_in, rdata_out) and a write
 port (wclk, wen_in, waddr_in, wdata_in, wmask_in) in the kit's LEF and Liberty.
 The kit's behavioural Verilog for it describes a single-port memory with other pin
-names, whose write ORs the data into the stored word, so it does not match the
-views and is not used. The project writes its own model
+names, whose write ORs the data into the stored word. It does not match the views
+and is not used. The project writes its own model
 (``rtl/models/fakeregfile_128x64.sv``) from the Liberty's pins and timing arcs, as
 it does for the three SRAMs. A rising edge of wclk with wen_in high writes the
 bits of waddr_in's word that wmask_in selects. A rising edge of rclk with ren_in
@@ -2317,7 +2317,7 @@ the gates do not move the sort, idle or quarter-load figures.
 
 The synchronized reset is not ORed into these two enables, unlike every other
 gate's (section Clock gating). The gates clock no flip-flop and the macros have no
-reset, so a reset gains nothing from opening them.
+reset, and a reset gains nothing from opening them.
 
 Two ports on one edge
 ~~~~~~~~~~~~~~~~~~~~~
