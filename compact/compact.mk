@@ -22,13 +22,13 @@ COMPACT_FINAL_DIR := $(COMPACT_BUILD)/final
 
 compact-sources: $(COMPACT_DIR)/sources.txt
 
-$(STAMPS)/compact_sources: FORCE
+$(STAMPS)/$(DERIVATIVE)_sources: FORCE
 	@mkdir -p $(STAMPS)
 	@sha256sum $(ECO_SOURCES) $(COMPACT_PATCHES) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # the revision's patches first, then the derivative's, each exactly
-$(COMPACT_DIR)/sources.txt: $(STAMPS)/compact_sources
+$(COMPACT_DIR)/sources.txt: $(STAMPS)/$(DERIVATIVE)_sources
 	rm -rf $(COMPACT_SRC)
 	mkdir -p $(COMPACT_SRC)
 	cp --parents $(ECO_SOURCES) $(COMPACT_SRC)
@@ -130,6 +130,10 @@ compact-check-feed-points-fault: $(COMPACT_FEED_CHECK)/grid.txt $(COMPACT_CONFIG
 # the views check reads the feed points of the 1.1 GHz one at both grades.
 compact-checks: compact-check-feed-points
 compact-checks-faults: compact-check-feed-points-fault
+# the register files' collision test, with the forced collision that must fail it
+ifeq ($(DERIVATIVE),compact_rf)
+compact-checks: compact-collision
+endif
 
 compact-checks compact-checks-faults: compact-%: compact-layout $(COMPACT_DIR)/cases.txt
 	$(compact_make) $* $(if $(filter checks,$*),check-floorplan,check-floorplan-fault) CHECK_SOURCES=$(COMPACT_SRC) \
@@ -162,8 +166,17 @@ compact-drc-windows:
 
 
 # the picture of the derivative's routed layout that the README shows
+# a picture of a trial's placement at global route, and its congestion map, for judging its floorplan
+.PHONY: compact-groute-review
+compact-groute-review:
+	FLOW_VARIANT=$(COMPACT_VARIANT) PICTURE_DEF=$(COMPACT_BUILD)/route/global.def PICTURE_PNG=$(COMPACT_BUILD)/route/global.png \
+	  PICTURE_RESOLUTION=0.18 $(PICTURE) flow/picture.tcl > $(COMPACT_BUILD)/route/picture.log 2>&1 \
+	  || { tail -20 $(COMPACT_BUILD)/route/picture.log; exit 1; }
+	python3 scripts/congestion_map.py $(COMPACT_BUILD)/route/global.congestion.rpt | tee $(COMPACT_BUILD)/route/global.map.txt
+
 runs/$(DERIVATIVE)_routed.png: $(COMPACT_FINAL_DIR)/kookaburra.odb
-	PICTURE_DEF=$(COMPACT_FINAL_DIR)/kookaburra.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.18 $(PICTURE) flow/picture.tcl \
+	FLOW_VARIANT=$(COMPACT_VARIANT) PICTURE_DEF=$(COMPACT_FINAL_DIR)/kookaburra.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.18 \
+	  $(PICTURE) flow/picture.tcl \
 	  > $(COMPACT_FINAL_DIR)/picture_small.log 2>&1 || { tail -20 $(COMPACT_FINAL_DIR)/picture_small.log; exit 1; }
 
 # the register-file derivative's targets, as compact-rf-layout, compact-rf-checks and the like
@@ -172,3 +185,5 @@ compact-rf-%:
 
 signoff-compact-rf:
 	$(MAKE) --no-print-directory signoff-compact DERIVATIVE=compact_rf
+
+include compact_rf/rtl.mk

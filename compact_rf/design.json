@@ -88,7 +88,7 @@
   "model": "build/compact_rf/src/model/kookaburra_model.py",
   "macros": [
     "fakeram7_256x32",
-    "fakeram7_128x64",
+    "fakeregfile_128x64",
     "fakeram7_64x256"
   ],
   "platform": "asap7",

@@ -71,8 +71,29 @@ detailed_placement
 # SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers around
 # them. They are taken off their unit's gated clock here and joined to a leaf of its register tree afterwards.
-# A register file has a clock pin for each port, each behind a gate of its own.
+# A register file has a clock pin for each port. Where a pin's gate clocks no register (a port gate), the gate
+# itself is taken off its parent's clock and joined to the parent's register tree afterwards, and the pins stay on it.
+proc clocks_registers {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+
+proc clock_driver {net what} {
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "clock of $what does not come from a unit clock gate"
+  }
+  return $gate
+}
+
 set sram_clocks {}
+set port_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set found 0
@@ -80,18 +101,21 @@ foreach inst [$block getInsts] {
     set pin [$inst findITerm $pin_name]
     if {$pin eq "NULL" || $pin eq ""} continue
     incr found
-    set net [$pin getNet]
-    set gate ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    set gate [clock_driver [$pin getNet] "[$inst getName]/$pin_name"]
+    if {[clocks_registers $gate]} {
+      dict set sram_clocks [list [$inst getName] $pin_name] [$gate getName]
+      $pin disconnect
+    } else {
+      dict lappend port_gates [$gate getName] [list [$inst getName] $pin_name]
     }
-    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
-      error "clock $pin_name of [$inst getName] does not come from a unit clock gate"
-    }
-    dict set sram_clocks [list [$inst getName] $pin_name] [$gate getName]
-    $pin disconnect
   }
   if {!$found} { error "[$inst getName] has none of the clock pins $sram_clock_pins" }
+}
+dict for {gate_name keys} $port_gates {
+  set pin [[$block findInst $gate_name] findITerm CLK]
+  set parent [clock_driver [$pin getNet] $gate_name]
+  dict set sram_clocks [list $gate_name CLK] [$parent getName]
+  $pin disconnect
 }
 
 # tree
@@ -150,8 +174,22 @@ dict for {key gate_name} $sram_clocks {
   set flops [tree_flop_pins $gate_net]
   if {![llength $flops]} { error "no flops behind $gate_name" }
   set target [expr {[tcl::mathop::+ {*}[lmap flop $flops { get_property $flop arrival_max_rise }]] / [llength $flops]}]
-  set plain_name [string map {\\ ""} $name]
-  if {[dict exists $sram_clock_advance $plain_name]} { set target [expr {$target - [dict get $sram_clock_advance $plain_name]}] }
+  # a port gate takes its own advance, or else its macros' mean, and its own delay comes before theirs
+  set delay $sram_clock_delay
+  set advanced [list $name]
+  if {[dict exists $port_gates $name]} {
+    set delay [expr {$sram_clock_delay + $sram_gate_delay}]
+    set gate_plain_name [string map {\\ ""} $name]
+    if {![dict exists $sram_clock_advance $gate_plain_name]} {
+      set advanced [lmap macro_key [dict get $port_gates $name] { lindex $macro_key 0 }]
+    }
+  }
+  set advance 0.0
+  foreach macro $advanced {
+    set plain_name [string map {\\ ""} $macro]
+    if {[dict exists $sram_clock_advance $plain_name]} { set advance [expr {$advance + [dict get $sram_clock_advance $plain_name]}] }
+  }
+  if {$advance != 0.0} { set target [expr {$target - $advance / [llength $advanced]}] }
   set candidates {}
   foreach net [gate_tree_nets $gate_net] {
     set distance 1e12
@@ -160,7 +198,7 @@ dict for {key gate_name} $sram_clocks {
       lassign [[$iterm getInst] getLocation] x y
       set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
     }
-    lappend candidates [list $net [expr {abs([driver_arrival $net] + $sram_clock_delay - $target)}] $distance]
+    lappend candidates [list $net [expr {abs([driver_arrival $net] + $delay - $target)}] $distance]
   }
   set closest [lindex [lsort -real -index 1 $candidates] 0 1]
   foreach candidate [lsort -real -index 2 $candidates] {
@@ -191,20 +229,65 @@ close $out
 set sram_nets {}
 dict for {key gate_name} $sram_clocks {
   lassign $key name pin_name
+  if {[dict exists $port_gates $name]} continue
   dict lappend sram_nets [[[$block findInst $name] findITerm $pin_name] getNet] $key
 }
-set dbu [$block getDefUnits]
-dict for {net keys} $sram_nets {
-  set x 0.0
-  set y 0.0
+dict for {gate_name keys} $port_gates {
   foreach key $keys {
     lassign $key name pin_name
-    lassign [[[$block findInst $name] findITerm $pin_name] getAvgXY] found pin_x pin_y
-    set x [expr {$x + double($pin_x) / $dbu / [llength $keys]}]
-    set y [expr {$y + double($pin_y) / $dbu / [llength $keys]}]
+    dict lappend sram_nets [[[$block findInst $name] findITerm $pin_name] getNet] $key
   }
-  insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap key $keys { get_pins [join $key /] }] \
-    -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
+}
+# Pins of one net further apart east to west than sram_buffer_span, as in two channels, take a buffer each (a port
+# gate's register files stand in two channels 35 um apart, and one buffer between them left their clock about 100 ps
+# late).
+set dbu [$block getDefUnits]
+proc pin_place {key} {
+  global block dbu
+  lassign $key name pin_name
+  lassign [[[$block findInst $name] findITerm $pin_name] getAvgXY] found pin_x pin_y
+  list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]
+}
+dict for {net keys} $sram_nets {
+  set clusters {}
+  set cluster {}
+  set last ""
+  foreach placed [lsort -real -index 0 [lmap key $keys { list [lindex [pin_place $key] 0] $key }]] {
+    lassign $placed x key
+    if {$last ne "" && $x - $last > $sram_buffer_span} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $key
+    set last $x
+  }
+  lappend clusters $cluster
+  if {[llength $clusters] == 1} { set clusters [list $keys] }
+  foreach cluster $clusters {
+    set x 0.0
+    set y 0.0
+    foreach key $cluster {
+      lassign [pin_place $key] pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $cluster]}]
+      set y [expr {$y + $pin_y / [llength $cluster]}]
+    }
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap key $cluster { get_pins [join $key /] }] \
+      -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
+  }
+}
+
+# A port gate drives its channels' buffers through one more beside it: an ICGx1 driving both over their wire gave a
+# slew of 225 ps and 115 ps of delay.
+dict for {gate_name keys} $port_gates {
+  set gate [$block findInst $gate_name]
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads -location [list [expr {double($gate_x) / $dbu}] \
+    [expr {double($gate_y) / $dbu}]] -buffer_name sram_gate_clock -net_name sram_gate_clock
 }
 
 # scan chains again, in the order of the clock tree

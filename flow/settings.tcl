@@ -119,6 +119,11 @@ set clock_max_skew 30
 set clock_cluster_size 24
 # an SRAM's clock buffer and pin wire at SS, a BUFx12 for one or two SRAMs (run r36: 61 and 11 ps)
 set sram_clock_delay 70
+# a port gate that clocks only SRAM pins, with the buffer beside it, ahead of their own buffers, at SS: 144 ps in
+# all from its clock pin to the register files' pins
+set sram_gate_delay 75
+# SRAM clock pins further apart east to west take a buffer each
+set sram_buffer_span 16
 # SRAMs clocked ahead of their flops' mean, in ps at SS
 # The write data inputs of child memories 2 and 3 missed the hold margin at FF by up to 14 ps before repair, 92
 # inputs that took 478 hold cells, while their inputs had 49 and 59 ps of setup at SS and their outputs over 250 ps
