@@ -2339,3 +2339,88 @@ are both enabled. ``make compact-rf-collision`` runs a bench of the wrapper alon
 which writes and reads back every word with the assertion silent and then forces a
 read into the write of address 37, where the assertion must fire. Run without the
 force, the target fails.
+
+Register-file floorplan
+-----------------------
+
+The derivative keeps release 1.5's outline, pins, power grid and feed points, spare
+plan, clock tree and scan chains, and its values are in ``flow/compact_rf.tcl``,
+read over ``flow/compact.tcl``. The stages are the base's scripts. Only the
+child memories change, so the floorplan keeps floorplan C's principle that no
+stretch of the width has SRAMs on both edges: the histogram pair stands on the
+south edge, and the tree group on the north edge over the tree builder.
+
+A register file is 8.36 µm wide and 33.6 µm high, with its 212 pins on M4 along one
+long edge (0.144 µm apart, every third M4 track), and it cannot be turned without
+leaving its pins off the M4 tracks. Two register files stacked would stand 68 µm
+over a core 110 µm high. The four therefore stand in one row on the north edge as
+two pairs (``child_columns`` 4), each pair's pin edges facing a channel of its own,
+the pairs a group gap apart, then the bounds channel and the bounds SRAM. The data
+flow is release 1.5's: the tree builder's 256-bit child words leave and enter at
+the two child channels and its bounds at the bounds channel, all opening south into
+the band over the tree builder's logic.
+
+.. list-table:: North-edge tree group
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5 (C)
+     - Register files
+   * - child memories
+     - 2 × 2 stacked, 16.72 × 21.6 µm each
+     - 1 × 4 in two pairs, 8.36 × 33.6 µm each
+   * - child channels
+     - one, 14.4 × 44.2 µm
+     - two, 14.4 × 33.6 µm
+   * - height over the logic band
+     - 44.2 µm (children), 46.8 µm (bounds)
+     - 33.6 µm (children), 46.8 µm (bounds)
+   * - width from 18.63 µm
+     - 102.7 µm
+     - 121.4 µm
+   * - macro area
+     - 3,703 µm²
+     - 3,382 µm²
+
+Each channel keeps release 1.5's widths, 14.4 µm for a child pair (424 pins over
+33.6 µm, about the 552 pins over 44 µm of release 1.5's one child channel) and
+21.6 µm for the bounds SRAM, with their soft blockages, and the halo stays 2 µm.
+The group gap of 4.32 µm leaves each halo clear. The histogram pair keeps its
+place rule, east of the tree group by a gap, so it moves from 136.7 µm to 144.3 µm.
+
+The floorplan's count is release 1.5's: the synthesized cells (9,260 µm² at
+833 ps) with 10% for scan, the hold budget of 1,700 cells (123.9 µm²), the spare
+budget of 138 µm² and the SRAMs, 13,830 µm² over the core, 60.9% at the start
+against release 1.5's 62.4%. The target utilization stays 0.65 and the
+placement density 0.75.
+
+Register-file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+The tree builder takes each SRAM off its unit gate's clock and hangs it on a net
+of that gate's register tree after the tree is built, at the mean arrival of the
+gate's flops less its advance. The register files' port gates clock no flop, so
+each port gate is taken off the tree builder's unit clock and hung on it in the
+same way, and the register files stay on the gate. The gate's output feeds a
+buffer beside it, which drives one buffer in each child channel (pins further apart
+than 16 µm east to west take a buffer each), and each of those drives its pair's
+two clock pins. From the gate's clock pin to the register files this takes 144 ps
+at SS, counted as the SRAM buffer's 70 ps and 75 ps for the gate. A single buffer
+between the channels, driven by the gate alone, left the four clock pins 520 to
+568 ps after the root against a target of 430 ps.
+
+The advance of release 1.5 (30 ps on children 2 and 3) was set for write inputs of
+the two lower child SRAMs. A port gate serves all four register files, so it takes
+the mean advance of its register files, or an advance of its own in the settings,
+measured again for the register files' inputs and outputs before repair.
+
+Judging the floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+Each floorplan is judged at global route at 833 ps against release 1.5's
+floorplan C: the edges over the adjusted capacity, the map of tracks over it in
+20 µm tiles (``scripts/congestion_map.py``), the layout picture and the worst
+setup and hold, before any detailed route. The routed utilization is compared
+with release 1.5's 63.8%. The targets are release 1.5's at 1.1 GHz, the die area
+goal of at most 24,200 µm² included, and its figures at 1.2 GHz are reported.
