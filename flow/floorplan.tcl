@@ -101,6 +101,33 @@ proc master_size {name} {
   list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
+# A child memory with child_pin_track_layer set is moved east or west, by less than one track, so that the first track
+# of that layer inside its pin edge lies child_pin_track_offset (by orientation) from the edge. The register files'
+# pins fill every third M4 track at the edge, and the router's vias onto them meet the files' own M4 straps unless
+# that track stands where it stood for the two that routed clean (run r62).
+proc align_pins {inst} {
+  global child_pin_track_layer child_pin_track_offset block dbu
+  if {$child_pin_track_layer eq ""} return
+  set orient [$inst getOrient]
+  set box [$inst getBBox]
+  switch $orient {
+    R0 { set edge [$box xMin]; set inward 1 }
+    MY { set edge [$box xMax]; set inward -1 }
+    default { error "[$inst getName] is turned $orient" }
+  }
+  set wanted [expr {round([dict get $child_pin_track_offset $orient] * $dbu)}]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $child_pin_track_layer]] getGridX]
+  set first ""
+  foreach track $tracks {
+    set depth [expr {($track - $edge) * $inward}]
+    if {$depth >= 0 && ($first eq "" || $depth < $first)} { set first $depth }
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + ($first - $wanted) * $inward}] $y
+  $inst setPlacementStatus FIRM
+}
+
 set histogram [macros_of fakeram7_256x32]
 set children [macros_of $child_master]
 set bounds [macros_of fakeram7_64x256]
@@ -134,6 +161,7 @@ if {[llength $children] == 4} {
       put_macro [lindex $children $index] $left $top MY
       if {$top == $core_top} { lappend child_places $left $top }
     }
+    align_pins [lindex $children $index]
   }
 }
 if {[llength $bounds] == 1} {

@@ -44,6 +44,8 @@ set macro_group_gap 4.32
 set tree_group_left 0.08
 set histogram_centre 0.72
 set child_columns 2
+set child_pin_track_layer ""
+set child_pin_track_offset {R0 0.030 MY 0.018}
 set histogram_edge north
 
 # spare cells
