@@ -246,9 +246,11 @@ drc-windows:
 # the test command: model and cases, the bench with mutants in sign-off for the base layers and for the metal-only
 # revision, the flow to placement with its checks, the equivalence of the placed netlist, the constraints and taps
 # on the placed layout, the release record's faults and the README's size
-# The compact derivative's model and cases are tested, and its layout is left out for time.
-ci: test-model eco-test-model compact-test-model bench-signoff eco-bench-signoff place check-floorplan \
-  check-floorplan-fault equivalence early-signoff signoff-release-fault check-readme check-readme-fault
+# The compact derivatives' models and cases are tested, with the register files' collision test, and their layouts
+# are left out for time.
+ci: test-model eco-test-model compact-test-model compact-rf-test-model compact-rf-collision bench-signoff \
+  eco-bench-signoff place check-floorplan check-floorplan-fault equivalence early-signoff signoff-release-fault \
+  check-readme check-readme-fault
 
 test-model:
 	python3 tests/test_model.py
