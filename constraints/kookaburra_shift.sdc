@@ -24,9 +24,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the SRAMs have a typical view only, so they take a wider derate than the cells
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7*]
+# the SRAMs and register files have a typical view only, so they take a wider derate than the cells
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fake*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fake*]
 
 # mode
 # scan_en high selects the scan input of every scan flop and opens every clock gate
