@@ -105,15 +105,19 @@ low byte.
    * - base-layer issue
      - [15:8]
      - 0x00, the base layers of release 1.4 and every metal revision made on them;
-       0x01, the compact derivative's base layers (release 1.5)
+       0x01, the compact derivative's base layers (release 1.5);
+       0x02, the register-file derivative's base layers (release 1.6)
    * - metal revision
      - [7:0]
      - 0x01 in release 1.4 and every earlier release, 0x02 in release 1.4.1;
-       0x01 in release 1.5
+       0x01 in releases 1.5 and 1.6
 
 Release 1.5 (ID 0x4B42_0101) has release 1.4.1's function on base layers of its
-own in a lower outline (section Compact derivative). A driver treats issue 0x01
-as it treats revision 0x02 of issue 0x00: pass 8 zeroes its share of table 1.
+own in a lower outline (section Compact derivative), and release 1.6 (ID
+0x4B42_0201) the same function and outline with register files for the child
+memories (section Register-file derivative). A driver treats issues 0x01 and
+0x02 as it treats revision 0x02 of issue 0x00: pass 8 zeroes its share of
+table 1.
 
 Releases 1.4 and 1.4.1 share the base layers, the pins and the abstract, so
 a partition built around one takes the other without change, and only the
@@ -1675,3 +1679,60 @@ than the base's 69.
 ``flow/compact.tcl`` holds the derivative's values, and ``place/spares.txt`` of
 its build lists every group with its place.
 
+
+Register-file derivative
+========================
+
+Release 1.6 fits release 1.5's slot with the same outline, pins, function and
+registers, and ID 0x4B42_0201 (base-layer issue 0x02, metal revision 0x01). Its
+four child memories are the kit's two-port register file fakeregfile_128x64 in
+place of fakeram7_128x64, which no port or register can see (Kookaburra-BVH
+specification, section Register-file memory). Its hand-off views are in
+views/compact_rf/ and build/compact_rf/views/, and
+signoff/kookaburra_compact_rf.toml judges it at 1.1 GHz.
+
+Memories
+--------
+
+The block keeps seven memories. The register files stand in one row on the
+north edge as two pairs, each pair's pins facing a channel of its own, and the
+bounds SRAM and the histogram pair keep their kinds. Coordinates are from the
+die's south-west corner.
+
+.. list-table:: Memories of releases 1.5 and 1.6
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Instance
+     - Release 1.5
+     - Release 1.6
+   * - u_tree.u_children.g_macro[0..3].u_macro
+     - fakeram7_128x64, 2 × 2 stacked at x 18.63 to 66.47, y 68.16 to 112.32
+     - fakeregfile_128x64, one row at x 18.646 to 85.190, y 78.72 to 112.32
+       (channels at x 27.0 to 41.4 and 62.4 to 76.8)
+   * - u_tree.u_bounds.u_macro
+     - fakeram7_64x256 at x 88.07 to 121.32, north edge
+     - fakeram7_64x256 at x 106.81 to 140.06, north edge
+   * - u_histogram.u_sram0/1.u_macro
+     - fakeram7_256x32 pair at x 136.78 to 164.31, south edge
+     - fakeram7_256x32 pair at x 155.30 to 182.83, south edge
+
+The histogram pair stands 19 µm further east, clear of the south pins at x 104.2
+to 125.4 µm. The abstract obstructs the whole outline on M1 to M9, as for
+release 1.5, so a partition sees no memory.
+
+Pins, supply and spares
+-----------------------
+
+Pins are release 1.5's in place and layer (table Outline and pins of the base
+and the derivative). The grid and its feed points are also release 1.5's: the
+same M9 straps, and the rows at y 7.51, 57.51 and 107.51 µm, which
+signoff/kookaburra_compact_rf.toml lists and ``make compact-rf-check-feed-points``
+holds to the derivative's grid.
+
+The derivative carries 61 spare groups, 1,043 cells in 120.5 µm², with release
+1.5's masters in each group (two NAND2x1, three NOR2x1, one AOI21x1 and OAI21x1,
+three INVx1, one BUFx2, BUFx4 and XOR2x2, two SDFHx1, a TIEHIx1 and a TIELOx1),
+one spare ICGx1 for each of five unit regions and the INVx2 on the core reset.
+Every flop lies within 20 µm of a group. ``place/spares.txt`` of its build lists
+every group with its place.

@@ -356,8 +356,9 @@ Map
      - ID
      - RO
      - 0x4B42_0001 in revision 0x01 (release 1.4), 0x4B42_0002 in revision 0x02 (release 1.4.1), 0x4B42_0101 in
-       the compact derivative's base layers (release 1.5)
-     - [31:16] block code 0x4B42, [15:8] base-layer issue (0x00, or 0x01 in release 1.5), [7:0] metal revision
+       the compact derivative's base layers (release 1.5), 0x4B42_0201 in the register-file derivative's (release 1.6)
+     - [31:16] block code 0x4B42, [15:8] base-layer issue (0x00, 0x01 in release 1.5, 0x02 in release 1.6), [7:0] metal
+       revision
    * - 0x004
      - START
      - WO

@@ -533,8 +533,9 @@ and stay on pclk. The crossings are unchanged, because the descriptor is
 still held while busy and the gate only stops its clock between writes.
 
 The synchronized reset of the domain is ORed into the enable of every clock
-gate. Without it, a flip-flop behind a closed gate would keep its value
-through a synchronous reset. A unit's valid outputs return to 0 before its
+gate that clocks flip-flops. Without it, a flip-flop behind a closed gate would
+keep its value through a synchronous reset. The register-file derivative's two
+port gates clock only memories, which have no reset, and take no reset term. A unit's valid outputs return to 0 before its
 root gate closes. The gate cell's test enable is scan_en. The SRAM clock
 pins are fed from a gated clock of their unit (the histogram's from its SRAM
 group gate). They are taken off the tree while it is built and joined to the
