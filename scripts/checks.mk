@@ -601,3 +601,66 @@ check-spares-fault: $(SPARES_PLACED) $(SPARES_LAYOUT) $(SPARES_PATCHES) check-sp
 	$(if $(SPARES_PATCHES),if python3 scripts/check_spares.py --placed $(SPARES_PLACED) --layout $(SPARES_LAYOUT) \
 	  > $(SPARES_FAULT)/unpatched.txt; then echo "the spare check passed the patched spares without the patch"; exit 1; fi)
 	$(if $(SPARES_PATCHES),grep -m 4 '^MISS' $(SPARES_FAULT)/unpatched.txt)
+
+# west inputs before each hold repair, and the hold cells that they took
+# The clock tree and global route stages run again in a session of their own from the databases saved before them,
+# up to their hold repair, which is not run. The hold ends that each writes there must equal the stage's own, so that
+# the state traced is the one that the repair saw. WEST_HOLD_DIR takes the traces, so that a build folder that is
+# only read can be traced too.
+WEST_HOLD_DIR ?= $(CHECKS)/west_hold
+define west_hold_trace
+	@test -s $(3).odb || { echo "no database $(3).odb"; exit 1; }
+	REPAIR_HOOK=tools/hooks/place_repair.tcl TRACE_STAGE=flow/$(1).tcl TRACE_OUT=$(WEST_HOLD_DIR)/$(2)_west.tsv \
+	  STAGE_IN=$(3) STAGE_OUT=$(WEST_HOLD_DIR)/$(2) timeout 900 $(LAYOUT) scripts/west_hold_trace.tcl \
+	  > $(WEST_HOLD_DIR)/$(2).log 2>&1 || { tail -5 $(WEST_HOLD_DIR)/$(2).log; exit 1; }
+	cmp $(WEST_HOLD_DIR)/$(2).hold_ends.txt $(4)
+endef
+
+.PHONY: west-hold-trace west-hold-table west-hold-fault
+west-hold-trace:
+	@mkdir -p $(WEST_HOLD_DIR)
+	$(call west_hold_trace,cts,cts,$(PLACE_DIR)/kookaburra,$(CTS_DIR)/kookaburra.hold_ends.txt)
+	$(call west_hold_trace,global_route,groute,$(CTS_DIR)/kookaburra,$(ROUTE_DIR)/global.hold_ends.txt)
+
+# the table of several traced layouts side by side, each given as NAME:BUILD:TRACES (make west-hold-table
+# WEST_HOLD_LAYOUTS="base:build:build/checks/west_hold compact:build/compact:build/compact/checks/west_hold")
+WEST_HOLD_LAYOUTS ?= base:$(BUILD):$(WEST_HOLD_DIR)
+west_hold_layout = $(word $(2),$(subst :, ,$(1)))
+west_hold_table = python3 scripts/west_hold_table.py --margin $(call check_setting,hold_margin) \
+  $(foreach layout,$(WEST_HOLD_LAYOUTS),$(foreach stage,cts groute,\
+    --trace $(call west_hold_layout,$(layout),1):$(stage)=$(call west_hold_layout,$(layout),3)/$(stage)_west.tsv) \
+    --stage-def $(call west_hold_layout,$(layout),1):cts=$(call west_hold_layout,$(layout),2)/cts/kookaburra.def \
+    --stage-def $(call west_hold_layout,$(layout),1):groute=$(call west_hold_layout,$(layout),2)/route/global.def \
+    --final $(call west_hold_layout,$(layout),1)=$(call west_hold_layout,$(layout),2)/route/eco.def)
+
+west-hold-table:
+	@mkdir -p $(WEST_HOLD_DIR)
+	$(west_hold_table) --inputs-out $(WEST_HOLD_DIR)/inputs.tsv > $(WEST_HOLD_DIR)/table.txt.new \
+	  || { cat $(WEST_HOLD_DIR)/table.txt.new; exit 1; }
+	mv $(WEST_HOLD_DIR)/table.txt.new $(WEST_HOLD_DIR)/table.txt
+	cat $(WEST_HOLD_DIR)/table.txt
+
+# The trace must stop on a missing database, and the table on a trace whose line lost a field or whose clock means
+# lack a scene.
+WEST_HOLD_FAULT := $(WEST_HOLD_DIR)/fault
+west-hold-fault:
+	@mkdir -p $(WEST_HOLD_FAULT)
+	if REPAIR_HOOK=tools/hooks/place_repair.tcl TRACE_STAGE=flow/cts.tcl TRACE_OUT=$(WEST_HOLD_FAULT)/cts_west.tsv \
+	  STAGE_IN=$(WEST_HOLD_FAULT)/missing STAGE_OUT=$(WEST_HOLD_FAULT)/cts timeout 900 $(LAYOUT) \
+	  scripts/west_hold_trace.tcl > $(WEST_HOLD_FAULT)/missing.log 2>&1; then \
+	  echo "the trace ran without a database"; exit 1; fi
+	grep -o 'no database .*missing.odb' $(WEST_HOLD_FAULT)/missing.log
+	test ! -e $(WEST_HOLD_FAULT)/cts_west.tsv
+	cp $(WEST_HOLD_DIR)/cts_west.clock.tsv $(WEST_HOLD_DIR)/cts_west.means.tsv $(WEST_HOLD_DIR)/groute_west.* $(WEST_HOLD_FAULT)/
+	sed '5s/\t[^\t]*$$//' $(WEST_HOLD_DIR)/cts_west.tsv > $(WEST_HOLD_FAULT)/cts_west.tsv
+	test $$(cmp -l $(WEST_HOLD_DIR)/cts_west.tsv $(WEST_HOLD_FAULT)/cts_west.tsv 2>/dev/null | wc -l) -gt 0
+	if $(MAKE) --no-print-directory west-hold-table WEST_HOLD_DIR=$(WEST_HOLD_FAULT)/table \
+	  WEST_HOLD_LAYOUTS=fault:$(BUILD):$(WEST_HOLD_FAULT) > $(WEST_HOLD_FAULT)/short_line.log 2>&1; then \
+	  echo "the table read a trace line without its last field"; exit 1; fi
+	grep '^ERROR .*cts_west.tsv:5: 15 fields, not 16' $(WEST_HOLD_FAULT)/short_line.log
+	cp $(WEST_HOLD_DIR)/cts_west.tsv $(WEST_HOLD_FAULT)/
+	grep -v '^func_ff' $(WEST_HOLD_DIR)/groute_west.means.tsv > $(WEST_HOLD_FAULT)/groute_west.means.tsv
+	if $(MAKE) --no-print-directory west-hold-table WEST_HOLD_DIR=$(WEST_HOLD_FAULT)/table \
+	  WEST_HOLD_LAYOUTS=fault:$(BUILD):$(WEST_HOLD_FAULT) > $(WEST_HOLD_FAULT)/no_scene.log 2>&1; then \
+	  echo "the table read clock means without the func_ff scene"; exit 1; fi
+	grep '^ERROR .*groute_west.means.tsv' $(WEST_HOLD_FAULT)/no_scene.log
