@@ -521,6 +521,52 @@ foreach port [get_ports rr_data*] {
   }
 }
 
+# the west input registers' gates on a buffer of their own
+# The gates that clock only registers of the west data inputs hang seven buffers below the root, 4 to 10 ps after the
+# mean clock arrival at FF, and in the compact derivative most of those registers stand beside their ports, which
+# leaves the inputs little data delay for their hold. With west_clock_buffer each such gate takes a copy of the buffer
+# that drives it, beside that buffer and on its input, which clocked the registers 6.5 ps earlier at SS and took
+# their hold cells from 1,078 to 782 (run r61). The inputs pay for it from their setup.
+if {$west_clock_buffer} {
+  set west_registers {}
+  foreach pin [get_fanout -from [get_ports rr_data*] -endpoints_only -trace_arcs enabled] {
+    dict set west_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set west_gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set flops [tree_flop_pins [[$inst findITerm GCLK] getNet]]
+    if {![llength $flops]} continue
+    set inside 1
+    foreach flop $flops {
+      if {![dict exists $west_registers [get_full_name [get_cells -of_objects $flop]]]} { set inside 0 }
+    }
+    if {$inside} { dict lappend west_gates [[$inst findITerm CLK] getNet] $inst }
+  }
+  if {![dict size $west_gates]} { error "no clock gate serves the west data inputs' registers alone" }
+  set dbu [$block getDefUnits]
+  set out [open $::env(STAGE_OUT).west_gates.txt w]
+  dict for {net gates} $west_gates {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "the west gates on [$net getName] are not driven by a clock buffer"
+    }
+    set input [[$driver findITerm A] getNet]
+    foreach gate $gates {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $input
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [lmap gate $gates { get_pins [$gate getName]/CLK }] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name west_clock -net_name west_clock
+    puts $out "[join [lmap gate $gates { $gate getName }] {, }] from [$net getName] to a copy of [$driver getName] on [$input getName]"
+  }
+  close $out
+}
+
 # constraints again, now that port budgets can follow the mean clock arrival
 set ::env(CLOCK_TREE_BUILT) 1
 read_constraints

@@ -13,6 +13,18 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 # routing ECO's to mend on extracted wires.
 global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt
 estimate_parasitics -global_routing
+
+# port budgets on the routed estimates
+# The constraints are read with the database, before any wire has parasitics, and the port budgets count from the
+# register nearest the mean clock arrival at that point. Global route's wires slowed the compact derivative's tree by
+# 21 ps and left that register 9.8 ps before the mean, so this stage mended the west inputs against a budget 10 ps
+# short, and sign-off found their hold 14 ps above the base's (run r61). With route_port_budgets the constraints are
+# read again here, as the tree stage does after the tree.
+if {$route_port_budgets} {
+  read_constraints
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -global_routing
+}
 run_hook REPAIR_HOOK
 repair_design
 report_hold_ends $::env(STAGE_OUT).hold_ends.txt $hold_margin

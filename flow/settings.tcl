@@ -138,9 +138,13 @@ set sram_clock_advance {
 # repair after the tree
 set setup_margin 5
 set hold_margin 10
+# constraints read again at global route once its wires have parasitics (1), or only with the database (0)
+set route_port_budgets 0
 # hold cells behind each west data input's port buffer, from the inputs' median miss of 21 ps at FF before repair
 # (run r41), about 14 ps a cell
 set west_hold_cells 2
+# gates of the west input registers on a copy of the clock buffer that drives them (1), or left as the tree builds them
+set west_clock_buffer 0
 
 # routing ECO
 # On the same routed layout, sign-off reads hold at FF below the layout tool's extraction by a gap that grows with
