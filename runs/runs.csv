@@ -62,3 +62,4 @@ r57,compact derivative floorplan C (histogram pair south) routed at 833 ps,12.4,
 r58,compact derivative development build (floorplan C) signed off at 909 ps with its own checks; 833 ps probe,89.4,0.0,6.8,none (1410 edges over adjusted capacity),0 (sign-off's draw),10609,60426,r58_compact_signoff.rst
 r59,release 1.5 compact derivative (clean checkout of 85f8946) at 909 ps; release 1.4.1 signed off again; base rebuilt check failed on views,89.4,0.0,6.8,none (0 router markers),0 (111 of 264 windows in 3 draws),10609,60426,r59_release.rst
 r60,release 1.4 base layers signed off again (clean checkout of d685a1f; all three final DEFs byte-equal),108.7,0.0,7.8,none (0 router markers),0 (sign-off's draw),10551,60554,r59_release.rst
+r61,west inputs' hold traced before the tree and global route repairs of the base and release 1.5; release 1.5's placement to the routing ECO with route_port_budgets and west_clock_buffer and sign-off's slack at 909 ps,94.7,0.0,6.9,,,,,r61_west_hold.rst
