@@ -13,3 +13,10 @@ set child_columns 4
 set histogram_centre 0.81
 # the first M5 track inside each register file's pin edge where it stood for the two that routed clean (run r62)
 set child_pin_track_layer M5
+
+# west inputs' hold
+# Global route's wires move the mean clock arrival away from the register that the port budgets counted from when
+# the constraints were read, and the west input registers' gates take a buffer of their own (run r61). On this
+# floorplan the two took the hold cells from 1,776 to 1,503 (run r63).
+set route_port_budgets 1
+set west_clock_buffer 1
