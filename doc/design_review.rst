@@ -17,7 +17,9 @@ and of the search for the port budgets' gap between the tools, and rows 58 to 64
 of the spare plan (rows 58 to 62) and the ECO plan (rows 63 and 64) of release 1.4, made before the ECO was built.
 That review found no fault in the revision's function for P from 1 to 8, empty blocks, aborts and resets in pass 8,
 and stores that meet on one address. Rows 65 to 74 are the findings of one review of the compact derivative's
-plan (release 1.5), made before its first placement. That review found the outline's arithmetic, the pins' order,
+plan (release 1.5), made before its first placement. Rows 75 to 85 are the findings of one review of the register-file
+derivative's plan (release 1.6), given after its floorplans' global-route trials and before its first detailed
+route, and returned while that route was running. That review found the outline's arithmetic, the pins' order,
 layers and places, and the base's macro and blockage coordinates under the new settings' defaults sound. Every fix is part of the
 Kookaburra-BVH specification. The runs named are the bench runs of the
 testbench and the run records.
@@ -401,3 +403,58 @@ testbench and the run records.
      - low
      - Each is corrected in the specification's section on the derivative. The pin file's scale and edges stay in its make rule.
      - reading of the revised section
+   * - 75
+     - Every register-file floorplan left more edges over global route's adjusted capacity than release 1.5's floorplan C, and the plan gave no figure for it.
+     - high
+     - Five floorplans were judged at global route with their maps beside C's. None had fewer edges; the register files spread the tree group's pins over three channels, and the band under the second pair and the bounds channel carries the rest. Every edge kept free tracks, and the chosen floorplan routed clean. The specification and the README say that the derivative does not improve the congestion, and why.
+     - run r62
+   * - 76
+     - The histogram pair's place rule put it 4.3 µm east of the bounds SRAM, so every west-to-east wire had to pass between the pair's top and the bounds SRAM's bottom.
+     - high
+     - The pair stands at 0.81 of the width, 15.2 µm east of the bounds SRAM, as floorplan C's stands 15.4 µm east. The hot tile at 140 µm fell from 461 to 198 tracks over.
+     - run r62 (R4, R5)
+   * - 77
+     - The register files were not set on the routing grid, and the first route left 314 violations at one file's pin edge, between its pins and its own M4 straps.
+     - high
+     - Each file is set so that the first M5 track inside its pin edge stands where it stood for the two files that routed clean (0.018 µm in for MY, 0.030 µm for R0). The layout routed with no violation.
+     - run r62 (R5), sign-off's routing and drc (run r63)
+   * - 78
+     - The port gates hang on an early net of the tree builder's unit tree, so their enables are timed about 200 ps before the flops' clock, and child_enable is combinational.
+     - medium
+     - The clock gate checks pass in sign-off at both grades. The worst gate enable is among the ends that the slack report lists.
+     - sign-off's slack and clocks (run r63), the 1.2 GHz probe (run r63)
+   * - 79
+     - The SRAM clock advance was inherited from release 1.5's stacked children, the record and a commit message gave two arrivals, and no earlier net was left for a larger advance.
+     - medium
+     - The port gate takes its register files' mean advance (15 ps), or an advance of its own in the settings. The stage records each gate's net and error, and the clock pins' arrivals were read from the tree: 429.6 ps against 430.2 ps in R1, and within 27.9 ps of the target in R5, whose write inputs of children 2 and 3 (110 pins) were under the hold margin before repair. No advance of its own was set.
+     - run r62, the clock tree stage's SRAM report
+   * - 80
+     - The utilization gain is only macro area; the second channel and the longer halos leave fewer free rows.
+     - medium
+     - The record gives the cells' need of the free area (0.659 against 0.654) beside the utilization, and placement's density of 0.75 was kept.
+     - run r62
+   * - 81
+     - The 256 write-mask pins are tied, and the layout gives each a tie cell in the child channels; the plan did not count them.
+     - low
+     - The derivative has 260 more TIEHIx1 cells than release 1.5 (325 against 65), in the channels. Sign-off's constrained and electrical checks pass with them.
+     - run r62, sign-off (run r63)
+   * - 82
+     - The specification's clock gating section said the reset is ORed into every gate; the read data's hold between reads, the write before a read in the next cycle and the typical-only Liberty were not stated as the reasons they are.
+     - medium
+     - The clock gating section excepts the port gates. The register-file section gives the reasons, and the register files take the SRAMs' wider derate (10% each way) for their typical-only view, after sign-off's sdc check failed the 5% of the first sign-off.
+     - sign-off's sdc (run r63)
+   * - 83
+     - The collision test can fire only when forced, and it ran outside CI.
+     - low
+     - make ci runs it with the derivative's model tests. It guards later edits to the wrapper.
+     - make ci
+   * - 84
+     - Figures to correct: 210 signal pins, not 212; the hold and spare budgets were not the derivative's own; a run number was missing.
+     - low
+     - Corrected in the specification with the derivative's figures (1,498 hold cells, 61 spare groups in 120.5 µm²).
+     - run r62
+   * - 85
+     - The views, the integration notes and a drop figure for the register files' fewer supply stacks were missing.
+     - medium
+     - views/compact_rf/ holds the committed models, the integration notes give the memories, spares, feed points and pins, and the drop is measured by sign-off's own check on a copy of the configuration, since the locked limits stop it on the configuration itself.
+     - sign-off's rebuilt (run r63), make compact-rf-power-probe (run r63)

@@ -2301,9 +2301,15 @@ write, and both ports take the one address.
 
 A read returns its word after the same edge and with the same delay as the
 single-port macro's, and the word holds until the next read, so every port and
-register sees the same value in every cycle as in release 1.5. The derivative's
-testbench is the revision's with ID's value changed, and it passes on these
-sources (run rNN).
+register sees the same value in every cycle as in release 1.5. kb_tree reads
+child_read_data one cycle and more after a read, so the hold matters. It holds
+because rclk has no edge between reads (its gate is closed) and the Liberty has
+no arc from wclk to rdata_out. A write takes effect at its wclk edge, so a read of
+that word in the next cycle returns the new data, as the model has it. The
+Liberty has a typical view only (0.7 V, 25 °C), so the register files' timing is an
+estimate at SS and FF, and they take the SRAMs' derate of 10% each way. The
+derivative's testbench is the revision's with ID's value changed, and it passes on
+these sources (run r63).
 
 Each port has a clock gate of its own in the wrapper, u_read_gate and
 u_write_gate (kb_clock_gate), behind the tree builder's unit gate. A gate opens
@@ -2351,9 +2357,9 @@ child memories change, so the floorplan keeps floorplan C's principle that no
 stretch of the width has SRAMs on both edges: the histogram pair stands on the
 south edge, and the tree group on the north edge over the tree builder.
 
-A register file is 8.36 µm wide and 33.6 µm high, with its 212 pins on M4 along one
-long edge (0.144 µm apart, every third M4 track), and it cannot be turned without
-leaving its pins off the M4 tracks. Two register files stacked would stand 68 µm
+A register file is 8.36 µm wide and 33.6 µm high, with its 210 signal pins on M4
+along one long edge (0.144 µm apart, every third M4 track), and it cannot be
+turned without leaving its pins off the M4 tracks. Two register files stacked would stand 68 µm
 over a core 110 µm high. The four therefore stand in one row on the north edge as
 two pairs (``child_columns`` 4), each pair's pin edges facing a channel of its own,
 the pairs a group gap apart, then the bounds channel and the bounds SRAM. The data
@@ -2384,17 +2390,32 @@ the band over the tree builder's logic.
      - 3,703 µm²
      - 3,382 µm²
 
-Each channel keeps release 1.5's widths, 14.4 µm for a child pair (424 pins over
-33.6 µm, about the 552 pins over 44 µm of release 1.5's one child channel) and
-21.6 µm for the bounds SRAM, with their soft blockages, and the halo stays 2 µm.
-The group gap of 4.32 µm leaves each halo clear. The histogram pair keeps its
-place rule, east of the tree group by a gap, so it moves from 136.7 µm to 144.3 µm.
+Each channel keeps release 1.5's widths, 14.4 µm for a child pair (420 signal
+pins over 31.8 µm, of which the 128 write-mask pins take a tie cell each, against
+552 pins over 44 µm in release 1.5's one child channel) and 21.6 µm for the bounds
+SRAM, with their soft blockages, and the halo stays 2 µm. The group gap of 4.32 µm
+leaves each halo clear. The tree group ends at 140.1 µm, and the histogram pair's
+place rule would put the pair only 4.3 µm east of it, so that every west-to-east
+wire would pass between the pair's top and the bounds SRAM's bottom. The pair
+therefore stands at 0.81 of the width (155.3 to 182.8 µm), 15.2 µm east of the
+bounds SRAM, as floorplan C's stands 15.4 µm east.
+
+The register files' pins fill every third M4 track at their edge, and the
+router's vias onto them meet the files' own M4 straps, which end 0.048 µm inside
+the edge, unless the M5 tracks fall right. Each file is therefore set, by less
+than one track, so that the first M5 track inside its pin edge lies 0.018 µm in
+for a file turned MY and 0.030 µm for one in R0, where it lay for the two files
+that routed clean (run r62).
 
 The floorplan's count is release 1.5's: the synthesized cells (9,260 µm² at
 833 ps) with 10% for scan, the hold budget of 1,700 cells (123.9 µm²), the spare
 budget of 138 µm² and the SRAMs, 13,830 µm² over the core, 60.9% at the start
-against release 1.5's 62.4%. The target utilization stays 0.65 and the
-placement density 0.75.
+against release 1.5's 62.4%. The gain is the register files' smaller area. The
+second channel and the longer halos leave fewer free rows, so the cells' need of
+the free area rises a little (0.659 against 0.654 at placement, run r62), and the
+target utilization of 0.65 and the placement density of 0.75 stay. The first
+routed layout took 1,498 hold cells and 61 spare groups (120.5 µm²), within the
+budgets of 1,700 cells and 138 µm².
 
 Register-file clocks
 ~~~~~~~~~~~~~~~~~~~~
@@ -2413,8 +2434,11 @@ between the channels, driven by the gate alone, left the four clock pins 520 to
 
 The advance of release 1.5 (30 ps on children 2 and 3) was set for write inputs of
 the two lower child SRAMs. A port gate serves all four register files, so it takes
-the mean advance of its register files, or an advance of its own in the settings,
-measured again for the register files' inputs and outputs before repair.
+the mean advance of its register files (15 ps), or an advance of its own in the
+settings. In the chosen floorplan the gates' nets lie within 27.9 ps of their
+target, and before repair 110 write inputs of children 2 and 3 and two of child 1
+were under the 10 ps hold margin at FF, which the repair took with the rest of the
+1,498 hold cells. No advance of its own was set.
 
 Judging the floorplan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2423,5 +2447,16 @@ Each floorplan is judged at global route at 833 ps against release 1.5's
 floorplan C: the edges over the adjusted capacity, the map of tracks over it in
 20 µm tiles (``scripts/congestion_map.py``), the layout picture and the worst
 setup and hold, before any detailed route. The routed utilization is compared
-with release 1.5's 63.8%. The targets are release 1.5's at 1.1 GHz, the die area
+with release 1.5's 63.8%.
+
+Five floorplans were judged (run r62): the row of four from 18.6 µm (R1), the same
+from the west edge (R2), with child channels of 10.8 µm (R3), with the histogram
+pair at 0.81 (R4), and R4 with the pin-track setting (R5). None left fewer edges
+over the adjusted capacity than C (1,410): R5 left 2,533, every edge with free
+tracks. The register files spread the tree builder's child words over two
+channels and its bounds over a third, where C gathered the child words at one,
+and the band under the second pair and the bounds channel (60 to 100 µm east,
+40 to 80 µm north) carries the excess. R5 routed without a violation and is the
+derivative's floorplan. Its routed utilization is lower than C's, by the register
+files' smaller area. The targets are release 1.5's at 1.1 GHz, the die area
 goal of at most 24,200 µm² included, and its figures at 1.2 GHz are reported.

@@ -83,6 +83,33 @@ kookaburra_compact,sort_overhead_cycles,995
 kookaburra_compact,synth_cells,60426
 kookaburra_compact,timed_endpoints,58544
 kookaburra_compact,wire_length_um,533991
+kookaburra_compact_rf,bench_idle_from_ns,596.96
+kookaburra_compact_rf,bench_idle_to_ns,1528.8
+kookaburra_compact_rf,bench_power_from_ns,24717
+kookaburra_compact_rf,bench_power_to_ns,25648.8
+kookaburra_compact_rf,bench_quarter_from_ns,7020.19
+kookaburra_compact_rf,bench_quarter_to_ns,7952.03
+kookaburra_compact_rf,bench_sort_cycles_large,11235
+kookaburra_compact_rf,bench_sort_cycles_small,6116
+kookaburra_compact_rf,bench_sort_keys_large,4096
+kookaburra_compact_rf,bench_sort_keys_small,2048
+kookaburra_compact_rf,bench_sort_latency_max,5
+kookaburra_compact_rf,bench_tree_cycles,4536
+kookaburra_compact_rf,bench_tree_primitives,280
+kookaburra_compact_rf,cell_area_um2,10620.2
+kookaburra_compact_rf,core_area_um2,22588.7
+kookaburra_compact_rf,die_area_um2,24198.4
+kookaburra_compact_rf,excepted_endpoints,2846
+kookaburra_compact_rf,exceptions,18
+kookaburra_compact_rf,hold_slack_ns,0.005625
+kookaburra_compact_rf,max_delays_ns,0.909
+kookaburra_compact_rf,period_ns,0.909
+kookaburra_compact_rf,setup_slack_ns,0.099683
+kookaburra_compact_rf,sort_cycles_per_key,2.49951
+kookaburra_compact_rf,sort_overhead_cycles,995
+kookaburra_compact_rf,synth_cells,60571
+kookaburra_compact_rf,timed_endpoints,58614
+kookaburra_compact_rf,wire_length_um,541654
 kookaburra_eco,bench_idle_from_ns,596.96
 kookaburra_eco,bench_idle_to_ns,1528.8
 kookaburra_eco,bench_power_from_ns,24717
