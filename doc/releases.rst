@@ -53,6 +53,36 @@ and its reason is given here under the release that removes it.
      - r24
      - 1.1 GHz
 
+Release 1.6, not signed off
+===========================
+
+Release 1.6 is a second derivative in release 1.5's slot, with release 1.4.1's function and the kit's two-port
+register file fakeregfile_128x64 as the four child memories, on base layers of its own (ID 0x4B42_0201). Its
+sources are release 1.5's with the patches in ``compact_rf/``, and its layout runs the base's stage scripts with the
+settings of ``flow/compact_rf.tcl`` (specification, sections Register-file memory and Register-file floorplan). Its
+testbench is the revision's with ID's value changed, one line, and its model writes the revision's cases byte for
+byte. It is not in the table above, because no run has signed it off.
+
+At commit 5d45ee2 its configuration, signoff/kookaburra_compact_rf.toml, ends SIGNOFF OPEN (run r63): 26 checks
+passed, setup +99.7 ps and hold +5.6 ps at 909 ps, and power, ir and the power goal stand in signoff/pending. The
+locked limits give the memories' 2.5 mW by master and name fakeram7_128x64, which this derivative does not have, and
+an included file cannot be overridden, so sign-off stops both checks before they run. For this derivative the
+limit misstates the requirement, and ``make compact-rf-power-probe`` runs sign-off's power and ir checks on a copy of
+the configuration whose limits name the register file in that line. With the release bars an open item fails, so
+release 1.6 cannot pass its configuration until the locked limits name its memories.
+
+Its own checks pass: sort window 11.798 mW (limit 11.998), idle 5.58% and quarter load 38.46% of it, u_encode 0.058
+and u_tree 0.037 mW, 1,503 hold-repair cells, 13.15% SLVT, 97.44% of flops gated, key latency 5 cycles, the scatter
+loop at +115.0 ps, the views check on its own views and the collision test of the register files' two ports. Its
+routed utilization is 62.5% by sign-off against release 1.5's 63.8%, and its floorplan does not relieve the tree
+group's congestion (run r62).
+
+Release 1.6 also brings the release run of every configuration (``make signoff-release``), the trace of the west
+inputs' hold cells with two settings that a derivative may turn on (run r61, taken by release 1.6), the trace of the
+unit power figures' dependence on placement (run r65), and the README's targets table limited to the current
+releases. Releases 1.4, 1.4.1 and 1.5 are unchanged: the release run's clean ``make`` rebuilt their final DEFs byte
+for byte (daf76bd1, 4d2fd77b, ca273487).
+
 Release 1.5
 ===========
 

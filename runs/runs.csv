@@ -63,4 +63,6 @@ r58,compact derivative development build (floorplan C) signed off at 909 ps with
 r59,release 1.5 compact derivative (clean checkout of 85f8946) at 909 ps; release 1.4.1 signed off again; base rebuilt check failed on views,89.4,0.0,6.8,none (0 router markers),0 (111 of 264 windows in 3 draws),10609,60426,r59_release.rst
 r60,release 1.4 base layers signed off again (clean checkout of d685a1f; all three final DEFs byte-equal),108.7,0.0,7.8,none (0 router markers),0 (sign-off's draw),10551,60554,r59_release.rst
 r61,west inputs' hold traced before the tree and global route repairs of the base and release 1.5; release 1.5's placement to the routing ECO with route_port_budgets and west_clock_buffer and sign-off's slack at 909 ps,94.7,0.0,6.9,,,,,r61_west_hold.rst
+r62,register-file derivative floorplans R1 to R5 to global route at 833 ps (R1 and R4 routed with 314 and 330 violations; R5 routed clean),12.1,,3.5,2533 edges over adjusted capacity for R5 (none over capacity; C 1410),0 router markers (R5),,,r62_rf_floorplans.rst
+r63,register-file derivative (5d45ee2) signed off at 909 ps in the development tree: SIGNOFF OPEN with power and ir and the power goal pending on the locked limit,99.7,0.0,5.6,none (5865 edges over adjusted capacity),0 (sign-off's draw),10620,60571,r63_compact_rf_signoff.rst
 r65,register-file derivative unit power traced against release 1.5 at 909 ps: 6f2391d rebuilt (u_encode 0.091 and u_tree 0.067 mW); its placement seed 2 (0.070 and 0.048); 311bd5b (0.056 and 0.032); timing of 311bd5b at 833 ps by the layout tool,15.5,0.0,7.3,,,,,r65_unit_power.rst
