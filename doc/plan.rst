@@ -2435,10 +2435,17 @@ between the channels, driven by the gate alone, left the four clock pins 520 to
 The advance of release 1.5 (30 ps on children 2 and 3) was set for write inputs of
 the two lower child SRAMs. A port gate serves all four register files, so it takes
 the mean advance of its register files (15 ps), or an advance of its own in the
-settings. In the chosen floorplan the gates' nets lie within 27.9 ps of their
-target, and before repair 110 write inputs of children 2 and 3 and two of child 1
-were under the 10 ps hold margin at FF, which the repair took with the rest of the
-1,498 hold cells. No advance of its own was set.
+settings. In the signed-off layout (run r63) both gates hang on the root net of the
+tree builder's gate, 9.0 ps from their target, and before repair 36 inputs of
+child 3 were under the 10 ps hold margin at FF, which the repair took with the rest
+of the 1,503 hold cells. No advance of its own was set.
+
+The derivative also sets the two settings that run r61's trace of the west
+inputs' hold justifies: global route reads the constraints again once its wires
+have parasitics (``route_port_budgets``), so that the port budgets count from the
+register nearest the mean clock arrival there, and the gates of the west input
+registers take a clock buffer of their own (``west_clock_buffer``). On this
+floorplan they took the hold cells from 1,776 to 1,503.
 
 Judging the floorplan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2457,6 +2464,8 @@ tracks. The register files spread the tree builder's child words over two
 channels and its bounds over a third, where C gathered the child words at one,
 and the band under the second pair and the bounds channel (60 to 100 µm east,
 40 to 80 µm north) carries the excess. R5 routed without a violation and is the
-derivative's floorplan. Its routed utilization is lower than C's, by the register
-files' smaller area. The targets are release 1.5's at 1.1 GHz, the die area
+derivative's floorplan. With the register files' derate and the west settings its
+global route left 5,865 edges (run r63), and it routed clean. Its routed
+utilization is 62.5% by sign-off against C's 63.8%, by the register files' smaller
+area. The targets are release 1.5's at 1.1 GHz, the die area
 goal of at most 24,200 µm² included, and its figures at 1.2 GHz are reported.
