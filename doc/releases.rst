@@ -71,6 +71,9 @@ limit misstates the requirement, and ``make compact-rf-power-probe`` runs sign-o
 the configuration whose limits name the register file in that line. With the release bars an open item fails, so
 release 1.6 cannot pass its configuration until the locked limits name its memories.
 
+At 833 ps a probe of slack, clocks, electrical, power and ir passed (setup +23.7 ps, hold +5.6 ps, 30.93 mW,
+drop 1.19% on VDD, run r63), but no configuration signs it off at 1.2 GHz.
+
 Its own checks pass: sort window 11.798 mW (limit 11.998), idle 5.58% and quarter load 38.46% of it, u_encode 0.058
 and u_tree 0.037 mW, 1,503 hold-repair cells, 13.15% SLVT, 97.44% of flops gated, key latency 5 cycles, the scatter
 loop at +115.0 ps, the views check on its own views and the collision test of the register files' two ports. Its

@@ -70,5 +70,11 @@ Global route of this layout left 5,865 edges over the adjusted capacity (6,386 t
 2,533 for R5 before the derate and release 1.5's 1,410, and the router ended with no violation. The derate changed
 synthesis (60,571 cells against 60,517), and the count moves far between layouts of nearly one floorplan (run r62).
 
-Unchecked here: the drop and power of this layout by sign-off on the configuration itself (open), sign-off's DRC
-beyond its own draw, and any figure at 1.2 GHz.
+At 1.2 GHz a probe ran slack, clocks, electrical, power and ir on the same layout at 833 ps, from an uncommitted copy
+of the configuration with clk at 833 ps in both modes, the workload's clock at 833 ps and the limits' memory line on
+the register file: all five passed, with setup +23.7 ps and hold +5.6 ps, 30.93 mW in the sort window (the grade's
+goal is 36.07 mW) and a static drop of 1.19% on VDD and 0.96% on VSS. No configuration signs the derivative off at
+1.2 GHz; one would stop on the same locked limit.
+
+Unchecked here: the drop and power of this layout by sign-off on the configuration itself (open), and sign-off's DRC
+beyond its own draw.

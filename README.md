@@ -88,8 +88,8 @@ counts no glitches. runs/runs.csv lists every run and its record.
   floorplan left more edges over global route's adjusted capacity than release
   1.5's 1,410 (5,865 at r63, all with free tracks), though each routed clean (run
   r62). Its u_encode figure (0.058 of 0.060 mW) moves with placement (run r65).
-- Neither derivative is signed off at 1.2 GHz (release 1.5 probe: setup +13.4 ps,
-  run r58).
+- Neither derivative is signed off at 1.2 GHz. Probes at 833 ps closed: release
+  1.5 setup +13.4 ps (r58), release 1.6 +23.7 ps, 30.93 mW (r63).
 - The west inputs' hold cells are traced (run r61): global route's port budgets
   and the west registers' gates. Release 1.6 takes both settings; release 1.5
   keeps its layout.
