@@ -21,7 +21,7 @@ configuration in signoff/ with the release bars, one at a time.
    * - kookaburra_eco
      - SIGNOFF PASS kookaburra_eco: 31 passed; not applicable: antenna, levels, faults
    * - kookaburra_eco_1200mhz
-     - running when this record was written
+     - SIGNOFF PASS kookaburra_eco_1200mhz: 31 passed; not applicable: antenna, levels, faults
    * - kookaburra_compact
      - running when this record was written
    * - kookaburra_compact_rf
