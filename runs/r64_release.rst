@@ -23,7 +23,7 @@ configuration in signoff/ with the release bars, one at a time.
    * - kookaburra_eco_1200mhz
      - SIGNOFF PASS kookaburra_eco_1200mhz: 31 passed; not applicable: antenna, levels, faults
    * - kookaburra_compact
-     - running when this record was written
+     - SIGNOFF PASS kookaburra_compact: 30 passed; not applicable: frozen, antenna, levels, faults
    * - kookaburra_compact_rf
      - running when this record was written
 
