@@ -69,7 +69,9 @@ locked limits give the memories' 2.5 mW by master and name fakeram7_128x64, whic
 an included file cannot be overridden, so sign-off stops both checks before they run. For this derivative the
 limit misstates the requirement, and ``make compact-rf-power-probe`` runs sign-off's power and ir checks on a copy of
 the configuration whose limits name the register file in that line. With the release bars an open item fails, so
-release 1.6 cannot pass its configuration until the locked limits name its memories.
+release 1.6 cannot pass its configuration until the locked limits name its memories. The release run r64 (a clean checkout of
+5d45ee2, then of 4ebc857, which adds only records and documents) ran every configuration with the release bars: the
+five others passed again, and release 1.6 passed 27 checks and failed its three pending items.
 
 At 833 ps a probe of slack, clocks, electrical, power and ir passed (setup +23.7 ps, hold +5.6 ps, 30.93 mW,
 drop 1.19% on VDD, run r63), but no configuration signs it off at 1.2 GHz.

@@ -25,7 +25,15 @@ configuration in signoff/ with the release bars, one at a time.
    * - kookaburra_compact
      - SIGNOFF PASS kookaburra_compact: 30 passed; not applicable: frozen, antenna, levels, faults
    * - kookaburra_compact_rf
-     - running when this record was written
+     - SIGNOFF FAIL kookaburra_compact_rf (not signed off): 27 passed; failed: power, ir, goals; not applicable:
+       frozen, antenna, levels, faults
+
+The record (build/signoff/release.txt) ends ``RELEASE FAIL: 5 of 6 configurations SIGNOFF PASS``, with two misses,
+both the register-file derivative's: its verdict and the make target's exit. Sign-off's 146m52s ran each
+configuration in 1,165 to 1,672 s. Releases 1.4, 1.4.1 (both grades) and 1.5 pass again with the release bars. The
+register-file derivative passed 27 checks, lock, rebuilt and record (29 of 29 against run r63's rows) among them, and
+failed exactly its three pending items: with the release bars an open item fails. Its power and ir checks stop on
+the locked limit that gives the memories' power to fakeram7_128x64, and its power goal has no figure without them.
 
 In the same checkout, beside the sign-offs, the register-file derivative's own checks (``make -k compact-rf-checks``)
 and their faults (``make -k compact-rf-checks-faults``) exited 0: sort window 11.798 mW, idle 5.58%, quarter load

@@ -31,8 +31,9 @@ two-port register files as the four child memories (ID 0x4B42_0201), is **not
 signed off**: at commit 5d45ee2 its sign-off ends SIGNOFF OPEN (run r63), 26
 checks passed, and power, ir and the power goal stand in signoff/pending because
 the locked limits give the memories' power to fakeram7_128x64, which it does not
-have. Its own checks pass. The release run of commit 4ebc857 (every configuration,
-`make signoff-release`) is recorded in doc/releases.rst once it ends.
+have. Its own checks pass. The release run r64 (clean checkout of 5d45ee2, then
+4ebc857, `make signoff-release`) passed the five other configurations again and
+failed release 1.6 on exactly those three items.
 
 ## Targets and results
 
