@@ -40,3 +40,9 @@ and their faults (``make -k compact-rf-checks-faults``) exited 0: sort window 11
 38.46%, u_encode 0.058 and u_tree 0.037 mW, SLVT 13.15%, 97.44% of flops gated, key latency 5 cycles. Its power probe
 (``make compact-rf-power-probe``, sign-off's power and ir checks on a copy of its configuration whose limits name the
 register file) passed: 29.913 mW in the sort window and a static drop of 1.11% on VDD and 0.96% on VSS.
+
+After the sign-offs, sign-off's DRC ran on two more draws of the register-file derivative's layout
+(``make compact-rf-drc-seeds DRC_SEEDS="2 3"``, 10m16s), and both passed. With the release run's own draw the deck has
+reached 113 of the die's 264 windows, all clean (``make compact-rf-drc-windows``); of the 151 windows never drawn,
+41 lie mostly over a macro and 38 on the die's edge.
+

@@ -97,8 +97,8 @@ counts no glitches. runs/runs.csv lists every run and its record.
 - The derivatives' feed points lie 9.45 µm lower than the base's.
 - Layout may not resize a scan flop; the ungated clock roots are not recovered.
 - Mutants 18 and 106 survive the main bench (`make check-depth-limit` covers 106).
-- Sign-off's DRC has not drawn 105 of release 1.4.1's 308 windows nor 153 of
-  release 1.5's 264.
+- Sign-off's DRC has not drawn 105 of release 1.4.1's 308 windows, 153 of
+  release 1.5's 264 nor 151 of release 1.6's 264 (run r64).
 - One metal-only revision fits build/eco; the patch finder maps only a register's
   next state. No check holds the spare flops' scan hops.
 - SRAMs and register files have typical views only, so figures through them are
