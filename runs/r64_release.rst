@@ -46,3 +46,5 @@ After the sign-offs, sign-off's DRC ran on two more draws of the register-file d
 reached 113 of the die's 264 windows, all clean (``make compact-rf-drc-windows``); of the 151 windows never drawn,
 41 lie mostly over a macro and 38 on the die's edge.
 
+The power probe's fault (``make compact-rf-power-probe-fault``, every memory at 40 mW) made sign-off's ir check fail
+as it must, at a drop of 12.00% on VDD and 13.46% on VSS, and the target exited 0.
