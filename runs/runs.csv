@@ -66,4 +66,4 @@ r61,west inputs' hold traced before the tree and global route repairs of the bas
 r62,register-file derivative floorplans R1 to R5 to global route at 833 ps (R1 and R4 routed with 314 and 330 violations; R5 routed clean),12.1,,3.5,2533 edges over adjusted capacity for R5 (none over capacity; C 1410),0 router markers (R5),,,r62_rf_floorplans.rst
 r63,register-file derivative (5d45ee2) signed off at 909 ps in the development tree: SIGNOFF OPEN with power and ir and the power goal pending on the locked limit,99.7,0.0,5.6,none (5865 edges over adjusted capacity),0 (sign-off's draw),10620,60571,r63_compact_rf_signoff.rst
 r65,register-file derivative unit power traced against release 1.5 at 909 ps: 6f2391d rebuilt (u_encode 0.091 and u_tree 0.067 mW); its placement seed 2 (0.070 and 0.048); 311bd5b (0.056 and 0.032); timing of 311bd5b at 833 ps by the layout tool,15.5,0.0,7.3,,,,,r65_unit_power.rst
-r64,release 1.6 (clean checkout of 5d45ee2 then 4ebc857): every configuration with the release bars by make signoff-release,,,,,,,,r64_release.rst
+r64,release 1.6 (clean checkout of 5d45ee2 then 4ebc857): every configuration with the release bars by make signoff-release; RELEASE FAIL 5 of 6 (register-file derivative fails only its pending power and ir and power goal),99.7,0.0,5.6,none (0 router markers),0 (113 of 264 windows in 3 draws),10620,60571,r64_release.rst

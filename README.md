@@ -14,7 +14,7 @@ The picture shows release 1.4's routed base layers from run r49 (commit 051fe4a)
 over which release 1.4.1 changes only wires on M1 to M3. The compact derivative's
 layout is in [runs/compact_routed.png](runs/compact_routed.png) (run r58), and
 the register-file derivative's in [runs/compact_rf_routed.png](runs/compact_rf_routed.png)
-(run r62). The
+(run r63, commit 5d45ee2). The
 design is described in the [Kookaburra-BVH specification](doc/plan.rst), the
 [Kookaburra-BVH interface specification](doc/interface.rst), the
 [Kookaburra-BVH integration notes](doc/integration.rst) and the
@@ -39,7 +39,8 @@ failed release 1.6 on exactly those three items.
 
 The table holds the current releases and release 1.6. Release 1.4.1's figures
 come from run r52 at commit a4eea5a, release 1.5's from run r59 at commit 85f8946
-and release 1.6's from run r63 at commit 5d45ee2, unless a cell names another run
+and release 1.6's from run r63 at commit 5d45ee2 (the same layout as release run
+r64's), unless a cell names another run
 (r49 and r50 are release 1.4's base layers at commit 051fe4a).
 Rows marked (own) are measured by the project's own checks. The locked limits
 bound the clock at 909 ps, so the 1.2 GHz configurations hold their period to
@@ -51,10 +52,10 @@ bound the clock at 909 ps, so the 1.2 GHz configurations hold their period to
 | idle power / sort power (own) | ≤ 15% | 5.47% | 5.27% | 6.31% | 5.58% |
 | quarter-load power / sort power (own) | ≤ 40% | 38.75% | 38.69% | 38.62% | 38.46% |
 | u_encode, u_tree in the sort window (own) | ≤ 0.060 mW each | 0.055, 0.058 mW | 0.058, 0.061 mW (own bound 0.065, scaled by frequency) | 0.056, 0.035 mW | 0.058, 0.037 mW |
-| power, sort window at TT | ≤ 33.06 mW; ≤ 36.07 mW (goals) | 29.48 mW | 30.46 mW | 29.90 mW | open; 29.93 mW by probe (r63) |
+| power, sort window at TT | ≤ 33.06 mW; ≤ 36.07 mW (goals) | 29.48 mW | 30.46 mW | 29.90 mW | open; 29.91 mW by probe (r64) |
 | hold-repair cells, every stage | ≤ 3,500 | 1,302 (r49) | same | 1,670 (r57, same DEF) | 1,503 |
 | setup / hold, both modes, SS to FF | 909 ps; 833 ps | +108.7 / +7.8 ps | +32.7 / +7.8 ps | +89.4 / +6.8 ps | +99.7 / +5.6 ps |
-| static drop per rail | ≤ 3% | VDD 1.087%, VSS 1.158% | VDD 1.092%, VSS 1.162% | VDD 1.104%, VSS 1.194% | open (pending) |
+| static drop per rail | ≤ 3% | VDD 1.087%, VSS 1.158% | VDD 1.092%, VSS 1.162% | VDD 1.104%, VSS 1.194% | open; VDD 1.11%, VSS 0.96% by probe (r64) |
 | power straps | M8 and M9 | M8 and M9 only | same | M8 and M9 only | M8 and M9 only |
 | DRC, LVS, routing, grid | clean | clean | clean | clean | clean |
 | release 1.4.1's changes | fewest masks, never M8 or M9, no cell | M1, V1, M2, V2, M3, no cell | same | new base layers | new base layers |
@@ -79,6 +80,10 @@ bound the clock at 909 ps, so the 1.2 GHz configurations hold their period to
 The own power check simulates the routed netlist at TT without delays, so it
 counts no glitches. runs/runs.csv lists every run and its record.
 
+Closed in release 1.6: the register-file derivative laid out and checked at
+1.1 GHz (runs r62 to r64), the release run of every configuration (r64), the west
+inputs' hold cells traced (r61) and the README's size.
+
 ## Open
 
 - Release 1.6's power, drop and power goal cannot run on its configuration: the
@@ -91,9 +96,7 @@ counts no glitches. runs/runs.csv lists every run and its record.
   r62). Its u_encode figure (0.058 of 0.060 mW) moves with placement (run r65).
 - Neither derivative is signed off at 1.2 GHz. Probes at 833 ps closed: release
   1.5 setup +13.4 ps (r58), release 1.6 +23.7 ps, 30.93 mW (r63).
-- The west inputs' hold cells are traced (run r61): global route's port budgets
-  and the west registers' gates. Release 1.6 takes both settings; release 1.5
-  keeps its layout.
+- Release 1.5 keeps its layout without run r61's two west-input settings.
 - The derivatives' feed points lie 9.45 µm lower than the base's.
 - Layout may not resize a scan flop; the ungated clock roots are not recovered.
 - Mutants 18 and 106 survive the main bench (`make check-depth-limit` covers 106).
