@@ -5,7 +5,7 @@ DERIVATIVE ?= compact
 COMPACT_DIR := $(BUILD)/$(DERIVATIVE)
 COMPACT_SRC := $(COMPACT_DIR)/src
 COMPACT_CONFIG := signoff/kookaburra_$(DERIVATIVE).toml
-COMPACT_ID := $(if $(filter compact_rf,$(DERIVATIVE)),4B42_0201,4B42_0101)
+COMPACT_ID := $(if $(filter compact_rf,$(DERIVATIVE)),4B42_0501,4B42_0401)
 # a floorplan under trial has settings of its own (flow/NAME.tcl, read after the derivative's) and a build folder
 COMPACT_VARIANT ?= $(DERIVATIVE)
 COMPACT_BUILD := $(BUILD)/$(COMPACT_VARIANT)

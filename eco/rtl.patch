@@ -1,9 +1,9 @@
 --- a/rtl/kb_apb_registers.sv
 +++ b/rtl/kb_apb_registers.sv
-@@ -90,7 +90,7 @@
-   localparam logic [9:0] ADDR_ROOT_MAX_Z    = 10'h037;
+@@ -91,7 +91,7 @@
  
-   // metal revision, from tie cells
+   // base-layer issue, and metal revision from tie cells
+   localparam logic [7:0] ISSUE = 8'h03;
 -  localparam logic [7:0] REVISION = 8'h01;
 +  localparam logic [7:0] REVISION = 8'h02;
  

@@ -89,7 +89,8 @@ module kb_apb_registers
   localparam logic [9:0] ADDR_ROOT_MAX_Y    = 10'h036;
   localparam logic [9:0] ADDR_ROOT_MAX_Z    = 10'h037;
 
-  // metal revision, from tie cells
+  // base-layer issue, and metal revision from tie cells
+  localparam logic [7:0] ISSUE = 8'h03;
   localparam logic [7:0] REVISION = 8'h01;
 
   logic [7:0] revision;
@@ -183,7 +184,7 @@ module kb_apb_registers
 
   always_comb begin
     start_refused = 1'b0;
-    if (busy || !core_ready_sync) begin
+    if (busy || !core_ready_sync || core_active_sync) begin
       start_refused = 1'b1;
     end
     if (s_q[1:0] != 2'b00) begin
@@ -235,7 +236,7 @@ module kb_apb_registers
   always_comb begin
     read_value = 32'b0;
     case (word)
-      ADDR_ID:          read_value = {16'h4B42, 8'h00, revision};
+      ADDR_ID:          read_value = {16'h4B42, ISSUE, revision};
       ADDR_STATUS:      read_value = status_word;
       ADDR_IRQ_ENABLE:  read_value = {29'b0, irq_enable};
       ADDR_IRQ_STATUS:  read_value = {29'b0, irq_status};

@@ -159,7 +159,7 @@ module kb_core_control
 
   kb_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (pass_done || rst),
+    .enable      (pass_done),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
   );
@@ -206,18 +206,14 @@ module kb_core_control
   end
 
   // completion status, one cycle ahead of ack
+  // A core reset leaves it as it is: the pclk side may still take it on an acknowledge that the
+  // reset has not yet reached through the synchronizer.
   logic tree_pass;
 
   assign tree_pass = pass_number == TREE_PASS;
 
   always_ff @(posedge result_clk) begin
-    if (rst) begin
-      result_error <= 1'b0;
-      result_root_valid <= 1'b0;
-      result_root_ref <= 64'b0;
-      result_root_bounds <= 192'b0;
-      result_stray <= 16'b0;
-    end else if (state == RUN && pass_done) begin
+    if (state == RUN && pass_done) begin
       result_error <= tree_pass && tree_error;
       result_root_valid <= tree_pass && tree_root_valid;
       result_root_ref <= tree_root_ref;

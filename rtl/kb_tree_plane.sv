@@ -70,6 +70,22 @@ module kb_tree_plane (
   logic [7:0]  lost_mask;
   logic        inexact;
   logic [8:0]  ceiling;
+  logic        value_tiny;
+  logic        value_widen;
+  logic [7:0]  value_exponent_bound;
+  logic [23:0] value_significand_bound;
+  logic [4:0]  value_trailing_bound;
+  logic        origin_tiny;
+  logic        origin_widen;
+  logic [7:0]  origin_exponent_bound;
+  logic [23:0] origin_significand_bound;
+  logic [4:0]  origin_trailing_bound;
+  logic        added_tiny;
+  logic [31:0] bounded;
+
+  // Subnormal operands and tiny differences are replaced by 0 or 2^-126 of their sign, whichever
+  // keeps the difference a bound in its rounding direction: down for child minima, up for child
+  // maxima and the extent.
 
   // the origin holds still from before the first step of a node to its last, so it is
   // unpacked into registers in the cycles without a step
@@ -101,6 +117,15 @@ module kb_tree_plane (
     end
   end
 
+  // The unpacked subnormal is a zero with exponent 0 and a nonzero fraction (fewer than 23 trailing
+  // zeros), so 2^-126 takes one bit of the exponent and the hidden bit. The origin is subtracted:
+  // raised for a minimum, lowered for a maximum.
+  assign origin_tiny = (origin_exponent == 8'd0) && (origin_trailing != 5'd23);
+  assign origin_widen = origin_tiny && (origin_sign == round_up);
+  assign origin_exponent_bound = {origin_exponent[7:1], origin_exponent[0] | origin_widen};
+  assign origin_significand_bound = {origin_significand[23] | origin_widen, origin_significand[22:0]};
+  assign origin_trailing_bound = origin_widen ? 5'd23 : origin_trailing;
+
   // stage 1: exponent compare and alignment
   kb_fp32_sub_unpack u_value (
     .value       (value),
@@ -112,17 +137,24 @@ module kb_tree_plane (
     .infinite    (value_infinite)
   );
 
+  // the plane: lowered for a minimum, raised for a maximum
+  assign value_tiny = (value[30:23] == 8'd0) && (value[22:0] != 23'd0);
+  assign value_widen = value_tiny && (value_sign != round_up);
+  assign value_exponent_bound = {value_exponent[7:1], value_exponent[0] | value_widen};
+  assign value_significand_bound = {value_significand[23] | value_widen, value_significand[22:0]};
+  assign value_trailing_bound = value_widen ? 5'd23 : value_trailing;
+
   kb_fp32_sub_align u_align (
     .a_sign         (value_sign),
-    .a_exponent     (value_exponent),
-    .a_significand  (value_significand),
-    .a_trailing     (value_trailing),
+    .a_exponent     (value_exponent_bound),
+    .a_significand  (value_significand_bound),
+    .a_trailing     (value_trailing_bound),
     .a_nan          (value_nan),
     .a_infinite     (value_infinite),
     .b_sign         (origin_sign),
-    .b_exponent     (origin_exponent),
-    .b_significand  (origin_significand),
-    .b_trailing     (origin_trailing),
+    .b_exponent     (origin_exponent_bound),
+    .b_significand  (origin_significand_bound),
+    .b_trailing     (origin_trailing_bound),
     .b_nan          (origin_nan),
     .b_infinite     (origin_infinite),
     .nan            (align_nan),
@@ -207,13 +239,17 @@ module kb_tree_plane (
     .difference (rounded)
   );
 
+  // a tiny difference, packed as a zero of its sign, goes to 0 or 2^-126, away from the box's inside
+  assign added_tiny = !added_nan && !added_infinite && !added_zero && (added_exponent[9] || (added_exponent == 10'd0));
+  assign bounded = {rounded[31:24], rounded[23] | (added_tiny && (added_sign != added_round_up)), rounded[22:0]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rounded_up <= 1'b0;
       difference <= 32'd0;
     end else if (step) begin
       rounded_up <= added_round_up;
-      difference <= rounded;
+      difference <= bounded;
     end
   end
 
