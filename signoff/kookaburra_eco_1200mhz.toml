@@ -90,13 +90,13 @@ reason = "core status levels, each read on its own as a status bit and a start c
 scheme = "qualified"
 from = ["u_registers.u_apb.pass_q", "u_registers.u_apb.n_q", "u_registers.u_apb.s_q", "u_registers.u_apb.p_q", "u_registers.u_apb.pcount_q", "u_registers.u_apb.chunk_q", "u_registers.u_apb.key_base_q", "u_registers.u_apb.alt_base_q", "u_registers.u_apb.table_base_q", "u_registers.u_apb.node_base_q", "u_registers.u_apb.counter_base_q", "u_registers.u_apb.min_x_q", "u_registers.u_apb.min_y_q", "u_registers.u_apb.min_z_q", "u_registers.u_apb.scale_q"]
 to = ["u_registers.u_core.pass_number", "u_registers.u_core.desc_*"]
-reason = "the descriptor is held in pclk registers, which refuse writes while busy, from before the request rises until the acknowledge returns, and the core captures it only on the synchronized request"
+reason = "the descriptor is held in pclk registers, which refuse writes while busy, from before the request rises until the acknowledge returns, and the core captures it only on the synchronized request; START is refused while the core is active, so the request rises only with the core idle, which captures it within three clk cycles, before the next pclk edge at which an APB reset could clear it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.u_core.result_error", "u_registers.u_core.result_root_valid", "u_registers.u_core.result_root_ref", "u_registers.u_core.result_root_bounds", "u_registers.u_core.result_stray"]
 to = ["u_registers.u_apb.error", "u_registers.u_apb.irq_status", "u_registers.u_apb.root_valid", "u_registers.u_apb.root_ref", "u_registers.u_apb.root_bounds", "u_registers.u_apb.stray"]
-reason = "the results are written a cycle before the acknowledge rises and held until the next pass ends, and the pclk side takes them only on the synchronized acknowledge"
+reason = "the results are written a cycle before the acknowledge rises and held until the next pass ends, through a core reset too, and the pclk side takes them only on the synchronized acknowledge"
 
 [[allow]]
 what = "unread_input"
