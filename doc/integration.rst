@@ -38,11 +38,18 @@ The driver places the following regions so that none overlaps another.
      - 128 bytes a node
      - 128 bytes. Nodes of every partition's subtree.
 
-The pool must hold every node of the build plus the chunks that are reserved
-and left unused. A node has at least two children, so a build writes at most
-N − 1 nodes, and each partition can leave up to two chunks unused on each of
-its 16 levels. A pool of N + 32·P·chunk_nodes nodes is therefore enough for
-one build. The unit does not check alignment or overlap.
+Each level counter runs through a range of node indices of its own, so that
+no index is taken twice. A node has at least two children, so a level holds
+at most floor(N/2) nodes of the build, and each partition can leave up to two
+chunks of a level unused. A level's range is therefore
+
+   R = floor(N/2) + 2·P·chunk_nodes
+
+node indices, level L's range starts at the pool's first free index plus L·R,
+and the pool holds 16·R nodes. Where the tree pass may be rerun by one
+partition with the counters as they are (section Recovery after a core
+reset), each range must also hold that rerun, floor(S/2) + 2·chunk_nodes
+more. The unit does not check alignment, overlap or the ranges.
 
 The scale of each axis is chosen by the driver. The largest s with
 (max − min)·2^s < 1024 uses the full 10 bits without clamping.
@@ -58,8 +65,9 @@ the others.
 1. Read STATUS in every partition and wait for core_ready.
 2. Write the descriptor (N, S, PART, CHUNK, the five bases, the scene minimum
    and SCALE).
-3. Zero table 1 where section Table zeroing asks for it, and set each of the
-   16 level counters to the first free index of the node pool.
+3. Zero table 1 where section Table zeroing asks for it, and set the counter
+   of level L (0 to 15) to the pool's first free index plus L·R, with
+   R = floor(N/2) + 2·P·chunk_nodes (section Memory layout).
 4. Encode. Set up each read engine for the encode stream, write START = 0 in
    every partition, wait until all show done, and fence memory.
 5. Sort. For k = 1 to 8, set up the read engines for pass k, write START = k,
@@ -106,18 +114,28 @@ low byte.
      - [15:8]
      - 0x00, the base layers of release 1.4 and every metal revision made on them;
        0x01, the compact derivative's base layers (release 1.5);
-       0x02, the register-file derivative's base layers (release 1.6)
+       0x02, the register-file derivative's base layers (release 1.6);
+       0x03, the full-size base layers of release 1.7 and every metal revision made on them;
+       0x04, the compact derivative's base layers (release 1.7);
+       0x05, the register-file derivative's base layers (release 1.7)
    * - metal revision
      - [7:0]
      - 0x01 in release 1.4 and every earlier release, 0x02 in release 1.4.1;
-       0x01 in releases 1.5 and 1.6
+       0x01 in releases 1.5 and 1.6;
+       0x01 on the base layers of issue 0x03, 0x02 in release 1.7's full-size block;
+       0x01 in release 1.7's derivatives
 
 Release 1.5 (ID 0x4B42_0101) has release 1.4.1's function on base layers of its
 own in a lower outline (section Compact derivative), and release 1.6 (ID
 0x4B42_0201) the same function and outline with register files for the child
-memories (section Register-file derivative). A driver treats issues 0x01 and
-0x02 as it treats revision 0x02 of issue 0x00: pass 8 zeroes its share of
-table 1.
+memories (section Register-file derivative). Release 1.7 has new base
+layers in every configuration. Its full-size block, at both grades, is
+revision 0x02 of issue 0x03 (ID 0x4B42_0302), made by the same metal change
+as release 1.4.1, and its derivatives read 0x4B42_0401 (compact) and
+0x4B42_0501 (register files). A driver treats issues 0x01, 0x02, 0x04 and
+0x05, and revision 0x02 of issue 0x03, as it treats revision 0x02 of issue
+0x00: pass 8 zeroes its share of table 1. Revision 0x01 of issue 0x03
+(0x4B42_0301) behaves as 0x4B42_0001.
 
 Releases 1.4 and 1.4.1 share the base layers, the pins and the abstract, so
 a partition built around one takes the other without change, and only the
@@ -150,6 +168,18 @@ the encode pass adds into, depends on the revision.
      - 1.4.1
      - zeroes its share of table 1, so a complete build leaves table 1 zero
      - before the first build after power-up, after an aborted build or a core reset, and before the first build at a new table_base
+   * - 0x4B42_0101, 0x4B42_0201
+     - 1.5, 1.6
+     - as 0x4B42_0002
+     - as 0x4B42_0002
+   * - 0x4B42_0301
+     - base layers of 1.7
+     - as 0x4B42_0001
+     - as 0x4B42_0001
+   * - 0x4B42_0302, 0x4B42_0401, 0x4B42_0501
+     - 1.7
+     - as 0x4B42_0002
+     - as 0x4B42_0002
 
 A build is complete once pass 8 has finished in every partition and the
 fence after it has completed. The tree pass does not touch the tables. A
@@ -217,17 +247,18 @@ recovers as follows.
    START. A return that arrives after the reset with nothing outstanding is
    dropped and counted in STRAY_RETURNS.
 3. Rerun the build in every partition from the encode pass, with table 1
-   zeroed and the level counters reset. A rerun of the aborted pass alone
-   would add its counts into the next table a second time, since part of the
-   aborted pass's adds are already there.
+   zeroed and the level counters set as in section Running a build. A rerun
+   of the aborted pass alone would add its counts into the next table a
+   second time, since part of the aborted pass's adds are already there.
 
-An APB reset leaves a running pass alone. After one, the driver waits until
-core_active reads 0, writes the descriptor again and goes on with the next
-pass. A tree pass that was running has written its nodes but lost its root
-registers, so it must be run again. Either that partition reruns it alone
-with the counters as they are, which takes fresh chunks and leaves its first
-nodes unused in the pool (which must have room for them), or every partition reruns it with the counters
-reset.
+An APB reset leaves a running pass alone. START is refused while
+core_active reads 1, so after an APB reset the driver waits until
+core_active reads 0, then writes the descriptor again and goes on with the
+next pass. A tree pass that was running has written its nodes but lost its
+root registers, so it must be run again. Either that partition reruns it
+alone with the counters as they are, which takes fresh chunks and leaves its
+first nodes unused in the pool (section Memory layout gives the room this
+needs), or every partition reruns it with the counters set again.
 
 Clocks, resets and test pins
 ============================
@@ -243,7 +274,7 @@ Clocks, resets and test pins
    * - pclk
      - the APB clock, 200 MHz, asynchronous to clk. In shift mode 100 MHz.
    * - rst_n
-     - core reset, active low, asynchronous. It is synchronized inside and may be of any length, a few clk cycles included.
+     - core reset, active low, asynchronous. It is synchronized inside and takes effect when it is low for at least one clk period.
    * - presetn
      - APB reset, active low, asynchronous, synchronized inside
    * - irq
@@ -269,11 +300,11 @@ below.
      - At the ports
      - The driver
    * - rst_n
-     - rr_ready and every stK_valid fall with the domain reset, the lane queues are emptied and an outstanding fetch-and-add is forgotten. Requests that had transferred stay in memory. APB stays usable. After release the core clears both histogram SRAMs (256 clk cycles) before STATUS shows core_ready.
-     - recovers as in Recovery after a core reset. While rst_n is low the read engine must expect no sector to be taken and must discard any return it presents.
+     - rr_ready and every stK_valid fall with the domain reset, the lane queues are emptied and an outstanding fetch-and-add is forgotten. Requests that had transferred stay in memory. APB stays usable. The core keeps the results of the last pass that ended in it, so a pass that ended just before the reset shows either done with its own results or aborted. After release the core clears both histogram SRAMs (256 clk cycles) before STATUS shows core_ready.
+     - recovers as in Recovery after a core reset. While rst_n is low and for two clk edges after it rises, the read engine must expect no sector to be taken and must discard any return it presents.
    * - presetn
      - pready is low during the reset and for one pclk cycle after it, and the registers return to their reset values. A running pass goes on to its end on the read-return and request ports, but its completion, results and interrupt are not recorded.
-     - waits until core_active reads 0, writes the descriptor again and goes on with the next pass
+     - waits until core_active reads 0, because START is refused until then, and then writes the descriptor again and goes on with the next pass
 
 Scan
 ----
@@ -1501,14 +1532,16 @@ The next metal fix
 
 A metal fix is built on the routed database of the revision before it, which
 is held frozen in every base layer and in every mask that the fix does not
-need. For the fix after release 1.4.1 that database is release 1.4.1's
-(build/eco/final/kookaburra), named by ``ECO_BASE`` in place of the base
-layers' build/final/kookaburra. Each step below stops at its first failure.
+need. For the fix after release 1.7 that database is the full-size block of
+release 1.7 (build/eco/final/kookaburra), named by ``ECO_BASE`` in place of
+the base layers' build/final/kookaburra. Each step below stops at its first
+failure.
 
 1. Sources. The change to the RTL, the reference model and the testbench is
    written as patches in eco/ against the committed sources, which stay
-   those of the base layers, so the patches keep release 1.4.1's change as
-   well. ``REVISION`` in kb_apb_registers is counted up by one, to 8'h03.
+   those of the base layers, so the patches keep the change of revision
+   0x02 as well. ``REVISION`` in kb_apb_registers is counted up by one, to
+   8'h03.
    ``make eco-sources``, ``make eco-cases`` and ``make eco-test-model`` copy
    the sources into the revision's build folder, apply the patches without
    fuzz, write the revision's cases and run the model's tests.
@@ -1540,18 +1573,19 @@ layers' build/final/kookaburra. Each step below stops at its first failure.
    runs on further draws (``make eco-drc-seeds``), and ``make
    eco-views-commit`` renews the committed views.
 7. Driver. Section Table zeroing and the interface specification's ID row
-   take the new value, 0x4B42_0003.
+   take the new value, 0x4B42_0303 for the next revision of issue 0x03.
 
 ``make eco-patch`` maps a new next state of a register that the frozen
 netlist already holds. It takes no spare flop and no spare buffer for logic,
 and the proof pairs registers by name, so a fix that needs a new register is
 outside these rules.
 
-The rules have built one revision, release 1.4.1 on the base layers. They
-keep it in build/eco, where the next revision would overwrite the database
-that it starts from, and the spare check of ``make eco-checks`` is given the
-current patch alone, so the two spares that release 1.4.1 rewired would be
-reported as misses. Before the next fix the rules must keep release 1.4.1's
+The rules have built revision 0x02 twice, release 1.4.1 on the base layers of
+issue 0x00 and the full-size block of release 1.7 on those of issue 0x03. They
+keep the revision in build/eco, where the next revision would overwrite the
+database that it starts from, and the spare check of ``make eco-checks`` is
+given the current patch alone, so the spares that revision 0x02 rewired would
+be reported as misses. Before the next fix the rules must keep release 1.7's
 patches and database apart from the new revision's, so that a clean checkout
 still rebuilds the frozen start, and must give the spare check every
 revision's patch. Neither change has been made.

@@ -190,11 +190,13 @@ Rules for the source
 3. A data sector that has not transferred may be withdrawn in favour of a
    return. The same sector is presented again after it, in its place in the
    stream.
-4. Returns that meet a core reset are discarded.
+4. A core reset ends the stream. Returns that meet it are discarded, and a
+   data sector presented then is dropped.
 
-Rule 3 is the only exception to the valid and ready rule. It keeps a tree
-pass that waits for a chunk from blocking the stream, since the tree builder
-stops taking primitives while it waits.
+Rules 3 and 4 are the only exceptions to the valid and ready rule. Rule 3
+keeps a tree pass that waits for a chunk from blocking the stream, since the
+tree builder stops taking primitives while it waits. Rule 4 keeps a sector of
+the aborted pass from being taken as the first sector of the next.
 
 Request lanes
 =============
@@ -306,7 +308,7 @@ returns can meet on one address or resource is listed below.
      - separated by the barrier and fence, which the driver places between the passes
    * - node slot
      - node STORE64s of all partitions
-     - distinct. Every node index is taken once, from a chunk that only one partition holds.
+     - distinct. Every node index is taken once, from a chunk that only one partition holds, and the levels' counters run through ranges of indices that do not overlap (integration notes, section Memory layout).
    * - level counter
      - FADD64s of all partitions
      - order free. Every return is a distinct chunk.
@@ -356,14 +358,16 @@ Map
      - ID
      - RO
      - 0x4B42_0001 in revision 0x01 (release 1.4), 0x4B42_0002 in revision 0x02 (release 1.4.1), 0x4B42_0101 in
-       the compact derivative's base layers (release 1.5), 0x4B42_0201 in the register-file derivative's (release 1.6)
-     - [31:16] block code 0x4B42, [15:8] base-layer issue (0x00, 0x01 in release 1.5, 0x02 in release 1.6), [7:0] metal
-       revision
+       the compact derivative's base layers (release 1.5), 0x4B42_0201 in the register-file derivative's (release 1.6),
+       0x4B42_0301 on the full-size base layers of issue 0x03, and in release 1.7 0x4B42_0302 (full size, revision
+       0x02 of issue 0x03), 0x4B42_0401 (compact derivative) and 0x4B42_0501 (register-file derivative)
+     - [31:16] block code 0x4B42, [15:8] base-layer issue (0x00, 0x01 in release 1.5, 0x02 in release 1.6, 0x03 to
+       0x05 in release 1.7), [7:0] metal revision
    * - 0x004
      - START
      - WO
      - reads 0
-     - [3:0] pass to start: 0 encode, 1 to 8 sort, 9 tree
+     - [3:0] pass to start: 0 encode, 1 to 8 sort, 9 tree. Bits 31:4 are ignored.
    * - 0x008
      - STATUS
      - RO
@@ -520,6 +524,7 @@ changed, when any of the following holds:
 
 * busy is set,
 * core_ready is clear,
+* core_active reads 1,
 * S is not a multiple of 4,
 * P is 0 or greater than 8,
 * p ≥ P,
@@ -534,21 +539,26 @@ order of passes within a build.
 Completion, results and interrupts
 ----------------------------------
 
-When the core finishes a pass it raises its acknowledge. On seeing it, the
-APB side clears busy, sets done, captures error and STRAY_RETURNS, and after
-a tree pass captures root_valid, ROOT_REF and the root bounds, then drops the
-request. The core drops its acknowledge when it sees the request low. After
-a sort or encode pass root_valid and the root registers keep their values.
+When a pass ends in the core, the core loads its result registers (error,
+the stray count, root_valid, the root reference and the root bounds) and
+raises its acknowledge. It writes them at no other time, and a core reset
+leaves them as they are. On seeing the acknowledge, the APB side clears busy,
+sets done, captures error and STRAY_RETURNS, and after a tree pass captures
+root_valid, ROOT_REF and the root bounds, then drops the request. The core
+drops its acknowledge when it sees the request low. After a sort or encode
+pass root_valid and the root registers keep their values. Without a root,
+ROOT_REF and the root bounds read 0.
 
-STRAY_RETURNS shows the core's count of stray returns at the last
-completion. The core counts from its last reset and saturates at 0xFFFF, so
-a return that arrives after a core reset is seen in the register at the next
-completion.
+STRAY_RETURNS shows the core's count of stray returns when the last
+completed pass ended in the core, one cycle before its acknowledge rose. The
+core counts from its last reset and saturates at 0xFFFF, so a return that
+arrives after a core reset is seen in the register at the next completion.
 
 IRQ_STATUS bit 0 is set on every completion, bit 2 on a completion with
 error and bit 1 on an abort. Writing 1 to a bit clears it, and an event in
-the same cycle wins over the clear. irq is the registered OR of
-IRQ_STATUS and IRQ_ENABLE, one pclk cycle after either changes.
+the same cycle wins over the clear. irq is the registered OR of the bits
+that are set in both IRQ_STATUS and IRQ_ENABLE, one pclk cycle after either
+changes.
 
 Resets
 ======
@@ -571,7 +581,7 @@ start.
      - The pass is aborted. The lane queues are emptied, rr_ready and every stK_valid are low from the first edge of core_rst, and an outstanding FADD64 is forgotten. Requests that had already transferred stay in memory. The APB side sees core_ready low while busy, and then clears busy and the request and sets aborted and IRQ_STATUS bit 1.
      - busy is already clear, so only core_ready falls. No flag is set.
    * - APB
-     - The running pass continues and completes, and its memory effects are complete when core_active falls. The APB side loses the request, so the core sends no acknowledge, and no completion, result or interrupt of that pass is recorded.
+     - The running pass continues and completes, and its memory effects are complete when core_active falls. The APB side loses the request, so the core sends no acknowledge, and no completion, result or interrupt of that pass is recorded. START is refused until core_active reads 0, so no start request waits on the running pass.
      - The registers return to their reset values. The core is not affected.
 
 After a core reset the core clears both histogram SRAMs (256 cycles) and
@@ -580,16 +590,20 @@ rise, and START is refused until STATUS shows it. A START in the first pclk
 cycle after a core reset is therefore refused. After a reset shorter than the
 synchronizer delay (two pclk cycles) the APB side may not yet show
 core_ready low, and the START is then accepted and aborted as soon as it
-does. In neither case does the core run it. A START in the first cycle after
-an APB reset is refused by the reset descriptor (P = 0). The stray count and the core's copy
-of the descriptor return to 0. A core reset shorter than a pclk period still
-keeps core_ready low for at least the 256 cycles of the clear, which the APB
-side always sees.
+does. In neither case does the core run it. A core reset returns the core's
+stray count and its copy of the descriptor to 0. A core reset shorter than a
+pclk period still keeps core_ready low for at least the 256 cycles of the
+clear, which the APB side always sees.
 
-After an APB reset in mid-pass, core_active stays high until the pass ends.
-A START accepted before that raises the request again, and the core takes it
-once the running pass has finished. An APB access in the first cycle after
-presetn rises waits on pready and then completes normally.
+A core reset that comes after a pass has ended in the core, but before the
+APB side has seen its acknowledge, is recorded in one of two ways. Either
+STATUS shows done with that pass's own results (error, STRAY_RETURNS, and
+after a tree pass root_valid, ROOT_REF and the root bounds), or it shows
+aborted.
+
+A START in the first cycle after an APB reset is refused by the reset
+descriptor (P = 0). An APB access in the first cycle after presetn rises
+waits on pready and then completes normally.
 
 Memory formats
 ==============
@@ -717,8 +731,6 @@ Primitive sector (tree input)
      - Field
    * - words 0 to 5
      - box min x, y, z, max x, y, z (FP32)
-   * - 191:160
-     - ignored
    * - 255:192
      - the key (code in 253:224, primitive index in 223:192)
 
@@ -749,8 +761,8 @@ Children are in arrival order, and unused child slots are 0. A leaf
 reference has bit 63 set and the primitive index in bits 31:0, other bits 0.
 A node reference has bit 63 clear and the node's byte address in bits 43:0.
 A child plane is recovered as origin + q·2^e. The decoded box encloses the
-child's box, except for the flush-to-zero case stated in the specification,
-section Tree.
+child's box, subnormal planes and origins included (specification, section
+Tree).
 
 Level counters
 --------------

@@ -249,13 +249,40 @@ full closes, and no block of a practical size reaches level 16.
 
 Running bounds compare FP32 bit patterns as unsigned after the mapping
 key(f) = f[31] ? ~f : f | 0x8000_0000, a total order in which −0 < +0. On a close,
-the node's origin is its bounds' minimum. Per axis the extent is max − min
-rounded toward +inf, and the scale exponent e is the smallest integer with
-255·2^e ≥ extent. With extent = 1.f · 2^x, e is x − 7 when f[22:0] ≤ 0x7F0000
-and x − 6 otherwise. An extent of zero or below gives e = −128, a NaN or
-infinite one e = 127, and e is clamped to −128..127. Each child plane is
-quantized against the origin as follows. Both subtractions flush subnormals to
-zero, as encode does, and the multiply by 2^−e is exact.
+the node's origin is its bounds' minimum.
+
+Each subtraction of a close forms d = v − o, where v is a child's plane or
+the node's maximum and o is the origin on that axis. It rounds in one
+direction and replaces a subnormal operand, or a nonzero difference below
+2^−126 in magnitude, as below, so that d is always a bound in that
+direction.
+
+.. list-table:: Plane differences in the tree pass
+   :header-rows: 1
+   :widths: 19 13 21 21 26
+
+   * - Difference
+     - Rounded toward
+     - Subnormal v becomes
+     - Subnormal o becomes
+     - Difference below 2^−126 becomes
+   * - d_min, a child's minimum
+     - −inf
+     - +0 if positive, −2^−126 if negative
+     - +2^−126 if positive, −0 if negative
+     - +0 if positive, −2^−126 if negative
+   * - d_max, a child's maximum, and the extent
+     - +inf
+     - +2^−126 if positive, −0 if negative
+     - +0 if positive, −2^−126 if negative
+     - +2^−126 if positive, −0 if negative
+
+Per axis the extent is the node's maximum less the origin, taken as d_max
+is, and the scale exponent e is the smallest integer with 255·2^e ≥ extent.
+With extent = 1.f · 2^x, e is x − 7 when f[22:0] ≤ 0x7F0000 and x − 6
+otherwise. An extent of zero or below gives e = −128, a NaN or infinite one,
+of either sign, e = 127, and e is clamped to −128..127. Each child plane is
+quantized as follows, and the multiply by 2^−e is exact.
 
 .. list-table:: Child plane quantization
    :header-rows: 1
@@ -264,15 +291,19 @@ zero, as encode does, and the multiply by 2^−e is exact.
    * - Plane
      - Value
    * - minimum
-     - clamp(floor((cmin − origin, rounded toward −inf) · 2^−e), 0, 255). NaN gives 0.
+     - qmin = clamp(floor(d_min · 2^−e), 0, 255). NaN gives 0.
    * - maximum
-     - clamp(ceil((cmax − origin, rounded toward +inf) · 2^−e), 0, 255). NaN gives 255.
+     - qmax = clamp(ceil(d_max · 2^−e), 0, 255). NaN gives 255.
 
 A difference of +inf gives 255 and a negative one gives 0. The origin and
-the root's bounds are the bit patterns of the running bounds, not flushed.
-Because of the flush to zero, a child whose maximum lies less than 2^−126
-above the origin gets qmax = 0, and its decoded box misses that maximum by
-less than 2^−126.
+the root's bounds are the bit patterns of the running bounds, with no
+replacement. Every decoded minimum (origin + qmin·2^e) therefore lies at or
+below the child's minimum, and every decoded maximum (origin + qmax·2^e) at
+or above its maximum, subnormal planes and origins included. Where a plane or
+the origin is subnormal, the decoded box can be wider than the child's box by
+up to 2^−126 on a side beyond the quantization step. The replacements belong
+to the tree pass alone, and the encode subtraction flushes as stated in
+section Encode.
 
 Node addresses come from chunks of a shared node pool. Each level has a
 counter in memory, and a FADD64 of chunk_nodes on it reserves a chunk whose
