@@ -1,17 +1,15 @@
 --- a/model/kookaburra_model.py
 +++ b/model/kookaburra_model.py
-@@ -26,6 +26,10 @@
- MAX_FINITE = 0x7F7FFFFF
- LEAF_FLAG = 1 << 63
+@@ -29,7 +29,7 @@
  
-+# ID: block code, base-layer issue 0x00, metal revision
+ # ID: block code, base-layer issue, metal revision
+ ISSUE = 0x03
+-REVISION = 0x01
 +REVISION = 0x02
-+ID_VALUE = 0x4B42 << 16 | 0x00 << 8 | REVISION
-+
+ ID_VALUE = 0x4B42 << 16 | ISSUE << 8 | REVISION
+ 
  REGISTER_OFFSETS = {
-     "N": 0x040,
-     "S": 0x044,
-@@ -320,11 +324,12 @@
+@@ -356,11 +356,12 @@
  # Every partition of the build is run, so that the table and key sectors streamed to
  # partition p are what memory holds. Only partition p's requests are expected.
  class Build:
@@ -25,7 +23,7 @@
          self.passes = []
          self.arrays = []
  
-@@ -334,6 +339,15 @@
+@@ -370,6 +371,15 @@
              fill = (lambda: 0) if t == 1 else (lambda: rng.getrandbits(32))
              self.tables.append([[fill() for _ in range(BLOCKS)] for _ in range(desc.bins)])
  
@@ -41,7 +39,7 @@
      def count(self, array, sort_pass):
          desc = self.desc
          counts = [[0] * desc.bins for _ in range(BLOCKS)]
-@@ -343,11 +357,12 @@
+@@ -379,11 +389,12 @@
  
      def settle_tables(self, pass_number, partials):
          desc = self.desc
@@ -57,7 +55,7 @@
          target = self.tables[(pass_number + 1) % 3]
          for partial in partials:
              for (q, c), value in partial.items():
-@@ -436,7 +451,7 @@
+@@ -472,7 +483,7 @@
                  dut.sectors = [table_sector(table[c]) for c in range(desc.bins)]
                  for first in range(0, len(keys), 4):
                      dut.sectors.append(key_sector(keys[first:first + 4], self.rng))
@@ -134,13 +132,14 @@
                      self.assertEqual(build_pass.adds, {})
                  self.assertEqual(len(build_pass.stores) - len(zeros), length)
                  sectors = (length + 1) // 2 if k == 0 else desc.bins + (length + 3) // 4
-@@ -236,6 +237,50 @@
-         with self.assertRaises(AssertionError):
+@@ -237,8 +238,48 @@
              build.sort(1)
  
-+    def test_id(self):
-+        self.assertEqual(model.ID_VALUE, 0x4B420002)
-+        self.assertEqual(model.REVISION, 0x02)
+     def test_id(self):
+-        self.assertEqual(model.ID_VALUE, 0x4B420301)
+-        self.assertEqual((model.ISSUE, model.REVISION), (0x03, 0x01))
++        self.assertEqual(model.ID_VALUE, 0x4B420302)
++        self.assertEqual((model.ISSUE, model.REVISION), (0x03, 0x02))
 +
 +    def test_complete_build_leaves_table_1_zero(self):
 +        for revision in (0x01, 0x02):
@@ -181,7 +180,6 @@
 +            kept.encode()
 +            with self.assertRaises(AssertionError):
 +                kept.sort(1)
-+
+ 
      def test_refused_descriptors(self):
          for values in (dict(n=10, s=6, p=0, partitions=2), dict(n=10, s=8, p=2, partitions=2),
-                        dict(n=17, s=8, p=0, partitions=2), dict(n=4, s=4, p=0, partitions=9)):

@@ -24,7 +24,13 @@ CANONICAL_NAN = 0x7FC00000
 POSITIVE_INF = 0x7F800000
 NEGATIVE_INF = 0xFF800000
 MAX_FINITE = 0x7F7FFFFF
+MIN_NORMAL = 0x00800000
 LEAF_FLAG = 1 << 63
+
+# ID: block code, base-layer issue, metal revision
+ISSUE = 0x03
+REVISION = 0x01
+ID_VALUE = 0x4B42 << 16 | ISSUE << 8 | REVISION
 
 REGISTER_OFFSETS = {
     "N": 0x040,
@@ -112,7 +118,7 @@ def fp32_round(value, mode):
 
 
 def fp32_sub(a, b, mode=RNE):
-    """a - b on fp32 bit patterns, flush-to-zero on inputs and result."""
+    """a - b on fp32 bit patterns, flush-to-zero on inputs and result, as in the encode pass."""
     left = fp32_decode(a)
     right = fp32_decode(b)
     if left[0] == "nan" or right[0] == "nan":
@@ -133,6 +139,36 @@ def fp32_sub(a, b, mode=RNE):
     if left[1] == addend_sign:
         return left[1] << 31
     return (1 << 31) if mode == RD else 0
+
+
+def directed_flush(sign, mode):
+    """Zero or 2^-126 of the sign, whichever lies on the mode's side of a nonzero value below 2^-126."""
+    away = (sign == 1) == (mode == RD)
+    return sign << 31 | (MIN_NORMAL if away else 0)
+
+
+def is_subnormal(bits):
+    return (bits >> 23) & 0xFF == 0 and bits & 0x7FFFFF != 0
+
+
+def tree_sub(value, origin, mode):
+    """value - origin for the tree, rounded down (RD) or up (RU) and still a bound in that direction.
+
+    A subnormal value, a subnormal origin and a nonzero difference below 2^-126 each become 0 or
+    2^-126 of their sign, the value and the difference on the mode's side, the origin on the other.
+    """
+    if is_subnormal(value):
+        value = directed_flush(value >> 31, mode)
+    if is_subnormal(origin):
+        origin = directed_flush(origin >> 31, RU if mode == RD else RD)
+
+    left = fp32_decode(value)
+    right = fp32_decode(origin)
+    if left[0] == "num" and right[0] == "num":
+        difference = left[2] - right[2]
+        if difference != 0 and abs(difference) < pow2(-126):
+            return directed_flush(1 if difference < 0 else 0, mode)
+    return fp32_sub(value, origin, mode)
 
 
 def order_key(bits):
@@ -496,7 +532,7 @@ def axis_exponent(extent):
 
 
 def quantize_min(value, origin, e):
-    difference = fp32_decode(fp32_sub(value, origin, RD))
+    difference = fp32_decode(tree_sub(value, origin, RD))
     if difference[0] == "nan":
         return 0
     if difference[0] == "inf":
@@ -508,7 +544,7 @@ def quantize_min(value, origin, e):
 
 
 def quantize_max(value, origin, e):
-    difference = fp32_decode(fp32_sub(value, origin, RU))
+    difference = fp32_decode(tree_sub(value, origin, RU))
     if difference[0] == "nan":
         return 255
     if difference[0] == "inf":
@@ -556,7 +592,7 @@ class Tree:
 
         bounds = box_bounds([child.box for child in children])
         origin = bounds[:3]
-        exponents = tuple(axis_exponent(fp32_sub(bounds[a + 3], bounds[a], RU)) for a in range(3))
+        exponents = tuple(axis_exponent(tree_sub(bounds[a + 3], bounds[a], RU)) for a in range(3))
         quantized = []
         for child in children:
             low = [quantize_min(child.box[a], origin[a], exponents[a]) for a in range(3)]

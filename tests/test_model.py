@@ -236,6 +236,10 @@ class Sort(unittest.TestCase):
         with self.assertRaises(AssertionError):
             build.sort(1)
 
+    def test_id(self):
+        self.assertEqual(model.ID_VALUE, 0x4B420301)
+        self.assertEqual((model.ISSUE, model.REVISION), (0x03, 0x01))
+
     def test_refused_descriptors(self):
         for values in (dict(n=10, s=6, p=0, partitions=2), dict(n=10, s=8, p=2, partitions=2),
                        dict(n=17, s=8, p=0, partitions=2), dict(n=4, s=4, p=0, partitions=9)):
@@ -397,6 +401,110 @@ class TreeBuild(TreeChecks, unittest.TestCase):
         self.assertIsNone(build_pass.root)
         self.assertEqual(build_pass.stores, {})
         self.assertEqual(build_pass.fadds, {})
+
+
+MINUS_TINY = 0x80400000
+PLUS_TINY = 0x00400000
+
+
+def unflushed(bits):
+    return Fraction(fp32_float(bits))
+
+
+def tiny_plane(rng):
+    exponent = rng.choice((0, 0, 1, 2, 3))
+    fraction = rng.getrandbits(23) if rng.random() < 0.9 else 0
+    return rng.getrandbits(1) << 31 | exponent << 23 | fraction
+
+
+def tiny_box(rng):
+    axes = [sorted((tiny_plane(rng), tiny_plane(rng)), key=model.order_key) for _ in range(3)]
+    return tuple(low for low, _ in axes) + tuple(high for _, high in axes)
+
+
+class TreeSubnormals(unittest.TestCase):
+    def test_tree_subtraction(self):
+        cases = [
+            # subnormal plane, lowered for a minimum and raised for a maximum
+            (PLUS_TINY, 0, RD, 0x80000000),
+            (PLUS_TINY, 0, RU, 0x00800000),
+            (MINUS_TINY, 0, RD, 0x80800000),
+            (MINUS_TINY, 0, RU, 0x80000000),
+            # subnormal origin, raised for a minimum and lowered for a maximum
+            (0, PLUS_TINY, RD, 0x80800000),
+            (0, PLUS_TINY, RU, 0x00000000),
+            (0, MINUS_TINY, RD, 0x00000000),
+            (0, MINUS_TINY, RU, 0x00800000),
+            # nonzero difference below 2^-126
+            (0x00C00000, 0x00800000, RD, 0x00000000),
+            (0x00C00000, 0x00800000, RU, 0x00800000),
+            (0x00800000, 0x00C00000, RD, 0x80800000),
+            (0x00800000, 0x00C00000, RU, 0x80000000),
+            # exact zero takes the sign of the rounding mode
+            (0x00800000, 0x00800000, RD, 0x80000000),
+            # both subnormal
+            (PLUS_TINY, PLUS_TINY, RU, 0x00800000),
+            (PLUS_TINY, PLUS_TINY, RD, 0x80800000),
+            # the other operand normal or special
+            (fp32_bits(-1.0), MINUS_TINY, RD, 0xBF800000),
+            (fp32_bits(-1.0), MINUS_TINY, RU, 0xBF7FFFFF),
+            (model.POSITIVE_INF, PLUS_TINY, RD, model.POSITIVE_INF),
+            (PLUS_TINY, model.CANONICAL_NAN, RU, model.CANONICAL_NAN),
+        ]
+        for value, origin, mode, expected in cases:
+            self.assertEqual(model.tree_sub(value, origin, mode), expected,
+                             "%08x - %08x mode %d" % (value, origin, mode))
+
+    def test_tree_subtraction_brackets_exact_difference(self):
+        rng = random.Random(10)
+        for _ in range(5000):
+            value = tiny_plane(rng)
+            origin = tiny_plane(rng) if rng.random() < 0.8 else random_normal(rng, -126, -100)
+            difference = unflushed(value) - unflushed(origin)
+            self.assertLessEqual(unflushed(model.tree_sub(value, origin, RD)), difference)
+            self.assertGreaterEqual(unflushed(model.tree_sub(value, origin, RU)), difference)
+
+    def node(self, first, second):
+        desc = model.Descriptor(n=2, s=4, p=0, partitions=1, chunk_nodes=4)
+        primitives = [(first, model.make_key(0x12345, 0)), (second, model.make_key(0x12345, 1))]
+        build_pass, tree = model.tree_pass(desc, primitives, [0] * model.TREE_LEVELS)
+        self.assertEqual(len(tree.nodes), 1)
+        address = tree.nodes[0].address
+        image = b"".join(struct.pack("<Q", build_pass.stores[address + 8 * m]) for m in range(16))
+        origin, exponents, count, quantized, _ = decode_node(image)
+        self.assertEqual(count, 2)
+
+        # every decoded box holds its child's box
+        for box, child in zip((first, second), quantized):
+            for a in range(3):
+                step = model.pow2(exponents[a])
+                low = unflushed(origin[a]) + child[a] * step
+                high = unflushed(origin[a]) + child[a + 3] * step
+                where = "axis %d of %s in %s" % (a, " ".join("%08x" % plane for plane in box), quantized)
+                self.assertLessEqual(low, unflushed(box[a]), where)
+                self.assertGreaterEqual(high, unflushed(box[a + 3]), where)
+        return exponents, quantized
+
+    def test_planes_either_side_of_zero(self):
+        exponents, quantized = self.node((MINUS_TINY,) * 6, (PLUS_TINY,) * 6)
+        self.assertEqual(exponents, (-128,) * 3)
+        self.assertEqual(quantized, [(0,) * 3 + (4,) * 3, (0,) * 3 + (8,) * 3])
+
+    def test_subnormal_child_of_normal_origin(self):
+        exponents, quantized = self.node((fp32_bits(-1.0),) * 6, (MINUS_TINY,) * 6)
+        self.assertEqual(exponents, (-7,) * 3)
+        self.assertEqual(quantized, [(0,) * 6, (127,) * 3 + (128,) * 3])
+
+    def test_extent_above_subnormal_origin(self):
+        # the maximum lies 257 * 2^-128 above the origin, and only 255 * 2^-128 above the origin flushed
+        exponents, quantized = self.node((MINUS_TINY,) * 6, (fp32_bits(255 * 2.0 ** -128),) * 6)
+        self.assertEqual(exponents, (-127,) * 3)
+        self.assertEqual(quantized, [(0,) * 3 + (2,) * 3, (127,) * 3 + (130,) * 3])
+
+    def test_random_planes_near_zero(self):
+        rng = random.Random(11)
+        for _ in range(300):
+            self.node(tiny_box(rng), tiny_box(rng))
 
 
 class CaseTrees(TreeChecks, unittest.TestCase):
