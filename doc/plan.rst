@@ -1666,11 +1666,11 @@ checks the registers after every pass.
    * - backpressure
      - a full build with random lane stalls and random gaps in the source
    * - reset_core
-     - core reset alone in mid-sort, in mid-tree with a fetch-and-add in flight (its late return must count as stray) and between passes, including a four-cycle reset. After every core reset of the run, the initial one included, a return at the last edge of core_rst must be dropped and one at the first edge after it counted as stray. After each of the four resets a START and a STATUS read follow in the first pclk cycles, and the pass is rerun and checked in full.
+     - core reset alone in mid-sort, in mid-tree with a fetch-and-add in flight (its late return must count as stray) and between passes, including a four-cycle reset. After every core reset of the run, the initial one included, a return at the last edge of core_rst must be dropped and one at the first edge after it counted as stray. After each of the four resets a START and a STATUS read follow in the first pclk cycles, and the pass is rerun and checked in full. Then, at clk 833 ps and pclk 5.005 ns, a core reset of 20 cycles swept from 0 to 44 clk cycles after the last node store of a tree pass (N = 2 to 12, three stray returns before), after which STATUS must show aborted or done with the pass's own root, root bounds and STRAY_RETURNS 3 (also alone as reset_core_end).
    * - reset_apb
-     - APB reset alone in mid-pass (the pass completes, core_active is seen) and between passes, with an access in the first cycle after it
+     - APB reset alone in mid-pass (the pass completes, core_active is seen, a START is refused until core_active reads 0) and between passes, with an access in the first cycle after it. Then three rounds of 53 points of a second APB reset swept across the end of an encode pass (N = 600 to 623) that outlived a first one, with a START refused while core_active reads 1: every request of the pass arrives and no other request leaves the block (also alone as reset_apb_pending).
    * - fp_special
-     - encode with NaN, infinities, negatives, −0, subnormals, huge and tiny centroids and extreme scales
+     - encode with NaN, infinities, negatives, −0, subnormals, huge and tiny centroids and extreme scales; then tree passes of two primitives with subnormal planes and origins, and 32 random nodes with planes within a few 2^−126 of zero, each child box decoded exactly and held to enclose the child's (also alone as tree_subnormal)
    * - blocks
      - N not a multiple of 4 or 8, an empty block (which must still zero its table share), blocks ending inside a sector, P from 1 to 8
    * - apb

@@ -4,12 +4,12 @@
    localparam int SORT_PASSES = 8;
    localparam int TREE_PASS = SORT_PASSES + 1;
    localparam int TABLE_SECTORS = 16;
--  localparam logic [31:0] ID_VALUE = 32'h4B42_0001;
-+  localparam logic [31:0] ID_VALUE = 32'h4B42_0002;
+-  localparam logic [31:0] ID_VALUE = 32'h4B42_0301;
++  localparam logic [31:0] ID_VALUE = 32'h4B42_0302;
    localparam real PCLK_PERIOD = 5.0;
  
    // power windows, in core cycles
-@@ -198,6 +198,10 @@
+@@ -199,6 +199,10 @@
    logic [63:0] memory[logic [43:0]];
    logic [63:0] memory_at_start[logic [43:0]];
  
@@ -20,7 +20,7 @@
    // live pass
    bit pass_live = 1'b0;
    int pass_kind = 0;
-@@ -207,6 +211,7 @@
+@@ -208,6 +212,7 @@
    logic [43:0] key_base = '0;
    logic [43:0] out_base = '0;
    logic [43:0] node_base = '0;
@@ -28,7 +28,7 @@
    longint key_count = 0;
  
    logic [63:0] store_expect[logic [43:0]];
-@@ -250,6 +255,7 @@
+@@ -256,6 +261,7 @@
    real window_to_time = -1.0;
    int latency_max = 0;
    int lane_last_sector[4] = '{4{-1}};
@@ -36,7 +36,7 @@
    int requests_seen = 0;
  
    // executed passes
-@@ -355,6 +361,30 @@
+@@ -361,6 +367,30 @@
      end
    endfunction
  
@@ -67,15 +67,15 @@
    function automatic void check_request(int lane, logic [111:0] request);
      logic [3:0] op = request[111:108];
      logic [43:0] address = request[107:64];
-@@ -370,6 +400,7 @@
+@@ -376,6 +406,7 @@
        return;
      end
      last_request_edge = cycle;
 +    if (track_tables) table_request(op, address, data);
      case (op)
        OP_STORE64: begin
-         if (!store_expect.exists(address)) begin
-@@ -385,6 +416,10 @@
+         if (capture_nodes && pass_kind == 2) begin
+@@ -399,6 +430,10 @@
            end
            check_lane(lane, address, data);
          end
@@ -86,7 +86,7 @@
        end
        OP_ADD32: begin
          if (address[1:0] != 2'b00 || data[63:32] != 32'h0) begin
-@@ -830,6 +865,8 @@
+@@ -845,6 +880,8 @@
      int k = pass_k[pass];
      logic [63:0] key;
      int expected_sectors;
@@ -95,7 +95,7 @@
  
      pass_number = k;
      pass_kind = (k == 0) ? 0 : (k <= SORT_PASSES) ? 1 : 2;
-@@ -839,6 +876,7 @@
+@@ -854,6 +891,7 @@
      key_base = descriptor_base(REG_KEY_BASE);
      out_base = (k % 2 == 1) ? descriptor_base(REG_ALT_BASE) : descriptor_base(REG_KEY_BASE);
      node_base = descriptor_base(REG_NODE_BASE);
@@ -103,7 +103,7 @@
  
      expected_sectors = (pass_kind == 0) ? int'((block_length + 1) / 2)
                       : (pass_kind == 1) ? TABLE_SECTORS + int'((block_length + 3) / 4) : int'(block_length);
-@@ -871,6 +909,25 @@
+@@ -888,6 +926,25 @@
          default: mismatch($sformatf("case has an expected request with opcode %0h", item.op));
        endcase
      end
@@ -129,7 +129,7 @@
      if (pass_kind == 1) begin
        for (int s = TABLE_SECTORS; s < pass_sector_count[pass]; s++) begin
          for (int slot = 0; slot < 4; slot++) begin
-@@ -892,6 +949,7 @@
+@@ -909,6 +966,7 @@
      first_ready_edge = -1;
      last_request_edge = -1;
      lane_last_sector = '{4{-1}};
@@ -137,7 +137,7 @@
      first_key_cycle = -1;
      last_key_cycle = -1;
      window_from_time = -1.0;
-@@ -1149,7 +1207,10 @@
+@@ -1166,7 +1224,10 @@
      case (step.kind)
        "D": write_descriptor(step.address[11:0], step.data[31:0]);
        "C": memory[step.address] = step.data;
@@ -149,7 +149,7 @@
        default: ;
      endcase
    endtask
-@@ -1452,7 +1513,7 @@
+@@ -1475,7 +1536,7 @@
        sectors.push_back('0);
        pass_sector_count[pass]++;
      end
@@ -158,7 +158,7 @@
        for (int c = 0; c < TABLE_SECTORS; c++) begin
          if (c % count == p) begin
            for (int m = 0; m < 4; m++) begin
-@@ -1621,7 +1682,7 @@
+@@ -1644,7 +1705,7 @@
      write_descriptor(REG_IRQ_ENABLE, 32'h0);
      pass_control(sort_pass, 1'b0, 1'b1);
  
@@ -167,29 +167,28 @@
      run_pass(last_pass);
      write_descriptor(REG_CHUNK, 32'd2);
      run_pass(tree_pass);
-@@ -1668,6 +1729,7 @@
+@@ -2138,6 +2199,7 @@
      void'($value$plusargs("cases=%s", case_folder));
      verbose = $test$plusargs("verbose");
-     register_checks = test_name == "apb" || test_name == "reset_apb";
+     register_checks = test_name == "apb" || test_name == "reset_apb" || test_name == "reset_apb_pending";
 +    track_tables = test_name == "mixed";
      void'($value$plusargs("seed=%d", seed));
      random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
  
-@@ -1737,10 +1799,16 @@
-         run_tree_figures();
+@@ -2219,9 +2281,15 @@
+         run_case();
+         run_tree_subnormal();
        end
-       "fp_special": run_case();
 -      "backpressure", "blocks", "mixed": begin
 +      "backpressure", "blocks": begin
-         write_descriptor(REG_IRQ_ENABLE, 32'h7);
-         run_case();
-       end
-+      "mixed": begin
 +        write_descriptor(REG_IRQ_ENABLE, 32'h7);
 +        run_case();
++      end
++      "mixed": begin
+         write_descriptor(REG_IRQ_ENABLE, 32'h7);
+         run_case();
 +        $display("build again, table 1 as the last build left it");
 +        run_case();
-+      end
+       end
        default: mismatch($sformatf("unknown test '%s'", test_name));
      endcase
- 

@@ -40,7 +40,7 @@ module kookaburra_tb;
   localparam int SORT_PASSES = 8;
   localparam int TREE_PASS = SORT_PASSES + 1;
   localparam int TABLE_SECTORS = 16;
-  localparam logic [31:0] ID_VALUE = 32'h4B42_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4B42_0301;
   localparam real PCLK_PERIOD = 5.0;
 
   // power windows, in core cycles
@@ -50,6 +50,7 @@ module kookaburra_tb;
 
   // clocks
   real period_ns = 0.909;
+  real pclk_period = PCLK_PERIOD;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   real pclk_rise_time = 0.0;
@@ -66,8 +67,8 @@ module kookaburra_tb;
   initial begin
     #1.3;
     forever begin
-      #(PCLK_PERIOD / 2.0) pclk = 1'b1;
-      #(PCLK_PERIOD / 2.0) pclk = 1'b0;
+      #(pclk_period / 2.0) pclk = 1'b1;
+      #(pclk_period / 2.0) pclk = 1'b0;
     end
   end
 
@@ -216,6 +217,11 @@ module kookaburra_tb;
   logic [63:0] fadd_expect[logic [43:0]];
   int key_sector[logic [63:0]];
   int key_slot[logic [63:0]];
+
+  // node stores taken as written, for runs that check the node rather than match it
+  bit capture_nodes = 1'b0;
+  logic [63:0] node_word[logic [43:0]];
+  longint node_store_edge = -1;
 
   // read-return source
   bit stream_on = 1'b0;
@@ -372,7 +378,15 @@ module kookaburra_tb;
     last_request_edge = cycle;
     case (op)
       OP_STORE64: begin
-        if (!store_expect.exists(address)) begin
+        if (capture_nodes && pass_kind == 2) begin
+          if (node_word.exists(address)) begin
+            mismatch($sformatf("pass %0d: second node store on lane %0d at %h data %h", pass_number, lane, address, data));
+          end
+          node_word[address] = data;
+          node_store_edge = cycle;
+          check_lane(lane, address, data);
+        end
+        else if (!store_expect.exists(address)) begin
           mismatch($sformatf("pass %0d: unexpected store on lane %0d at %h data %h", pass_number, lane, address, data));
         end
         else if (store_seen.exists(address)) begin
@@ -598,6 +612,7 @@ module kookaburra_tb;
   logic [31:0] apb_request_data = '0;
   logic [3:0] apb_request_strobe = '0;
   bit apb_expect_error = 1'b0;
+  bit apb_any_error = 1'b0;
   bit apb_check_value = 1'b0;
   logic [31:0] apb_expect_value = '0;
   logic [31:0] apb_expect_mask = '0;
@@ -606,7 +621,7 @@ module kookaburra_tb;
 
   always begin
     wait (apb_request);
-    if (pclk_rise_time + PCLK_PERIOD - $realtime < 0.1) #0.5;
+    if (pclk_rise_time + pclk_period - $realtime < 0.1) #0.5;
     psel = 1'b1;
     penable = 1'b0;
     pwrite = apb_request_write;
@@ -628,7 +643,7 @@ module kookaburra_tb;
     if ($isunknown(pslverr) || (!apb_request_write && $isunknown(prdata))) begin
       mismatch($sformatf("unknown APB response at %h: prdata %h pslverr %b", apb_request_address, prdata, pslverr));
     end
-    else if (pslverr !== apb_expect_error) begin
+    else if (!apb_any_error && pslverr !== apb_expect_error) begin
       mismatch($sformatf("%s %h at %h: pslverr %b, expected %b", apb_request_write ? "write" : "read",
                          apb_request_write ? apb_request_data : prdata, apb_request_address, pslverr, apb_expect_error));
     end
@@ -848,6 +863,8 @@ module kookaburra_tb;
 
     store_expect.delete();
     store_seen.delete();
+    node_word.delete();
+    node_store_edge = -1;
     add_expect.delete();
     add_sum.delete();
     fadd_expect.delete();
@@ -1394,6 +1411,12 @@ module kookaburra_tb;
         if (status[BUSY] !== 1'b0 || status[DONE] !== 1'b0) begin
           mismatch($sformatf("STATUS %h in the first cycle after the APB reset", status));
         end
+
+        // a valid START is refused while the pass outlives the reset
+        replay_descriptor();
+        read_status(status);
+        if (status[CORE_ACTIVE] !== 1'b1) mismatch($sformatf("STATUS %h, pass %0d ended before the START", status, k));
+        refuse_start(k + 1, "core_active set");
         active_seen = 1'b0;
         forever begin
           read_status(status);
@@ -1646,6 +1669,453 @@ module kookaburra_tb;
     foreach (shadow[address]) check_register(address, shadow[address]);
   endtask
 
+  // synthetic inputs
+  function automatic logic [31:0] integer_fp32(int unsigned value);
+    int top = 0;
+    if (value == 0) return 32'h0;
+    for (int i = 0; i < 24; i++) if (value[i]) top = i;
+    return {1'b0, 8'(127 + top), 23'((value << (23 - top)) & 32'h7F_FFFF)};
+  endfunction
+
+  function automatic logic [29:0] morton(logic [9:0] x, logic [9:0] y, logic [9:0] z);
+    logic [29:0] code;
+    for (int i = 0; i < 10; i++) begin
+      code[3 * i + 2] = x[i];
+      code[3 * i + 1] = y[i];
+      code[3 * i] = z[i];
+    end
+    return code;
+  endfunction
+
+  // integer centroids against a zero scene minimum and scale encode exactly
+  function automatic int encode_input(int length, logic [43:0] key_base, logic [43:0] table_base);
+    int pass = open_pass(0);
+    logic [9:0] axis[3];
+    logic [29:0] code;
+    logic [31:0] count[16];
+    logic [255:0] sector;
+    void'(steps.pop_back());
+    count = '{16{32'h0}};
+    for (int j = 0; j < length; j++) begin
+      for (int a = 0; a < 3; a++) axis[a] = 10'(draw());
+      code = morton(axis[0], axis[1], axis[2]);
+      if (j % 2 == 0) sector = {noise(), draw(), draw()};
+      sector[128 * (j % 2) +: 96] = {integer_fp32(32'(axis[2])), integer_fp32(32'(axis[1])), integer_fp32(32'(axis[0]))};
+      if (j % 2 == 1 || j == length - 1) begin
+        sectors.push_back(sector);
+        pass_sector_count[pass]++;
+      end
+      push_expect(pass, OP_STORE64, key_base + 44'(8 * j), {2'b00, code, 32'(j)});
+      count[code[3:0]]++;
+    end
+    for (int c = 0; c < TABLE_SECTORS; c++) begin
+      if (count[c] != 0) push_expect(pass, OP_ADD32, table_base + 44'(1024 + 32 * c), 64'(count[c]));
+      for (int m = 0; m < 4; m++) push_expect(pass, OP_STORE64, table_base + 44'(2048 + 32 * c + 8 * m), 64'h0);
+    end
+    return pass;
+  endfunction
+
+  function automatic int tree_input(logic [191:0] boxes[$], logic [29:0] codes[$]);
+    int pass = open_pass(TREE_PASS);
+    void'(steps.pop_back());
+    foreach (boxes[j]) begin
+      sectors.push_back({2'b00, codes[j], 32'(j), boxes[j]});
+      pass_sector_count[pass]++;
+    end
+    return pass;
+  endfunction
+
+  function automatic logic [31:0] order_key(logic [31:0] plane);
+    return plane[31] ? ~plane : plane | 32'h8000_0000;
+  endfunction
+
+  function automatic logic [191:0] union_box(logic [191:0] boxes[$]);
+    logic [191:0] bounds = boxes[0];
+    foreach (boxes[j]) begin
+      for (int a = 0; a < 3; a++) begin
+        if (order_key(boxes[j][32 * a +: 32]) < order_key(bounds[32 * a +: 32])) bounds[32 * a +: 32] = boxes[j][32 * a +: 32];
+        if (order_key(boxes[j][32 * a + 96 +: 32]) > order_key(bounds[32 * a + 96 +: 32])) bounds[32 * a + 96 +: 32] = boxes[j][32 * a + 96 +: 32];
+      end
+    end
+    return bounds;
+  endfunction
+
+  task automatic tree_descriptor(int count, int chunk, logic [43:0] counter_base);
+    write_descriptor(REG_N, 32'(count));
+    write_descriptor(REG_S, 32'((count + 3) / 4 * 4));
+    write_descriptor(REG_PART, 32'h0000_0100);
+    write_descriptor(REG_CHUNK, 32'(chunk));
+    write_descriptor(REG_NODE_BASE + 12'h4, 32'hA00);
+    write_descriptor(REG_COUNTER_BASE, counter_base[31:0]);
+    write_descriptor(REG_COUNTER_BASE + 12'h4, 32'(counter_base[43:32]));
+  endtask
+
+  function automatic logic [43:0] node_address(logic [43:0] counter);
+    return descriptor_base(REG_NODE_BASE) + {memory[counter][36:0], 7'b0};
+  endfunction
+
+  task automatic deliver_strays(int count);
+    fence();
+    repeat (count) begin
+      return_value.push_back(64'h0);
+      return_due.push_back(cycle);
+      return_stray.push_back(1'b1);
+    end
+    fence();
+  endtask
+
+  // results across a core reset at the end of a tree pass
+  // Codes 0 to N-1 put the root in the first node of level 0 up to N = 8 and of level 1 above.
+  task automatic run_reset_core_end();
+    logic [43:0] counter_base = 44'h8F0_0000_0100;
+    logic [191:0] boxes[$];
+    logic [29:0] codes[$];
+    int tree[int];
+    longint store_offset[int];
+    int count;
+    int pass;
+    int strays;
+    int aborted = 0;
+    longint target;
+    longint deadline;
+    logic [43:0] root;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [63:0] root_ref;
+    string outcome;
+
+    // stray count from a core reset, each FADD64 answered at the next edge
+    edge_returns = 1'b0;
+    return_latency_min = 0;
+    return_latency_max = 0;
+    core_reset(24);
+    wait_core_ready();
+    fence();
+
+    period_ns = 0.833;
+    pclk_period = 5.005;
+    $display("core reset at the end of a tree pass, clk %0.3f ns, pclk %0.3f ns", period_ns, pclk_period);
+    capture_nodes = 1'b1;
+    for (int level = 0; level < 16; level++) memory[counter_base + 44'(8 * level)] = 64'(level + 1) << 20;
+
+    for (int d = 0; d <= 44; d += 2) begin
+      count = 2 + (d / 2) % 11;
+      if (!tree.exists(count)) begin
+        boxes.delete();
+        codes.delete();
+        for (int j = 0; j < count; j++) begin
+          boxes.push_back({integer_fp32(3 * j + 2), integer_fp32(2 * j + 2), integer_fp32(j + 2),
+                           integer_fp32(3 * j + 1), integer_fp32(2 * j + 1), integer_fp32(j + 1)});
+          codes.push_back(30'(j));
+        end
+        pass = tree_input(boxes, codes);
+        pass_root_kind[pass] = 2;
+        pass_root_bounds[pass] = union_box(boxes);
+        push_expect(pass, OP_FADD64, counter_base, 64'd8);
+        if (count >= 8) push_expect(pass, OP_FADD64, counter_base + 44'h8, 64'd8);
+        tree[count] = pass;
+      end
+      pass = tree[count];
+      tree_descriptor(count, 8, counter_base);
+      deliver_strays(3 - strays_delivered);
+
+      // the first pass of each size runs clean and gives the edge of its last node store
+      if (!store_offset.exists(count)) begin
+        root = node_address(counter_base + (count > 8 ? 44'h8 : 44'h0));
+        pass_root_ref[pass] = 64'(root);
+        run_pass(pass);
+        if (node_word.size() != 16 * (count <= 8 ? 1 : count == 9 ? 2 : 3) || !node_word.exists(root + 44'h78)) begin
+          mismatch($sformatf("tree of %0d primitives wrote %0d node stores", count, node_word.size()));
+        end
+        store_offset[count] = node_store_edge - first_ready_edge;
+      end
+
+      // the swept pass, with rst_n sampled low from edge t + d
+      root = node_address(counter_base + (count > 8 ? 44'h8 : 44'h0));
+      strays = strays_delivered;
+      pass_control(pass, 1'b1, 1'b0, 1'b0);
+      deadline = cycle + pass_budget(pass);
+      while (first_ready_edge < 0 && cycle < deadline) @(negedge clk);
+      target = first_ready_edge + store_offset[count] + d;
+      if (first_ready_edge < 0 || cycle >= target) begin
+        mismatch($sformatf("core reset at d = %0d cannot be placed", d));
+        finish_run();
+      end
+      while (cycle < target - 1) @(negedge clk);
+      rst_n = 1'b0;
+      repeat (20) @(negedge clk);
+      rst_n = 1'b1;
+      if (node_store_edge != target - d) begin
+        mismatch($sformatf("last node store at edge %0d, the sweep placed it at %0d", node_store_edge, target - d));
+      end
+
+      wait_core_ready();
+      read_status(status);
+      if (status[ABORTED] === 1'b1 && status[DONE] === 1'b0) begin
+        outcome = "aborted";
+        aborted++;
+      end
+      else if (status[DONE] === 1'b1 && status[ABORTED] === 1'b0) begin
+        outcome = "done";
+        if (status[ROOT_VALID] !== 1'b1 || status[ERROR] !== 1'b0) begin
+          mismatch($sformatf("core reset %0d cycles after the last node store: STATUS %h, done without the pass's root", d, status));
+        end
+        apb_read(REG_ROOT_REF, value);
+        root_ref[31:0] = value;
+        apb_read(REG_ROOT_REF + 12'h4, value);
+        root_ref[63:32] = value;
+        if (root_ref !== 64'(root)) mismatch($sformatf("d = %0d: root reference %h, expected %h", d, root_ref, root));
+        for (int i = 0; i < 6; i++) begin
+          apb_read(REG_ROOT_BOUNDS + 12'(4 * i), value);
+          if (value !== pass_root_bounds[pass][32 * i +: 32]) begin
+            mismatch($sformatf("d = %0d: root bound %0d is %h, expected %h", d, i, value, pass_root_bounds[pass][32 * i +: 32]));
+          end
+        end
+        apb_read(REG_STRAY_RETURNS, value);
+        if (value[15:0] !== 16'(strays)) mismatch($sformatf("d = %0d: STRAY_RETURNS %0d, the core had counted %0d", d, value[15:0], strays));
+      end
+      else begin
+        outcome = "neither done nor aborted";
+        mismatch($sformatf("core reset %0d cycles after the last node store: STATUS %h", d, status));
+      end
+      $display("core reset %2d cycles after the last node store, N = %2d: %s", d, count, outcome);
+      fence();
+    end
+    $display("%0d of 23 passes aborted", aborted);
+  endtask
+
+  // a START while core_active reads 1, and a second APB reset as that pass ends
+  localparam int PENDING_ROUNDS = 3;
+  localparam int PENDING_OFFSETS = 53;
+
+  task automatic run_reset_apb_pending();
+    logic [43:0] key_base = 44'h812_0000_0000;
+    logic [43:0] table_base = 44'hE00_0000_0000;
+    logic [43:0] pending_base;
+    logic [31:0] status;
+    int length;
+    int pass;
+    int pending_seen;
+    int accepted_count = 0;
+    bit accepted;
+    logic refused;
+    longint target;
+    longint deadline;
+    longint active_edge;
+
+    apb_reset(3);
+    shadow.delete();
+    source_drop_percent = 0;
+    $display("second APB reset across the end of an encode pass, with a START while core_active reads 1");
+    for (int round = 0; round < PENDING_ROUNDS; round++) begin
+      for (int offset = 0; offset < PENDING_OFFSETS; offset++) begin
+        length = 600 + int'(draw() % 24);
+        pass = encode_input(length, key_base, table_base);
+        write_descriptor(REG_N, 32'(length));
+        write_descriptor(REG_S, 32'((length + 3) / 4 * 4));
+        write_descriptor(REG_PART, 32'h0000_0100);
+        write_descriptor(REG_KEY_BASE + 12'h4, 32'(key_base[43:32]));
+        write_descriptor(REG_TABLE_BASE + 12'h4, 32'(table_base[43:32]));
+        pass_control(pass, 1'b1, 1'b0);
+
+        // the encode pass outlives an APB reset
+        apb_reset(1);
+        shadow.delete();
+        read_status(status);
+        if (status[BUSY] !== 1'b0 || status[DONE] !== 1'b0 || status[CORE_ACTIVE] !== 1'b1) begin
+          mismatch($sformatf("STATUS %h after an APB reset in the encode pass", status));
+        end
+
+        // START while core_active reads 1
+        pending_base = {4'hE, 8'(1 + draw() % 255), 32'h0};
+        write_descriptor(REG_PART, 32'h0000_0100);
+        write_descriptor(REG_TABLE_BASE + 12'h4, 32'(pending_base[43:32]));
+        apb_any_error = 1'b1;
+        apb_write(REG_START, 32'h0);
+        apb_any_error = 1'b0;
+        refused = apb_response_error;
+        read_status(status);
+        accepted = status[BUSY] === 1'b1;
+        if (status[CORE_ACTIVE] !== 1'b1) mismatch($sformatf("STATUS %h, the encode pass ended before the START", status));
+        if (refused !== 1'b1 || status[REFUSED] !== 1'b1 || accepted) begin
+          accepted_count++;
+          if (accepted_count == 1) mismatch($sformatf("START 0 while core_active reads 1: pslverr %b, STATUS %h", refused, status));
+        end
+
+        // An accepted START may only run pass 0 of its own descriptor, an empty block that zeroes table 2.
+        if (accepted) begin
+          for (int c = 0; c < TABLE_SECTORS; c++) begin
+            for (int m = 0; m < 4; m++) store_expect[pending_base + 44'(2048 + 32 * c + 8 * m)] = 64'h0;
+          end
+        end
+
+        // Second APB reset, from the last centroid sector on. The pass ends about 30 cycles after that
+        // sector, and the length of the block moves the end against the pclk edges.
+        deadline = cycle + pass_budget(pass);
+        while (stream_next < stream_count && cycle < deadline) @(negedge clk);
+        if (stream_next < stream_count) begin
+          mismatch($sformatf("encode pass took %0d of %0d sectors", stream_next, stream_count));
+          finish_run();
+        end
+        target = sector_edge[stream_count - 1] + offset;
+        if (cycle > target) mismatch($sformatf("second APB reset at offset %0d placed late", offset));
+        while (cycle < target) @(negedge clk);
+        presetn = 1'b0;
+        #(pclk_period);
+        presetn = 1'b1;
+        shadow.delete();
+        root_valid_expected = 1'b0;
+
+        // nothing runs after the encode pass unless it was accepted
+        active_edge = cycle;
+        deadline = cycle + 4000;
+        forever begin
+          read_status(status);
+          if (status[BUSY] !== 1'b0 || status[DONE] !== 1'b0 || status[ABORTED] !== 1'b0 || status[11:8] !== 4'h0) begin
+            mismatch($sformatf("STATUS %h after the second APB reset, no START was accepted since", status));
+          end
+          if (status[CORE_ACTIVE] === 1'b1) active_edge = cycle;
+          else if (cycle > active_edge + 100) break;
+          if (cycle > deadline) begin
+            mismatch("core_active still set 4000 cycles after the second APB reset");
+            finish_run();
+          end
+        end
+        pending_seen = 0;
+        if (accepted) begin
+          for (int c = 0; c < 4 * TABLE_SECTORS; c++) pending_seen += store_seen.exists(pending_base + 44'(2048 + 8 * c));
+          if (pending_seen == 0) begin
+            for (int c = 0; c < 4 * TABLE_SECTORS; c++) store_expect.delete(pending_base + 44'(2048 + 8 * c));
+          end
+        end
+        check_pass_requests(pass);
+        pass_live = 1'b0;
+        stream_on = 1'b0;
+      end
+    end
+    if (accepted_count > 1) begin
+      mismatch($sformatf("%0d of %0d STARTs while core_active read 1 were not refused", accepted_count, PENDING_ROUNDS * PENDING_OFFSETS));
+    end
+  endtask
+
+  // child boxes of nodes over subnormal planes
+  typedef logic signed [299:0] exact_t;
+
+  // an FP32 value times 2^149, as an integer
+  function automatic exact_t exact_value(logic [31:0] plane);
+    exact_t magnitude;
+    if (plane[30:23] == 8'd0) magnitude = exact_t'(plane[22:0]);
+    else magnitude = exact_t'({1'b1, plane[22:0]}) <<< (int'(plane[30:23]) - 1);
+    return plane[31] ? -magnitude : magnitude;
+  endfunction
+
+  function automatic exact_t exact_decoded(logic [31:0] origin, logic signed [7:0] exponent, logic [7:0] q);
+    return exact_value(origin) + (exact_t'(q) <<< (int'(exponent) + 149));
+  endfunction
+
+  // planes within 2^-124 of zero, subnormal, normal and zero
+  function automatic logic [31:0] tiny_plane();
+    logic [31:0] bits = draw();
+    return {bits[31], 6'b0, bits[24] & !bits[23], bits[23], bits[22:0]};
+  endfunction
+
+  function automatic logic [191:0] tiny_box();
+    logic [191:0] box;
+    logic [31:0] first;
+    logic [31:0] second;
+    for (int a = 0; a < 3; a++) begin
+      first = tiny_plane();
+      second = tiny_plane();
+      if (exact_value(second) < exact_value(first)) {first, second} = {second, first};
+      box[32 * a +: 32] = first;
+      box[32 * a + 96 +: 32] = second;
+    end
+    return box;
+  endfunction
+
+  function automatic void check_node(logic [43:0] node, logic [191:0] boxes[$]);
+    logic [1023:0] image;
+    logic [191:0] bounds = union_box(boxes);
+    logic [31:0] origin;
+    logic signed [7:0] exponent;
+    logic [7:0] q;
+    int count = boxes.size();
+    for (int m = 0; m < 16; m++) begin
+      if (!node_word.exists(node + 44'(8 * m))) begin
+        mismatch($sformatf("node at %h: store %0d missing", node, m));
+        return;
+      end
+      image[64 * m +: 64] = node_word[node + 44'(8 * m)];
+    end
+    if (image[95:0] !== bounds[95:0]) mismatch($sformatf("node at %h: origin %h, the children's minimum is %h", node, image[95:0], bounds[95:0]));
+    if (image[127:120] !== 8'(count)) mismatch($sformatf("node at %h: child count %0d, expected %0d", node, image[127:120], count));
+    for (int b = 16 + 6 * count; b < 128; b++) begin
+      if ((b < 64 || b >= 64 + 8 * count) && image[8 * b +: 8] !== 8'h0) begin
+        mismatch($sformatf("node at %h: byte %0d of an unused child slot is %h", node, b, image[8 * b +: 8]));
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      if (image[512 + 64 * i +: 64] !== {1'b1, 31'b0, 32'(i)}) mismatch($sformatf("node at %h: child %0d reference %h", node, i, image[512 + 64 * i +: 64]));
+      for (int a = 0; a < 3; a++) begin
+        origin = image[32 * a +: 32];
+        exponent = image[96 + 8 * a +: 8];
+        if (origin[30:23] == 8'hFF) begin
+          mismatch($sformatf("node at %h: origin %0d is %h", node, a, origin));
+          continue;
+        end
+        q = image[8 * (16 + 6 * i + a) +: 8];
+        if (exact_decoded(origin, exponent, q) > exact_value(boxes[i][32 * a +: 32])) begin
+          mismatch($sformatf("node at %h: child %0d axis %0d decodes its minimum above the plane %h (origin %h, e %0d, q %0d)",
+                             node, i, a, boxes[i][32 * a +: 32], origin, exponent, q));
+        end
+        q = image[8 * (19 + 6 * i + a) +: 8];
+        if (exact_decoded(origin, exponent, q) < exact_value(boxes[i][32 * a + 96 +: 32])) begin
+          mismatch($sformatf("node at %h: child %0d axis %0d decodes its maximum below the plane %h (origin %h, e %0d, q %0d)",
+                             node, i, a, boxes[i][32 * a + 96 +: 32], origin, exponent, q));
+        end
+      end
+    end
+  endfunction
+
+  localparam int TINY_NODES = 32;
+
+  task automatic run_tree_subnormal();
+    logic [43:0] counter_base = 44'h8F0_0000_0100;
+    logic [191:0] boxes[$];
+    logic [29:0] codes[$];
+    logic [43:0] node;
+    int pass;
+
+    $display("tree nodes over subnormal planes");
+    capture_nodes = 1'b1;
+    memory[counter_base] = 64'h100;
+    tree_descriptor(2, 4, counter_base);
+    codes = '{30'h12345, 30'h12345};
+    for (int round = 0; round < 2 + TINY_NODES; round++) begin
+      boxes.delete();
+      if (round == 0) begin
+        boxes.push_back({6{32'h8040_0000}});
+        boxes.push_back({6{32'h0040_0000}});
+      end
+      else if (round == 1) begin
+        boxes.push_back({6{32'hBF80_0000}});
+        boxes.push_back({6{32'h8040_0000}});
+      end
+      else begin
+        boxes.push_back(tiny_box());
+        boxes.push_back(tiny_box());
+      end
+      pass = tree_input(boxes, codes);
+      node = node_address(counter_base);
+      pass_root_kind[pass] = 2;
+      pass_root_ref[pass] = 64'(node);
+      pass_root_bounds[pass] = union_box(boxes);
+      push_expect(pass, OP_FADD64, counter_base, 64'd4);
+      run_pass(pass);
+      check_node(node, boxes);
+    end
+  endtask
+
   always @(posedge clk) begin
     if (mismatches >= 40) begin
       $display("too many mismatches, run stopped");
@@ -1667,7 +2137,7 @@ module kookaburra_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("cases=%s", case_folder));
     verbose = $test$plusargs("verbose");
-    register_checks = test_name == "apb" || test_name == "reset_apb";
+    register_checks = test_name == "apb" || test_name == "reset_apb" || test_name == "reset_apb_pending";
     void'($value$plusargs("seed=%d", seed));
     random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
 
@@ -1727,16 +2197,28 @@ module kookaburra_tb;
       "workload": run_workload();
       "idle": run_idle();
       "quarter": run_quarter();
-      "reset_core": run_reset_core();
-      "reset_apb": run_reset_apb();
+      "reset_core": begin
+        run_reset_core();
+        run_reset_core_end();
+      end
+      "reset_apb": begin
+        run_reset_apb();
+        run_reset_apb_pending();
+      end
       "apb": run_apb();
       "tree_sparse": run_tree_figures();
       "tree_limit": run_tree_limit();
+      "reset_core_end": run_reset_core_end();
+      "reset_apb_pending": run_reset_apb_pending();
+      "tree_subnormal": run_tree_subnormal();
       "tree_deep": begin
         write_descriptor(REG_IRQ_ENABLE, 32'h7);
         run_tree_figures();
       end
-      "fp_special": run_case();
+      "fp_special": begin
+        run_case();
+        run_tree_subnormal();
+      end
       "backpressure", "blocks", "mixed": begin
         write_descriptor(REG_IRQ_ENABLE, 32'h7);
         run_case();
