@@ -2033,12 +2033,90 @@ module kookaburra_tb;
     return box;
   endfunction
 
+  // the specification's plane difference, exact: operands replaced, rounded outward, tiny results replaced
+  function automatic exact_t expected_difference(logic [31:0] value, logic [31:0] origin, bit round_up);
+    exact_t smallest = exact_t'(1) <<< 23;
+    exact_t minuend = exact_value(value);
+    exact_t subtrahend = exact_value(origin);
+    exact_t difference;
+    exact_t magnitude;
+    exact_t unit;
+    int top = 0;
+    bit negative;
+    if (value[30:23] == 8'd0 && value[22:0] != 23'd0) begin
+      minuend = (value[31] != round_up) ? (value[31] ? -smallest : smallest) : 0;
+    end
+    if (origin[30:23] == 8'd0 && origin[22:0] != 23'd0) begin
+      subtrahend = (origin[31] == round_up) ? (origin[31] ? -smallest : smallest) : 0;
+    end
+
+    difference = minuend - subtrahend;
+    if (difference == 0) return 0;
+    negative = difference < 0;
+    magnitude = negative ? -difference : difference;
+    if (magnitude < smallest) return (negative != round_up) ? (negative ? -smallest : smallest) : 0;
+
+    for (int i = 0; i < 299; i++) if (magnitude[i]) top = i;
+    if (top > 23) begin
+      unit = exact_t'(1) <<< (top - 23);
+      if ((magnitude & (unit - 1)) != 0) begin
+        magnitude = magnitude & ~(unit - 1);
+        if (negative != round_up) magnitude = magnitude + unit;
+      end
+    end
+    return negative ? -magnitude : magnitude;
+  endfunction
+
+  function automatic logic signed [7:0] expected_exponent(exact_t extent);
+    if (extent <= 0) return 8'h80;
+    for (int e = -128; e < 127; e++) if ((exact_t'(255) <<< (e + 149)) >= extent) return 8'(e);
+    return 8'h7F;
+  endfunction
+
+  function automatic logic [7:0] expected_byte(exact_t difference, logic signed [7:0] exponent, bit round_up);
+    int shift = int'(exponent) + 149;
+    exact_t unit = exact_t'(1) <<< shift;
+    exact_t scaled;
+    if (difference <= 0) return 8'd0;
+    scaled = round_up ? (difference + unit - 1) >>> shift : difference >>> shift;
+    return scaled > 255 ? 8'd255 : 8'(scaled);
+  endfunction
+
+  // non-negative planes below 2^-111, many on a coarse grid so that they fall on multiples of 2^e
+  function automatic logic [31:0] small_plane();
+    logic [31:0] bits = draw();
+    return {5'b0, bits[26:23], bits[22:0] & (bits[31] ? 23'h7F_FFFF : 23'h7E_0000)};
+  endfunction
+
+  function automatic logic [191:0] small_box();
+    logic [191:0] box;
+    logic [31:0] first;
+    logic [31:0] second;
+    for (int a = 0; a < 3; a++) begin
+      first = small_plane();
+      second = small_plane();
+      if (exact_value(second) < exact_value(first)) {first, second} = {second, first};
+      box[32 * a +: 32] = first;
+      box[32 * a + 96 +: 32] = second;
+    end
+    return box;
+  endfunction
+
+  // k * 2^e, for a normal result
+  function automatic logic [31:0] scaled_fp32(int unsigned k, int e);
+    logic [31:0] bits = integer_fp32(k);
+    bits[30:23] = 8'(int'(bits[30:23]) + e);
+    return bits;
+  endfunction
+
   function automatic void check_node(logic [43:0] node, logic [191:0] boxes[$]);
     logic [1023:0] image;
     logic [191:0] bounds = union_box(boxes);
     logic [31:0] origin;
     logic signed [7:0] exponent;
+    logic signed [7:0] expected_e[3];
     logic [7:0] q;
+    logic [7:0] expected_q;
     int count = boxes.size();
     for (int m = 0; m < 16; m++) begin
       if (!node_word.exists(node + 44'(8 * m))) begin
@@ -2054,6 +2132,13 @@ module kookaburra_tb;
         mismatch($sformatf("node at %h: byte %0d of an unused child slot is %h", node, b, image[8 * b +: 8]));
       end
     end
+    for (int a = 0; a < 3; a++) begin
+      expected_e[a] = expected_exponent(expected_difference(bounds[32 * a + 96 +: 32], bounds[32 * a +: 32], 1'b1));
+      if (image[96 + 8 * a +: 8] !== expected_e[a]) begin
+        mismatch($sformatf("node at %h: axis %0d has e %0d, expected %0d (origin %h, maximum %h)",
+                           node, a, $signed(image[96 + 8 * a +: 8]), expected_e[a], bounds[32 * a +: 32], bounds[32 * a + 96 +: 32]));
+      end
+    end
     for (int i = 0; i < count; i++) begin
       if (image[512 + 64 * i +: 64] !== {1'b1, 31'b0, 32'(i)}) mismatch($sformatf("node at %h: child %0d reference %h", node, i, image[512 + 64 * i +: 64]));
       for (int a = 0; a < 3; a++) begin
@@ -2064,11 +2149,21 @@ module kookaburra_tb;
           continue;
         end
         q = image[8 * (16 + 6 * i + a) +: 8];
+        expected_q = expected_byte(expected_difference(boxes[i][32 * a +: 32], bounds[32 * a +: 32], 1'b0), expected_e[a], 1'b0);
+        if (q !== expected_q) begin
+          mismatch($sformatf("node at %h: child %0d axis %0d has qmin %0d, expected %0d (plane %h, origin %h, e %0d)",
+                             node, i, a, q, expected_q, boxes[i][32 * a +: 32], bounds[32 * a +: 32], expected_e[a]));
+        end
         if (exact_decoded(origin, exponent, q) > exact_value(boxes[i][32 * a +: 32])) begin
           mismatch($sformatf("node at %h: child %0d axis %0d decodes its minimum above the plane %h (origin %h, e %0d, q %0d)",
                              node, i, a, boxes[i][32 * a +: 32], origin, exponent, q));
         end
         q = image[8 * (19 + 6 * i + a) +: 8];
+        expected_q = expected_byte(expected_difference(boxes[i][32 * a + 96 +: 32], bounds[32 * a +: 32], 1'b1), expected_e[a], 1'b1);
+        if (q !== expected_q) begin
+          mismatch($sformatf("node at %h: child %0d axis %0d has qmax %0d, expected %0d (plane %h, origin %h, e %0d)",
+                             node, i, a, q, expected_q, boxes[i][32 * a + 96 +: 32], bounds[32 * a +: 32], expected_e[a]));
+        end
         if (exact_decoded(origin, exponent, q) < exact_value(boxes[i][32 * a + 96 +: 32])) begin
           mismatch($sformatf("node at %h: child %0d axis %0d decodes its maximum below the plane %h (origin %h, e %0d, q %0d)",
                              node, i, a, boxes[i][32 * a + 96 +: 32], origin, exponent, q));
@@ -2078,12 +2173,14 @@ module kookaburra_tb;
   endfunction
 
   localparam int TINY_NODES = 32;
+  localparam int ZERO_NODES = 16;
 
   task automatic run_tree_subnormal();
     logic [43:0] counter_base = 44'h8F0_0000_0100;
     logic [191:0] boxes[$];
     logic [29:0] codes[$];
     logic [43:0] node;
+    logic [31:0] signs;
     int pass;
 
     $display("tree nodes over subnormal planes");
@@ -2091,7 +2188,7 @@ module kookaburra_tb;
     memory[counter_base] = 64'h100;
     tree_descriptor(2, 4, counter_base);
     codes = '{30'h12345, 30'h12345};
-    for (int round = 0; round < 2 + TINY_NODES; round++) begin
+    for (int round = 0; round < 4 + TINY_NODES + ZERO_NODES; round++) begin
       boxes.delete();
       if (round == 0) begin
         boxes.push_back({6{32'h8040_0000}});
@@ -2101,10 +2198,33 @@ module kookaburra_tb;
         boxes.push_back({6{32'hBF80_0000}});
         boxes.push_back({6{32'h8040_0000}});
       end
-      else begin
+      // Origins of exactly +0 and -0 on every axis are used as they are. The planes lie on multiples of 2^e, where
+      // a shift of 2^-126 in a difference moves a byte, and the extent of axis 0 of the second node is 255 * 2^e.
+      else if (round == 2) begin
+        boxes.push_back({scaled_fp32(3, -120), scaled_fp32(100, -124), scaled_fp32(40, -128), {3{32'h0000_0000}}});
+        boxes.push_back({scaled_fp32(129, -120), scaled_fp32(250, -124), scaled_fp32(200, -128),
+                         scaled_fp32(77, -120), scaled_fp32(36, -124), scaled_fp32(12, -128)});
+      end
+      else if (round == 3) begin
+        boxes.push_back({scaled_fp32(130, -120), scaled_fp32(90, -124), scaled_fp32(60, -128), {3{32'h8000_0000}}});
+        boxes.push_back({scaled_fp32(140, -120), scaled_fp32(201, -124), scaled_fp32(255, -128),
+                         scaled_fp32(5, -120), 32'h0000_0000, scaled_fp32(20, -128)});
+      end
+      else if (round < 4 + TINY_NODES) begin
         boxes.push_back(tiny_box());
         boxes.push_back(tiny_box());
       end
+      // zero origins of random sign over small planes
+      else begin
+        boxes.push_back(small_box());
+        boxes.push_back(small_box());
+        signs = draw();
+        for (int a = 0; a < 3; a++) begin
+          boxes[0][32 * a +: 32] = {signs[a], 31'b0};
+          if (signs[3 + a] && signs[6 + a]) boxes[1][32 * a +: 32] = {signs[9 + a], 31'b0};
+        end
+      end
+
       pass = tree_input(boxes, codes);
       node = node_address(counter_base);
       pass_root_kind[pass] = 2;
