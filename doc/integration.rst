@@ -459,11 +459,12 @@ file. Each set of parasitics and each timing model is written in a session
 of its own, with only that corner's libraries loaded, so that no corner's
 figures leak into another's. The timing models are written from the mode's
 hand-off constraints without their driving cells. The abstract and the six
-timing models are also kept in views/ for the current metal revision
-(``make eco-views-commit``), in views/release14/ for release 1.4's base layers
-(``make views-commit``, with the generated tables of this document) and in
-views/compact/ for the compact derivative (``make compact-views-commit``). Sign-off's rebuilt check holds each committed copy equal to a
-fresh build. The other views stay in the build folder.
+timing models are also kept in views/ for the full-size block's metal
+revision (``make eco-views-commit``), in views/base_layers/ for its base
+layers (``make views-commit``, with the generated tables of this document) and
+in views/compact/ and views/compact_rf/ for the two derivatives (``make
+compact-views-commit``). Sign-off's rebuilt check holds each committed copy
+equal to a fresh build. The other views stay in the build folder.
 
 .. list-table::
    :header-rows: 1

@@ -157,8 +157,8 @@ $(VIEWS_DIR)/kookaburra_shift_%.lib: $(VIEWS_DESIGN).odb $(VIEWS_DIR)/kookaburra
 
 # committed copies of the abstract and the timing models, and the generated tables of the integration notes
 # Sign-off's rebuilt check compares the copies with a fresh build, so they are renewed from the signed-off layout.
-# views/ holds the current metal revision's, views/release14 the base layers' as release 1.4 signed them off.
-VIEWS_COMMITTED_DIR := views/release14
+# views/ holds the full-size block's metal revision's, views/base_layers its base layers'.
+VIEWS_COMMITTED_DIR := views/base_layers
 VIEWS_COMMITTED := $(VIEWS_DIR)/kookaburra.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/kookaburra_$(corner).lib) \
   $(VIEWS_SHIFT_MODELS)
 

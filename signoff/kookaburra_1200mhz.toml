@@ -101,31 +101,31 @@ files = ["tb/kookaburra_tb.sv", "tb/kookaburra_gating_tb.sv"]
 plusargs = ["+test=quarter"]
 
 [[rebuilt]]
-committed = "views/release14/kookaburra.lef"
+committed = "views/base_layers/kookaburra.lef"
 built = "build/views/kookaburra.lef"
 
 [[rebuilt]]
-committed = "views/release14/kookaburra_ss.lib"
+committed = "views/base_layers/kookaburra_ss.lib"
 built = "build/views/kookaburra_ss.lib"
 
 [[rebuilt]]
-committed = "views/release14/kookaburra_tt.lib"
+committed = "views/base_layers/kookaburra_tt.lib"
 built = "build/views/kookaburra_tt.lib"
 
 [[rebuilt]]
-committed = "views/release14/kookaburra_ff.lib"
+committed = "views/base_layers/kookaburra_ff.lib"
 built = "build/views/kookaburra_ff.lib"
 
 [[rebuilt]]
-committed = "views/release14/kookaburra_shift_ss.lib"
+committed = "views/base_layers/kookaburra_shift_ss.lib"
 built = "build/views/kookaburra_shift_ss.lib"
 
 [[rebuilt]]
-committed = "views/release14/kookaburra_shift_tt.lib"
+committed = "views/base_layers/kookaburra_shift_tt.lib"
 built = "build/views/kookaburra_shift_tt.lib"
 
 [[rebuilt]]
-committed = "views/release14/kookaburra_shift_ff.lib"
+committed = "views/base_layers/kookaburra_shift_ff.lib"
 built = "build/views/kookaburra_shift_ff.lib"
 
 # The locked limits bound the clock and the crossing bounds at 909 ps at most, so these goals hold the grade to its own
