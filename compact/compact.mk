@@ -1,6 +1,7 @@
-# compact derivatives: release 1.4.1's function on base layers of their own, in the lower outline of flow/compact.tcl
-# DERIVATIVE names one: compact (release 1.5) or compact_rf (release 1.6, child memories as register files, whose
-# patches and settings come on top of release 1.5's).
+# compact derivatives: the full-size block's metal revision's function on base layers of their own, in the lower
+# outline of flow/compact.tcl
+# DERIVATIVE names one: compact or compact_rf (child memories as register files, whose patches and settings come on
+# top of compact's).
 DERIVATIVE ?= compact
 COMPACT_DIR := $(BUILD)/$(DERIVATIVE)
 COMPACT_SRC := $(COMPACT_DIR)/src
@@ -45,7 +46,7 @@ $(COMPACT_DIR)/cases.txt: $(COMPACT_DIR)/sources.txt
 	cd $(COMPACT_SRC) && sha256sum tests/cases/*.txt > $(abspath $@).new
 	mv $@.new $@
 
-# The derivative has release 1.4.1's function with another ID, which no case reads, so its model must write the
+# The derivative has the metal revision's function with another ID, which no case reads, so its model must write the
 # revision's cases byte for byte.
 compact-test-model: $(COMPACT_DIR)/cases.txt $(ECO_DIR)/cases.txt
 	cd $(COMPACT_SRC) && python3 tests/test_model.py

@@ -7,13 +7,13 @@ synth = "build/eco/synth/kookaburra.v"
 def = "build/eco/final/kookaburra.def"
 gds = "build/eco/final/kookaburra.gds"
 
-# The metal-only revision against the base layers of release 1.4 as make rebuilds them. The changed nets are routed
+# The metal-only revision against the full-size block's base layers (issue 0x03) as make rebuilds them. The changed nets are routed
 # on M2 and M3, with M1 and V1 for pin access, so every mask from V3 up stays as it was.
 [frozen]
 start = "build/final/kookaburra.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.4.1 changes only the wiring of the nets that its patch reconnects, on spare cells and the revision ties of release 1.4's base layers"
+reason = "the metal revision changes only the wiring of the nets that its patch reconnects, on spare cells and the revision ties of the base layers"
 
 [[mode]]
 name = "func"
