@@ -96,9 +96,8 @@ adds of pass k+1 into the same table.
 ID and revisions
 ----------------
 
-ID (offset 0x000) names the block and its metal revision. The driver reads
-it in every partition before the first build and takes the revision from its
-low byte.
+ID (offset 0x000) names the block, its base-layer issue and its metal
+revision. The driver reads it in every partition before the first build.
 
 .. list-table:: Fields of ID
    :header-rows: 1
@@ -125,23 +124,24 @@ low byte.
        0x01 on the base layers of issue 0x03, 0x02 in release 1.7's full-size block;
        0x01 in release 1.7's derivatives
 
-Release 1.5 (ID 0x4B42_0101) has release 1.4.1's function on base layers of its
-own in a lower outline (section Compact derivative), and release 1.6 (ID
-0x4B42_0201) the same function and outline with register files for the child
-memories (section Register-file derivative). Release 1.7 has new base
-layers in every configuration. Its full-size block, at both grades, is
-revision 0x02 of issue 0x03 (ID 0x4B42_0302), made by the same metal change
-as release 1.4.1, and its derivatives read 0x4B42_0401 (compact) and
-0x4B42_0501 (register files). A driver treats issues 0x01, 0x02, 0x04 and
+Release 1.7 has new base layers in every configuration. Its full-size block,
+at both grades, is revision 0x02 of issue 0x03 (ID 0x4B42_0302), made by the
+same metal change as release 1.4.1. Its compact derivative (ID 0x4B42_0401)
+has the same function on base layers of its own in a lower outline (section
+Compact derivative), and its register-file derivative (ID 0x4B42_0501) the
+same function and outline with register files for the child memories
+(section Register-file derivative). A driver treats issues 0x01, 0x02, 0x04 and
 0x05, and revision 0x02 of issue 0x03, as it treats revision 0x02 of issue
 0x00: pass 8 zeroes its share of table 1. Revision 0x01 of issue 0x03
 (0x4B42_0301) behaves as 0x4B42_0001.
 
-Releases 1.4 and 1.4.1 share the base layers, the pins and the abstract, so
-a partition built around one takes the other without change, and only the
-driver needs to tell them apart. They differ in pass 8 alone (section Table
-zeroing). A driver that reads a revision it does not know zeroes table 1 before
-every build, as for 0x01, which is safe in either revision.
+Base layers and the metal revisions made on them share the pins and the
+abstract (releases 1.4 and 1.4.1 on issue 0x00, 0x4B42_0301 and release 1.7's
+0x4B42_0302 on issue 0x03), so a partition built around one takes the other
+without change, and only the driver needs to tell them apart. They differ in
+pass 8 alone (section Table zeroing). A driver that reads an ID it does not
+know zeroes table 1 before every build, as for 0x4B42_0001, which is safe
+under every ID.
 
 Table zeroing
 -------------
@@ -1385,9 +1385,9 @@ check-vt, run r46).
 Spare cells
 ===========
 
-The base layers of release 1.4 carry 1,179 spare cells in 69 groups and an
-ID revision field driven from tie cells, so that a late fix to the function
-can be made in the metal and via masks alone. The groups, their masters,
+The full-size base layers carry spare cells in groups (1,179 cells in 69
+groups in release 1.4) and an ID revision field driven from tie cells, so
+that a late fix to the function can be made in the metal and via masks alone. The groups, their masters,
 their clocks and their placement are given in the Kookaburra-BVH
 specification, section Spare cells. Every spare's instance name starts with
 ``spare_``. The inputs of the spare gates are tied low and their outputs are
@@ -1594,13 +1594,13 @@ revision's patch. Neither change has been made.
 Compact derivative
 ==================
 
-Release 1.5 is the block for a partition whose slot is lower: 210.384 ×
-115.020 µm in place of 210.384 × 133.920 µm. It has release 1.4.1's function
-and registers, the same ports, ID 0x4B42_0101, and base layers of its own, laid
-out by the same scripts (Kookaburra-BVH specification, section Compact
-derivative). Its hand-off views are in views/compact/ and build/compact/views/,
-written as for the base, and signoff/kookaburra_compact.toml signs it off at
-1.1 GHz.
+The compact derivative is the block for a partition whose slot is lower:
+210.384 × 115.020 µm in place of 210.384 × 133.920 µm. It has the function and
+registers of release 1.7's full-size block, the same ports, ID 0x4B42_0401, and
+base layers of its own, laid out by the same scripts (Kookaburra-BVH
+specification, section Compact derivative). Its hand-off views are in
+views/compact/ and build/compact/views/, written as for the base, and
+signoff/kookaburra_compact.toml signs it off at 1.1 GHz.
 
 Outline and pins
 ----------------
@@ -1615,8 +1615,8 @@ M4, spread over the shorter edges.
    :widths: 34 33 33
 
    * - Figure
-     - Base (releases 1.4, 1.4.1)
-     - Derivative (release 1.5)
+     - Full-size block
+     - Compact derivative
    * - die (µm)
      - 210.384 × 133.920
      - 210.384 × 115.020
@@ -1655,7 +1655,7 @@ Spare cells
 -----------
 
 The derivative carries 57 spare groups, 975 cells in 112.7 µm², with the
-masters of release 1.4's groups and its revision ties. Every flop lies within
+masters of the base's groups and its revision ties. Every flop lies within
 20 µm of a group. The denser core brings its flops within reach of fewer groups
 than the base's 69.
 
@@ -1718,13 +1718,13 @@ its build lists every group with its place.
 Register-file derivative
 ========================
 
-Release 1.6 fits release 1.5's slot with the same outline, pins, function and
-registers, and ID 0x4B42_0201 (base-layer issue 0x02, metal revision 0x01). Its
-four child memories are the kit's two-port register file fakeregfile_128x64 in
-place of fakeram7_128x64, which no port or register can see (Kookaburra-BVH
-specification, section Register-file memory). Its hand-off views are in
-views/compact_rf/ and build/compact_rf/views/, and
-signoff/kookaburra_compact_rf.toml judges it at 1.1 GHz.
+The register-file derivative fits the compact derivative's slot with the same
+outline, pins, function and registers, and ID 0x4B42_0501 (base-layer issue
+0x05, metal revision 0x01). Its four child memories are the kit's two-port
+register file fakeregfile_128x64 in place of fakeram7_128x64, which no port or
+register can see (Kookaburra-BVH specification, section Register-file memory).
+Its hand-off views are in views/compact_rf/ and build/compact_rf/views/, and
+signoff/kookaburra_compact_rf.toml signs it off at 1.1 GHz.
 
 Memories
 --------
@@ -1734,13 +1734,13 @@ north edge as two pairs, each pair's pins facing a channel of its own, and the
 bounds SRAM and the histogram pair keep their kinds. Coordinates are from the
 die's south-west corner.
 
-.. list-table:: Memories of releases 1.5 and 1.6
+.. list-table:: Memories of the two derivatives
    :header-rows: 1
    :widths: 28 36 36
 
    * - Instance
-     - Release 1.5
-     - Release 1.6
+     - Compact derivative
+     - Register-file derivative
    * - u_tree.u_children.g_macro[0..3].u_macro
      - fakeram7_128x64, 2 × 2 stacked at x 18.63 to 66.47, y 68.16 to 112.32
      - fakeregfile_128x64, one row at x 18.646 to 85.190, y 78.72 to 112.32
@@ -1754,20 +1754,20 @@ die's south-west corner.
 
 The histogram pair stands 19 µm further east, clear of the south pins at x 104.2
 to 125.4 µm. The abstract obstructs the whole outline on M1 to M9, as for
-release 1.5, so a partition sees no memory.
+the compact derivative, so a partition sees no memory.
 
 Pins, supply and spares
 -----------------------
 
-Pins are release 1.5's in place and layer (table Outline and pins of the base
-and the derivative). The grid and its feed points are also release 1.5's: the
-same M9 straps, and the rows at y 7.51, 57.51 and 107.51 µm, which
-signoff/kookaburra_compact_rf.toml lists and ``make compact-rf-check-feed-points``
-holds to the derivative's grid.
+Pins are the compact derivative's in place and layer (table Outline and pins of
+the base and the derivative). The grid and its feed points are also the compact
+derivative's: the same M9 straps, and the rows at y 7.51, 57.51 and 107.51 µm,
+which signoff/kookaburra_compact_rf.toml lists and ``make
+compact-rf-check-feed-points`` holds to the derivative's grid.
 
-The derivative carries 61 spare groups, 1,043 cells in 120.5 µm², with release
-1.5's masters in each group (two NAND2x1, three NOR2x1, one AOI21x1 and OAI21x1,
-three INVx1, one BUFx2, BUFx4 and XOR2x2, two SDFHx1, a TIEHIx1 and a TIELOx1),
-one spare ICGx1 for each of five unit regions and the INVx2 on the core reset.
-Every flop lies within 20 µm of a group. ``place/spares.txt`` of its build lists
-every group with its place.
+The derivative carries 61 spare groups, 1,043 cells in 120.5 µm², with the
+compact derivative's masters in each group (two NAND2x1, three NOR2x1, one
+AOI21x1 and OAI21x1, three INVx1, one BUFx2, BUFx4 and XOR2x2, two SDFHx1, a
+TIEHIx1 and a TIELOx1), one spare ICGx1 for each of five unit regions and the
+INVx2 on the core reset. Every flop lies within 20 µm of a group.
+``place/spares.txt`` of its build lists every group with its place.

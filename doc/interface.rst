@@ -297,7 +297,7 @@ returns can meet on one address or resource is listed below.
    * - table being zeroed against the other two
      - zero stores of pass k to table (k+2) mod 3, adds of other partitions into (k+1) mod 3, reads of k mod 3
      - different tables within a pass. The zeroed table is next used in pass k+1, after the barrier.
-   * - table 1 in pass 8, revision 0x02
+   * - table 1 in pass 8, where pass 8 zeroes it
      - zero stores of pass 8 from all partitions, reads of table 2
      - distinct addresses, and pass 8 adds nothing. Table 1 is next used by the encode pass of the next build, after the barrier.
    * - zero stores against key stores of the same pass
@@ -650,8 +650,9 @@ table with digit c. Only the first 512 bytes of a table are used. Words
 q ≥ P are 0. The drain of pass k adds into table (k+1) mod 3 at 32·c + 4·q.
 Zeroing of sector c is four STORE64 of 0 at 32·c + 8·m, m = 0 to 3.
 
-Pass k (0 to 7) zeroes table t = (k+2) mod 3. Pass 8 zeroes table t = 1 in
-revision 0x02 and sends no zero store in revision 0x01. A zeroing pass of partition p
+Pass k (0 to 7) zeroes table t = (k+2) mod 3. Pass 8 sends no zero store in
+revision 0x01 of the full-size base layers (ID 0x4B42_0001 and 0x4B42_0301),
+and zeroes table t = 1 under every other ID. A zeroing pass of partition p
 sends exactly the stores to table_base + 1024·t + 32·c + 8·m for every sector
 c (0 to 15) with c mod P = p and m = 0 to 3, each once.
 
@@ -716,9 +717,9 @@ In the encode pass the zero stores take lanes 2 and 3, and in a sort pass,
 pass 8 included, any lane with room (section Lane assignment). A sort pass
 takes no key sector until its last zero store has left the histogram, and
 pass 8 sends no ADD32. The zero stores of pass 8 therefore go out while the
-16 table sectors stream in. In revision 0x02 pass 8 sends the STORE64s of the
-table above in addition to its key stores, which are the same as in revision
-0x01.
+16 table sectors stream in. Where pass 8 zeroes table 1, it sends the STORE64s
+of the table above in addition to its key stores, which are the same as without
+the zeroing.
 
 Primitive sector (tree input)
 -----------------------------

@@ -49,7 +49,7 @@ sectors.
      - 2 keys a cycle
    * - 1 to 8, sort
      - 16 table sectors, then ceil(L/4) key sectors
-     - L keys scattered, in passes 1 to 7 the histogram of the next digit, and the zeroing of a table (in pass 8 too from revision 0x02)
+     - L keys scattered, in passes 1 to 7 the histogram of the next digit, and the zeroing of a table (in pass 8 too with the function of revision 0x02)
      - 4 keys a cycle
    * - 9, tree
      - L primitive sectors in Morton order
@@ -202,14 +202,16 @@ zeroes its share in every such pass and still takes the 16 table sectors of
 each sort pass, because the other partitions rely on both. The encode pass
 adds the digit-0 counts into table 1, which must then be zero.
 
-Pass 8 zeroes nothing in revision 0x01 (release 1.4), so after a complete
-build table 1 still holds the counts that pass 6 added, and the driver zeroes
-it before every build. In revision 0x02 (release 1.4.1) pass 8 zeroes its
-share of table (8+2) mod 3 = 1 as passes 0 to 7 zero theirs. Pass 8 reads
-table 2, and nothing reads or adds into table 1 from then until the encode
-pass of the next build, so a complete build leaves table 1 zero. The driver
-then zeroes it only where the integration notes ask for it (section Table
-zeroing), and reads the revision from ID.
+Pass 8 zeroes nothing in revision 0x01 of the full-size base layers
+(0x4B42_0001 and 0x4B42_0301), so after a complete build table 1 still holds
+the counts that pass 6 added, and the driver zeroes it before every build. In
+revision 0x02 (0x4B42_0002 and 0x4B42_0302) and in the derivatives, which
+carry its function, pass 8 zeroes its share of table (8+2) mod 3 = 1 as
+passes 0 to 7 zero theirs. Pass 8 reads table 2, and nothing reads or adds
+into table 1 from then until the encode pass of the next build, so a complete
+build leaves table 1 zero. The driver then zeroes it only where the
+integration notes ask for it (section Table zeroing), and tells the two
+functions apart by ID.
 
 Tree
 ----
@@ -1930,6 +1932,15 @@ the tree pass, where it was set at passes 0 to 7 only. The store addresses, the
 lanes and the hold on key sectors already follow the pass number and kind, so
 nothing else changes. The revision field of ID turns over from 0x01 to 0x02.
 
+Release 1.7 makes the fourth change after the freeze, for three faults seen
+at the ports. The core's result registers are written only when a pass ends
+and are kept through a core reset, START is refused while core_active reads
+1, and the tree builder's plane differences replace subnormal operands and
+tiny differences so that every decoded box encloses its child's (section
+Tree, and the interface specification, sections START checks, Completion,
+results and interrupts, and Resets). The change is laid out on new base
+layers, and the full-size block's base-layer issue field becomes 0x03.
+
 Metal-only revisions
 ====================
 
@@ -1937,7 +1948,9 @@ From release 1.4 the base layers (every cell in its place, the fill included) ca
 spare cells (section Spare cells) and an ID revision field driven by tie cells, so
 that a late fix to the function can be made in metal and via masks alone. A
 revision keeps the die, the pins, the clock tree and the hand-off abstract of its
-base layers. Release 1.4.1 is the first revision, on the base layers of release 1.4.
+base layers. Release 1.4.1 is the first revision, on the base layers of release 1.4,
+and release 1.7's full-size block makes the same change on the base layers of
+issue 0x03 (ID 0x4B42_0302).
 
 Sources
 -------
@@ -2023,12 +2036,12 @@ on how its pins change.
 
 A net that loses a pin keeps none of its wiring, so any of it above M3 is removed and
 those layers change. The method keeps the upper layers only where no rerouted net has
-wiring on them, and it does not reroute the changed part of a net alone. On release
-1.4 the rerouted nets are the old data net of ``u_histogram.zeroing``, the nets of the
-revision bits and the tie nets of the groups whose spares the patch takes, and they
-change M1 to M3 only. ``make eco-layers`` compares the revision's DEF with the base's
-and fails if a layer that either sign-off configuration lists as frozen has changed,
-so a patch that breaks this stops before sign-off. Its fault case (``make
+wiring on them, and it does not reroute the changed part of a net alone. On the
+full-size base layers the rerouted nets are the old data net of ``u_histogram.zeroing``,
+the nets of the revision bits and the tie nets of the groups whose spares the patch
+takes, and they change M1 to M3 only. ``make eco-layers`` compares the revision's DEF
+with the base's and fails if a layer that either sign-off configuration lists as frozen
+has changed, so a patch that breaks this stops before sign-off. Its fault case (``make
 eco-layers-fault``) must fail on M2.
 
 Sign-off
@@ -2071,14 +2084,14 @@ checked without the patches must fail the spare check.
 Compact derivative
 ==================
 
-Release 1.5 is a derivative for a partition whose slot for this block is lower. It
+The compact derivative serves a partition whose slot for this block is lower. It
 keeps the base's width, 210.384 µm, so that the west-to-east run, the partition's
 channel and the south pins stay where they are, and it is 115.020 µm (426 rows)
 high in place of 133.920 µm. The die is 24,198 µm², 14% less than the base's
-28,175 µm². The derivative has new base layers, so it carries the current
-function, release 1.4.1's (pass 8 zeroes its share of table 1), and ID reads
-base-layer issue 0x01 and metal revision 0x01 (0x4B42_0101). Releases 1.4 and
-1.4.1 are unchanged.
+28,175 µm². The derivative has base layers of its own and carries the function
+of the full-size block's metal revision (pass 8 zeroes its share of table 1). It
+first appeared in release 1.5, and in release 1.7 ID reads base-layer issue 0x04
+and metal revision 0x01 (0x4B42_0401).
 
 Its sources are the base's with the revision's patches and patches of its own
 (``compact/*.patch``), which set the issue field, return the revision ties to
@@ -2237,8 +2250,8 @@ must stay within 3% on each rail with each SRAM at 2.5 mW.
 Spares, clock tree and scan
 ---------------------------
 
-Spare groups are placed by query on the derivative's own placement, as in
-release 1.4: every flop within 20 µm of a group, denser over the control
+Spare groups are placed by query on the derivative's own placement, as on the
+full-size base layers: every flop within 20 µm of a group, denser over the control
 registers, one spare clock gate per unit region and the revision ties. Floorplan C
 takes 57 groups (112.7 µm² of the 138 µm² budget) against the base's 69, since the
 denser core brings its flops within reach of fewer groups. A flop that global
@@ -2257,9 +2270,9 @@ hold cells.
 Budgets and targets
 -------------------
 
-The derivative is built at the base's 833 ps. It is held at 1.1 GHz to release
-1.4.1's targets: a sort window of at most 11.998 mW by the own check, idle at most
-15% and quarter load at most 40% of it, u_encode and u_tree at most 0.060 mW each,
+The derivative is built at the base's 833 ps. It is held at 1.1 GHz to the
+full-size block's targets: a sort window of at most 11.998 mW by the own check, idle at
+most 15% and quarter load at most 40% of it, u_encode and u_tree at most 0.060 mW each,
 at most 3,500 hold-repair cells (spares not counted), setup and hold clean at SS and
 FF with OCV and uncertainty, at least 90% of flops gated, SLVT at most 32% of
 cells, key latency at most 6 cycles, the scatter loop in one cycle, every sort goal
@@ -2280,12 +2293,14 @@ changes a figure against its limit.
 Register-file memory
 --------------------
 
-Release 1.6 is a second derivative in release 1.5's slot, whose four child
-memories are the kit's two-port register file fakeregfile_128x64 in place of
-fakeram7_128x64. It keeps release 1.5's function, ports and registers. Its new
-base layers take base-layer issue 0x02, and ID reads 0x4B42_0201. Its sources
-are release 1.5's with the patches in ``compact_rf/`` applied over them, and the
-macros keep the instance names ``u_tree.u_children.g_macro[0..3].u_macro``.
+The register-file derivative stands in the compact derivative's slot, and its
+four child memories are the kit's two-port register file fakeregfile_128x64 in
+place of fakeram7_128x64. It keeps the compact derivative's function, ports and
+registers on base layers of its own. It first appeared in release 1.6, and in
+release 1.7 ID reads base-layer issue 0x05 and metal revision 0x01 (0x4B42_0501).
+Its sources are the compact derivative's with the patches in ``compact_rf/``
+applied over them, and the macros keep the instance names
+``u_tree.u_children.g_macro[0..3].u_macro``.
 
 The register file has a read port (rclk, ren_in, raddr_in, rdata_out) and a write
 port (wclk, wen_in, waddr_in, wdata_in, wmask_in) in the kit's LEF and Liberty.
@@ -2332,7 +2347,7 @@ write, and both ports take the one address.
 
 A read returns its word after the same edge and with the same delay as the
 single-port macro's, and the word holds until the next read, so every port and
-register sees the same value in every cycle as in release 1.5. kb_tree reads
+register sees the same value in every cycle as in the compact derivative. kb_tree reads
 child_read_data one cycle and more after a read, so the hold matters. It holds
 because rclk has no edge between reads (its gate is closed) and the Liberty has
 no arc from wclk to rdata_out. A write takes effect at its wclk edge, so a read of
@@ -2349,8 +2364,8 @@ takes as a test_enable input for them. The Liberty charges 1.345 pJ for every
 edge at rclk and at wclk, the same as at fakeram7_128x64's one clk. One gate
 shared by both ports would toggle both clock pins of each macro on every access,
 21.5 pJ an access for the four macros against 10.8 pJ with a gate for each port.
-Release 1.5's macros took the tree builder's clock in every cycle of the tree
-pass. The tree builder makes no memory access in the sort passes or in idle, so
+The compact derivative's SRAMs take the tree builder's clock in every cycle of
+the tree pass. The tree builder makes no memory access in the sort passes or in idle, so
 the gates do not move the sort, idle or quarter-load figures.
 
 The synchronized reset is not ORed into these two enables, unlike every other
@@ -2381,10 +2396,10 @@ force, the target fails.
 Register-file floorplan
 -----------------------
 
-The derivative keeps release 1.5's outline, pins, power grid and feed points, spare
-plan, clock tree and scan chains, and its values are in ``flow/compact_rf.tcl``,
-read over ``flow/compact.tcl``. The stages are the base's scripts. Only the
-child memories change, so the floorplan keeps floorplan C's principle that no
+The derivative keeps the compact derivative's outline, pins, power grid and feed
+points, spare plan, clock tree and scan chains, and its values are in
+``flow/compact_rf.tcl``, read over ``flow/compact.tcl``. The stages are the base's
+scripts. Only the child memories change, so the floorplan keeps floorplan C's principle that no
 stretch of the width has SRAMs on both edges: the histogram pair stands on the
 south edge, and the tree group on the north edge over the tree builder.
 
@@ -2394,8 +2409,8 @@ turned without leaving its pins off the M4 tracks. Two register files stacked wo
 over a core 110 µm high. The four therefore stand in one row on the north edge as
 two pairs (``child_columns`` 4), each pair's pin edges facing a channel of its own,
 the pairs a group gap apart, then the bounds channel and the bounds SRAM. The data
-flow is release 1.5's: the tree builder's 256-bit child words leave and enter at
-the two child channels and its bounds at the bounds channel, all opening south into
+flow is the compact derivative's: the tree builder's 256-bit child words leave and enter
+at the two child channels and its bounds at the bounds channel, all opening south into
 the band over the tree builder's logic.
 
 .. list-table:: North-edge tree group
@@ -2403,7 +2418,7 @@ the band over the tree builder's logic.
    :widths: 40 30 30
 
    * - Figure
-     - Release 1.5 (C)
+     - Compact derivative (C)
      - Register files
    * - child memories
      - 2 × 2 stacked, 16.72 × 21.6 µm each
@@ -2421,9 +2436,9 @@ the band over the tree builder's logic.
      - 3,703 µm²
      - 3,382 µm²
 
-Each channel keeps release 1.5's widths, 14.4 µm for a child pair (420 signal
-pins over 31.8 µm, of which the 128 write-mask pins take a tie cell each, against
-552 pins over 44 µm in release 1.5's one child channel) and 21.6 µm for the bounds
+Each channel keeps the compact derivative's widths, 14.4 µm for a child pair (420
+signal pins over 31.8 µm, of which the 128 write-mask pins take a tie cell each,
+against 552 pins over 44 µm in its one child channel) and 21.6 µm for the bounds
 SRAM, with their soft blockages, and the halo stays 2 µm. The group gap of 4.32 µm
 leaves each halo clear. The tree group ends at 140.1 µm, and the histogram pair's
 place rule would put the pair only 4.3 µm east of it, so that every west-to-east
@@ -2438,7 +2453,7 @@ than one track, so that the first M5 track inside its pin edge lies 0.018 µm in
 for a file turned MY and 0.030 µm for one in R0, where it lay for the two files
 that routed clean (run r62).
 
-The floorplan's count is release 1.5's: the synthesized cells (9,260 µm² at
+The floorplan's count is the compact derivative's: the synthesized cells (9,260 µm² at
 833 ps) with 10% for scan, the hold budget of 1,700 cells (123.9 µm²), the spare
 budget of 138 µm² and the SRAMs, 13,830 µm² over the core, 60.9% at the start
 against release 1.5's 62.4%. The gain is the register files' smaller area. The
@@ -2463,10 +2478,10 @@ at SS, counted as the SRAM buffer's 70 ps and 75 ps for the gate. A single buffe
 between the channels, driven by the gate alone, left the four clock pins 520 to
 568 ps after the root against a target of 430 ps.
 
-The advance of release 1.5 (30 ps on children 2 and 3) was set for write inputs of
-the two lower child SRAMs. A port gate serves all four register files, so it takes
-the mean advance of its register files (15 ps), or an advance of its own in the
-settings. In the signed-off layout (run r63) both gates hang on the root net of the
+The compact derivative's advance (30 ps on children 2 and 3) was set for write
+inputs of the two lower child SRAMs. A port gate serves all four register files, so it
+takes the mean advance of its register files (15 ps), or an advance of its own in the
+settings. In run r63's layout both gates hang on the root net of the
 tree builder's gate, 9.0 ps from their target, and before repair 36 inputs of
 child 3 were under the 10 ps hold margin at FF, which the repair took with the rest
 of the 1,503 hold cells. No advance of its own was set.
@@ -2498,5 +2513,5 @@ and the band under the second pair and the bounds channel (60 to 100 µm east,
 derivative's floorplan. With the register files' derate and the west settings its
 global route left 5,865 edges (run r63), and it routed clean. Its routed
 utilization is 62.5% by sign-off against C's 63.8%, by the register files' smaller
-area. The targets are release 1.5's at 1.1 GHz, the die area
+area. The targets are the compact derivative's at 1.1 GHz, the die area
 goal of at most 24,200 µm² included, and its figures at 1.2 GHz are reported.
