@@ -1406,7 +1406,13 @@ Spares left after release 1.4.1
 
 Release 1.4.1 takes two gates of group g45, spare_g45_aoi21_0 and
 spare_g45_inv_0, which give u_histogram.zeroing its new data input. Every
-other spare is as the base layers left it.
+other spare is as the base layers left it. The table below is release 1.4.1's.
+
+On the base layers of issue 0x03 the same change takes two gates of group
+g46, spare_g46_nor2_2 and spare_g46_aoi21_0, with 39.9 µm of added wire, and
+those base layers carry 1,145 spare cells in 67 groups (run r66). A fix on
+release 1.7's full-size block starts from build/eco/patch.json, which lists
+the spares taken.
 
 .. list-table:: Spare cells by master (base layers of run r49, patch of run r51)
    :header-rows: 1

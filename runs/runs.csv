@@ -67,3 +67,5 @@ r62,register-file derivative floorplans R1 to R5 to global route at 833 ps (R1 a
 r63,register-file derivative (5d45ee2) signed off at 909 ps in the development tree: SIGNOFF OPEN with power and ir and the power goal pending on the locked limit,99.7,0.0,5.6,none (5865 edges over adjusted capacity),0 (sign-off's draw),10620,60571,r63_compact_rf_signoff.rst
 r65,register-file derivative unit power traced against release 1.5 at 909 ps: 6f2391d rebuilt (u_encode 0.091 and u_tree 0.067 mW); its placement seed 2 (0.070 and 0.048); 311bd5b (0.056 and 0.032); timing of 311bd5b at 833 ps by the layout tool,15.5,0.0,7.3,,,,,r65_unit_power.rst
 r64,release 1.6 (clean checkout of 5d45ee2 then 4ebc857): every configuration with the release bars by make signoff-release; RELEASE FAIL 5 of 6 (register-file derivative fails only its pending power and ir and power goal),99.7,0.0,5.6,none (0 router markers),0 (113 of 264 windows in 3 draws),10620,60571,r64_release.rst
+r66,release 1.7's repairs laid out in the development tree (base layers 6969565; revision and derivatives from d6bf24e): the floorplan stop of the first form of the tree repair; lock design bench mutants coverage of the base; power and ir of the register-file derivative on its own limits; own checks of the base at 909 ps,18.6,0.0,7.8,none,0 router markers,10631,60677,r66_repairs.rst
+r67,release 1.7 from a clean checkout (d6bf24e then 069dc2e): the first release attempt refused (record in a release) and the figures of every configuration recorded by partial runs,102.6,0.0,5.1,none,,10631,60605,r67_record.rst
