@@ -344,17 +344,17 @@ their positions, and every mode but the core period.
      - 909 ps
      - 833 ps
    * - unit constraints, functional and shift modes
-     - build/views/kookaburra_func.sdc, kookaburra_shift.sdc
-     - build/views/kookaburra_func_1200mhz.sdc, kookaburra_shift_1200mhz.sdc
+     - build/eco/views/kookaburra_func.sdc, kookaburra_shift.sdc
+     - build/eco/views/kookaburra_func_1200mhz.sdc, kookaburra_shift_1200mhz.sdc
    * - ``CORE_PERIOD`` for the project's own constraints
      - unset, or 909
      - 833
-   * - sign-off configuration
-     - signoff/kookaburra.toml
-     - signoff/kookaburra_1200mhz.toml
+   * - sign-off configuration (base layers in brackets)
+     - signoff/kookaburra_eco.toml (kookaburra.toml)
+     - signoff/kookaburra_eco_1200mhz.toml (kookaburra_1200mhz.toml)
    * - own checks
-     - ``make checks``
-     - ``make checks GRADE=1200mhz``, into build/checks_1200mhz
+     - ``make eco-checks`` (``make checks``)
+     - the same with ``GRADE=1200mhz``, into build/eco/checks_1200mhz (build/checks_1200mhz)
 
 The timing models are written once, from the 1.1 GHz grade's functional and
 shift constraints. Their arcs do not depend on the period, and the clock's

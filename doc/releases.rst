@@ -20,6 +20,10 @@ and its reason is given here under the release that removes it.
      - Design commit
      - Sign-off run
      - Grades
+   * - 1.7 (full-size block)
+     - 66ec334
+     - r68
+     - 1.1 GHz and 1.2 GHz
    * - 1.5 (compact derivative)
      - 85f8946
      - r59
@@ -53,6 +57,59 @@ and its reason is given here under the release that removes it.
      - r24
      - 1.1 GHz
 
+Release 1.7
+===========
+
+Release 1.7 repairs three faults of the function that release 1.4.1 and the register-file derivative showed at their
+ports, and that every configuration shared, and lays every configuration out again.
+
+- A core reset just after a pass ended could record it as done with its results cleared. The core now writes its
+  result registers only when a pass ends, and a core reset leaves them as they are, so STATUS shows either done with
+  the pass's own results or aborted (interface specification, sections Completion and Resets).
+- A second APB reset as a pass ended, with a START waiting on it, could start a pass from the reset descriptor.
+  START is now refused while core_active reads 1, so no request waits on a running pass (interface specification,
+  section Resets; integration notes, Recovery).
+- Tree child boxes missed their children by up to 2^-125 where a plane or the origin was subnormal. The tree
+  builder now replaces a subnormal operand and a difference below 2^-126 on the side that keeps each difference a
+  bound in its rounding direction, so every decoded box encloses its child (specification, section Tree). The encode
+  pass is unchanged.
+
+Each repair has a test in the main bench that failed on release 1.4.1's RTL (runs reset_core, reset_apb and
+fp_special), and the third has the model's tests too. The documents also take ten corrections: the level counters'
+own ranges and the pool of 16 of them, START's ignored bits, the primitive sector's rows, the scale exponent of an
+infinite extent, the root registers without a root, the irq OR, STRAY_RETURNS, the shortest rst_n, the read engine
+after a core reset and a data sector when a core reset ends the stream.
+
+Every configuration has new base layers and a new ID. The full-size block's base layers are issue 0x03 (ID
+0x4B42_0301, signoff/kookaburra.toml and kookaburra_1200mhz.toml), and release 1.7's full-size block is their metal
+revision 0x02 (ID 0x4B42_0302, signoff/kookaburra_eco.toml and kookaburra_eco_1200mhz.toml), made by the same
+metal-only patch flow as release 1.4.1: two spares of group g46 and the revision ties, on M1 to M3 only. The compact
+derivative (ID 0x4B42_0401) and the register-file derivative (ID 0x4B42_0501) keep their outlines and settings. The
+register-file derivative is now judged on its own locked limits, which count its four register files at 2.5 mW each,
+so its power, drop and power goal run on its configuration, and the power probe that stood in for them is gone. No
+ECO script or patch became unneeded: the metal revision's flow ran again on the new base layers. The base layers'
+committed views moved to views/base_layers.
+
+The floorplan stopped on the repair's first form, whose netlist needed 26,707.8 µm² of core at 53% against the
+frozen 26,705.9 µm²; written on the unpacked fields it needs 26,684.0 µm² (run r66). The new layouts' figures moved,
+so a partial run of each configuration wrote its figures to runs/signoff.csv before the release run (run r67), which
+refuses to write them itself.
+
+Release 1.7's full-size block is the design at commit 66ec334, built from a clean checkout and signed off with the
+release bars by run r68: the base layers' two configurations by ``make signoff-release`` (each SIGNOFF PASS, 30
+passed, record 30 of 30), and the metal revision's two by ``make signoff-eco`` and ``make signoff-eco-1200mhz``
+(each SIGNOFF PASS, 31 passed, frozen among the checks). The release run was stopped after the base layers, before the derivatives, so that the metal
+revision's configurations could run before the session's end, and ``make signoff-release`` has not run to its end on
+this release. The compact and register-file derivatives are therefore not signed off in release 1.7: run r67 passed
+their size, placement, routing, slack, exceptions, power, rebuilt, structure and crossings checks, and their own
+checks pass except the compact derivative's u_tree figure (0.067 of 0.060 mW, run r68). Their DRC, LVS, equivalence,
+bench on the netlists, mutants, clocks, constraints and drop have not run on these layouts.
+
+The full-size block's sort window draws 11.398 mW at 1.1 GHz and 12.498 mW at 1.2 GHz by the own check, with 1,557
+hold-repair cells, 11.07% SLVT and 1,145 spare cells in 67 groups. Sign-off reads setup +102.6 ps and hold +5.1 ps
+at 909 ps, +26.6 ps and +5.1 ps at 833 ps, 29.62 and 30.61 mW, mutants 96.7% and 90% by the main bench. CI passed
+in a fresh clone of 31dd266 with an empty HOME (1,758 s, beside other runs).
+
 Release 1.6, not signed off
 ===========================
 
@@ -81,6 +138,9 @@ and u_tree 0.037 mW, 1,503 hold-repair cells, 13.15% SLVT, 97.44% of flops gated
 loop at +115.0 ps, the views check on its own views and the collision test of the register files' two ports. Its
 routed utilization is 62.5% by sign-off against release 1.5's 63.8%, and its floorplan does not relieve the tree
 group's congestion (run r62).
+
+Release 1.7 lays this derivative out again with its repairs and judges it on locked limits of its own, which name
+its register files.
 
 Release 1.6 also brings the release run of every configuration (``make signoff-release``), the trace of the west
 inputs' hold cells with two settings that a derivative may turn on (run r61, taken by release 1.6), the trace of the

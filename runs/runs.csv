@@ -69,3 +69,4 @@ r65,register-file derivative unit power traced against release 1.5 at 909 ps: 6f
 r64,release 1.6 (clean checkout of 5d45ee2 then 4ebc857): every configuration with the release bars by make signoff-release; RELEASE FAIL 5 of 6 (register-file derivative fails only its pending power and ir and power goal),99.7,0.0,5.6,none (0 router markers),0 (113 of 264 windows in 3 draws),10620,60571,r64_release.rst
 r66,release 1.7's repairs laid out in the development tree (base layers 6969565; revision and derivatives from d6bf24e): the floorplan stop of the first form of the tree repair; lock design bench mutants coverage of the base; power and ir of the register-file derivative on its own limits; own checks of the base at 909 ps,18.6,0.0,7.8,none,0 router markers,10631,60677,r66_repairs.rst
 r67,release 1.7 from a clean checkout (d6bf24e then 069dc2e): the first release attempt refused (record in a release) and the figures of every configuration recorded by partial runs,102.6,0.0,5.1,none,,10631,60605,r67_record.rst
+r68,release 1.7 (clean checkout of 66ec334) with the release bars: make signoff-release stopped after the base layers' two configurations (SIGNOFF PASS); the full-size block's metal revision at 909 and 833 ps by its own targets (both SIGNOFF PASS, 31 passed); the derivatives not judged; own checks and faults on byte-equal layouts (compact derivative's u_tree a miss),102.6,0.0,5.1,none,0 (62 of 308 windows),10631,60605,r68_release.rst
