@@ -93,3 +93,8 @@ on its sort window splits u_tree's 0.063 mW of logic into 0.031 mW of leakage of
 nothing, and 0.031 mW of 17 cells charged as the nearer unit: AND2 and INV gates, with rebuffer155, whose loads are
 two or three of u_scatter's against one of u_tree's registers held by its shut gate. Release 1.5's layout of the same
 function charged u_tree 0.035 mW. The figure follows placement, as run r65 found for the register-file derivative.
+
+Hold-repair cells were counted by ``scripts/cell_kinds.py`` (``make cell-kinds``) on the release checkout's final
+DEFs: 1,557 in the full-size block (base layers and metal revision alike), 1,565 in the compact derivative and 1,017
+in the register-file derivative, each under the bound of 3,500. The compact derivative's u_tree miss stands as a
+project row in signoff/pending.

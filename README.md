@@ -36,8 +36,10 @@ and 1.5 stay signed off at their commits.
 
 Sign-off figures come from run r67 at commit 069dc2e, which recorded them in
 runs/signoff.csv, on the layouts that release run r68 judged (final DEFs byte
-for byte); the drop comes from r68. Rows marked (own) are the project's own
-checks on the same layouts (runs r66 and r68). The locked limits bound the
+for byte); drop, DRC, mutants, coverage and sort rates come from r68 (66ec334). Rows
+marked (own) are the project's own checks on the same layouts, at the same
+sources (r66 for the base at 909 ps, r68 for the rest); hold-repair cells are
+`make cell-kinds` counts of r68's DEFs. The locked limits bound the
 clock at 909 ps, so the 1.2 GHz configurations hold their period to 833 ps by
 goals. Earlier releases' figures are in doc/releases.rst.
 
@@ -88,8 +90,8 @@ power checks on its own limits; ten corrections to the documents.
 - The core's result registers have no reset, so they are unknown until the first
   pass ends; no port or register shows them before.
 - The compact derivative misses its own u_tree bound, 0.067 of 0.060 mW
-  (`make compact-checks` fails, run r68): 17 gates shared with u_scatter are
-  charged to u_tree as the nearer flop; its own cells switch nothing there.
+  (`make compact-checks` fails, run r68; a row in signoff/pending): 17 gates
+  shared with u_scatter are charged to u_tree as the nearer flop.
 - The register-file derivative's sort window draws 11.998 mW by the own check,
   at its bound with no margin, and its floorplan does not relieve the tree
   group's congestion (run r62).
