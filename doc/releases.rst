@@ -20,9 +20,9 @@ and its reason is given here under the release that removes it.
      - Design commit
      - Sign-off run
      - Grades
-   * - 1.7 (full-size block)
-     - 66ec334
-     - r68
+   * - 1.7
+     - 95d7a5b
+     - r69
      - 1.1 GHz and 1.2 GHz
    * - 1.5 (compact derivative)
      - 85f8946
@@ -95,20 +95,18 @@ frozen 26,705.9 µm²; written on the unpacked fields it needs 26,684.0 µm² (r
 so a partial run of each configuration wrote its figures to runs/signoff.csv before the release run (run r67), which
 refuses to write them itself.
 
-Release 1.7's full-size block is the design at commit 66ec334, built from a clean checkout and signed off with the
-release bars by run r68: the base layers' two configurations by ``make signoff-release`` (each SIGNOFF PASS, 30
-passed, record 30 of 30), and the metal revision's two by ``make signoff-eco`` and ``make signoff-eco-1200mhz``
-(each SIGNOFF PASS, 31 passed, frozen among the checks). The release run was stopped after the base layers, before the derivatives, so that the metal
-revision's configurations could run before the session's end, and ``make signoff-release`` has not run to its end on
-this release. The compact and register-file derivatives are therefore not signed off in release 1.7: run r67 passed
-their size, placement, routing, slack, exceptions, power, rebuilt, structure and crossings checks, and their own
-checks pass except the compact derivative's u_tree figure (0.067 of 0.060 mW, run r68). Their DRC, LVS, equivalence,
-bench on the netlists, mutants, clocks, constraints and drop have not run on these layouts.
+Release 1.7 is the design at commit 95d7a5b, built from a clean checkout with an empty build folder, whose four
+final DEFs equal run r67's byte for byte, and signed off with the release bars by run r69: ``make signoff-release``
+ended RELEASE PASS with all six configurations SIGNOFF PASS, the base layers' two with 30 checks passed, the metal
+revision's two with 31 (frozen among them) and each derivative with 30. The compact derivative's own checks pass
+except its u_tree figure (0.067 of 0.060 mW, run r68), a listed miss that sign-off does not judge.
 
 The full-size block's sort window draws 11.398 mW at 1.1 GHz and 12.498 mW at 1.2 GHz by the own check, with 1,557
 hold-repair cells, 11.07% SLVT and 1,145 spare cells in 67 groups. Sign-off reads setup +102.6 ps and hold +5.1 ps
-at 909 ps, +26.6 ps and +5.1 ps at 833 ps, 29.62 and 30.61 mW, mutants 96.7% and 90% by the main bench. CI passed
-in a fresh clone of 31dd266 with an empty HOME (1,758 s, beside other runs).
+at 909 ps, +26.6 ps and +5.1 ps at 833 ps, 29.62 and 30.61 mW, mutants 96.7% and 90% by the main bench. At 909 ps
+the compact derivative reads +99.3 ps and +8.5 ps, 29.76 mW and a drop of 1.191% on VSS, and the register-file
+derivative +96.1 ps and +6.8 ps, 30.15 mW and 0.959% (run r69). CI passed in a fresh clone of 31dd266 with an empty
+HOME (1,758 s, beside other runs).
 
 Release 1.6, not signed off
 ===========================

@@ -11,7 +11,7 @@ lower slot of 210.384 × 115.020 µm.
 ![routed layout](runs/routed.png)
 
 The picture shows release 1.7's full-size block, its base layers with the metal
-revision, routed at commit 069dc2e (run r67). The derivatives' layouts are in
+revision, routed at commit 069dc2e (run r67; rebuilt byte for byte in run r69). The derivatives' layouts are in
 [runs/compact_routed.png](runs/compact_routed.png) and
 [runs/compact_rf_routed.png](runs/compact_rf_routed.png). The
 design is described in the [Kookaburra-BVH specification](doc/plan.rst), the
@@ -25,18 +25,16 @@ design is described in the [Kookaburra-BVH specification](doc/plan.rst), the
 Release 1.7 repairs three faults of the function and lays every configuration
 out again: the full-size block (ID 0x4B42_0302, the metal revision of
 base layers 0x4B42_0301) at 1.1 and 1.2 GHz, the compact derivative (0x4B42_0401)
-and the register-file derivative (0x4B42_0501) at 1.1 GHz. The full-size block is **SIGNOFF PASS** with the release bars at both grades from a
-clean checkout of 66ec334 (run r68: its base layers by `make signoff-release`, its
-metal revision by `make signoff-eco` and `signoff-eco-1200mhz`). The
-derivatives are **not signed off** in release 1.7: the release run was stopped
-before them, and run r67 passed only their figure-carrying checks. Releases 1.4.1
-and 1.5 stay signed off at their commits.
+and the register-file derivative (0x4B42_0501) at 1.1 GHz. All six configurations
+are **SIGNOFF PASS** with the release bars from a clean checkout of 95d7a5b (run
+r69, `make signoff-release`: RELEASE PASS, 6 of 6). Releases 1.4.1 and 1.5 stay
+signed off at their commits.
 
 ## Targets and results
 
 Sign-off figures come from run r67 at commit 069dc2e, which recorded them in
-runs/signoff.csv, on the layouts that release run r68 judged (final DEFs byte
-for byte); drop, DRC, mutants, coverage and sort rates come from r68 (66ec334). Rows
+runs/signoff.csv, on the layouts that release run r69 judged (final DEFs byte
+for byte); drop, DRC, mutants, coverage and sort rates come from r69 (95d7a5b). Rows
 marked (own) are the project's own checks on the same layouts, at the same
 sources (r66 for the base at 909 ps, r68 for the rest); hold-repair cells are
 `make cell-kinds` counts of r68's DEFs. The locked limits bound the
@@ -52,18 +50,18 @@ goals. Earlier releases' figures are in doc/releases.rst.
 | power, sort window at TT | ≤ 33.06 mW; ≤ 36.07 mW (goals) | 29.62 mW | 30.61 mW | 29.76 mW | 30.15 mW |
 | hold-repair cells, every stage | ≤ 3,500 | 1,557 | same | 1,565 | 1,017 |
 | setup / hold, both modes, SS to FF | 909 ps; 833 ps | +102.6 / +5.1 ps | +26.6 / +5.1 ps | +99.3 / +8.5 ps | +96.1 / +6.8 ps |
-| static drop per rail | ≤ 3% | VDD 1.092%, VSS 1.161% | VDD 1.096%, VSS 1.165% | not run | at most 0.96% (r66) |
+| static drop per rail | ≤ 3% | VDD 1.092%, VSS 1.161% | VDD 1.096%, VSS 1.165% | VDD 1.101%, VSS 1.191% | VDD 0.937%, VSS 0.959% |
 | power straps | M8 and M9 | M8 and M9 only | same | M8 and M9 only | M8 and M9 only |
-| DRC, LVS, routing, grid | clean | clean | clean | routing clean (r67); DRC, LVS not run | routing clean (r67); DRC, LVS not run |
+| DRC, LVS, routing, grid | clean | clean | clean | clean | clean |
 | metal revision's changes | fewest masks, never M8 or M9, no cell | M1, V1, M2, V2, M3, no cell | same | own base layers | own base layers |
 | spare cells (own) | about 1% of cell area, every flop within 20 µm | 1,145 in 67 groups, 132.3 µm² (1.2%), 1,143 left | same | 1,043 in 61 groups, 120.5 µm² | 1,043 in 61 groups, 120.5 µm² |
-| equivalence, crossings, structure | pass | pass | pass | crossings, structure pass (r67) | crossings, structure pass (r67) |
-| mutants, all / control, main bench | ≥ 85% / ≥ 70% | 96.7% / 90% | 96.7% / 90% | not run | not run |
-| coverage, lines / branches | ≥ 90% | 99.6% / 98.0% | same | not run | not run |
+| equivalence, crossings, structure | pass | pass | pass | pass | pass |
+| mutants, all / control, main bench | ≥ 85% / ≥ 70% | 96.7% / 90% | same | same | same |
+| coverage, lines / branches | ≥ 90% | 99.6% / 98.0% | same | same | same |
 | cells synthesized | 60,000 planned, ≤ 1.5 times | 60,605 | same | 60,763 | 60,697 |
 | die area | ≤ 28,200 µm² | 28,175 µm² | same | 24,198 µm² (goal ≤ 24,200) | 24,198 µm² |
-| sort rate, marginal | ≤ 2.5 cycles/key | 2.4995 | 2.4995 | not run | not run |
-| sort overhead | ≤ 2,048 cycles | 995 | 995 | not run | not run |
+| sort rate, marginal | ≤ 2.5 cycles/key | 2.4995 | same | same | same |
+| sort overhead | ≤ 2,048 cycles | 995 | same | same | same |
 | key latency (own) | ≤ 6 cycles | 5 | 5 | 5 | 5 |
 | scatter loop, setup at SS (own) | met at SS and FF | +115.7 ps | +39.7 ps | +117.9 ps | +103.9 ps |
 | utilization, routed | 53% at floorplan | 54.3% | same | 63.8% | 62.5% |
@@ -86,7 +84,7 @@ power checks on its own limits; ten corrections to the documents.
 - Mutants 18 (u_scatter's index gate held open, power only), 95 (the results'
   load condition stuck at 1, no change of load since pass_done comes only in
   RUN) and 107 (the tree-too-deep flag; `make check-depth-limit` covers it)
-  survive the main bench (run r68).
+  survive the main bench (run r69).
 - The core's result registers have no reset, so they are unknown until the first
   pass ends; no port or register shows them before.
 - The compact derivative misses its own u_tree bound, 0.067 of 0.060 mW
@@ -99,7 +97,8 @@ power checks on its own limits; ten corrections to the documents.
   without run r61's two west-input settings.
 - The derivatives' feed points lie 9.45 µm lower than the base's.
 - Layout may not resize a scan flop; the ungated clock roots are not recovered.
-- Sign-off's DRC drew the full-size layouts once each; no further seeds ran.
+- DRC windows drawn, all clean (run r69, with seeds): 134 of 308 on the
+  full-size block, 90 and 88 of 264 on the derivatives; the rest are not drawn.
 - One metal-only revision fits build/eco; the patch finder maps only a register's
   next state. No check holds the spare flops' scan hops.
 - SRAMs and register files have typical views only, so figures through them are
