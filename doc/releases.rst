@@ -105,8 +105,8 @@ The full-size block's sort window draws 11.398 mW at 1.1 GHz and 12.498 mW at 1.
 hold-repair cells, 11.07% SLVT and 1,145 spare cells in 67 groups. Sign-off reads setup +102.6 ps and hold +5.1 ps
 at 909 ps, +26.6 ps and +5.1 ps at 833 ps, 29.62 and 30.61 mW, mutants 96.7% and 90% by the main bench. At 909 ps
 the compact derivative reads +99.3 ps and +8.5 ps, 29.76 mW and a drop of 1.191% on VSS, and the register-file
-derivative +96.1 ps and +6.8 ps, 30.15 mW and 0.959% (run r69). CI passed in a fresh clone of 31dd266 with an empty
-HOME (1,758 s, beside other runs).
+derivative +96.1 ps and +6.8 ps, 30.15 mW and 0.959% (run r69). CI passed in a fresh clone of cb4cf05 with an empty
+HOME (1,341 s, run r69).
 
 Release 1.6, not signed off
 ===========================

@@ -55,9 +55,10 @@ DRC draws
 Sign-off's DRC drew 62 of the full-size die's 308 windows and 53 of each derivative's 264, clean. In the development
 tree, whose final DEFs are the same, sign-off's drc check ran alone on other draws while the release run went on:
 ``--seed 2`` and ``--seed 3`` on the metal revision (``signoff/kookaburra_eco.toml``, 1,158 s and 1,114 s at 4
-jobs) and ``--seed 2`` on each derivative (1,616 s and 1,674 s at 2 jobs), each PASS. With the release run's own
-draw copied beside them, ``make drc-windows DRC_REVISION=eco`` and ``make compact-drc-windows`` counted the windows
-reached together:
+jobs) and, after the release run, on the base layers (``signoff/kookaburra.toml``, 1,065 s and 991 s), and ``--seed
+2`` on each derivative (1,616 s and 1,674 s at 2 jobs), each PASS. With the release run's own draw copied beside
+them, ``make drc-windows`` (without and with ``DRC_REVISION=eco``) and ``make compact-drc-windows`` counted the
+windows reached together:
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +67,9 @@ reached together:
    * - Layout
      - Windows drawn, all clean
      - Not drawn: over a macro, on the die's edge, other
+   * - base layers
+     - 134 of 308
+     - 46, 41, 87
    * - full-size block (metal revision)
      - 134 of 308
      - 46, 41, 87
@@ -76,11 +80,11 @@ reached together:
      - 88 of 264
      - 42, 41, 93
 
-The base layers' own layout had no further draw in this run; the metal revision's layout is theirs with changes on
-M1 to M3 only.
+The seeds draw the same windows on the base layers as on the metal revision, whose die is the same.
 
 Own checks
 ----------
 
-No own check ran in this run. They ran on the same final DEFs in run r68: every one passes except the compact
+No own check ran in this run. CI (``.ci/run`` in a fresh clone of cb4cf05, empty HOME) ended with exit 0 in 1,341
+s. They ran on the same final DEFs in run r68: every one passes except the compact
 derivative's u_tree unit power, 0.067 of 0.060 mW, the one row in signoff/pending.

@@ -70,4 +70,4 @@ r64,release 1.6 (clean checkout of 5d45ee2 then 4ebc857): every configuration wi
 r66,release 1.7's repairs laid out in the development tree (base layers 6969565; revision and derivatives from d6bf24e): the floorplan stop of the first form of the tree repair; lock design bench mutants coverage of the base; power and ir of the register-file derivative on its own limits; own checks of the base at 909 ps,18.6,0.0,7.8,none,0 router markers,10631,60677,r66_repairs.rst
 r67,release 1.7 from a clean checkout (d6bf24e then 069dc2e): the first release attempt refused (record in a release) and the figures of every configuration recorded by partial runs,102.6,0.0,5.1,none,,10631,60605,r67_record.rst
 r68,release 1.7 (clean checkout of 66ec334) with the release bars: make signoff-release stopped after the base layers' two configurations (SIGNOFF PASS); the full-size block's metal revision at 909 and 833 ps by its own targets (both SIGNOFF PASS, 31 passed); the derivatives not judged; own checks and faults on byte-equal layouts (compact derivative's u_tree a miss),102.6,0.0,5.1,none,0 (62 of 308 windows),10631,60605,r68_release.rst
-r69,release 1.7 (clean checkout of 95d7a5b) with the release bars: make signoff-release RELEASE PASS with all six configurations SIGNOFF PASS; sign-off drc alone at other seeds on the same DEFs (windows 134 of 308 full-size; 90 and 88 of 264 derivatives),102.6,0.0,5.1,none,0 (134 of 308 windows in 3 draws),10631,60605,r69_release.rst
+r69,release 1.7 (clean checkout of 95d7a5b) with the release bars: make signoff-release RELEASE PASS with all six configurations SIGNOFF PASS; sign-off drc alone at other seeds on the same DEFs (windows 134 of 308 on each full-size layout; 90 and 88 of 264 on the derivatives); CI at cb4cf05,102.6,0.0,5.1,none,0 (134 of 308 windows in 3 draws),10631,60605,r69_release.rst

@@ -97,8 +97,8 @@ power checks on its own limits; ten corrections to the documents.
   without run r61's two west-input settings.
 - The derivatives' feed points lie 9.45 µm lower than the base's.
 - Layout may not resize a scan flop; the ungated clock roots are not recovered.
-- DRC windows drawn, all clean (run r69, with seeds): 134 of 308 on the
-  full-size block, 90 and 88 of 264 on the derivatives; the rest are not drawn.
+- DRC windows drawn, all clean (run r69, with seeds): 134 of 308 on each
+  full-size layout, 90 and 88 of 264 on the derivatives; the rest are not drawn.
 - One metal-only revision fits build/eco; the patch finder maps only a register's
   next state. No check holds the spare flops' scan hops.
 - SRAMs and register files have typical views only, so figures through them are
@@ -117,7 +117,7 @@ listed in [tools/README.rst](tools/README.rst).
 
 `make` runs synthesis and layout of the base layers, the metal-only revision and
 the compact derivatives, with the GDS and hand-off views of each, under build/
-(55 minutes from empty for the four layouts in run r67, beside other runs). The test command, which CI runs through
+(48 minutes from empty for the four layouts in run r69). The test command, which CI runs through
 `.ci/run`, is
 
     make ci
@@ -126,7 +126,7 @@ It runs the model's tests of each revision and derivative, `signoff run
 signoff/kookaburra.toml --only lock,design,bench,mutants,coverage` and the same for
 signoff/kookaburra_eco.toml, the register files' collision test, the flow through placement with its floorplan check,
 the equivalence of the placed netlist, the early sign-off, the release record's
-faults and the README's size. It took 1,758 s at commit 31dd266, beside other runs. The derivatives'
+faults and the README's size. It took 1,341 s at commit cb4cf05 (run r69). The derivatives'
 layouts are not in CI. A release is built from a clean checkout and signed off by
 `make signoff-release`.
 
