@@ -34,7 +34,8 @@ signed off at their commits.
 
 Sign-off figures come from run r67 at commit 069dc2e, which recorded them in
 runs/signoff.csv, on the layouts that release run r69 judged (final DEFs byte
-for byte); drop, DRC, mutants, coverage and sort rates come from r69 (95d7a5b). Rows
+for byte); drop, mutants, coverage, sort rates and every sign-off pass or clean
+(DRC, LVS, equivalence, metal changes) come from r69 (95d7a5b). Rows
 marked (own) are the project's own checks on the same layouts, at the same
 sources (r66 for the base at 909 ps, r68 for the rest); hold-repair cells are
 `make cell-kinds` counts of r68's DEFs. The locked limits bound the
@@ -77,7 +78,8 @@ counts no glitches. runs/runs.csv lists every run and its record.
 
 Closed in release 1.7: the three repairs, each with a bench test that failed
 before (runs reset_core, reset_apb, fp_special); the register-file derivative's
-power checks on its own limits; ten corrections to the documents.
+power checks on its own limits; ten corrections to the documents; the release
+sign-off of all six configurations, the derivatives' first (r69).
 
 ## Open
 
